@@ -529,12 +529,41 @@ def resident_rows(rng, base, interleave):
     return lanes
 
 
+# IDs on each lane in the drain level of the bound case
+DRAIN_IDS_PER_LANE = 48
+
+
+def drain_lanes(base, bank, sub_bank, count=DRAIN_IDS_PER_LANE):
+    """Every lane carries IDs of one sub-bank, each of a row that no nearby ID shares.
+
+    Lane i carries rows i, i + 16, i + 32 and so on, so the IDs that the
+    arbiter takes from the lanes in turn walk the rows in order. A row comes
+    back only after all 256 rows, with another bit, and that is far more IDs
+    than the path to the sub-bank holds, so no ID meets its row in the
+    pending-word buffer and every ID costs a write-back.
+    """
+    lanes = []
+    for lane in range(fm.IN_LANES):
+        ids = []
+        for index in range(count):
+            turn, row = divmod(fm.IN_LANES * index + lane, fm.ROWS)
+            bit = (5 * turn + lane) % fm.WORD_BITS
+            ids.append(fm.vertex_of(fm.join_offset(bank, sub_bank, row, bit), base))
+        lanes.append(ids)
+    return lanes
+
+
 def case_bound():
     case = Case("bound")
     base = 0x00600000
     ids = [fm.vertex_of(fm.join_offset(6, 3, row, bit), base)
            for row in range(fm.ROWS) for bit in range(0, 64, 8)]
     case.play(Level(WRITE_BASE | CLEAR | START | SWEEP, base, lanes=spread(ids)))
+
+    # the sweep is written while the lanes still offer IDs, with the whole
+    # path to one sub-bank full, so the testbench collects the IDs it takes
+    base = 0x00E40000
+    case.play(Level(WRITE_BASE | CLEAR | START | SWEEP | STREAM, base, lanes=drain_lanes(base, 2, 1)))
     return case
 
 

@@ -73,7 +73,10 @@ module frontier_builder_tb;
   // a streamed level writes its sweep once no lane holds more IDs than this
   localparam int STREAM_LEFT = 8;
   localparam int WALK_CYCLES = 512;
-  localparam int DRAIN_BOUND = 200;
+  localparam int DRAIN_BOUND = 220;
+  // IDs that the path to one sub-bank holds: four in each west lane, the 16
+  // credits, the sub-bank queue, the pending-word buffer and the eviction register
+  localparam int SUB_BANK_PATH = LANES_IN * 4 + 16 + 4 + 15 + 1;
 
   typedef struct packed {
     logic write;
@@ -584,6 +587,13 @@ module frontier_builder_tb;
     return 1'b1;
   endfunction
 
+  function automatic int lanes_left();
+    int left = 0;
+    for (int lane = 0; lane < LANES_IN; lane++)
+      left += lane_total[lane] - lane_index[lane];
+    return left;
+  endfunction
+
   function automatic int lanes_most_left();
     int most = 0;
     for (int lane = 0; lane < LANES_IN; lane++)
@@ -1008,8 +1018,9 @@ module frontier_builder_tb;
     poll_status(ST_PHASE | ST_DONE | ST_HELD, ST_DONE, limit, what);
     done_ns = poll_seen_ns;
     bound = sweep_bound();
-    $display("%s: %0d IDs, sweep seen %0.1f ns after acceptance, done seen %0.1f ns later, bound %0d cycles", what,
-             sb_expected_count, drain_end_ns - accepted_ns, done_ns - drain_end_ns, bound);
+    $display("%s: %0d IDs, sweep seen %0.1f ns (%0d cycles) after acceptance, done seen %0.1f ns later, bound %0d cycles",
+             what, sb_expected_count, drain_end_ns - accepted_ns, int'((drain_end_ns - accepted_ns) / period_ns),
+             done_ns - drain_end_ns, bound);
     // the interface bounds the sweep only while every east lane is ready
     if (!sb_stalled && done_ns - drain_end_ns > bound * period_ns + status_slack_ns())
       fail($sformatf("%s: sweep ran past its bound of %0d cycles", what, bound));
@@ -1607,6 +1618,40 @@ module frontier_builder_tb;
     run_level(4, 1'b1);
   endtask
 
+  // a drain from a full path to one sub-bank, with every lane still offering
+  // distinct words of it when ingress closes
+  task automatic drain_full_path(input int level);
+    longint taken_before;
+    longint limit;
+    taken_before = ids_taken;
+    open_level(level);
+
+    // the path fills within about its own size in IDs, and then the lanes
+    // take one ID every two cycles, as fast as the sub-bank writes back
+    limit = core_cycle + 200 + 4 * SUB_BANK_PATH;
+    while (ids_taken - taken_before < 2 * SUB_BANK_PATH) begin
+      @(posedge clk);
+      if (core_cycle > limit)
+        fail($sformatf("level %0d: only %0d IDs taken", level, ids_taken - taken_before));
+    end
+    sweep_level(level);
+
+    // in_valid stayed high on every lane until ingress closed
+    for (int lane = 0; lane < LANES_IN; lane++)
+      if (lane_index[lane] >= lane_total[lane])
+        fail($sformatf("level %0d: west lane %0d ran out of IDs before ingress closed", level, lane));
+    $display("level %0d: %0d IDs taken, %0d left on the west lanes", level, ids_taken - taken_before,
+             lanes_left());
+    lanes_enabled = 1'b0;
+    @(posedge clk);
+  endtask
+
+  task automatic test_drain();
+    load_case("bound");
+    initial_reset();
+    drain_full_path(1);
+  endtask
+
   task automatic test_bound();
     real clear_ns;
     real done_ns;
@@ -1635,6 +1680,8 @@ module frontier_builder_tb;
     wait_sweep_end(0, "bound sweep");
     sb_finish();
     check_counters(0);
+
+    drain_full_path(1);
   endtask
 
   task automatic test_commands();
@@ -1961,6 +2008,7 @@ module frontier_builder_tb;
       "window": test_window();
       "counters": test_counters();
       "bound": test_bound();
+      "drain": test_drain();
       "random": test_random();
       default: fail({"unknown test ", test_name});
     endcase

@@ -440,3 +440,26 @@ def test_counters_case_ends_with_exact_levels_that_cover_every_entry():
                 before = now
             # the allocations go round the circular buffer at least once
             assert allocations >= fm.PENDING_ENTRIES
+
+
+# drain level of the bound case
+
+def test_drain_level_aims_distinct_rows_of_one_sub_bank():
+    case = gen_cases.case_bound()
+    level = case.levels[-1]
+    assert level.flags & gen_cases.STREAM
+    lanes = level.lanes
+    assert {len(ids) for ids in lanes} == {gen_cases.DRAIN_IDS_PER_LANE}
+    # the arbiter takes the lanes in turn, so this is the order of the write-backs
+    order = [fm.split_offset(fm.offset_of(lanes[lane][index], level.base))
+             for index in range(gen_cases.DRAIN_IDS_PER_LANE) for lane in range(fm.IN_LANES)]
+    assert {(bank, sub_bank) for bank, sub_bank, _, _ in order} == {(2, 1)}
+    assert len(set(order)) == len(order)
+    last = {}
+    for position, (_, _, row, _) in enumerate(order):
+        if row in last:
+            assert position - last[row] == fm.ROWS
+        last[row] = position
+    # the testbench writes the sweep after taking twice what the path holds
+    assert len(order) > 4 * (fm.IN_LANES * 4 + 16 + 4 + fm.PENDING_ENTRIES + 1)
+    assert level.expected == sorted(vertex for ids in lanes for vertex in ids)
