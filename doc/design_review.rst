@@ -4,7 +4,8 @@ Tucana-FBB design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it step by step. Every finding below has a
 failing case, and the plan was fixed for each. R1 to R9 come from the first
-review of the plan and S1 to S5 from a second review of it. Every fix is part
+review of the plan and S1 to S5 from a second review of it. T1 comes from a
+check of the interface document against the RTL. Every fix is part
 of "Tucana-FBB specification" and "Tucana-FBB interface".
 
 .. list-table::
@@ -86,6 +87,11 @@ of "Tucana-FBB specification" and "Tucana-FBB interface".
      - high
      - Busy is set by every accepted command write and cleared only when the core's holding register is free. Command writes are refused while busy.
      - ``test=commands``
+   * - T1
+     - Every west lane holds four IDs ahead of its grant, not three, so one sub-bank's drain can take 206 cycles against the drain bound of 200.
+     - medium
+     - The drain bound is 220 cycles, derived from four IDs a lane.
+     - ``test=bound``, drain level
 
 Also checked and found sound: the address map both ways, the 7-cycle ingress
 and 5-cycle egress latencies, the read-modify-write on the single-port SRAM,
@@ -239,3 +245,15 @@ the first reached the core, and only one could be held. The top node now sets
 busy on every accepted command write and refuses command writes until the
 core's holding register is free. ``test=commands`` writes commands in
 consecutive ring cycles and checks that the second is refused.
+
+T1: drain bound
+---------------
+
+The drain bound counted two skid entries and a head entry in each west lane.
+The lane holds two skid entries and two filter entries, so the IDs that can
+wait for one sub-bank are 85 + E, and a drain of distinct words in one
+sub-bank takes up to 2 x (85 + 15) + 6 = 206 cycles. The bound is now 220
+cycles. The drain level of ``test=bound`` holds every lane valid with IDs of
+one sub-bank and checks the drain against the bound. Its check reads the
+phase over the ring, which allows about 73 cycles for the command and status
+crossings, so it fails only on a drain well past the bound.

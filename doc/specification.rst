@@ -85,8 +85,10 @@ E = 15 the partition synthesizes to 31,098 cells and places as 32,552, about
 299,000 in all, which is nearest 295,000, so E is 15. The partition then has
 8,373 core flops and 559 ring flops, which give ten core chains of at most
 838 flops and one ring chain of 559, and its outline is 135.5 x 135.5 um.
-These figures come from the run recorded as "Sizing at the first synthesis"
-in ``runs/``. The top's placed count is an estimate until the top is placed.
+These figures come from the run recorded as "Sizing at the first synthesis".
+Once placed and routed, the top holds 63,333 cells, and sign-off counts
+291,423 cells over all levels (run record "Top clock tree, routing and first
+sign-off").
 
 Address map
 -----------
@@ -465,45 +467,110 @@ The constraints are written for each mode.
 Clock tree
 ~~~~~~~~~~
 
-The core tree enters at the west edge where the spine meets it. It runs east
-along the spine as a trunk with a tap for each column and for the west and
-east bands. A column tap feeds the clock pins of both partitions of its
-column and the stations of that column.
+The core clock enters at the west edge where the spine meets it, and two
+trees leave the pin. The partitions' clock pins hang on a tree of their own
+behind a buffer at the pin. Its trunk runs east along the spine, and each
+partition pin, at the middle of the partition's spine edge, has a leaf buffer
+of its own at its column. The branches to the nearer columns are balanced to
+the farthest, so every partition pin sees the trunk's whole delay. The top's
+own registers in the bands, the stations, the ring node and the controllers
+get a second tree, which the tree builder balances over the die. Delay
+buffers then go ahead of whichever tree is early, until the top's registers
+are clocked with the partition port registers that they face. ``ring_clk``
+enters at the west end of the south edge and is built in the same way.
 
-=============================================== =========== ==================================================
+=============================================== =========== ======================================================================
 quantity                                        limit       plan
-=============================================== =========== ==================================================
-insertion, ``clk`` pin to any flop or SRAM pin  646 ps      about 350 ps in the top and 250 ps in a partition
+=============================================== =========== ======================================================================
+insertion, ``clk`` pin to any flop or SRAM pin  646 ps      about 280 ps to the partition clock pins and 310 ps inside a partition
 skew across the hierarchy                       120 ps      60 ps inside a partition and 60 ps between partitions
 skew within a partition                         60 ps       as the limit
 port registers of one interface, about the mean 30 ps       at every corner
 spine station against the facing port registers none        within about 20 ps
 SRAM clock pins against their driving flops     none        about 30 ps earlier
-=============================================== =========== ==================================================
+=============================================== =========== ======================================================================
 
-The insertion plan adds up to 350 + 250 = 600 ps, which leaves 46 ps of the
-646 ps limit for corner spread and the variation that the 5% OCV derate
-models. The top's share covers the trunk of about 620 um from the west pin to
-the east band and the column taps. The partition's share covers the tree from
-its clock pin, at the middle of its spine edge, to the farthest of its flops
-and SRAMs.
+The insertion is set by the trunk and the partition's own tree, and not by
+the size of the top. No partition flop can be clocked before the trunk has
+reached the farthest column and the partition's tree has run from its pin.
+The tree builder balances the top's registers among themselves, and delay
+buffers at the root of their tree hold them back as a whole until those that
+face the partitions meet the partitions' port registers. The whole top
+therefore lands at about the same insertion as the partitions.
+
+The figures below are at SS with the 5% late derate, as flat timing reads
+them. Those of the current layouts come from the reports of the layouts
+built at commit 0138822.
+
+=================================== ================================================================ ==========
+part                                derivation                                                       SS
+=================================== ================================================================ ==========
+trunk, west pin to column 3         0.56 mm of the 0.62 mm from the pin to the east band, six        280 ps
+                                    buffers about 0.1 mm apart, about 0.5 ns/mm
+column taps                         one leaf buffer for each partition pin, nearer branches          in the 280 ps
+                                    balanced to the farthest, pins at 279.1 to 283.0 ps
+partition tree                      clock pin to the latest flop, 289 ps on average                  310 ps
+sum                                 280 + 310                                                        590 ps
+latest sink, flat                   run record "Flat timing across the levels"                       606 ps
+margin left for OCV                 646 - 606, beyond the 5% derate                                  40 ps
+top's registers                     balanced to the partitions' port registers at 292 ps, 280 + 292  about 570 ps
+=================================== ================================================================ ==========
+
+The top's registers lie between 554 and 581 ps, 569 ps on average. At FF the
+latest sink of the flat run is at 386 ps. Sign-off reads these mean arrivals
+without the derate:
+
+============================================= ======== ======== ========
+mean arrival on ``clk``                       SS       TT       FF
+============================================= ======== ======== ========
+partition flops, from the partition's pin     266.4    199.3    161.9
+top's registers, from the top's pin           523.9    397.4    326.0
+============================================= ======== ======== ========
+
+The difference of the two rows, 257.5 ps at SS, is about the trunk's delay
+without the derate.
 
 The cross-hierarchy skew of 120 ps is shared as 60 ps inside each partition
 and 60 ps between the clock pins of the eight partitions and the top's own
 registers. The top's tree is balanced against each partition's internal
-latency, read from the partition's timing view, so that the spine stations
-and the partition port registers facing them are clocked within about 20 ps of
-each other.
+latency, read from the partition's timing view, and the partition pins are
+aimed 15 ps ahead of that point, because the placement's estimate of the two
+trees' long wires left them 10 to 25 ps late once routed. The spine stations
+and the partition port registers facing them are then clocked within about
+20 ps of each other.
+
+================================================ =========== ======================= ===============================================
+measured skew                                    budget      SS                      from
+================================================ =========== ======================= ===============================================
+all ``clk`` sinks across the hierarchy           120 ps      64.3 ps (40.0 at FF)    run record "Flat timing across the levels"
+the eight partition clock pins                   60 ps       3.9 ps                  layouts of commit 0138822
+the top's registers                              60 ps       27.0 ps                 layouts of commit 0138822
+flops within a partition                         60 ps       35.2 ps                 layouts of commit 0138822
+flops and SRAM pins within a partition           60 ps       60.8 ps                 layouts of commit 0138822
+port registers about their mean, partition       30 ps       14.5 ps                 layouts of commit 0138822
+port registers about their mean, top             30 ps       13.8 ps                 layouts of commit 0138822
+spine stations against facing port registers     none        16.7 ps (9.6 at FF)     "Clock arrivals at the partitions"
+================================================ =========== ======================= ===============================================
+
+Sign-off read 34.6 ps of skew inside the partition and 20.5 ps at its port
+registers in the run recorded as "Partition clock tree, routing and
+sign-off", where the SRAM clock pins, which lead their flops by design,
+widened the spread to 55.9 ps. The top's sign-off read 17.3 ps at its port
+registers (run record "Top sign-off"). With the SRAM pins, the spread in the
+layouts of commit 0138822 is 60.8 ps, just over the 60 ps limit.
 
 Inside a partition the SRAM clock pins are taken off the tree builder's macro
 tree and hung on the register tree about 30 ps ahead of the flops that drive
 them. The SRAM needs 50 ps of hold on its inputs and the hold uncertainty is
 8 ps. With its clock 30 ps early, the flop's clock-to-output delay and wire
-must cover only 50 + 8 - 30 = 28 ps. This avoids a delay chain on each of the
+must cover only 50 + 8 - 30 = 28 ps. This keeps delay chains off most of the
 SRAM's 74 input pins (8 address, 64 data, chip enable and write enable). The
 50 ps comes from the typical-only SRAM model and is an estimate. The offset
 costs the flop-to-SRAM setup paths 30 ps, which they have to spare, and gains
-30 ps on every path from SRAM read data to a flop.
+30 ps on every path from SRAM read data to a flop. In the layouts of commit
+0138822 the SRAM pins lead their flops by 15.6 to 30.0 ps at SS and 10.8 to
+20.6 ps at FF, and hold repair drives 73 of a partition's 592 SRAM input pins
+from a hold buffer.
 
 Clock gates are integrated clock-gating cells behind the ``clock_gate``
 wrapper, with the test enable tied to ``scan_en`` so that every gated flop
@@ -530,25 +597,45 @@ Scan uses full-scan chains of at most 1,000 flops. Every chain is fixed with
 at least 10% spare, so it holds at most 900 flops when its count is set, and
 a domain with F flops gets ceil(F / 900) chains. Chains are kept apart by
 clock domain, so the core and ring flops of each level are on separate
-chains. The flops are swapped for scan flops after the floorplan and stitched
-by location after a first global placement.
+chains, and the ring chain is the last of each level. The flops are swapped
+for scan flops after the floorplan and stitched by location after a first
+global placement.
+
+=========== ============ ======== ============== ======== ==========================
+level       clock        flops    F / 900        chains   flops a chain
+=========== ============ ======== ============== ======== ==========================
+partition   ``clk``      8,373    9.30           10       nine of 838 and one of 831
+partition   ``ring_clk`` 559      0.62           1        559
+top         ``clk``      9,764    10.85          11       ten of 888 and one of 884
+top         ``ring_clk`` 238      0.26           1        238
+=========== ============ ======== ============== ======== ==========================
+
+``fbb_pkg::PART_SCAN_CHAINS`` is therefore 11 and ``TOP_SCAN_CHAINS`` is 12,
+and the top has 12 + 8 x 11 = 100 chains. The longest chains, of 838 flops in
+the partition and 888 in the top, leave 16% and 11% of the 1,000-flop limit
+spare. The flop counts are those of the netlists at E = 15, and the chain
+lengths those of the layouts built at commit 0138822.
 
 The partition declares ``scan_en``, ``scan_in`` and ``scan_out`` of
 ``fbb_pkg::PART_SCAN_CHAINS`` bits in its RTL, with ``scan_out`` tied to zero
-until insertion. At the top, bits ``TOP_SCAN_CHAINS + 8p + i`` of
-``scan_in`` and ``scan_out`` connect to chain i of ``u_bank_<p>``, and bits
-0 to ``TOP_SCAN_CHAINS - 1`` are the top's own chains. All scan pins are on
-the south edge. The chain counts in ``fbb_pkg`` are starting values, and the
-final counts are set after the first synthesis as described under "Sizing".
+until insertion. At the top, bits
+``TOP_SCAN_CHAINS + PART_SCAN_CHAINS * p + i`` of ``scan_in`` and
+``scan_out`` connect to chain i of ``u_bank_<p>``, and bits 0 to
+``TOP_SCAN_CHAINS - 1`` are the top's own chains. All scan pins are on the
+south edge.
 
 Floorplan
 ---------
 
+The sizes below are derived from the layout settings and agree with the
+layouts built at commit 0138822.
+
 Top
 ~~~
 
-The top outline is about 660 x 320 um, wide from west to east, and is fixed
-at RTL freeze. The partitions stand in four columns and two rows with the
+The top's die is 659.988 x 319.680 um, wide from west to east, and is fixed
+at RTL freeze. Its area of 210,985 um2 is within the specification's
+211,000 um2. The partitions stand in four columns and two rows with the
 spine between the rows. Column c holds ``u_bank_<c>`` in the south row, placed
 R0, and ``u_bank_<7-c>`` in the north row, placed MX, so that every
 partition's pin edge faces the spine.
@@ -562,42 +649,73 @@ east band        egress queues, merge, base adders, east output registers and sk
 south edge       ring and scan pins, and the ring entry and exit of the top node
 ================ ====================================================================================
 
-========================== ================================================ ==================
-quantity                   derivation                                       result
-========================== ================================================ ==================
-width                      40 + 4 x 135 + 3 x 12 + 30                       646 um of 660 um
-height                     2 x 135 + 30                                     300 um of 320 um
-aspect ratio               660 / 320                                        2.06
-partition share of area    8 x 135 x 135 / (660 x 320)                      69%
-west edge pins             2 + 16 + 16 + 512 on 320 um                      546, 0.59 um a pin
-east edge pins             8 + 8 + 256 on 320 um                            272, 1.2 um a pin
-south edge pins            2 + 2 x 43 + 1 + 2 x 74 on 660 um                237, 2.8 um a pin
-spine, worst cut           6 x 72 + 2 x 36 signal wires                     504 wires
-spine, tracks              30 um of M4 (48 nm) and M6 (64 nm)               625 + 468 = 1,093
-========================== ================================================ ==================
+The settings give the least widths of the bands (west 40 um, east 30 um)
+and of the spine (30 um), and the widest channel between columns (12 um).
+The columns stand a whole number of sites and M5 tracks apart, so that every
+partition's pins fall on their tracks, and the width that they leave goes
+half to each band. The north row is flush with the top of the core, and the south row lies
+a whole number of row pairs below the spine.
 
-The 14 um left in the width is margin at the west and east ends, and the
-20 um left in the height holds the ring and scan routing along the south edge. The channels
-between columns are plain channels of at most 12 um. The spine, its stations
-and the bands are not capped.
+========================== ==================================================== ==============================
+quantity                   derivation                                           result
+========================== ==================================================== ==============================
+die                        12,182 sites of 0.054 um and 1,176 rows of 0.27 um,  659.988 x 319.680 um
+                           with a 1.08 um margin on each side
+core                       657.828 x 317.520 um                                 208,874 um2
+column pitch               341 x 0.432 um, the least common multiple of the     147.312 um
+                           0.054 um site and the 0.048 um M5 track, the most
+                           within 135.486 + 12
+channels                   147.312 - 135.486                                    11.826 um
+columns                    4 x 135.486 + 3 x 11.826                             577.422 um
+bands                      657.828 - 577.422 - 40 - 30 = 10.406, half to each    west 45.2 um, east 35.2 um
+spine                      30 um rounded up to the row pairs of the south row   30.24 um
+south strip                317.52 - 2 x 135.54 - 30.24                          16.20 um
+aspect ratio               659.988 / 319.680                                    2.06
+partition share of area    8 x 18,364 / 210,985                                 70%
+utilization                top cells, partitions and taps over the core         74.4% placed, 75% routed
+halo                       rows cut around each partition                       2.16 um
+taps                       in every row                                         every 25 um, 13,582 cells
+west edge pins             2 + 16 + 16 + 512 on 317.5 um of M4                   546, 0.58 um a pin
+east edge pins             8 + 8 + 256 on 317.5 um of M4                         272, 1.17 um a pin
+south edge pins            2 + 2 x 43 + 1 + 2 x 100 on 660 um of M5              289, 2.3 um a pin
+spine, worst cut           6 x 72 + 2 x 36 signal wires                         504 wires
+spine, tracks              30.24 um of M4 (48 nm) and M6 (64 nm)                630 + 472 = 1,102
+========================== ==================================================== ==============================
+
+The 16.2 um strip below the south row holds the ring and scan routing along
+the south edge. The 2.16 um halos leave 7.5 um of rows in each channel,
+25.9 um in the spine, 43.0 um in the west band and 33.0 um in the east band.
+The spine, its stations and the bands are not capped.
+
+The west and east lanes are spread over the core's height from south to
+north, one lane to an equal share. On the south edge, the ring ports,
+``scan_en`` and the top's ring chain take the west 6% (39.6 um), which is
+91 pins at 0.42 um. The 44 scan pins of the two partitions of a column stand
+below that column. The top's 11 core chains are each stitched from a band of
+the die, ordered from west to east, and take equal shares of the rest of the
+edge in the same order. The north edge has no pins.
 
 The worst cut through the spine is between columns 2 and 3. The egress buses
 of the six partitions west of it (72 wires each, credits included) and the
 ingress buses of the two partitions of column 3 (36 wires each) cross it.
-These 504 wires use less than half of the 1,093 horizontal tracks of M4 and
-M6 over the spine's 30 um, and M6 over the partitions adds more.
+These 504 wires use less than half of the 1,102 horizontal tracks of M4 and
+M6 over the spine's 30.24 um, and M6 over the partitions adds more.
 
-The top routes signals on M1 to M7, and only on M6 and M7 over the
-partitions. M8 and M9 carry power from the bumps. The ingress slot buses run
-point to point from the west crossbar to the stations on M6 and M7.
+The top routes signals on M2 to M7 and its clocks on M4 to M7, and only M6
+and M7 cross the partitions. M8 and M9 carry only the supply, as described
+under "Power grid". The ingress slot buses run point to point from the west
+crossbar to the stations on M6 and M7.
 
 Partition
 ~~~~~~~~~
 
-The partition outline is about 135 x 135 um at 62% starting utilization. In
-the partition's own orientation the spine edge is north, and every signal pin
-is on that edge, ingress on the west half, egress on the east half and the
-clock at the middle.
+The partition's die is 135.486 x 135.540 um, and its area of 18,364 um2 is
+within the specification's 18,400 um2. In the partition's own orientation the
+spine edge is north, and every signal pin is on that edge. From west to east
+the edge holds the ring inputs, the scan inputs, ingress and control, the
+clock at the middle, egress and status, the scan outputs and the ring
+outputs, so ingress is on the west half and egress on the east half. Every
+pin keeps 0.072 um clear of the M5 supply straps.
 
 A strip of about 15 um along the pin edge holds the port registers, the input
 FIFO, the steering, the emitters and egress stage, the ring node and the
@@ -611,32 +729,105 @@ west to east the order is logic 0, SRAMs 0, SRAMs 1, logic 1, logic 2, SRAMs
 2, SRAMs 3, logic 3, and every pin edge faces logic. The SRAMs are not rotated,
 so their M4 pins keep horizontal access.
 
-========================== ================================================ ==================
+The core is the larger of two sizes. The cells of the netlist at E = 15 with
+the area that the scan swap adds, and the SRAMs, need a square of 132.5 um at
+62% utilization. The column of pin strip, queue band and two stacked SRAMs
+with their halos needs 133.32 um, which sets the core.
+
+========================== ================================================ ==============================
 quantity                   derivation                                       result
-========================== ================================================ ==================
-outline area               135 x 135                                        18,225 um2
+========================== ================================================ ==============================
+cells at 62%               (4,621 + 651 + 5,618) / 0.62                     17,564 um2, 132.5 um square
+SRAM column                15 + 30 + 2 x 42 + 2.16 + 2 x 1.08               133.32 um
+core                       2,469 sites and 494 rows                         133.326 x 133.380 um, 17,783 um2
+die                        core and a 1.08 um margin on each side           135.486 x 135.540 um, 18,364 um2
+starting utilization       (4,621 + 651 + 5,618) / 17,783                   61.2%
+utilization                placed, after the clock tree, routed             62.7%, 64%, 65%
 SRAM                       16.72 x 42                                       702.24 um2
-SRAM area                  8 x 702.24                                       5,618 um2, 31%
-height                     15 + 30 + 2 x 42                                 129 um of 135 um
-slice width                135 / 4                                          33.75 um
-logic column width         33.75 - 16.72                                    17.03 um
-SRAM columns               4 x 16.72                                        66.88 um
-cell area at 62%           0.62 x (18,225 - 5,618)                          7,816 um2
-signal pins                2 + 1 + 1 + 2 x 43 + 17 + 36 + 72 + 4 + 2        221 on 135 um
-========================== ================================================ ==================
+SRAM area                  8 x 702.24                                       5,618 um2, 32% of the core
+slice width                133.326 / 4                                      33.33 um
+logic column width         33.33 - 16.72 - 0.54 / 2                         16.34 um
+SRAM pair                  2 x 16.72 + 0.54                                 33.98 um
+halo and stack gap         around each SRAM, and between stacked SRAMs      1.08 um and 2.16 um
+hold buffer room           soft blockage on each SRAM's pin edge            5 um wide
+taps                       in every row                                     every 25 um, 2,884 cells
+signal pins                4 + 2 x 43 + 23 + 36 + 72 + 4 + 2                227 on 135.5 um, 0.60 um a pin
+========================== ================================================ ==============================
 
-The 6 um left in the height sits along the south edge. The queue and the
-pending buffer sit above the SRAM column rather than beside it, because at
-E = 20 the logic column would otherwise need about 1,000 um2 of cells in
-15 x 90 um, which is 74% before buffers and taps, while the pin strip stayed
-nearly empty.
+The four clock and reset pins, the 86 ring pins, the 23 scan pins (enable and
+11 chains in and out), ingress, egress, control and status make up the
+227 signal pins. The 0.06 um that the 494 rows leave above the SRAM column is
+rounding to row pairs. The queue and the pending buffer sit above the SRAM
+column rather than beside it, because at E = 20 the logic column would
+otherwise need about 1,000 um2 of cells in 15 x 90 um, which is 74% before
+buffers and taps, while the pin strip stayed nearly empty.
 
-The cell area of 7,816 um2 is what the planned outline takes at 62%. The
-outline is fixed from the cell area of the second synthesis with scan flops,
-as described under "Sizing".
+The partition routes signals on M2 to M5 and its clock on M4 and M5. Its
+supply pins are M5 straps, which the top meets from M6.
 
-The partition routes on M1 to M5 only. Its power pins are M5 straps, which
-the top meets from M6.
+Power grid
+~~~~~~~~~~
+
+The supply enters on the top's M9 straps, which are the die's supply pins,
+and reaches a partition's cells through the partition's own M5 straps, which
+the top's M6 straps cross. At both levels VDD and VSS each have one strap of
+the given width in every pitch.
+
+=========== ======= ============ =========== ====================================================
+level       layer   width um     pitch um    use
+=========== ======= ============ =========== ====================================================
+top         M1, M2  0.018        0.54        rails of the top's rows
+top         M5      0.12         10.8        upright straps over the top's own rows
+top         M6      0.288        10.8        across the die, joined to each partition's M5 straps
+top         M7      0.544        10.8        across the die
+top         M8      1.8          10.8        across the die
+top         M9      1.8          21.6        across the die, the supply pins
+partition   M1, M2  0.018        0.54        rails
+partition   M5      0.12         5.4         supply pins, VDD and VSS 0.072 um apart
+=========== ======= ============ =========== ====================================================
+
+The top's straps start a quarter pitch from the edge of the core, and the
+partition's first pair 0.3 um from its west edge. The top's rails and M5
+straps stop 2.16 um from each partition. The SRAMs' M4 supply stripes meet
+the partition's M5 straps that cross them. The V6 and V8 arrays of the top
+are cut at a pitch of 0.078 and 0.114 um, because the generated arrays put
+their cuts closer than the rule deck allows.
+
+The top's grid above M6 is sized for its share of the static drop, 1.4% of
+the 0.7 V supply, which is 9.8 mV on each rail. With every M9 strap taken as
+an ideal source, the drop lies below M9. A strap set of coverage f (width
+over pitch), fed every P um by the layer above, drops about
+J rho P^2 / 8f at a current density J. Each partition draws 47.66 mW on
+18,364 um2, which is 3.7 uA/um2 at 0.7 V, and M7 and M8 are taken at
+0.4 ohm a square. The estimate, from the run recorded as "Top grid and
+partition pins", gives these terms:
+
+======== ========= ================================ ========== ================================ ==========
+layer    fed by    earlier grid, P and f            drop       grid now, P and f                drop
+======== ========= ================================ ========== ================================ ==========
+M8       M9        40 um, 1.6 / 40 = 0.040          7.4 mV     21.6 um, 1.8 / 10.8 = 0.167      0.52 mV
+M7       M8        40 um, 0.544 / 21.6 = 0.025      11.8 mV    10.8 um, 0.544 / 10.8 = 0.050    0.43 mV
+======== ========= ================================ ========== ================================ ==========
+
+The two terms fall from 19.2 mV to 0.95 mV, which leaves most of the 9.8 mV
+to M6, M5, the vias and the rails.
+
+The top's drop is not yet closed. With the earlier grid, sign-off read 5.20%
+on VDD and 5.17% on VSS against 1.4%, which the estimate matches once the
+edges of the grid are allowed for. On the grid now, a run that counted only
+the top's own 20.1 mW read 1.60% on VDD (11.2 mV, at a clock buffer in the
+east band) and under 1.4% on VSS. That current flows in the top's rails and
+its M5 straps at a 10.8 um pitch, which the estimate above does not cover.
+M5 and M6 straps at a 5.4 um pitch were tried, left the setup ECO 39 ps
+short and were not kept. The drop with the partitions' power on this grid
+has not been measured. The partition's own drop is 0.42% against its 0.6%
+(run record "Partition clock tree, routing and sign-off").
+
+.. note::
+
+   The widths and pitches of the top's grid above are those of the settings
+   at commit 28c1cbc. They may be refined to close the top's drop, and this
+   subsection then states the final grid and its measured drop.
 
 Budgets
 -------
@@ -663,7 +854,7 @@ Every port delay, at both levels, counts from the mean clock arrival at the
 registers on that port's paths, as if the neighbor shared that insertion. Read
 from the clock pin instead, a 370 ps east output delay would leave
 740.7 - 370 - 22 = 349 ps after the pin's edge, while the port registers are
-clocked about 600 ps after it, and every east output would fail. Counted from
+clocked about 570 ps after it, and every east output would fail. Counted from
 the mean arrival, the east output register has 349 ps for its clock-to-output
 delay and its wire to the pin, and a west input has 740.7 - 300 - 22 = 419 ps
 from the pin to its register, less setup. The port registers of each
@@ -741,20 +932,21 @@ distinct words, are these:
 ============================================================ ==============
 storage                                                      IDs
 ============================================================ ==============
-lane storage ahead of the grant, 16 x (2 skid + 1 head)       48
+lane storage ahead of the grant, 16 x (2 skid + 2 filter)     64
 between grant and FIFO exit, bounded by the credits          16
 sub-bank queue                                               4
 pending-word buffer                                          E
 eviction register                                            1
-total                                                        69 + E
+total                                                        85 + E
 ============================================================ ==============
 
 With IDs spread over the sub-banks, the busiest sub-bank holds its buffer, its
 queue and its share of the IDs in flight. That takes about
 2 x (16 + 4 + 4) + 6 = 54 cycles at E = 16. With every ID in flight aimed at
-distinct words of one sub-bank, the drain takes 2 x (69 + E) + 6 cycles, which
-is 176 at E = 16 and 184 at E = 20. The bound of 200 cycles covers the whole
-range of E.
+distinct words of one sub-bank, the drain takes 2 x (85 + E) + 6 cycles, which
+is 206 at E = 15. The bound of 220 cycles leaves 14 cycles. At E = 20 the
+worst case would be 216 cycles, so a change of E needs the bound derived
+again.
 
 Sweep
 ~~~~~
@@ -821,8 +1013,8 @@ Known risks
    * - The egress credit loop has no spare cycle.
      - The loop is kept at 8 cycles and no register is added to it.
      - ``test=bound``
-   * - A drain of one sub-bank's traffic takes up to 184 cycles.
-     - The drain bound is 200 cycles, which covers 2 x (69 + 20) + 6 at the largest E.
+   * - A drain of one sub-bank's traffic takes up to 206 cycles at E = 15.
+     - The drain bound is 220 cycles, which covers 2 x (85 + 15) + 6. The first derivation counted three IDs a lane and gave 200 cycles.
      - ``test=bound``
    * - One heavy partition beside busy ones is slowed by the round-robin merge.
      - The sweep bound adds the east-lane term and the emitter term.
