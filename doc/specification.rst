@@ -770,64 +770,59 @@ Power grid
 
 The supply enters on the top's M9 straps, which are the die's supply pins,
 and reaches a partition's cells through the partition's own M5 straps, which
-the top's M6 straps cross. At both levels VDD and VSS each have one strap of
-the given width in every pitch.
+the top's M6 straps cross. VDD and VSS each have one strap of the given
+width in every pitch.
 
 =========== ======= ============ =========== ====================================================
 level       layer   width um     pitch um    use
 =========== ======= ============ =========== ====================================================
 top         M1, M2  0.018        0.54        rails of the top's rows
-top         M5      0.12         10.8        upright straps over the top's own rows
+top         M5      0.12         5.4         upright straps over the top's own rows
 top         M6      0.288        10.8        across the die, joined to each partition's M5 straps
+top         M6      0.288        0.72        bands over each partition's middle row and edges
 top         M7      0.544        10.8        across the die
 top         M8      1.8          10.8        across the die
-top         M9      1.8          21.6        across the die, the supply pins
+top         M9      1.8          10.8        across the die, the supply pins
 partition   M1, M2  0.018        0.54        rails
 partition   M5      0.12         5.4         supply pins, VDD and VSS 0.072 um apart
 =========== ======= ============ =========== ====================================================
 
-The top's straps start a quarter pitch from the edge of the core, and the
-partition's first pair 0.3 um from its west edge. The top's rails and M5
-straps stop 2.16 um from each partition. The SRAMs' M4 supply stripes meet
-the partition's M5 straps that cross them. The V6 and V8 arrays of the top
-are cut at a pitch of 0.078 and 0.114 um, because the generated arrays put
-their cuts closer than the rule deck allows.
+The top's M5 straps start a quarter pitch from the edge of the core and its
+regular M6 straps 1.98 um from it. The top's rails and M5 straps stop
+2.16 um from each partition. The SRAMs' M4 supply stripes meet the
+partition's M5 straps that cross them. The V6 and V8 arrays of the top are
+cut at a pitch of 0.078 and 0.114 um, because the generated arrays put their
+cuts closer than the rule deck allows.
 
-The top's grid above M6 is sized for its share of the static drop, 1.4% of
-the 0.7 V supply, which is 9.8 mV on each rail. With every M9 strap taken as
-an ideal source, the drop lies below M9. A strap set of coverage f (width
-over pitch), fed every P um by the layer above, drops about
-J rho P^2 / 8f at a current density J. Each partition draws 47.66 mW on
-18,364 um2, which is 3.7 uA/um2 at 0.7 V, and M7 and M8 are taken at
-0.4 ohm a square. The estimate, from the run recorded as "Top grid and
-partition pins", gives these terms:
+The grid is sized for the top's share of the static drop, 1.4% of the 0.7 V
+supply, which is 9.8 mV on each rail. With every M9 strap taken as an ideal
+source, the drop lies below M9. A strap set of coverage f (width over
+pitch), fed every P um by the layer above, drops about J rho P^2 / 8f at a
+current density J. Each partition draws 47.8 mW on 18,364 um2, which is
+3.7 uA/um2 at 0.7 V, and M7 and M8 are taken at 0.4 ohm a square.
 
 ======== ========= ================================ ========== ================================ ==========
-layer    fed by    earlier grid, P and f            drop       grid now, P and f                drop
+layer    fed by    first grid, P and f              drop       grid now, P and f                drop
 ======== ========= ================================ ========== ================================ ==========
-M8       M9        40 um, 1.6 / 40 = 0.040          7.4 mV     21.6 um, 1.8 / 10.8 = 0.167      0.52 mV
+M8       M9        40 um, 1.6 / 40 = 0.040          7.4 mV     10.8 um, 1.8 / 10.8 = 0.167      0.13 mV
 M7       M8        40 um, 0.544 / 21.6 = 0.025      11.8 mV    10.8 um, 0.544 / 10.8 = 0.050    0.43 mV
 ======== ========= ================================ ========== ================================ ==========
 
-The two terms fall from 19.2 mV to 0.95 mV, which leaves most of the 9.8 mV
-to M6, M5, the vias and the rails.
+That estimate holds for a current drawn evenly over a partition. The static
+IR check of sign-off puts a hardened block's current on the middles of its
+supply pin shapes instead. Each partition strap is one long pin shape with a
+short stub at either end, so more than half of a partition's 68 mA enters the
+top's grid along its middle row and about a fifth along each edge. There the
+two V5 cuts of each strap crossing (5.9 ohms) and the M6 strap between M7
+straps dominate. The M6 bands at the least pitch put several VDD and VSS
+straps within about 1.4 um of each of those rows, and no band strap sits
+0.072 um from a regular strap of the other net. The top's own cells draw up
+to about 10 uA/um2 under the clock tree's leaf buffers, whose current runs
+along the rails to the nearest M5 strap, so the top's M5 pitch is 5.4 um.
 
-The top's drop is not yet closed. With the earlier grid, sign-off read 5.20%
-on VDD and 5.17% on VSS against 1.4%, which the estimate matches once the
-edges of the grid are allowed for. On the grid now, a run that counted only
-the top's own 20.1 mW read 1.60% on VDD (11.2 mV, at a clock buffer in the
-east band) and under 1.4% on VSS. That current flows in the top's rails and
-its M5 straps at a 10.8 um pitch, which the estimate above does not cover.
-M5 and M6 straps at a 5.4 um pitch were tried, left the setup ECO 39 ps
-short and were not kept. The drop with the partitions' power on this grid
-has not been measured. The partition's own drop is 0.42% against its 0.6%
-(run record "Partition clock tree, routing and sign-off").
-
-.. note::
-
-   The widths and pitches of the top's grid above are those of the settings
-   at commit 28c1cbc. They may be refined to close the top's drop, and this
-   subsection then states the final grid and its measured drop.
+The run record "Top grid closed for static IR" measured 1.03% on VDD and
+0.84% on VSS at the top, and the partition's own run reads 0.42%, so each
+rail drops at most 1.45% across the two levels against 2%.
 
 Budgets
 -------
@@ -839,9 +834,9 @@ ingress latency             7 cycles                                            
 egress latency              5 cycles                                                      egress edge table
 setup                       SS, 0.63 V, 100 C, 5% OCV, 22 ps uncertainty
 hold                        SS and FF, 5% OCV, 8 ps uncertainty
-west ports                  300 ps outside the block, ``in_ready`` included               mean clock arrival at the port registers
-east ports                  370 ps outside the block, ``out_ready`` included              mean clock arrival at the port registers
-ring ports                  2.25 ns                                                       mean clock arrival at the port registers
+west ports                  300 ps outside the block, ``in_ready`` included               mean clock arrival at the level's registers
+east ports                  370 ps outside the block, ``out_ready`` included              mean clock arrival at the level's registers
+ring ports                  2.25 ns                                                       mean clock arrival at the level's registers
 partition core ports        444 ps outside and 296 ps inside                              60% top and 40% partition of 740.7 ps
 partition ring ports        3.0 ns outside and 2.0 ns inside                              60% top and 40% partition of 5 ns
 inter-partition hold        fixed on the top's side                                       flat extracted timing at SS and FF
@@ -850,16 +845,18 @@ hold buffers                under 7% of cell area at each level
 threshold voltage           SLVT at most 32% of cells, LVT free
 =========================== ============================================================= ==========================================
 
-Every port delay, at both levels, counts from the mean clock arrival at the
-registers on that port's paths, as if the neighbor shared that insertion. Read
-from the clock pin instead, a 370 ps east output delay would leave
+Every port delay, at both levels, counts from the mean clock arrival over
+all rising-edge registers of its clock at that level, SRAMs, partitions and
+clock gates left out, as if the neighbor shared that insertion. Read from the
+clock pin instead, a 370 ps east output delay would leave
 740.7 - 370 - 22 = 349 ps after the pin's edge, while the port registers are
 clocked about 570 ps after it, and every east output would fail. Counted from
 the mean arrival, the east output register has 349 ps for its clock-to-output
-delay and its wire to the pin, and a west input has 740.7 - 300 - 22 = 419 ps
-from the pin to its register, less setup. The port registers of each
-interface are clocked within 30 ps of their mean, so no register departs from
-the reference by more than that.
+delay and its wire to the pin, less its own distance from the mean, and a west
+input has 740.7 - 300 - 22 = 419 ps from the pin to its register, less setup.
+The port registers of each interface are clocked within 30 ps of their own
+mean at every corner. The hand-off constraints name one register whose
+arrival stands for the mean at every corner.
 
 The partition's ports are registered on both sides. The cycle between a spine
 station and a partition port register is split 60% to the top and 40% to the

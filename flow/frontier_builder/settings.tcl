@@ -39,17 +39,26 @@ set grid_pin_layer M9
 set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap_width 0.12
-set m5_strap_pitch 10.8
+set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_pitch 10.8
+set m6_strap_offset 1.98
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set m8_strap_width 1.8
 set m8_strap_pitch 10.8
 set m9_strap_width 1.8
-set m9_strap_pitch 21.6
+set m9_strap_pitch 10.8
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
+
+# sign-off's static IR puts each partition's current at the middles of its
+# supply pin shapes, so the middle row and both edges of every partition get
+# a band of M6 straps at the least pitch, on the phase of the M6 straps
+set m6_band_pitch 0.36
+set m6_band_middle_straps 8
+set m6_band_edge_straps 4
+set m6_band_edge_clearance 0.5
 
 # scan
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
