@@ -66,7 +66,7 @@ set clock_tree_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 35
 set sram_clock_pin clk
 set sram_clock_buffer BUFx4_ASAP7_75t_L
-set sram_clock_lead 30
+set sram_clock_lead 24
 set sram_clock_reach 60.0
 set sram_clock_window 80
 
