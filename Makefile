@@ -151,7 +151,7 @@ $(PART_FINAL)/final.sha: flow/final.tcl $(PART_FLOW) FORCE
 	$(hash_inputs)
 $(PART_FINAL)/gds.sha: scripts/def_to_gds.py Makefile FORCE
 	$(hash_inputs)
-$(PART_FINAL)/timing.sha: flow/route_timing.tcl flow/clock_report.tcl flow/cell_report.tcl $(PART_FLOW) FORCE
+$(PART_FINAL)/timing.sha: flow/route_timing.tcl flow/extraction.tcl flow/clock_report.tcl flow/cell_report.tcl $(PART_FLOW) FORCE
 	$(hash_inputs)
 
 $(PART)/9_cts.odb: $(PART)/9_cts.sha $(PART)/7_detail_place.odb
@@ -195,7 +195,7 @@ views-partition: $(VIEWS)/bank_partition.lef $(foreach corner,$(VIEW_CORNERS),$(
 
 $(VIEWS)/abstract.sha: flow/abstract.tcl Makefile FORCE
 	$(hash_inputs)
-$(VIEWS)/timing_model.sha: flow/timing_model.tcl flow/clock_report.tcl $(PART_FLOW) FORCE
+$(VIEWS)/timing_model.sha: flow/timing_model.tcl flow/extraction.tcl flow/clock_report.tcl $(PART_FLOW) FORCE
 	$(hash_inputs)
 
 $(VIEWS)/bank_partition.lef: $(VIEWS)/abstract.sha $(VIEW_SOURCE)
@@ -308,13 +308,13 @@ $(TOP)/11_global_route.sha: flow/global_route.tcl flow/cell_report.tcl $(TOP_COR
 	$(hash_inputs)
 $(TOP)/12_detail_route.sha: flow/detail_route.tcl $(TOP_FLOW) FORCE
 	$(hash_inputs)
-$(TOP)/13_eco.sha: flow/eco.tcl $(TOP_CORNERS_FLOW) FORCE
+$(TOP)/13_eco.sha: flow/eco.tcl flow/extraction.tcl $(TOP_CORNERS_FLOW) FORCE
 	$(hash_inputs)
 $(TOP_FINAL)/final.sha: flow/final.tcl $(TOP_FLOW) FORCE
 	$(hash_inputs)
 $(TOP_FINAL)/gds.sha: scripts/def_to_gds.py $(PART_FINAL)/final.gds Makefile FORCE
 	$(hash_inputs)
-$(TOP_FINAL)/timing.sha: flow/route_timing.tcl flow/frontier_builder/partition_clocks.tcl flow/clock_report.tcl \
+$(TOP_FINAL)/timing.sha: flow/route_timing.tcl flow/extraction.tcl flow/frontier_builder/partition_clocks.tcl flow/clock_report.tcl \
   flow/cell_report.tcl $(TOP_FLOW) $(VIEWS)/bank_partition_FF.lib FORCE
 	$(hash_inputs)
 

@@ -44,7 +44,7 @@ $(HANDOFF)/frontier_builder.lef: $(TOP_FINAL)/final.odb flow/abstract.tcl
 	mkdir -p $(HANDOFF)
 	INPUT=$(TOP_FINAL)/final.odb OUTPUT=$@ $(call run_stage,flow/abstract.tcl,$(HANDOFF)/abstract.log)
 
-$(HANDOFF)/frontier_builder_%.lib: $(TOP_FINAL)/final.odb flow/timing_model.tcl
+$(HANDOFF)/frontier_builder_%.lib: $(TOP_FINAL)/final.odb flow/timing_model.tcl flow/extraction.tcl
 	mkdir -p $(HANDOFF)
 	LEVEL=frontier_builder CORNER=$* CORNER_LIB_FILES="$(TOP_VIEW_LIBS_$*)" INPUT=$(TOP_FINAL)/final.odb OUTPUT=$@ \
 	  LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" \
@@ -82,3 +82,11 @@ $(HANDOFF)/sdc/bank_partition.%.sdc: constraints/bank_partition.%.sdc scripts/ha
 $(HANDOFF)/sdc/frontier_builder.%.sdc: constraints/frontier_builder.%.sdc scripts/handoff_sdc.tcl $(TOP_FINAL)/final.odb \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frontier_builder_$(corner).lib)
 	$(call handoff_sdc,frontier_builder,$*,$(TOP_SDC_ENV))
+
+# picture of the routed top from its merged GDS, M2 to M5, for the README
+.PHONY: picture-routed
+picture-routed: $(TOP_FINAL)/routed.png
+
+$(TOP_FINAL)/routed.png: $(TOP_FINAL)/final.gds scripts/gds_picture.py
+	LAYERS="20 30 40 50" INPUT=$(TOP_FINAL)/final.gds LAYER_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyp OUTPUT=$@ \
+	  klayout -zz -r scripts/gds_picture.py

@@ -35,7 +35,7 @@ if {[info exists ::env(ECO_SWAPS)]} {
   write_verilog $build/$stage.v
 } else {
   # parasitics of the routed wires at both corners
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  source flow/extraction.tcl
   write_spef $build/$stage.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $build/$stage.spef

@@ -8,7 +8,7 @@ foreach library $::env(CORNER_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(INPUT)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source flow/extraction.tcl
 write_spef $build/$stage.spef
 read_spef $build/$stage.spef
 

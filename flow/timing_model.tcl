@@ -11,7 +11,7 @@ read_db $::env(INPUT)
 
 # wires of the routed level at this corner
 set parasitics $views/$level.$::env(CORNER).spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source flow/extraction.tcl
 write_spef $parasitics
 read_spef $parasitics
 
