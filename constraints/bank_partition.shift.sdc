@@ -24,7 +24,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# port budgets count from the mean clock arrival at the port registers
+# port budgets count from the mean clock arrival over the partition's registers
+# of each clock
 source /opt/signoff/sdc.tcl
 
 # scan chains, each on one clock; the last chain holds the ring clock's flops

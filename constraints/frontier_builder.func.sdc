@@ -24,8 +24,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# port budgets count from the mean clock arrival at the port registers, so a
-# neighbour is taken to share this insertion delay
+# port budgets count from the mean clock arrival over the top's own registers
+# of each clock, so a neighbour is taken to share that insertion
 source /opt/signoff/sdc.tcl
 
 # scan chains, each on one clock: the top's own chains come first, then those
