@@ -3,6 +3,9 @@
 
 .PHONY: signoff signoff-summary
 
+# a release run passes --release, which bars any open item
+SIGNOFF_FLAGS ?=
+
 SIGNOFF_STEPS := $(BUILD)/signoff/steps
 SIGNOFF_BUILDS := final-partition views-partition final-top
 SIGNOFF_LEVELS := bank_partition frontier_builder
@@ -23,7 +26,7 @@ signoff:
 	done
 
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level.full > $(SIGNOFF_STEPS)/$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level.full > $(SIGNOFF_STEPS)/$$level.log 2>&1; \
 	  echo $$? > $(SIGNOFF_STEPS)/$$level.exit; \
 	  echo "$$level: $$(tail -n 1 $(SIGNOFF_STEPS)/$$level.log)"; \
 	done
