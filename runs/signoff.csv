@@ -2,19 +2,19 @@ name,figure,value
 bank_partition,bench_cycles,7505
 bank_partition,bench_ingress_ids_per_cycle,16
 bank_partition,bench_ingress_random_ids_per_cycle,11.37
-bank_partition,cell_area_um2,5802.49
+bank_partition,cell_area_um2,5827.1
 bank_partition,core_area_um2,17783
 bank_partition,die_area_um2,18363.8
 bank_partition,excepted_endpoints,2052
 bank_partition,exceptions,6
-bank_partition,hold_slack_ns,0.005465
+bank_partition,hold_slack_ns,0.005055
 bank_partition,max_delays_ns,0.7407
 bank_partition,period_ns,0.7407
-bank_partition,power_mw,47.6585
-bank_partition,setup_slack_ns,0.03108
+bank_partition,power_mw,47.8047
+bank_partition,setup_slack_ns,0.027247
 bank_partition,synth_cells,31090
 bank_partition,timed_endpoints,37380
-bank_partition,wire_length_um,234806
+bank_partition,wire_length_um,239806
 frontier_builder,bench_cycles,7505
 frontier_builder,bench_ingress_ids_per_cycle,16
 frontier_builder,bench_ingress_random_ids_per_cycle,11.37
