@@ -137,6 +137,13 @@ PART_GDS_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v
 
 cts-partition: $(PART)/10_cts_repair.odb
 route-partition: $(PART)/12_detail_route.odb
+# Parasitics of a routed level for the flow's own timing come from its DEF
+# and the open extractor that sign-off uses, which reads about 6% more
+# capacitance on the top's long wires than the router's own extraction.
+# $(call extract,DEF,LEF_FILES,SPEF)
+extract = DEF=$(1) LEF_FILES="$(2)" OUTPUT=$(3) openroad -no_init -no_splash -exit -threads $(THREADS) \
+  scripts/extract.tcl > $(basename $(3)).extract.log 2>&1
+
 final-partition: $(PART_FINAL)/final.gds $(PART_FINAL)/timing_SS.rpt $(PART_FINAL)/timing_FF.rpt
 
 $(PART)/9_cts.sha: flow/cts.tcl flow/clock_report.tcl $(PART_FLOW) FORCE
@@ -151,7 +158,7 @@ $(PART_FINAL)/final.sha: flow/final.tcl $(PART_FLOW) FORCE
 	$(hash_inputs)
 $(PART_FINAL)/gds.sha: scripts/def_to_gds.py Makefile FORCE
 	$(hash_inputs)
-$(PART_FINAL)/timing.sha: flow/route_timing.tcl flow/extraction.tcl flow/clock_report.tcl flow/cell_report.tcl $(PART_FLOW) FORCE
+$(PART_FINAL)/timing.sha: flow/route_timing.tcl flow/clock_report.tcl flow/cell_report.tcl $(PART_FLOW) FORCE
 	$(hash_inputs)
 
 $(PART)/9_cts.odb: $(PART)/9_cts.sha $(PART)/7_detail_place.odb
@@ -175,8 +182,12 @@ $(PART_FINAL)/final.gds: $(PART_FINAL)/gds.sha $(PART_FINAL)/final.odb
 	DEF=$(PART_FINAL)/final.def OUTPUT=$@ GDS_FILES="$(PART_GDS_FILES)" ABSTRACT_CELLS=fakeram_256x64 \
 	  klayout -zz -r scripts/def_to_gds.py > $(PART_FINAL)/gds.log 2>&1
 
-$(PART_FINAL)/timing_%.rpt: $(PART_FINAL)/timing.sha $(PART_FINAL)/final.odb
-	LEVEL=bank_partition STAGE=timing_$* INPUT=$(PART_FINAL)/final.odb CORNER_LIB_FILES="$(subst _SS_,_$*_,$(SLOW_LIB_FILES))" \
+$(PART_FINAL)/final.spef: $(PART_FINAL)/final.odb scripts/extract.tcl
+	$(call extract,$(PART_FINAL)/final.def,$(LEF_FILES),$@)
+
+$(PART_FINAL)/timing_%.rpt: $(PART_FINAL)/timing.sha $(PART_FINAL)/final.odb $(PART_FINAL)/final.spef
+	LEVEL=bank_partition STAGE=timing_$* INPUT=$(PART_FINAL)/final.odb PARASITICS=$(PART_FINAL)/final.spef \
+	  CORNER_LIB_FILES="$(subst _SS_,_$*_,$(SLOW_LIB_FILES))" \
 	  $(call run_stage,flow/route_timing.tcl,$(PART_FINAL)/timing_$*.log)
 
 signoff-partition: final-partition
@@ -195,13 +206,14 @@ views-partition: $(VIEWS)/bank_partition.lef $(foreach corner,$(VIEW_CORNERS),$(
 
 $(VIEWS)/abstract.sha: flow/abstract.tcl Makefile FORCE
 	$(hash_inputs)
-$(VIEWS)/timing_model.sha: flow/timing_model.tcl flow/extraction.tcl flow/clock_report.tcl $(PART_FLOW) FORCE
+$(VIEWS)/timing_model.sha: flow/timing_model.tcl flow/clock_report.tcl $(PART_FLOW) FORCE
 	$(hash_inputs)
 
 $(VIEWS)/bank_partition.lef: $(VIEWS)/abstract.sha $(VIEW_SOURCE)
 	INPUT=$(VIEW_SOURCE) OUTPUT=$@ $(call run_stage,flow/abstract.tcl,$(VIEWS)/abstract.log)
-$(VIEWS)/bank_partition_%.lib: $(VIEWS)/timing_model.sha $(VIEW_SOURCE)
+$(VIEWS)/bank_partition_%.lib: $(VIEWS)/timing_model.sha $(VIEW_SOURCE) $(PART_FINAL)/final.spef
 	LEVEL=bank_partition CORNER=$* CORNER_LIB_FILES="$(CORNER_LIB_FILES_$*)" INPUT=$(VIEW_SOURCE) OUTPUT=$@ \
+	  PARASITICS=$(PART_FINAL)/final.spef \
 	  $(call run_stage,flow/timing_model.tcl,$(VIEWS)/timing_model_$*.log)
 
 # top layout, one database a stage, with the partition by its views
@@ -308,13 +320,13 @@ $(TOP)/11_global_route.sha: flow/global_route.tcl flow/cell_report.tcl $(TOP_COR
 	$(hash_inputs)
 $(TOP)/12_detail_route.sha: flow/detail_route.tcl $(TOP_FLOW) FORCE
 	$(hash_inputs)
-$(TOP)/13_eco.sha: flow/eco.tcl flow/extraction.tcl $(TOP_CORNERS_FLOW) FORCE
+$(TOP)/13_eco.sha: flow/eco.tcl $(TOP_CORNERS_FLOW) FORCE
 	$(hash_inputs)
 $(TOP_FINAL)/final.sha: flow/final.tcl $(TOP_FLOW) FORCE
 	$(hash_inputs)
 $(TOP_FINAL)/gds.sha: scripts/def_to_gds.py $(PART_FINAL)/final.gds Makefile FORCE
 	$(hash_inputs)
-$(TOP_FINAL)/timing.sha: flow/route_timing.tcl flow/extraction.tcl flow/frontier_builder/partition_clocks.tcl flow/clock_report.tcl \
+$(TOP_FINAL)/timing.sha: flow/route_timing.tcl flow/frontier_builder/partition_clocks.tcl flow/clock_report.tcl \
   flow/cell_report.tcl $(TOP_FLOW) $(VIEWS)/bank_partition_FF.lib FORCE
 	$(hash_inputs)
 
@@ -332,8 +344,10 @@ $(TOP)/12_detail_route.odb: $(TOP)/12_detail_route.sha $(TOP)/11_global_route.od
 	  $(call run_stage,flow/detail_route.tcl,$(TOP)/12_detail_route.log)
 # the ECO chooses its swaps on extracted wires in one session, and applies
 # them to the routed database in a second
-$(TOP)/13_eco.odb: $(TOP)/13_eco.sha $(TOP)/12_detail_route.odb
-	$(TOP_STAGE_ENV) $(TOP_SLVT_ENV) INPUT=$(TOP)/12_detail_route.odb \
+$(TOP)/12_detail_route.spef: $(TOP)/12_detail_route.odb scripts/extract.tcl
+	$(call extract,$(TOP)/12_detail_route.def,$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef,$@)
+$(TOP)/13_eco.odb: $(TOP)/13_eco.sha $(TOP)/12_detail_route.odb $(TOP)/12_detail_route.spef
+	$(TOP_STAGE_ENV) $(TOP_SLVT_ENV) INPUT=$(TOP)/12_detail_route.odb PARASITICS=$(TOP)/12_detail_route.spef \
 	  $(call run_stage,flow/eco.tcl,$(TOP)/13_eco.log)
 	$(TOP_STAGE_ENV) $(TOP_SLVT_ENV) INPUT=$(TOP)/12_detail_route.odb ECO_SWAPS=$(TOP)/13_eco.swaps \
 	  $(call run_stage,flow/eco.tcl,$(TOP)/13_eco_apply.log)
@@ -349,8 +363,11 @@ $(TOP_FINAL)/final.gds: $(TOP_FINAL)/gds.sha $(TOP_FINAL)/final.odb
 	  LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" ABSTRACT_CELLS=fakeram_256x64 \
 	  klayout -zz -r scripts/def_to_gds.py > $(TOP_FINAL)/gds.log 2>&1
 
-$(TOP_FINAL)/timing_%.rpt: $(TOP_FINAL)/timing.sha $(TOP_FINAL)/final.odb
-	$(TOP_STAGE_ENV) INPUT=$(TOP_FINAL)/final.odb \
+$(TOP_FINAL)/final.spef: $(TOP_FINAL)/final.odb scripts/extract.tcl
+	$(call extract,$(TOP_FINAL)/final.def,$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef,$@)
+
+$(TOP_FINAL)/timing_%.rpt: $(TOP_FINAL)/timing.sha $(TOP_FINAL)/final.odb $(TOP_FINAL)/final.spef
+	$(TOP_STAGE_ENV) INPUT=$(TOP_FINAL)/final.odb PARASITICS=$(TOP_FINAL)/final.spef \
 	  CORNER_LIB_FILES="$(CORNER_LIB_FILES_$*) $(subst _SS_,_$*_,$(SLVT_SLOW_LIB_FILES)) $(VIEWS)/bank_partition_$*.lib" \
 	  $(call run_stage,flow/route_timing.tcl,$(TOP_FINAL)/timing_$*.log)
 

@@ -44,9 +44,10 @@ $(HANDOFF)/frontier_builder.lef: $(TOP_FINAL)/final.odb flow/abstract.tcl
 	mkdir -p $(HANDOFF)
 	INPUT=$(TOP_FINAL)/final.odb OUTPUT=$@ $(call run_stage,flow/abstract.tcl,$(HANDOFF)/abstract.log)
 
-$(HANDOFF)/frontier_builder_%.lib: $(TOP_FINAL)/final.odb flow/timing_model.tcl flow/extraction.tcl
+$(HANDOFF)/frontier_builder_%.lib: $(TOP_FINAL)/final.odb $(TOP_FINAL)/final.spef flow/timing_model.tcl
 	mkdir -p $(HANDOFF)
 	LEVEL=frontier_builder CORNER=$* CORNER_LIB_FILES="$(TOP_VIEW_LIBS_$*)" INPUT=$(TOP_FINAL)/final.odb OUTPUT=$@ \
+	  PARASITICS=$(TOP_FINAL)/final.spef \
 	  LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" \
 	  $(call run_stage,flow/timing_model.tcl,$(HANDOFF)/timing_model_$*.log)
 

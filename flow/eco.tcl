@@ -34,9 +34,9 @@ if {[info exists ::env(ECO_SWAPS)]} {
   write_def $build/$stage.def
   write_verilog $build/$stage.v
 } else {
-  # parasitics of the routed wires at both corners
-  source flow/extraction.tcl
-  write_spef $build/$stage.spef
+  # parasitics of the routed wires at both corners, as the open extractor
+  # reads them for sign-off
+  file copy -force $::env(PARASITICS) $build/$stage.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $build/$stage.spef
   }

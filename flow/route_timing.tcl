@@ -8,8 +8,8 @@ foreach library $::env(CORNER_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(INPUT)
-source flow/extraction.tcl
-write_spef $build/$stage.spef
+# wires as the open extractor reads them, which sign-off uses too
+file copy -force $::env(PARASITICS) $build/$stage.spef
 read_spef $build/$stage.spef
 
 # The constraints set the output loads after the parasitics are in, so the

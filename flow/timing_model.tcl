@@ -9,10 +9,9 @@ foreach library $::env(CORNER_LIB_FILES) {
 }
 read_db $::env(INPUT)
 
-# wires of the routed level at this corner
+# wires of the routed level, as the open extractor reads them for sign-off
 set parasitics $views/$level.$::env(CORNER).spef
-source flow/extraction.tcl
-write_spef $parasitics
+file copy -force $::env(PARASITICS) $parasitics
 read_spef $parasitics
 
 # The level above times its own drivers, so the constraints are read without

@@ -1,6 +1,11 @@
-# The technology LEF gives the cut layers no resistance, so extraction alone
-# takes every via as a short. Each cut gets the kit's resistance first, as
-# sign-off's extraction does, or long wires through many vias read fast.
+# Parasitics of a routed level for the flow's own timing, extracted the way
+# sign-off extracts them. The technology LEF gives the cut layers no
+# resistance, so each cut first gets the kit's.
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
 set rc_settings [open $::env(PLATFORM_DIR)/setRC.tcl]
 set cut_layers 0
 foreach line [split [read $rc_settings] "\n"] {
@@ -14,4 +19,6 @@ if {!$cut_layers} {
   error "no via resistance found in $::env(PLATFORM_DIR)/setRC.tcl"
 }
 
+define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUTPUT)
