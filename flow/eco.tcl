@@ -55,8 +55,11 @@ if {[info exists ::env(ECO_SWAPS)]} {
   puts [format "before: setup %.1f ps at SS, hold %.1f ps at FF" $setup_before $hold_before]
 
   # A swap that leaves hold under this floor at either corner is taken back.
-  # Sign-off has read hold at FF 0.6 ps above this extraction.
+  # Where hold already starts under it, the floor is the starting hold, so
+  # that a thin hold path elsewhere does not bar every swap.
   set hold_floor 3.0
+  set floor_fast [expr {min($hold_floor, $hold_before)}]
+  set floor_slow [expr {min($hold_floor, [worst_slack -min -corner slow])}]
 
   # each flavor's next faster twin
   set faster {R L L SL}
@@ -111,10 +114,10 @@ if {[info exists ::env(ECO_SWAPS)]} {
         if {[dict exists $refused $name]} continue
         set from [[$inst getMaster] getName]
         $inst swapMaster [$db findMaster $twin]
-        if {[worst_slack -min -corner fast] < $hold_floor || [worst_slack -min -corner slow] < $hold_floor} {
+        if {[worst_slack -min -corner fast] < $floor_fast || [worst_slack -min -corner slow] < $floor_slow} {
           $inst swapMaster [$db findMaster $from]
           dict set refused $name 1
-          puts "pass $pass: $name stays $from, since hold would fall under $hold_floor ps"
+          puts "pass $pass: $name stays $from, since hold would fall under [format %.1f $floor_fast] ps"
           continue
         }
         lappend changes [list $name $from $twin $endpoint_name $pass]
