@@ -102,6 +102,26 @@ given.
      - not judged
      - not judged
      - not judged
+   * - `Top grid and partition pins`_
+     - 28c1cbc
+     - frontier_builder
+     - ECO, extracted
+     - +3.8
+     - 0.0
+     - +8.8 FF
+     - 0
+     - 0
+     - not read
+   * - `Top grid closed for static IR`_
+     - bc53867
+     - frontier_builder
+     - ECO, extracted
+     - +3.9
+     - 0.0
+     - +7.4 FF
+     - 1 track
+     - 0
+     - not read
 
 .. _Sizing: sizing.rst
 .. _Partition placement: partition-placement-1.rst
@@ -110,3 +130,5 @@ given.
 .. _Top route: top-route-1.rst
 .. _Top ECO and sign-off: top-signoff.rst
 .. _Flat timing: flat-timing-1.rst
+.. _Top grid and partition pins: grid-1.rst
+.. _Top grid closed for static IR: grid-2.rst
