@@ -150,13 +150,14 @@ Clocks and resets
 pin             edge  layer func        shift        note
 =============== ===== ===== =========== ============ ========================================================
 ``clk``         west  M4    740.7 ps    10 ns        core clock, 1.35 GHz in mode ``func``
-``rst_n``       west  M4    none        none         core reset, active low, asynchronous assertion allowed
+``rst_n``       west  M4    none        none         core reset, active low, sampled on ``clk``
 ``ring_clk``    south M5    5 ns        10 ns        register ring, asynchronous to ``clk``
-``ring_rst_n``  south M5    none        none         ring reset, active low
+``ring_rst_n``  south M5    none        none         ring reset, active low, sampled on ``ring_clk``
 =============== ===== ===== =========== ============ ========================================================
 
 Both resets are synchronized inside the block and may be asserted at any
-time, together or alone. The time after a reset before the first transfer is
+time, together or alone. Neither has an asynchronous path, so each reset's
+clock must run while it is low. The time after a reset before the first transfer is
 given in "Tucana-FBB interface", section "Resets". Each reset pin is
 constrained only by a maximum delay of one period of its clock from the pin
 to the first stage of its synchronizer, and it has no hold check.

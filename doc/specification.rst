@@ -487,7 +487,7 @@ skew across the hierarchy                       120 ps      60 ps inside a parti
 skew within a partition                         60 ps       as the limit
 port registers of one interface, about the mean 30 ps       at every corner
 spine station against the facing port registers none        within about 20 ps
-SRAM clock pins against their driving flops     none        about 30 ps earlier
+SRAM clock pins against their driving flops     none        24 ps earlier
 =============================================== =========== ======================================================================
 
 The insertion is set by the trunk and the partition's own tree, and not by
@@ -546,7 +546,7 @@ all ``clk`` sinks across the hierarchy           120 ps      64.3 ps (40.0 at FF
 the eight partition clock pins                   60 ps       3.9 ps                  layouts of commit 0138822
 the top's registers                              60 ps       27.0 ps                 layouts of commit 0138822
 flops within a partition                         60 ps       35.2 ps                 layouts of commit 0138822
-flops and SRAM pins within a partition           60 ps       60.8 ps                 layouts of commit 0138822
+flops and SRAM pins within a partition           60 ps       57.3 ps                 layouts of commit bc53867
 port registers about their mean, partition       30 ps       14.5 ps                 layouts of commit 0138822
 port registers about their mean, top             30 ps       13.8 ps                 layouts of commit 0138822
 spine stations against facing port registers     none        16.7 ps (9.6 at FF)     "Clock arrivals at the partitions"
@@ -556,21 +556,23 @@ Sign-off read 34.6 ps of skew inside the partition and 20.5 ps at its port
 registers in the run recorded as "Partition clock tree, routing and
 sign-off", where the SRAM clock pins, which lead their flops by design,
 widened the spread to 55.9 ps. The top's sign-off read 17.3 ps at its port
-registers (run record "Top sign-off"). With the SRAM pins, the spread in the
-layouts of commit 0138822 is 60.8 ps, just over the 60 ps limit.
+registers (run record "Top sign-off"). With the 30 ps lead of the plan the
+spread reached 60.3 ps, just over the 60 ps limit, so the lead is now 24 ps.
 
 Inside a partition the SRAM clock pins are taken off the tree builder's macro
-tree and hung on the register tree about 30 ps ahead of the flops that drive
-them. The SRAM needs 50 ps of hold on its inputs and the hold uncertainty is
-8 ps. With its clock 30 ps early, the flop's clock-to-output delay and wire
-must cover only 50 + 8 - 30 = 28 ps. This keeps delay chains off most of the
-SRAM's 74 input pins (8 address, 64 data, chip enable and write enable). The
-50 ps comes from the typical-only SRAM model and is an estimate. The offset
-costs the flop-to-SRAM setup paths 30 ps, which they have to spare, and gains
-30 ps on every path from SRAM read data to a flop. In the layouts of commit
-0138822 the SRAM pins lead their flops by 15.6 to 30.0 ps at SS and 10.8 to
-20.6 ps at FF, and hold repair drives 73 of a partition's 592 SRAM input pins
-from a hold buffer.
+tree and hung on the register tree, each behind a buffer of its own, 24 ps
+ahead of the mean arrival at the flops that drive its inputs. The SRAM needs
+50 ps of hold on its inputs and the hold uncertainty is 8 ps. With its clock
+24 ps early, the flop's clock-to-output delay and wire must cover only
+50 + 8 - 24 = 34 ps, which keeps delay chains off most of the SRAM's 74 input
+pins (8 address, 64 data, chip enable and write enable). The 50 ps comes from
+the typical-only SRAM model and is an estimate. The offset costs the
+flop-to-SRAM setup paths 24 ps, which they have to spare, and gains 24 ps on
+every path from SRAM read data to a flop. The plan had 30 ps, with which the
+spread over every ``clk`` sink of the partition, SRAM pins included, reached
+60.3 ps at SS against the 60 ps limit. With 24 ps it is 57.3 ps at SS and
+36.6 ps at FF (``make clock-targets-partition`` on the partition's sign-off
+parasitics at commit bc53867).
 
 Clock gates are integrated clock-gating cells behind the ``clock_gate``
 wrapper, with the test enable tied to ``scan_en`` so that every gated flop
