@@ -66,12 +66,14 @@ $(CELL_MODELS): scripts/cell_models.py
 
 # scan shift through every chain of a layout netlist
 scan-shift-partition: $(CELL_MODELS)
+	mkdir -p $(CHECKS)/bank_partition
 	python3 scripts/scan_shift_bench.py bank_partition $(PART_NETLIST) $(PART)/scan_chains.txt \
 	  $(CHECKS)/bank_partition/scan_shift_tb.sv
 	$(RUN_CHECK) "SCAN SHIFT" 900 $(CHECKS)/bank_partition/scan_shift.log \
 	  $(call simulate,scan_shift_tb,$(CHECKS)/bank_partition/scan_shift_tb.sv $(PART_NETLIST) $(CELL_MODELS) sim/fakeram_256x64.v,$(SIM_CACHE))
 
 scan-shift-top: $(CELL_MODELS)
+	mkdir -p $(CHECKS)/frontier_builder
 	python3 scripts/scan_shift_bench.py frontier_builder $(TOP_NETLIST) $(TOP)/scan_chains.txt \
 	  $(CHECKS)/frontier_builder/scan_shift_tb.sv bank_partition:$(PART_NETLIST):$(PART)/scan_chains.txt
 	$(RUN_CHECK) "SCAN SHIFT" 1800 $(CHECKS)/frontier_builder/scan_shift.log \

@@ -553,12 +553,43 @@ def drain_lanes(base, bank, sub_bank, count=DRAIN_IDS_PER_LANE):
     return lanes
 
 
+# IDs on each lane in the rotation levels of the bound case
+ROTATION_IDS_PER_LANE = 64
+
+
+def rotation_lanes(base, turn, count=ROTATION_IDS_PER_LANE):
+    """Lanes 2k and 2k + 1 carry IDs of partition (k + turn) mod 8, all of one sub-bank.
+
+    Each partition then has two lanes of its own, and over eight turns it
+    meets every pair of lanes. All IDs of a partition go to distinct rows of
+    one sub-bank, so it takes one ID every two cycles, both lanes fill up and
+    the arbiter grants them one at a time. Turns t and t + 4 share a
+    sub-bank and use different rows. The bits are odd, so no ID repeats one
+    of the first level's.
+    """
+    sub_bank = turn % fm.SUB_BANKS
+    lanes = []
+    for lane in range(fm.IN_LANES):
+        bank = (lane // 2 + turn) % fm.BANKS
+        ids = []
+        for index in range(count):
+            row = (turn // fm.SUB_BANKS) * 2 * count + 2 * index + lane % 2
+            bit = (2 * (lane + 3 * index) + 1) % fm.WORD_BITS
+            ids.append(fm.vertex_of(fm.join_offset(bank, sub_bank, row, bit), base))
+        lanes.append(ids)
+    return lanes
+
+
 def case_bound():
     case = Case("bound")
     base = 0x00600000
     ids = [fm.vertex_of(fm.join_offset(6, 3, row, bit), base)
            for row in range(fm.ROWS) for bit in range(0, 64, 8)]
     case.play(Level(WRITE_BASE | CLEAR | START | SWEEP, base, lanes=spread(ids)))
+
+    # every partition meets every pair of lanes
+    for turn in range(fm.BANKS):
+        case.play(Level(START | SWEEP, base, lanes=rotation_lanes(base, turn)))
 
     # the sweep is written while the lanes still offer IDs, with the whole
     # path to one sub-bank full, so the testbench collects the IDs it takes

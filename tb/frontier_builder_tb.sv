@@ -53,6 +53,9 @@ module frontier_builder_tb;
   localparam logic [31:0] ST_DONE = 32'h1 << 8;
   localparam logic [31:0] ST_SNAP_BUSY = 32'h1 << 9;
 
+  // clk cycles from the snapshot write to rst_n falling, swept across the core's capture
+  localparam int SNAPSHOT_RESET_FIRST = -6;
+  localparam int SNAPSHOT_RESET_LAST = 3;
   // cycles of clk allowed from rst_n falling to quiet ports
   localparam int RESET_ENTRY_CYCLES = 8;
   // ring cycles allowed from ring_rst_n falling to a quiet ring exit
@@ -63,6 +66,12 @@ module frontier_builder_tb;
   // also holds up to three taken IDs ahead of its grant (two in the skid
   // buffer and one at the head), so taken counts may differ by four.
   localparam int LANE_SPREAD = 4;
+  // IDs that a west lane holds ahead of its grant, two in the skid buffer and two in the filter
+  localparam int LANE_STORE = 4;
+  // edges after every lane of a group is full before its takes follow the grants
+  localparam int ORDER_SETTLE = 4;
+  // takes of each partition that a rotation level of the bound case must put through the order check
+  localparam int ROTATION_TAKES = 64;
   // With IDs waiting in all eight egress queues the merge serves two queues
   // each time it places IDs, in round-robin order, so each queue is served at
   // every fourth placement. The merge places IDs once in each cycle in which
@@ -447,6 +456,172 @@ module frontier_builder_tb;
   int fair_base [LANES_IN];
   int fair_worst = 0;
 
+  // Round-robin order. Lanes that offer IDs of one partition, and no other
+  // lane with IDs of it, form a group. Once every lane of the group is full,
+  // each grant frees one entry of its lane and the lane takes its next ID a
+  // fixed number of cycles later, the same for every lane. The takes of the
+  // group then follow the grants, so they must go round the group in lane
+  // order, at most two in a cycle.
+  int order_state [PARTITIONS];
+  int order_level [PARTITIONS];
+  bit order_member [PARTITIONS][LANES_IN];
+  int order_from_index [LANES_IN];
+  bit order_full [LANES_IN];
+  longint order_from [PARTITIONS];
+  int order_last [PARTITIONS];
+  int order_count [PARTITIONS];
+
+  function automatic int order_next(input int bank, input int lane);
+    for (int step = 1; step <= LANES_IN; step++)
+      if (order_member[bank][(lane + step) % LANES_IN])
+        return (lane + step) % LANES_IN;
+    return lane;
+  endfunction
+
+  function automatic int order_previous(input int bank, input int lane);
+    for (int step = 1; step <= LANES_IN; step++)
+      if (order_member[bank][(lane + LANES_IN - step) % LANES_IN])
+        return (lane + LANES_IN - step) % LANES_IN;
+    return lane;
+  endfunction
+
+  function automatic void order_report(input int bank);
+    int lanes;
+    lanes = 0;
+    for (int lane = 0; lane < LANES_IN; lane++)
+      lanes += order_member[bank][lane];
+    if (order_count[bank] > 0)
+      $display("level %0d: %0d takes of %0d lanes offering IDs of partition %0d in round-robin order",
+               order_level[bank], order_count[bank], lanes, bank);
+  endfunction
+
+  // ingress closes, and the lanes are no longer full when it opens again
+  function automatic void order_stop();
+    for (int bank = 0; bank < PARTITIONS; bank++) begin
+      if (order_state[bank] != 0)
+        order_report(bank);
+      order_state[bank] = 0;
+    end
+  endfunction
+
+  // The IDs that a lane may still hold from before count with the ones it
+  // has yet to offer, since they also ask for their partition.
+  function automatic void order_arm(input int level);
+    logic [PARTITIONS-1:0] banks [LANES_IN];
+    bit all_kept [LANES_IN];
+    order_stop();
+    for (int bank = 0; bank < PARTITIONS; bank++)
+      order_count[bank] = 0;
+    if (gap_percent != 0 || gap_scheduled)
+      return;
+    for (int lane = 0; lane < LANES_IN; lane++) begin
+      int first;
+      banks[lane] = '0;
+      all_kept[lane] = 1'b1;
+      first = lane_index[lane] > LANE_STORE ? lane_index[lane] - LANE_STORE : 0;
+      for (int index = first; index < lane_total[lane]; index++) begin
+        logic [31:0] offset;
+        offset = lane_queue[lane][index] - lv_core_base[level];
+        if (offset >= PASS)
+          all_kept[lane] = 1'b0;
+        else
+          banks[lane][offset[8:6]] = 1'b1;
+      end
+      order_from_index[lane] = lane_index[lane];
+      order_full[lane] = 1'b0;
+    end
+    for (int bank = 0; bank < PARTITIONS; bank++) begin
+      int members;
+      bit clean;
+      members = 0;
+      clean = 1'b1;
+      for (int lane = 0; lane < LANES_IN; lane++) begin
+        order_member[bank][lane] = all_kept[lane] && banks[lane] == PARTITIONS'(1) << bank
+                                   && lane_index[lane] < lane_total[lane];
+        if (order_member[bank][lane])
+          members++;
+        else if (banks[lane][bank])
+          clean = 1'b0;
+      end
+      if (clean && members >= 2) begin
+        order_state[bank] = 1;
+        order_level[bank] = level;
+        order_last[bank] = -1;
+      end
+    end
+  endfunction
+
+  function automatic void order_step(input longint edge_number, input logic [LANES_IN-1:0] took,
+                                     input logic [LANES_IN-1:0] stalled);
+    for (int bank = 0; bank < PARTITIONS; bank++) begin
+      logic [LANES_IN-1:0] group_took;
+      bit done;
+      if (order_state[bank] == 0)
+        continue;
+      if (!lanes_enabled) begin
+        order_report(bank);
+        order_state[bank] = 0;
+        continue;
+      end
+      group_took = '0;
+      done = 1'b0;
+      for (int lane = 0; lane < LANES_IN; lane++)
+        if (order_member[bank][lane]) begin
+          group_took[lane] = took[lane];
+          if (lane_index[lane] >= lane_total[lane])
+            done = 1'b1;
+        end
+
+      // full lanes, counted only once the lane's stored IDs are all of this group
+      if (order_state[bank] == 1) begin
+        bit all_full;
+        all_full = 1'b1;
+        for (int lane = 0; lane < LANES_IN; lane++)
+          if (order_member[bank][lane]) begin
+            if (stalled[lane] && lane_index[lane] - order_from_index[lane] >= LANE_STORE)
+              order_full[lane] = 1'b1;
+            all_full &= order_full[lane];
+          end
+        if (all_full) begin
+          order_state[bank] = 2;
+          order_from[bank] = edge_number + ORDER_SETTLE;
+        end
+      end
+
+      // takes in lane order, starting after the last lane taken
+      if (order_state[bank] == 2 && edge_number >= order_from[bank] && group_took != '0) begin
+        int lane;
+        if ($countones(group_took) > 2)
+          fail($sformatf("lanes offering IDs of partition %0d: %0d lanes took IDs in one cycle", bank,
+                         $countones(group_took)));
+        // the first takes may start anywhere in the group
+        if (order_last[bank] < 0) begin
+          for (int candidate = LANES_IN - 1; candidate >= 0; candidate--)
+            if (group_took[candidate] && (order_last[bank] < 0 || !group_took[order_previous(bank, candidate)]))
+              order_last[bank] = order_previous(bank, candidate);
+        end
+        lane = order_last[bank];
+        for (int step = 1; step <= LANES_IN; step++) begin
+          int candidate;
+          candidate = (order_last[bank] + step) % LANES_IN;
+          if (group_took[candidate]) begin
+            if (candidate != order_next(bank, lane))
+              fail($sformatf("lanes offering IDs of partition %0d: lane %0d took an ID after lane %0d, not lane %0d",
+                             bank, candidate, lane, order_next(bank, lane)));
+            lane = candidate;
+            order_count[bank]++;
+          end
+        end
+        order_last[bank] = lane;
+      end
+
+      if (done) begin
+        order_report(bank);
+        order_state[bank] = 0;
+      end
+    end
+  endfunction
+
   function automatic bit lane_gap(input int lane, input longint edge_number);
     if (gap_scheduled && ((edge_number + lane) % (3 + lane % 4)) == 0)
       return 1'b1;
@@ -488,8 +663,12 @@ module frontier_builder_tb;
   always @(posedge clk) begin
     longint edge_number;
     int taken_now;
+    logic [LANES_IN-1:0] took;
+    logic [LANES_IN-1:0] stalled;
     edge_number = core_cycle + 1;
     taken_now = 0;
+    took = in_valid & in_ready;
+    stalled = in_valid & ~in_ready;
     for (int lane = 0; lane < LANES_IN; lane++) begin
       if (in_valid[lane] && in_ready[lane]) begin
         sb_take(in_id[32*lane +: 32]);
@@ -520,6 +699,7 @@ module frontier_builder_tb;
       measured_ids += taken_now;
     if (fair_check)
       lanes_check_spread();
+    order_step(edge_number, took, stalled);
   end
 
   // every lane has IDs left, all of one partition, and offers them without gaps
@@ -559,6 +739,7 @@ module frontier_builder_tb;
       fair_base[lane] = 0;
     end
     fair_check = lanes_one_partition(level);
+    order_arm(level);
     lanes_enabled = 1'b1;
   endtask
 
@@ -571,6 +752,7 @@ module frontier_builder_tb;
       lane_total[lane] += lv_lane_count[level][lane];
     end
     fair_check = lanes_one_partition(level);
+    order_arm(level);
     lanes_enabled = 1'b1;
   endtask
 
@@ -879,8 +1061,10 @@ module frontier_builder_tb;
   task automatic note_command(input int code, input real entry_ns);
     command_accept_ns = entry_ns;
     // ingress must be closed once a sweep has reached the core
-    if (code == CMD_SWEEP)
+    if (code == CMD_SWEEP) begin
       ingress_closed_ns = entry_ns + 3 * RING_PERIOD_NS + 8 * period_ns;
+      order_stop();
+    end
   endtask
 
   task automatic perform_command_once(input int code, output bit accepted);
@@ -1035,6 +1219,7 @@ module frontier_builder_tb;
   localparam int COPY_COUNT = 3 + 16 * PARTITIONS;
 
   logic [31:0] copy_values [COPY_COUNT];
+  logic [31:0] copies_read [COPY_COUNT];
   // level whose counters the last check read, or -1 when none has since the last core reset
   int checked_level = -1;
 
@@ -1270,6 +1455,7 @@ module frontier_builder_tb;
   localparam int OP_COUNTERS = 9;
   localparam int OP_COUNTERS_ZERO = 10;
   localparam int OP_COPIES_UNCHANGED = 11;
+  localparam int OP_READ_COPIES = 12;
 
   localparam int OP_OPEN = 1;
   localparam int OP_SWEEP_LEVEL = 2;
@@ -1330,6 +1516,7 @@ module frontier_builder_tb;
       OP_COUNTERS: perform_counters(ring_a);
       OP_COUNTERS_ZERO: perform_counters_zero(ring_text);
       OP_COPIES_UNCHANGED: perform_copies_unchanged(ring_text);
+      OP_READ_COPIES: perform_read_copies(copies_read);
       default: fail("unknown ring operation");
     endcase
     ring_pending = 1'b0;
@@ -1400,6 +1587,10 @@ module frontier_builder_tb;
 
   task automatic expect_copies_unchanged(input string where);
     ring_call(OP_COPIES_UNCHANGED, 0, 0, 0, '0, '0, where);
+  endtask
+
+  task automatic read_copies();
+    ring_call(OP_READ_COPIES, 0, 0, 0, '0, '0, "");
   endtask
 
   task automatic open_level(input int level);
@@ -1649,7 +1840,18 @@ module frontier_builder_tb;
   task automatic test_drain();
     load_case("bound");
     initial_reset();
-    drain_full_path(1);
+    drain_full_path(level_count - 1);
+  endtask
+
+  // each rotation level gives every partition two lanes of its own
+  task automatic rotation_levels();
+    for (int level = 1; level < level_count - 1; level++) begin
+      run_level(level, level == level_count - 2);
+      for (int bank = 0; bank < PARTITIONS; bank++)
+        if (order_count[bank] < ROTATION_TAKES)
+          fail($sformatf("level %0d: only %0d takes of partition %0d were checked for round-robin order", level,
+                         order_count[bank], bank));
+    end
   endtask
 
   task automatic test_bound();
@@ -1681,7 +1883,8 @@ module frontier_builder_tb;
     sb_finish();
     check_counters(0);
 
-    drain_full_path(1);
+    rotation_levels();
+    drain_full_path(level_count - 1);
   endtask
 
   task automatic test_commands();
@@ -1904,6 +2107,75 @@ module frontier_builder_tb;
 
     // level 3: a full level after it
     run_level(3, 1'b1);
+
+    snapshot_reset_sweep();
+  endtask
+
+  // the copies of one node, first to first + count - 1, all equal to the reference or all 0
+  function automatic bit node_copies_match(input logic [31:0] values [COPY_COUNT],
+                                           input logic [31:0] reference [COPY_COUNT], input bit zero,
+                                           input int first, input int count);
+    for (int n = first; n < first + count; n++)
+      if (values[n] !== (zero ? 32'h0 : reference[n]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A core reset that meets a snapshot may lose it or let it finish, and may
+  // load a node's copies again from the last snapshot that the core made.
+  // Each node therefore reads the copies of the snapshot before or the counts
+  // at this write, which after the first reset are 0.
+  task automatic snapshot_reset_sweep();
+    logic [31:0] last [COPY_COUNT];
+    bit counts_reset;
+    bit ack;
+    logic [31:0] value;
+    last = copy_values;
+    counts_reset = 1'b0;
+    for (int shift = SNAPSHOT_RESET_FIRST; shift <= SNAPSHOT_RESET_LAST; shift++) begin
+      int tag;
+      flit_t result;
+      bit lost;
+      real write_ns;
+      string where;
+      ring_issue(1'b1, 0, REG_SNAPSHOT, 32'h1, 1'b0, tag);
+      do begin
+        @(posedge ring_clk);
+        #0.01;
+      end while (!ring_entry_edge.exists(tag));
+
+      // rst_n falls between clk edges, shift cycles from the write
+      write_ns = ring_entry_ns[tag];
+      while ($realtime < write_ns + shift * period_ns)
+        @(posedge clk);
+      core_reset_begin();
+      repeat (RESET_ENTRY_CYCLES + 2) @(posedge clk);
+      core_reset_end();
+      ring_wait(tag, result, lost);
+      poll_status(ST_CORE_RESET | ST_SNAP_BUSY, 0, 100, "core reset around a snapshot");
+
+      read_copies();
+      where = $sformatf("core reset %0d clk cycles from a snapshot write (ack %0b)", shift, result.ack);
+      if (!node_copies_match(copies_read, last, 1'b0, 0, 3)
+          && !node_copies_match(copies_read, last, counts_reset, 0, 3))
+        fail($sformatf("%s: top copies read %0d %0d %0d, the last snapshot copied %0d %0d %0d", where,
+                       copies_read[0], copies_read[1], copies_read[2], last[0], last[1], last[2]));
+      for (int p = 0; p < PARTITIONS; p++)
+        if (!node_copies_match(copies_read, last, 1'b0, 3 + 16 * p, 16)
+            && !node_copies_match(copies_read, last, counts_reset, 3 + 16 * p, 16))
+          fail($sformatf("%s: the copies of u_bank_%0d mix two snapshots or hold counts that no snapshot took", where,
+                         p));
+      $display("%s: top copies %0d %0d %0d", where, copies_read[0], copies_read[1], copies_read[2]);
+      last = copies_read;
+      counts_reset = 1'b1;
+    end
+
+    // the next snapshot copies the counts that the resets cleared
+    write_reg(0, REG_STATUS, ST_REFUSED);
+    ring_access(1'b1, 0, REG_SNAPSHOT, 32'h1, ack, value);
+    if (!ack)
+      fail("snapshot after the core resets was refused");
+    expect_counters_zero("after core resets around a snapshot");
   endtask
 
   task automatic test_ring_reset();

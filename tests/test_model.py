@@ -463,3 +463,35 @@ def test_drain_level_aims_distinct_rows_of_one_sub_bank():
     # the testbench writes the sweep after taking twice what the path holds
     assert len(order) > 4 * (fm.IN_LANES * 4 + 16 + 4 + fm.PENDING_ENTRIES + 1)
     assert level.expected == sorted(vertex for ids in lanes for vertex in ids)
+
+
+# rotation levels of the bound case
+
+def test_rotation_levels_give_each_partition_every_pair_of_lanes():
+    seen = set()
+    pairs = {bank: set() for bank in range(fm.BANKS)}
+    for turn in range(fm.BANKS):
+        lanes = gen_cases.rotation_lanes(0, turn)
+        assert {len(ids) for ids in lanes} == {gen_cases.ROTATION_IDS_PER_LANE}
+        banks_this_turn = set()
+        for pair in range(fm.IN_LANES // 2):
+            words = [fm.split_offset(vertex) for lane in (2 * pair, 2 * pair + 1) for vertex in lanes[lane]]
+            assert len({(bank, sub_bank) for bank, sub_bank, _, _ in words}) == 1
+            bank = words[0][0]
+            # every ID of the partition costs a write-back, so the lanes fill up
+            assert len({row for _, _, row, _ in words}) == len(words)
+            assert all(bit % 2 == 1 for _, _, _, bit in words)
+            pairs[bank].add(pair)
+            banks_this_turn.add(bank)
+            seen.update(lanes[2 * pair] + lanes[2 * pair + 1])
+        assert banks_this_turn == set(range(fm.BANKS))
+    assert len(seen) == fm.BANKS * fm.IN_LANES * gen_cases.ROTATION_IDS_PER_LANE
+    assert all(lanes_met == set(range(fm.IN_LANES // 2)) for lanes_met in pairs.values())
+
+
+def test_bound_case_runs_rotation_levels_between_the_sweep_and_the_drain():
+    case = gen_cases.case_bound()
+    assert len(case.levels) == 2 + fm.BANKS
+    for level in case.levels[1:-1]:
+        assert level.flags == gen_cases.START | gen_cases.SWEEP
+        assert len(level.expected) == fm.IN_LANES * gen_cases.ROTATION_IDS_PER_LANE
