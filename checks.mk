@@ -121,11 +121,15 @@ ir-split:
 FLAT_ROUTED := $(and $(wildcard $(SIGNOFF_TOP)/parasitics/SS.spef),$(wildcard $(SIGNOFF_PART)/parasitics/SS.spef))
 FLAT_TOP_NETLIST := $(if $(FLAT_ROUTED),$(SIGNOFF_TOP)/layout/final.v,$(TOP)/7_detail_place.v)
 FLAT_PART_NETLIST := $(if $(FLAT_ROUTED),$(SIGNOFF_PART)/layout/final.v,$(PART)/7_detail_place.v)
+# Routed, the top's port budgets count from the reference register that its
+# hand-off constraints name. Read flat, the constraints' own mean would take in
+# the partitions' registers, which the top's budgets leave out.
+FLAT_SDC = $(if $(FLAT_ROUTED),$(HANDOFF)/sdc/frontier_builder.func.sdc,constraints/frontier_builder.func.sdc)
 
 flat-timing:
 	status=0; $(foreach corner,SS FF,$(RUN_CHECK) "FLAT TIMING" 3600 $(CHECKS)/flat/flat_timing_$(corner).log \
 	  env CORNER=$(corner) LIB_FILES="$(CORNER_LIB_FILES_$(corner)) $(subst _SS_,_$(corner)_,$(SLVT_SLOW_LIB_FILES))" TOP=frontier_builder BLOCK=bank_partition \
-	  TOP_NETLIST=$(FLAT_TOP_NETLIST) BLOCK_NETLIST=$(FLAT_PART_NETLIST) SDC=constraints/frontier_builder.func.sdc \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) BLOCK_NETLIST=$(FLAT_PART_NETLIST) SDC=$(FLAT_SDC) \
 	  TOP_SPEF=$(if $(FLAT_ROUTED),$(SIGNOFF_TOP)/parasitics/$(corner).spef) \
 	  BLOCK_SPEF=$(if $(FLAT_ROUTED),$(SIGNOFF_PART)/parasitics/$(corner).spef) \
 	  TABLE=$(CHECKS)/flat/clock_arrivals_$(corner).csv \

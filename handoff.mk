@@ -44,7 +44,8 @@ $(HANDOFF)/frontier_builder.lef: $(TOP_FINAL)/final.odb flow/abstract.tcl
 	mkdir -p $(HANDOFF)
 	INPUT=$(TOP_FINAL)/final.odb OUTPUT=$@ $(call run_stage,flow/abstract.tcl,$(HANDOFF)/abstract.log)
 
-$(HANDOFF)/frontier_builder_%.lib: $(TOP_FINAL)/final.odb $(TOP_FINAL)/final.spef flow/timing_model.tcl
+$(HANDOFF)/frontier_builder_%.lib: $(TOP_FINAL)/final.odb $(TOP_FINAL)/final.spef flow/timing_model.tcl \
+  $(VIEWS)/bank_partition_%.lib
 	mkdir -p $(HANDOFF)
 	LEVEL=frontier_builder CORNER=$* CORNER_LIB_FILES="$(TOP_VIEW_LIBS_$*)" INPUT=$(TOP_FINAL)/final.odb OUTPUT=$@ \
 	  PARASITICS=$(TOP_FINAL)/final.spef \
@@ -83,6 +84,9 @@ $(HANDOFF)/sdc/bank_partition.%.sdc: constraints/bank_partition.%.sdc scripts/ha
 $(HANDOFF)/sdc/frontier_builder.%.sdc: constraints/frontier_builder.%.sdc scripts/handoff_sdc.tcl $(TOP_FINAL)/final.odb \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frontier_builder_$(corner).lib)
 	$(call handoff_sdc,frontier_builder,$*,$(TOP_SDC_ENV))
+
+# flat timing reads the top's hand-off constraints once both levels are routed
+flat-timing: $(if $(FLAT_ROUTED),$(HANDOFF)/sdc/frontier_builder.func.sdc)
 
 # picture of the routed top from its merged GDS, M2 to M5, for the README
 .PHONY: picture-routed

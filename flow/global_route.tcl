@@ -62,7 +62,14 @@ set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
 }
+# delay cells, barred elsewhere as weak drivers, serve hold alone
+if {[info exists hold_cells]} {
+  unset_dont_use [get_lib_cells $hold_cells]
+}
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+if {[info exists hold_cells]} {
+  set_dont_use [get_lib_cells $hold_cells]
+}
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

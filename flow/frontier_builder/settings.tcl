@@ -101,6 +101,10 @@ set partition_clock_lead 15
 # the worst is held
 set setup_margin 5
 set hold_margin 10
+# Each west input bit needs 40 to 55 ps of hold delay, since the ingress
+# registers' late arrival is set against the reference's early one. Delay
+# cells give that in one or two cells where buffers took five.
+set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 set repair_config {-close_reachable 1}
 
 # the scan enable's tree spans the die, and its slew after routing is over
