@@ -335,6 +335,11 @@ def case_commands():
     return case
 
 
+# core resets that the reset case's testbench run places around a snapshot
+# write, one a clk cycle from 6 cycles before the write to 3 after it
+SNAPSHOT_RESET_LEVELS = 10
+
+
 def case_reset():
     case = Case("reset")
     rng = random.Random(41)
@@ -357,6 +362,19 @@ def case_reset():
     # and a full level after it
     later = [kept_id(rng, base) for _ in range(700)] + [dropped_id(rng, base) for _ in range(20)]
     case.play(Level(WRITE_BASE | CLEAR | START | SWEEP, base, lanes=spread(later)))
+
+    # one level before each core reset that the testbench places around a
+    # snapshot write, so that at the write every top counter and every
+    # sub-bank's counts of IDs taken and emitted are above 0 and differ from
+    # the snapshot before; the first level counts on from level 3
+    for number in range(SNAPSHOT_RESET_LEVELS):
+        ids = ([kept_id(rng, base, bank=bank, sub_bank=sub_bank)
+                for bank in range(fm.BANKS) for sub_bank in range(fm.SUB_BANKS)]
+               + [kept_id(rng, base) for _ in range(16 + 8 * number)]
+               + [dropped_id(rng, base) for _ in range(1 + number)])
+        case.play(Level(WRITE_BASE | CLEAR | START | SWEEP, base, lanes=spread(ids)))
+        case.model.assert_core_reset()
+        case.model.release_core_reset()
     return case
 
 

@@ -56,6 +56,8 @@ module frontier_builder_tb;
   // clk cycles from the snapshot write to rst_n falling, swept across the core's capture
   localparam int SNAPSHOT_RESET_FIRST = -6;
   localparam int SNAPSHOT_RESET_LAST = 3;
+  // level of the reset case that runs before the first of those resets, one level for each
+  localparam int SNAPSHOT_RESET_LEVEL = 4;
   // cycles of clk allowed from rst_n falling to quiet ports
   localparam int RESET_ENTRY_CYCLES = 8;
   // ring cycles allowed from ring_rst_n falling to a quiet ring exit
@@ -1252,6 +1254,36 @@ module frontier_builder_tb;
     end
   endtask
 
+  // The copies of sub-bank s of partition p after a drain against the counts
+  // of the case at expected_at: the first rule that they break, or "".
+  function automatic string sub_bank_problem(input logic [31:0] values [COPY_COUNT], input int p, input int s,
+                                             input int expected_at);
+    logic [31:0] taken;
+    logic [31:0] hits;
+    logic [31:0] evictions;
+    logic [31:0] emitted;
+    string name;
+    taken = values[3 + 16 * p + 4 * s];
+    hits = values[3 + 16 * p + 4 * s + 1];
+    evictions = values[3 + 16 * p + 4 * s + 2];
+    emitted = values[3 + 16 * p + 4 * s + 3];
+    name = $sformatf("u_bank_%0d sub-bank %0d", p, s);
+    if (taken != case_words[expected_at])
+      return $sformatf("%s: %0d IDs taken, expected %0d", name, taken, case_words[expected_at]);
+    if (emitted != case_words[expected_at + 1])
+      return $sformatf("%s: %0d IDs emitted, expected %0d", name, emitted, case_words[expected_at + 1]);
+    if (hits > taken)
+      return $sformatf("%s: %0d hits exceed %0d taken", name, hits, taken);
+    if (evictions != taken - hits)
+      return $sformatf("%s: %0d evictions after the drain, %0d allocations", name, evictions, taken - hits);
+    if (evictions < case_words[expected_at + 2])
+      return $sformatf("%s: %0d evictions for %0d rows written", name, evictions, case_words[expected_at + 2]);
+    if (evictions > case_words[expected_at + 3])
+      return $sformatf("%s: %0d evictions, at most %0d allowed (%0d hits)", name, evictions,
+                       case_words[expected_at + 3], hits);
+    return "";
+  endfunction
+
   task automatic perform_counters(input int level);
     logic [31:0] values [COPY_COUNT];
     logic [31:0] earlier [COPY_COUNT];
@@ -1275,31 +1307,16 @@ module frontier_builder_tb;
       fail($sformatf("IDS_EMITTED reads %0d, expected %0d", values[2], case_words[at + 2]));
     for (int p = 0; p < PARTITIONS; p++)
       for (int s = 0; s < SUB_BANKS; s++) begin
-        logic [31:0] taken;
-        logic [31:0] hits;
         logic [31:0] evictions;
-        logic [31:0] emitted;
         int expected_at;
         string name;
-        taken = values[3 + 16 * p + 4 * s];
-        hits = values[3 + 16 * p + 4 * s + 1];
+        string problem;
         evictions = values[3 + 16 * p + 4 * s + 2];
-        emitted = values[3 + 16 * p + 4 * s + 3];
         expected_at = at + 3 + 4 * (SUB_BANKS * p + s);
         name = $sformatf("u_bank_%0d sub-bank %0d", p, s);
-        if (taken != case_words[expected_at])
-          fail($sformatf("%s: %0d IDs taken, expected %0d", name, taken, case_words[expected_at]));
-        if (emitted != case_words[expected_at + 1])
-          fail($sformatf("%s: %0d IDs emitted, expected %0d", name, emitted, case_words[expected_at + 1]));
-        if (hits > taken)
-          fail($sformatf("%s: %0d hits exceed %0d taken", name, hits, taken));
-        if (evictions != taken - hits)
-          fail($sformatf("%s: %0d evictions after the drain, %0d allocations", name, evictions, taken - hits));
-        if (evictions < case_words[expected_at + 2])
-          fail($sformatf("%s: %0d evictions for %0d rows written", name, evictions, case_words[expected_at + 2]));
-        if (evictions > case_words[expected_at + 3])
-          fail($sformatf("%s: %0d evictions, at most %0d allowed (%0d hits)", name, evictions,
-                         case_words[expected_at + 3], hits));
+        problem = sub_bank_problem(values, p, s, expected_at);
+        if (problem != "")
+          fail(problem);
 
         // Hold the evictions since the last check to the levels in between as
         // well, because the summed bounds of a busy level hide an extra
@@ -2111,33 +2128,49 @@ module frontier_builder_tb;
     snapshot_reset_sweep();
   endtask
 
-  // the copies of one node, first to first + count - 1, all equal to the reference or all 0
+  // the copies of one node, first to first + count - 1, all equal to the reference
   function automatic bit node_copies_match(input logic [31:0] values [COPY_COUNT],
-                                           input logic [31:0] reference [COPY_COUNT], input bit zero,
-                                           input int first, input int count);
+                                           input logic [31:0] reference [COPY_COUNT], input int first,
+                                           input int count);
     for (int n = first; n < first + count; n++)
-      if (values[n] !== (zero ? 32'h0 : reference[n]))
+      if (values[n] !== reference[n])
         return 1'b0;
     return 1'b1;
   endfunction
 
   // A core reset that meets a snapshot may lose it or let it finish, and may
   // load a node's copies again from the last snapshot that the core made.
-  // Each node therefore reads the copies of the snapshot before or the counts
-  // at this write, which after the first reset are 0.
+  // Each node therefore reads all the copies of the snapshot before or all
+  // the counts at this write, never a mix of the two and never counts that no
+  // snapshot took, such as the zeros that the reset leaves. A level of the
+  // case runs before each write, so that the counts at it are above 0 and
+  // differ from the snapshot before. The top node's counts at the write are
+  // those of the case, and a partition's keep the rules of check_counters.
   task automatic snapshot_reset_sweep();
     logic [31:0] last [COPY_COUNT];
-    bit counts_reset;
     bit ack;
     logic [31:0] value;
+    if (level_count < SNAPSHOT_RESET_LEVEL + SNAPSHOT_RESET_LAST - SNAPSHOT_RESET_FIRST + 1)
+      fail("the reset case has too few levels for the core resets around a snapshot");
     last = copy_values;
-    counts_reset = 1'b0;
     for (int shift = SNAPSHOT_RESET_FIRST; shift <= SNAPSHOT_RESET_LAST; shift++) begin
+      int level;
+      int at;
       int tag;
       flit_t result;
       bit lost;
       real write_ns;
       string where;
+      string outcome;
+      level = SNAPSHOT_RESET_LEVEL + shift - SNAPSHOT_RESET_FIRST;
+      run_level(level, 1'b0);
+      at = lv_counters_at[level];
+
+      // Issue the write just after a ring edge. It enters at the next edge
+      // and the top node performs it at the one after, so rst_n can still
+      // fall up to 6 clk cycles before it.
+      @(posedge ring_clk);
+      #0.01;
       ring_issue(1'b1, 0, REG_SNAPSHOT, 32'h1, 1'b0, tag);
       do begin
         @(posedge ring_clk);
@@ -2146,6 +2179,8 @@ module frontier_builder_tb;
 
       // rst_n falls between clk edges, shift cycles from the write
       write_ns = ring_entry_ns[tag];
+      if ($realtime > write_ns + shift * period_ns)
+        fail($sformatf("a core reset %0d clk cycles from a snapshot write comes too late to place", shift));
       while ($realtime < write_ns + shift * period_ns)
         @(posedge clk);
       core_reset_begin();
@@ -2156,18 +2191,27 @@ module frontier_builder_tb;
 
       read_copies();
       where = $sformatf("core reset %0d clk cycles from a snapshot write (ack %0b)", shift, result.ack);
-      if (!node_copies_match(copies_read, last, 1'b0, 0, 3)
-          && !node_copies_match(copies_read, last, counts_reset, 0, 3))
-        fail($sformatf("%s: top copies read %0d %0d %0d, the last snapshot copied %0d %0d %0d", where,
-                       copies_read[0], copies_read[1], copies_read[2], last[0], last[1], last[2]));
+      if (node_copies_match(copies_read, last, 0, 3))
+        outcome = "the snapshot before";
+      else if (copies_read[0] == case_words[at] && copies_read[1] == case_words[at + 1]
+               && copies_read[2] == case_words[at + 2])
+        outcome = "the counts at this write";
+      else
+        fail({$sformatf("%s: top copies read %0d %0d %0d, the last snapshot copied %0d %0d %0d", where,
+                        copies_read[0], copies_read[1], copies_read[2], last[0], last[1], last[2]),
+              $sformatf(", the counts at this write are %0d %0d %0d", case_words[at], case_words[at + 1],
+                        case_words[at + 2])});
       for (int p = 0; p < PARTITIONS; p++)
-        if (!node_copies_match(copies_read, last, 1'b0, 3 + 16 * p, 16)
-            && !node_copies_match(copies_read, last, counts_reset, 3 + 16 * p, 16))
-          fail($sformatf("%s: the copies of u_bank_%0d mix two snapshots or hold counts that no snapshot took", where,
-                         p));
-      $display("%s: top copies %0d %0d %0d", where, copies_read[0], copies_read[1], copies_read[2]);
+        if (!node_copies_match(copies_read, last, 3 + 16 * p, 16))
+          for (int s = 0; s < SUB_BANKS; s++) begin
+            string problem;
+            problem = sub_bank_problem(copies_read, p, s, at + 3 + 4 * (SUB_BANKS * p + s));
+            if (problem != "")
+              fail({$sformatf("%s: the copies of u_bank_%0d mix two snapshots", where, p),
+                    $sformatf(" or hold counts that no snapshot took (%s)", problem)});
+          end
+      $display("%s: top copies %0d %0d %0d, %s", where, copies_read[0], copies_read[1], copies_read[2], outcome);
       last = copies_read;
-      counts_reset = 1'b1;
     end
 
     // the next snapshot copies the counts that the resets cleared

@@ -262,6 +262,29 @@ def test_ring_reset_leaves_the_core_alone():
     assert sweep(model) == [0x5001]
 
 
+def test_reset_case_counts_again_before_each_core_reset_around_a_snapshot():
+    case = gen_cases.case_reset()
+    levels = case.levels[4:]
+    assert len(levels) == gen_cases.SNAPSHOT_RESET_LEVELS
+    # the testbench checks level 3's counters with the snapshot before the first
+    first = case.levels[3].counters
+    seen = {(first.accepted, first.dropped, first.emitted)}
+    for number, level in enumerate(levels):
+        assert level.flags == gen_cases.WRITE_BASE | gen_cases.CLEAR | gen_cases.START | gen_cases.SWEEP
+        counters = level.counters
+        top = (counters.accepted, counters.dropped, counters.emitted)
+        # the counts at the write are not the zeros of a reset, nor those of any snapshot before
+        assert min(top) > 0
+        assert top not in seen
+        seen.add(top)
+        # after the first, each level counts from the core reset that ended the one before
+        if number > 0:
+            assert counters.accepted == sum(len(ids) for ids in level.lanes)
+        for bank in counters.sub_banks:
+            for sub_bank in bank:
+                assert sub_bank.taken > 0 and sub_bank.emitted > 0
+
+
 # ring
 
 def test_ring_addressing():
