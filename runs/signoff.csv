@@ -18,16 +18,16 @@ bank_partition,wire_length_um,239806
 frontier_builder,bench_cycles,7505
 frontier_builder,bench_ingress_ids_per_cycle,16
 frontier_builder,bench_ingress_random_ids_per_cycle,11.37
-frontier_builder,cell_area_um2,9470.45
+frontier_builder,cell_area_um2,9475.47
 frontier_builder,core_area_um2,208874
 frontier_builder,die_area_um2,210985
 frontier_builder,excepted_endpoints,588
 frontier_builder,exceptions,18
-frontier_builder,hold_slack_ns,0.005326
+frontier_builder,hold_slack_ns,0.00853
 frontier_builder,max_delays_ns,5.7407
 frontier_builder,period_ns,0.7407
-frontier_builder,power_mw,402.549
-frontier_builder,setup_slack_ns,0.005133
+frontier_builder,power_mw,402.953
+frontier_builder,setup_slack_ns,0.002398
 frontier_builder,synth_cells,43022
 frontier_builder,timed_endpoints,42934
-frontier_builder,wire_length_um,831310
+frontier_builder,wire_length_um,850433
