@@ -122,6 +122,26 @@ given.
      - 1 track
      - 0
      - not read
+   * - `Top sign-off on the closed grid`_
+     - 7fd02eb
+     - frontier_builder
+     - sign-off
+     - +5.1
+     - 0.0
+     - +5.3 FF
+     - 1 track
+     - 0
+     - 10,033
+   * - `Hold repair with delay cells`_
+     - 4323fd8
+     - frontier_builder
+     - sign-off
+     - +2.4
+     - 0.0
+     - +8.5 FF
+     - 1 track
+     - 0
+     - 9,475.5
 
 .. _Sizing: sizing.rst
 .. _Partition placement: partition-placement-1.rst
@@ -132,3 +152,5 @@ given.
 .. _Flat timing: flat-timing-1.rst
 .. _Top grid and partition pins: grid-1.rst
 .. _Top grid closed for static IR: grid-2.rst
+.. _Top sign-off on the closed grid: top-signoff-2.rst
+.. _Hold repair with delay cells: hold-cells.rst
