@@ -111,8 +111,8 @@ partition's run on the same build passed with its recorded figures::
   drop/VSS: 0.844 % (at most 1.4), 5.91 mV at u_bank_1 (259.812, 85.05)
   SIGNOFF PASS frontier_builder: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-The worst setup path is now a west input whose hold delay cells are on it.
-A delay cell's delay at SS is about three times that at FF, against about
-2.2 times for a buffer, so each picosecond of hold at FF costs more setup at
-SS than before. The flow's own timing read +5.0 ps there, sign-off +2.4 ps.
+The worst setup path is now a west input that carries hold delay cells. The
+40 to 55 ps of hold delay at FF is 90 to 120 ps at SS, inside the 419 ps
+that the 300 ps input budget leaves, less setup time. The flow's own timing
+read +5.0 ps there, sign-off +2.4 ps.
 These figures went into ``runs/signoff.csv`` with ``--record``.
