@@ -169,31 +169,47 @@ partition's port registers and the top's registers that face them are
 clocked together.
 
 The specification's limit on the insertion from the ``clk`` pin to any flop
-or SRAM clock pin is 646 ps at SS. The run record "Flat timing across the
-levels" measured at most 606.1 ps at SS and 385.7 ps at FF over every
-``clk`` sink. The flat arrivals at each placement's port registers and SRAM
-clock pins are in the clock arrival table, under "Clock arrivals at the
-partitions".
+or SRAM clock pin is 646 ps at SS, and the limit on skew across both levels
+is 120 ps. Flat timing of the release run of commit 557bbaa read these late
+arrivals over every sink of each clock, from the clock's edge at the top's
+pin:
+
+============ ====== ======== ======== ======== ======== ========
+clock        corner sinks    min      mean     max      skew
+============ ====== ======== ======== ======== ======== ========
+``clk``      SS     76,812   546.4 ps 588.4 ps 623.5 ps 77.1 ps
+``clk``      FF     76,812   349.2 ps 374.2 ps 402.1 ps 52.9 ps
+``ring_clk`` SS     4,710    516.7 ps 523.0 ps 559.8 ps 43.2 ps
+``ring_clk`` FF     4,710    324.1 ps 337.2 ps 348.1 ps 23.9 ps
+============ ====== ======== ======== ======== ======== ========
+
+The latest ``clk`` sink at SS leaves 22.5 ps to the insertion limit. The
+flat arrivals at each placement's port registers and SRAM clock pins are in
+the clock arrival table, under "Clock arrivals at the partitions".
 
 The port budgets count from the mean clock arrival over all rising-edge
 registers of a clock at one level, after the edge at that level's own clock
 pin. Each register's arrival is taken midway between its early and late
-arrival, as the constraints measure it. Macros and clock gates are left out at either level, so the SRAMs do not
-count in the partition, and at the top only the top's own registers count.
-The hand-off SDC step measured these means of ``clk``:
+arrival, as the constraints measure it. Macros and clock gates are left out
+at either level, so the SRAMs do not count in the partition, and at the top
+only the top's own registers count. The hand-off SDC step of ``make
+handoff`` measured these means on the release layouts of commit 557bbaa:
 
-=================================== ============ ======== ======== ========
-level                               clock        SS       TT       FF
-=================================== ============ ======== ======== ========
-top, the top's own registers        ``clk``      523.9 ps 397.4 ps 326.0 ps
-partition, all its registers        ``clk``      266.4 ps 199.3 ps 161.9 ps
-=================================== ============ ======== ======== ========
+=================================== ============ ========= ========= =========
+level                               clock        SS        TT        FF
+=================================== ============ ========= ========= =========
+top, the top's own registers        ``clk``      569.65 ps 438.83 ps 363.62 ps
+top, the top's own registers        ``ring_clk`` 513.76 ps 383.88 ps 309.24 ps
+partition, all its registers        ``clk``      267.88 ps 200.85 ps 163.60 ps
+partition, all its registers        ``ring_clk`` 183.70 ps 136.80 ps 110.22 ps
+=================================== ============ ========= ========= =========
 
-The means of ``ring_clk`` are not recorded yet. For the budgets to hold as
-written, the chip's tree must clock the west and east neighbors' registers
-at the top's mean after the edge at the ``clk`` pin. The Liberty views carry
-the insertion behind each clock pin as clock tree path arcs, so a chip tree
-builder that reads them can balance the pin against its neighbors directly.
+For the budgets to hold as written, the chip's tree must clock the west and
+east neighbors' registers at the top's ``clk`` mean after the edge at the
+``clk`` pin, and the ring master's at the top's ``ring_clk`` mean after the
+edge at the ``ring_clk`` pin. The Liberty views carry the insertion behind
+each clock pin as clock tree path arcs, so a chip tree builder that reads
+them can balance the pin against its neighbors directly.
 
 Port budgets
 ============
@@ -208,7 +224,7 @@ not only those on the port's paths. A neighbor that keeps to its side of a budge
 reference, or the difference is charged to the neighbor's side. Read from
 the clock pin instead, a 370 ps east output delay would leave
 740.7 - 370 - 22 = 349 ps after the pin's edge, while the top's registers
-are clocked 523.9 ps after it on average at SS.
+are clocked 569.65 ps after it on average at SS.
 
 The constraints find the reference with ``at_mean_arrival``, a procedure
 that the sign-off command provides for SDC. With ideal clocks, before the
@@ -280,6 +296,15 @@ carry no data, and those of the north row cross a partition to reach the
 edge, so they take 100 ps only to stay timed. Mode ``shift`` gives them 30%
 of the 10 ns period.
 
+In the release run of commit 557bbaa the top's own sign-off met setup at SS
+with +2.4 ps, on the west input path from ``in_valid[13]`` to its skid
+register. The top's hold repair puts 40 to 55 ps of delay at FF behind each
+west input, because the minimum input delay of 0 counts from the reference
+register's early arrival while the skid register is taken at its late one.
+That delay lies on every west input's setup path, so the west neighbor must
+keep within its 300 ps. The top's sign-off margins are in "Tucana-FBB
+specification", section "Sign-off results".
+
 Partition
 ---------
 
@@ -309,9 +334,23 @@ every placement because the top's tree delays each partition's clock pins
 until the partition's port registers meet the top registers that face them.
 The clock arrival table gives the difference of the two means for every
 placement and interface, and flat timing across both levels checks the
-paths themselves. After the top's ECO that run met setup at SS with +1.9 ps
-and hold at FF with +8.9 ps of slack (run record "Flat timing across the
-levels", section "After the ECO").
+paths themselves.
+
+Flat timing reads the top's hand-off SDC, so that its port budgets count
+from the same reference register as the top's sign-off and the hand-off.
+Read flat, the constraints' own mean helper would average in the 64,000
+registers of the partitions. That mean lay about 28 ps earlier than the
+mean of the top's own registers, which gave -9.4 ps of hold at FF on the
+``out_ready`` paths (run record "Hold repair with delay cells, and the flat
+reference"). Flat timing of the release layouts of commit 557bbaa, with
+sign-off's extracted parasitics at both levels, gave these slacks:
+
+========== ============ ============
+check      SS           FF
+========== ============ ============
+setup      +5.1 ps      +159.4 ps
+hold       +29.4 ps     +5.1 ps
+========== ============ ============
 
 Power
 =====
@@ -324,52 +363,53 @@ M5 straps, which run over its whole height in pairs of ``VDD`` and ``VSS``.
 
 The top's M6 straps cross every partition. The top's grid gives each
 partition a grid of its own, with a halo of 2.16 um, that puts a via at every
-crossing of a top M6 strap with a partition M5 strap of the same net. The
-partition uses no layer above M5, so M6 and up belong to the top over the
-partitions.
+crossing of a top M6 strap with a partition M5 strap of the same net. Bands
+of M6 straps at the least pitch run over each partition's middle row and
+along its edges, where the static IR check puts a hardened block's current.
+The partition uses no layer above M5, so M6 and up belong to the top over
+the partitions.
 
 ========= ========= ================================================== ========= =========
 level     layer     use                                                width um  pitch um
 ========= ========= ================================================== ========= =========
 top       M1, M2    cell rails                                         0.018     0.54
-top       M5        straps over the top's own cells                    0.12      10.8
+top       M5        straps over the top's own cells                    0.12      5.4
 top       M6        straps across the die, meeting the partitions' M5  0.288     10.8
+top       M6        bands over each partition's middle row and edges   0.288     0.72
 top       M7        straps across the die                              0.544     10.8
 top       M8        straps across the die                              1.8       10.8
-top       M9        straps across the die, supply pins                 1.8       21.6
+top       M9        straps across the die, supply pins                 1.8       10.8
 partition M1, M2    cell rails                                         0.018     0.54
 partition M5        straps and supply pins, 0.072 um between the       0.12      5.4
                     ``VDD`` and ``VSS`` strap of a pair
 ========= ========= ================================================== ========= =========
 
-The top's straps start a quarter of their pitch from the core's edge, and
-the partition's first strap pair starts 0.3 um from its core's west edge.
-The M6 to M7 vias are drawn at a cut pitch of 0.078 um and the M8 to M9 vias
-at 0.114 um, because the generated arrays break the kit's spacing rules.
+The top's M5, M7, M8 and M9 straps start a quarter of their pitch from the
+core's edge, its regular M6 straps 1.98 um from it, and the partition's first
+strap pair 0.3 um from its core's west edge. The M6 to M7 vias are drawn at
+a cut pitch of 0.078 um and the M8 to M9 vias at 0.114 um, because the
+generated arrays break the kit's spacing rules.
 
 The static IR drop from the top's supply pins to any cell is at most 2% per
 rail in total. The drops of the two levels add, so the specification's
-limits give the top 1.4% and each partition 0.6%.
+limits give the top 1.4% and each partition 0.6%. The release run of commit
+557bbaa measured:
 
-======================================== ======== ============================ =================================
-case                                     limit    measured                     source
-======================================== ======== ============================ =================================
-partition                                0.6%     0.42%                        "Partition clock tree, routing and
-                                                                               sign-off"
-top, grid of commit 2f70fb0              1.4%     5.196% on ``VDD``,           "Top grid and partition pins"
-                                                  5.1746% on ``VSS``
-top, grid of commit 28c1cbc              1.4%     not measured yet
-top's own cells alone, grid of 28c1cbc   none     1.60% on ``VDD``,            "Top grid and partition pins"
-                                                  under 1.4% on ``VSS``
-both levels, per rail                    2%       not measured yet
-======================================== ======== ============================ =================================
+======================================== ======== ========================================
+case                                     limit    measured
+======================================== ======== ========================================
+partition                                0.6%     0.46% on ``VDD``, 0.40% on ``VSS``
+top                                      1.4%     1.03% on ``VDD`` (7.23 mV at ``u_bank_6``),
+                                                  0.84% on ``VSS`` (5.91 mV at ``u_bank_1``)
+both levels, per rail                    2%       1.49% on ``VDD``, 1.25% on ``VSS``
+======================================== ======== ========================================
 
-On the routed top of commit 2f70fb0 the sign-off command's power check gave
-401.46 mW for the block, with each partition at 47.66 mW (run record "Top
-grid and partition pins"). The estimate uses 1.5 mW for each of the 64
-SRAMs, which is 96 mW in all, and the activity of the testbench's workload
-run for the standard cells. The SRAM figure rests on the kit's typical-only
-SRAM model and is an estimate, so the drop and the power are estimates too.
+In the same run the sign-off command's power check gave 402.95 mW for the
+block, with each partition at 47.8 mW at TT from the partition's own run.
+The estimate uses 1.5 mW for each of the 64 SRAMs, which is 96 mW in all,
+and the activity of the testbench's workload run for the standard cells. The
+SRAM figure rests on the kit's typical-only SRAM model and is an estimate,
+so the drop and the power are estimates too.
 
 Scan
 ====
@@ -498,7 +538,7 @@ MANIFEST
   the result of their read-back check, and the clock arrival table the last
   lines of the flat timing logs.
 
-No hand-off set is recorded in the runs table yet. The top is not signed off
-while its static IR drop is open.
+The release hand-off is made from the layouts of commit 557bbaa, on which
+both levels pass sign-off (run record "Release 1.0 sign-off").
 
 .. include:: generated/clock_arrivals.rst

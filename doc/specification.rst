@@ -86,9 +86,9 @@ E = 15 the partition synthesizes to 31,098 cells and places as 32,552, about
 8,373 core flops and 559 ring flops, which give ten core chains of at most
 838 flops and one ring chain of 559, and its outline is 135.5 x 135.5 um.
 These figures come from the run recorded as "Sizing at the first synthesis".
-Once placed and routed, the top holds 63,333 cells, and sign-off counts
-291,423 cells over all levels (run record "Top clock tree, routing and first
-sign-off").
+In the release run of commit 557bbaa the partition synthesizes to 31,090
+cells and the top to 43,022, the routed top holds 65,489 placed cells, and
+sign-off counts 291,423 cells over all levels.
 
 Address map
 -----------
@@ -499,8 +499,9 @@ face the partitions meet the partitions' port registers. The whole top
 therefore lands at about the same insertion as the partitions.
 
 The figures below are at SS with the 5% late derate, as flat timing reads
-them. Those of the current layouts come from the reports of the layouts
-built at commit 0138822.
+them. The latest sink comes from flat timing of the release run of commit
+557bbaa, and the trunk and partition tree figures from the reports of the
+layouts built at commit 0138822, which have no newer measurement.
 
 =================================== ================================================================ ==========
 part                                derivation                                                       SS
@@ -511,24 +512,29 @@ column taps                         one leaf buffer for each partition pin, near
                                     balanced to the farthest, pins at 279.1 to 283.0 ps
 partition tree                      clock pin to the latest flop, 289 ps on average                  310 ps
 sum                                 280 + 310                                                        590 ps
-latest sink, flat                   run record "Flat timing across the levels"                       606 ps
-margin left for OCV                 646 - 606, beyond the 5% derate                                  40 ps
+latest sink, flat                   flat timing of the release run                                   623.5 ps
+margin left for OCV                 646 - 623.5, beyond the 5% derate                                22.5 ps
 top's registers                     balanced to the partitions' port registers at 292 ps, 280 + 292  about 570 ps
 =================================== ================================================================ ==========
 
-The top's registers lie between 554 and 581 ps, 569 ps on average. At FF the
-latest sink of the flat run is at 386 ps. Sign-off reads these mean arrivals
-without the derate:
+The latest sink lies 33.5 ps beyond the planned sum. In the layouts of
+commit 0138822 the top's registers lay between 554 and 581 ps, 569 ps on
+average. At FF the latest sink of the release run's flat timing is at
+402.1 ps.
 
-============================================= ======== ======== ========
-mean arrival on ``clk``                       SS       TT       FF
-============================================= ======== ======== ========
-partition flops, from the partition's pin     266.4    199.3    161.9
-top's registers, from the top's pin           523.9    397.4    326.0
-============================================= ======== ======== ========
+Sign-off and the hand-off constraints take each register midway between its
+early and late arrival. The hand-off SDC step of ``make handoff`` measured
+these means on the release layouts, each from the clock's edge at the
+level's own pin:
 
-The difference of the two rows, 257.5 ps at SS, is about the trunk's delay
-without the derate.
+============================================= ============ ======== ======== ========
+mean arrival, ps                              clock        SS       TT       FF
+============================================= ============ ======== ======== ========
+partition, all its registers                  ``clk``      267.88   200.85   163.60
+partition, all its registers                  ``ring_clk`` 183.70   136.80   110.22
+top, the top's own registers                  ``clk``      569.65   438.83   363.62
+top, the top's own registers                  ``ring_clk`` 513.76   383.88   309.24
+============================================= ============ ======== ======== ========
 
 The cross-hierarchy skew of 120 ps is shared as 60 ps inside each partition
 and 60 ps between the clock pins of the eight partitions and the top's own
@@ -542,15 +548,22 @@ and the partition port registers facing them are then clocked within about
 ================================================ =========== ======================= ===============================================
 measured skew                                    budget      SS                      from
 ================================================ =========== ======================= ===============================================
-all ``clk`` sinks across the hierarchy           120 ps      64.3 ps (40.0 at FF)    run record "Flat timing across the levels"
+all ``clk`` sinks across the hierarchy           120 ps      77.1 ps (52.9 at FF)    flat timing of the release run
+all ``ring_clk`` sinks across the hierarchy      120 ps      43.2 ps (23.9 at FF)    flat timing of the release run
 the eight partition clock pins                   60 ps       3.9 ps                  layouts of commit 0138822
 the top's registers                              60 ps       27.0 ps                 layouts of commit 0138822
 flops within a partition                         60 ps       35.2 ps                 layouts of commit 0138822
 flops and SRAM pins within a partition           60 ps       57.3 ps                 layouts of commit bc53867
 port registers about their mean, partition       30 ps       14.5 ps                 layouts of commit 0138822
-port registers about their mean, top             30 ps       13.8 ps                 layouts of commit 0138822
-spine stations against facing port registers     none        16.7 ps (9.6 at FF)     "Clock arrivals at the partitions"
+port registers about their mean, top             30 ps       16.1 ps                 flat timing of the release run
+spine stations against facing port registers     none        20.9 ps (11.2 at FF)    "Clock arrivals at the partitions"
 ================================================ =========== ======================= ===============================================
+
+In flat timing of the release run the 76,812 ``clk`` sinks lie between
+546.4 and 623.5 ps at SS, and the 4,710 ``ring_clk`` sinks between 516.7
+and 559.8 ps. The top's port registers lie within 6.5 ps of their own mean
+at SS for the 1,088 registers of the inputs, 8.3 ps for the 288 of the
+outputs and 16.1 ps for the 158 of the ring.
 
 Sign-off read 34.6 ps of skew inside the partition and 20.5 ps at its port
 registers in the run recorded as "Partition clock tree, routing and
@@ -822,9 +835,12 @@ straps within about 1.4 um of each of those rows, and no band strap sits
 to about 10 uA/um2 under the clock tree's leaf buffers, whose current runs
 along the rails to the nearest M5 strap, so the top's M5 pitch is 5.4 um.
 
-The run record "Top grid closed for static IR" measured 1.03% on VDD and
-0.84% on VSS at the top, and the partition's own run reads 0.42%, so each
-rail drops at most 1.45% across the two levels against 2%.
+In the release run of commit 557bbaa the top's static drop is 1.03% on VDD
+(7.23 mV at ``u_bank_6``) and 0.84% on VSS (5.91 mV at ``u_bank_1``) against
+1.4%, and the partition's is 0.46% on VDD and 0.40% on VSS against 0.6%.
+Added per rail across the two levels, the drop is 1.49% on VDD and 1.25% on
+VSS against 2%. The grid that reaches these figures is the one of the run
+record "Top grid closed for static IR".
 
 Budgets
 -------
@@ -865,11 +881,74 @@ station and a partition port register is split 60% to the top and 40% to the
 partition, so the partition is constrained with 0.6 x 740.7 = 444 ps of input
 and output delay on its core ports and keeps 296 ps for the path between its
 pin and its port register. One set of budgets holds for all eight placements,
-and flat timing across both levels checks it.
+and flat timing across both levels checks it. Flat timing reads the top's
+hand-off constraints, so its port budgets count from the same reference
+register as the top's sign-off and the hand-off.
 
 The static IR limit of 2% per rail is shared between the levels, since their
 drops add, as 0.6% inside a partition and 1.4% at the top. The estimate uses
 1.5 mW for each SRAM, which is 12 mW a partition and 96 mW for the 64 SRAMs.
+
+Hold repair
+~~~~~~~~~~~
+
+Every west input of the top needs hold delay. The input budget's minimum
+delay of 0 counts from the reference register's early arrival, while the skid
+register behind each input is taken at its late arrival. With 5% OCV on
+about 600 ps of insertion at SS and 390 ps at FF, each of the 1,088 registers
+behind the west inputs needs 40 to 55 ps of hold delay at FF. Repaired with
+buffers alone, each bit took about five, and the top held 12,199 hold
+buffers, 10.14% of its cell area.
+
+The top's hold repair therefore uses the delay cells ``HB1xp67`` to
+``HB4xp67``, which give that delay in one or two cells. The flow bars them
+everywhere else as weak drivers. The top's settings list them as
+``hold_cells``, and the hold repair calls free them and bar them again
+afterwards, so no other repair can place them. The partition repairs its
+hold with buffers alone. The figures below come from the release run of
+commit 557bbaa, and the comparison with buffers from the run record "Hold
+repair with delay cells, and the flat reference".
+
+=========== ==================================================== =========== =====================
+level       hold repair                                          hold cells  share of cell area
+=========== ==================================================== =========== =====================
+partition   buffers                                              2,830       3.81%
+top         5,386 delay cells ``HB1xp67`` to ``HB4xp67``, and    7,901       6.37%
+            buffers
+=========== ==================================================== =========== =====================
+
+The top's share is 0.63 points under the limit of 7%.
+
+Sign-off results
+~~~~~~~~~~~~~~~~
+
+Both levels pass sign-off in the release run of commit 557bbaa, the
+partition on 29 checks and the top on 30. The flat column comes from flat timing of the same run.
+
+=========================== ==================== ==================== ==================
+figure                      ``bank_partition``   ``frontier_builder`` flat, both levels
+=========================== ==================== ==================== ==================
+setup at SS                 +27.2 ps             +2.4 ps              +5.1 ps
+hold at FF                  +5.1 ps              +8.5 ps              +5.1 ps
+hold at SS                  +24.4 ps             +31.6 ps             +29.4 ps
+SLVT, share of cells        0%                   0.58%
+cell area                   5,827.1 um2          9,475.5 um2
+power                       47.8 mW at TT        402.95 mW
+=========================== ==================== ==================== ==================
+
+The partition's worst setup path runs from ``egr_credit[0]`` to
+``u_egress.credit_return_q[0]``, and its worst hold path from
+``visited_enable_q`` to ``ce_in`` of the visited SRAM. The top's worst
+hold path runs from ``out_ready[2]`` to the ``main_valid`` register of that
+lane's east skid buffer.
+
+Two margins of the top are thin. Its setup at SS is +2.4 ps at sign-off, on
+the west input path from ``in_valid[13]`` to
+``u_ingress.g_lane[13].u_lane.u_skid.main_valid``, which carries hold delay
+cells. Setup at the top also rests on the ECO, which took it from -28.7 ps
+to +5.0 ps in the flow's timing with 681 threshold-voltage swaps, mostly on
+the spine stations' packing logic (``egr_offset``). That logic was not
+restructured.
 
 Throughput
 ----------
@@ -1006,6 +1085,15 @@ Known risks
    * - Spine stations and partition port registers fight hold at FF.
      - The top's tree is balanced to the partitions' internal latency, and hold is fixed on the top's side.
      - flat extracted timing at SS and FF, hold buffer share
+   * - Every west input register needs 40 to 55 ps of hold delay at FF, and buffers alone take the top over 7% of cell area.
+     - The top's hold repair uses delay cells, freed for the hold repair calls only.
+     - hold buffer share (``make cell-mix-top``), sign-off timing of the top
+   * - The west inputs carry that hold delay in their setup paths, and one of them is the top's worst setup path at sign-off.
+     - Not addressed. Any rise of the 300 ps west budget comes out of that path's slack.
+     - sign-off timing of the top, flat extracted timing
+   * - The stations' packing logic (``egr_offset``) sets the top's setup before the ECO.
+     - Threshold-voltage swaps of the ECO. The logic was not restructured.
+     - sign-off timing of the top
    * - The merge loop is the partition's critical path.
      - One ID a cycle per sub-bank, rows and valid bits beside the comparators, a registered tail and a select after the compare.
      - sign-off timing of the partition

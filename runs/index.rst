@@ -142,6 +142,16 @@ given.
      - 1 track
      - 0
      - 9,475.5
+   * - `Release 1.0 sign-off`_
+     - 557bbaa
+     - both
+     - make signoff
+     - +2.4
+     - 0.0
+     - +5.1 FF
+     - 1 track
+     - 0
+     - 9,475.5 top
 
 .. _Sizing: sizing.rst
 .. _Partition placement: partition-placement-1.rst
@@ -154,3 +164,4 @@ given.
 .. _Top grid closed for static IR: grid-2.rst
 .. _Top sign-off on the closed grid: top-signoff-2.rst
 .. _Hold repair with delay cells: hold-cells.rst
+.. _Release 1.0 sign-off: release-1.0.rst
