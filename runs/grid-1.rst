@@ -10,6 +10,15 @@ static drop was::
   fail drop/VSS: 5.1746 % (at most 1.4), 36.2 mV at u_bank_2 (407.124, 85.05)
   note: static, with ideal supplies: VDD over its 48 pin shapes on M9
 
+On the same grid the project's own drop analysis of the top
+(``scripts/top_ir.tcl`` of commit 09ec3ca) had read 11.09% on VDD and 9.87%
+on VSS. It fed each rail from bumps at a 50 um pitch on the M9 straps, where
+sign-off's check feeds every M9 pin shape as an ideal supply, so the own
+figure carried the drop along M9 between bumps that sign-off does not see,
+and came out about twice sign-off's. With sign-off's IR check running at the
+top, the own script was removed (commit f5740a4), and only the IR split,
+which adds both levels' sign-off figures per rail, still stands in.
+
 With every M9 strap a source, the drop lies below M9. A strap set of coverage
 f, fed every P um by the layer above, drops about J rho P^2 / 8f at a current
 density J. At the partitions' 3.7 uA/um2 and 0.4 ohm a square this gives
