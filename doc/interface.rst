@@ -446,8 +446,8 @@ port                    dir   width  reset   description
 ``ing_valid``           in    2              slot s carries an ID, slot 0 ahead of slot 1
 ``ing_offset``          in    32             slot s is bits 16s+15 to 16s
 ``ing_credit``          out   2      0       each set bit returns one input FIFO entry
-``egr_valid``           out   4      0       emitter e offers an ID
-``egr_offset``          out   64     none    emitter e is bits 16e+15 to 16e
+``egr_valid``           out   4      0       port p offers an ID, ports 0 to n - 1 for n IDs
+``egr_offset``          out   64     none    port p is bits 16p+15 to 16p
 ``egr_credit``          in    4              each set bit returns one egress queue entry
 ``ctl_clear``           in    1              one-cycle pulse, start the clear walk
 ``ctl_drain``           in    1              level, write back every pending entry
@@ -457,6 +457,8 @@ port                    dir   width  reset   description
 ``sts_walk_idle``       out   1      1       no walk, word queue, emitter or output register busy
 ======================= ===== ====== ======= ===================================================
 
-The top sends at most as many IDs as it holds credits. A partition starts
+The IDs that a partition sends in one cycle stand on ports 0 to n - 1 in
+emitter order, the lowest-numbered sending emitter on port 0, so
+``egr_valid`` is 0000, 0001, 0011, 0111 or 1111. The top sends at most as many IDs as it holds credits. A partition starts
 with 16 credits of input FIFO, and its emitters share 32 credits of egress
 queue at the top.

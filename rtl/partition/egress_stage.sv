@@ -41,6 +41,8 @@ module egress_stage
   logic [SUB_BANKS-1:0] out_valid;
   logic [SUB_BANKS-1:0][OFFSET_BITS-1:0] out_offset;
   logic [SUB_BANKS-1:0] emitter_idle;
+  logic [SUB_BANKS-1:0] packed_valid;
+  logic [SUB_BANKS-1:0][OFFSET_BITS-1:0] packed_offset;
 
   // an emitter takes from its own queue first
   assign own = staging_free & word_valid;
@@ -160,17 +162,35 @@ module egress_stage
     );
   end
 
+  // The emitters' IDs are packed onto ports 0 to n-1, in emitter order,
+  // between the emitter registers and the partition output register, so that
+  // the spine station behind the output pins only turns them to its queue's
+  // columns.
+  always_comb begin
+    logic [1:0] position;
+    position = '0;
+    packed_valid = '0;
+    packed_offset = '0;
+    for (int e = 0; e < SUB_BANKS; e++) begin
+      if (out_valid[e]) begin
+        packed_valid[position] = 1'b1;
+        packed_offset[position] = out_offset[e];
+        position = position + 2'd1;
+      end
+    end
+  end
+
   // partition output register
   always_ff @(posedge clk) begin
     if (reset) begin
       egr_valid_q <= '0;
     end else begin
-      egr_valid_q <= out_valid;
+      egr_valid_q <= packed_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    egr_offset_q <= out_offset;
+    egr_offset_q <= packed_offset;
   end
 
   assign egr_valid = egr_valid_q;

@@ -49,8 +49,6 @@ module spine_station
 
   logic reset_n;
 
-  logic [1:0][3:0]                  packed_valid;
-  logic [1:0][3:0][OFFSET_BITS-1:0] packed_offset;
   logic [1:0][3:0]                  tail_column;
   logic [1:0][3:0]                  tail_column_next;
   logic [1:0][3:0]                  column_valid;
@@ -68,36 +66,25 @@ module spine_station
     north_ring_rst_n <= north_ring_rst_n_in;
   end
 
-  // Each partition's IDs are packed onto lanes 0 to n-1 and then turned to
-  // the columns of its egress queue, so that the queue at the far end of the
-  // spine writes them with no logic behind the wire. The station follows the
-  // queue's tail column, which moves only with these writes. Both copies leave
-  // the core reset in the same cycle, at column 0.
+  // Each partition offers its IDs packed onto ports 0 to n-1, straight from
+  // its output register. The station turns them to the columns of the
+  // partition's egress queue, so that the queue at the far end of the spine
+  // writes them with no logic behind the wire. The station follows the
+  // queue's tail column, which moves only with these writes. Both copies
+  // leave the core reset in the same cycle, at column 0.
   always_comb begin
     for (int side = 0; side < 2; side++) begin
-      logic [1:0] position;
-      position = '0;
-      packed_valid[side] = '0;
-      packed_offset[side] = '0;
-      for (int port = 0; port < 4; port++) begin
-        if (egr_valid_in[side][port]) begin
-          packed_valid[side][position] = 1'b1;
-          packed_offset[side][position] = egr_offset_in[side][port];
-          position = position + 2'd1;
-        end
-      end
-
       column_valid[side] = '0;
       column_offset[side] = '0;
       tail_column_next[side] = tail_column[side];
       for (int port = 0; port < 4; port++) begin
         for (int tail = 0; tail < 4; tail++) begin
           column_valid[side][(tail + port) % 4] = column_valid[side][(tail + port) % 4]
-                                                | (packed_valid[side][port] & tail_column[side][tail]);
+                                                | (egr_valid_in[side][port] & tail_column[side][tail]);
           column_offset[side][(tail + port) % 4] = column_offset[side][(tail + port) % 4]
-                                                 | (packed_offset[side][port] & {OFFSET_BITS{tail_column[side][tail]}});
+                                                 | (egr_offset_in[side][port] & {OFFSET_BITS{tail_column[side][tail]}});
         end
-        if (packed_valid[side][port]) begin
+        if (egr_valid_in[side][port]) begin
           tail_column_next[side] = {tail_column_next[side][2:0], tail_column_next[side][3]};
         end
       end
@@ -123,7 +110,7 @@ module spine_station
     end else begin
       ing_valid <= ing_valid_in;
       ing_credit <= ing_credit_in;
-      egr_count <= packed_valid;
+      egr_count <= egr_valid_in;
       egr_valid <= column_valid;
       tail_column <= tail_column_next;
       egr_credit <= egr_credit_in;
