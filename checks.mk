@@ -38,13 +38,13 @@ flow-gate-top: final-top
 	python3 scripts/flow_gate.py frontier_builder route --hold --drc $(TOP)/12_detail_route.log \
 	  $(TOP_FINAL)/timing_SS.rpt $(TOP_FINAL)/timing_FF.rpt
 
-ci: model-tests bench-check flow-gate-partition check-floorplan-partition early-partition equiv-partition \
+ci: model-tests bench-check egress-packing flow-gate-partition check-floorplan-partition early-partition equiv-partition \
   flow-gate-top check-floorplan-top early-top equiv-top
 
 # own checks of the targets that sign-off does not measure; each ends its log
 # with NAME PASS or NAME FAIL
-.PHONY: scan-shift-partition scan-shift-top reset-x reset-x-netlist clock-targets-partition \
-  cell-mix-partition cell-mix-top ir-split flat-timing
+.PHONY: scan-shift-partition scan-shift-top egress-packing reset-x reset-x-netlist clock-targets-partition \
+  cell-mix-partition cell-mix-top eco-touch-up ir-split flat-timing
 
 CHECKS := $(BUILD)/checks
 CHECK_THREADS := 4
@@ -79,6 +79,14 @@ scan-shift-top: $(CELL_MODELS)
 	$(RUN_CHECK) "SCAN SHIFT" 1800 $(CHECKS)/frontier_builder/scan_shift.log \
 	  $(call simulate,scan_shift_tb,$(CHECKS)/frontier_builder/scan_shift_tb.sv $(TOP_NETLIST) $(PART_NETLIST) $(CELL_MODELS) sim/fakeram_256x64.v,$(SIM_CACHE))
 
+# the partition's egress packing in a unit bench of its own, three seeds
+EGRESS_PACKING_FILES := $(strip $(file < tests/egress_packing.f))
+
+egress-packing:
+	$(RUN_CHECK) "EGRESS PACKING" 600 $(CHECKS)/egress_packing/run.log sh -c 'for seed in 1 2 3; do \
+	  $(call simulate,egress_packing_tb,$(EGRESS_PACKING_FILES),$(SIM_CACHE)/egress_packing) +seed=$$seed || exit 1; \
+	  done; echo "EGRESS PACKING PASS"'
+
 # control outputs known after both resets, from an all-X start
 reset-x:
 	$(RUN_CHECK) "RESET X" 600 $(CHECKS)/reset_x/rtl.log \
@@ -106,10 +114,18 @@ cell-mix-partition:
 	$(RUN_CHECK) "CELL MIX" 300 $(CHECKS)/bank_partition/cell_mix.log \
 	  python3 scripts/cell_mix.py $(PART_LAST_DEF) --lef $(LEF_FILES) --log $(wildcard $(PART)/*.log $(PART_FINAL)/*.log)
 
+# setup met by the flow's own timing on the routed top, ahead of its ECO
+eco-touch-up:
+	$(RUN_CHECK) "ECO TOUCH-UP" 60 $(CHECKS)/frontier_builder/eco_touch_up.log \
+	  python3 scripts/eco_touch_up.py $(TOP)/13_eco.rpt
+
+# release 1.1 aims the top's hold buffers under 4% of its cell area
+TOP_HOLD_TARGET := 4.0
+
 cell-mix-top:
 	$(RUN_CHECK) "CELL MIX" 300 $(CHECKS)/frontier_builder/cell_mix.log \
 	  python3 scripts/cell_mix.py $(TOP_LAST_DEF) --lef $(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef \
-	  --log $(wildcard $(TOP)/*.log $(TOP)/final/*.log)
+	  --log $(wildcard $(TOP)/*.log $(TOP)/final/*.log) --hold-target $(TOP_HOLD_TARGET)
 
 # the partition's static drop and the top's, added per rail
 ir-split:
@@ -126,9 +142,12 @@ FLAT_PART_NETLIST := $(if $(FLAT_ROUTED),$(SIGNOFF_PART)/layout/final.v,$(PART)/
 # the partitions' registers, which the top's budgets leave out.
 FLAT_SDC = $(if $(FLAT_ROUTED),$(HANDOFF)/sdc/frontier_builder.func.sdc,constraints/frontier_builder.func.sdc)
 
+# release 1.1 aims setup across both levels at 2% of the period
+FLAT_SETUP_TARGET := 15
+
 flat-timing:
 	status=0; $(foreach corner,SS FF,$(RUN_CHECK) "FLAT TIMING" 3600 $(CHECKS)/flat/flat_timing_$(corner).log \
-	  env CORNER=$(corner) LIB_FILES="$(CORNER_LIB_FILES_$(corner)) $(subst _SS_,_$(corner)_,$(SLVT_SLOW_LIB_FILES))" TOP=frontier_builder BLOCK=bank_partition \
+	  env CORNER=$(corner) SETUP_TARGET=$(FLAT_SETUP_TARGET) LIB_FILES="$(CORNER_LIB_FILES_$(corner)) $(subst _SS_,_$(corner)_,$(SLVT_SLOW_LIB_FILES))" TOP=frontier_builder BLOCK=bank_partition \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) BLOCK_NETLIST=$(FLAT_PART_NETLIST) SDC=$(FLAT_SDC) \
 	  TOP_SPEF=$(if $(FLAT_ROUTED),$(SIGNOFF_TOP)/parasitics/$(corner).spef) \
 	  BLOCK_SPEF=$(if $(FLAT_ROUTED),$(SIGNOFF_PART)/parasitics/$(corner).spef) \

@@ -9,8 +9,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := $(BUILD)/signoff/steps
 SIGNOFF_BUILDS := final-partition views-partition final-top
 SIGNOFF_LEVELS := bank_partition frontier_builder
-SIGNOFF_OWN_CHECKS := scan-shift-partition scan-shift-top reset-x flat-timing clock-targets-partition \
-  cell-mix-partition cell-mix-top check-floorplan-partition check-floorplan-top ir-split
+SIGNOFF_OWN_CHECKS := scan-shift-partition scan-shift-top egress-packing reset-x flat-timing clock-targets-partition \
+  cell-mix-partition cell-mix-top eco-touch-up check-floorplan-partition check-floorplan-top ir-split
 
 # Each step runs in a make of its own, so that the checks' file lists are read
 # after the build. A failed step leaves its exit status and log behind and the
@@ -46,12 +46,14 @@ signoff-summary:
 	  $(foreach level,$(SIGNOFF_LEVELS),--level $(level)) \
 	  --check scan-shift-partition "SCAN SHIFT" $(CHECKS)/bank_partition/scan_shift.log \
 	  --check scan-shift-top "SCAN SHIFT" $(CHECKS)/frontier_builder/scan_shift.log \
+	  --check egress-packing "EGRESS PACKING" $(CHECKS)/egress_packing/run.log \
 	  --check reset-x "RESET X" $(CHECKS)/reset_x/rtl.log \
 	  --check flat-timing "FLAT TIMING" $(CHECKS)/flat/flat_timing_SS.log $(CHECKS)/flat/flat_timing_FF.log \
 	  --check clock-targets-partition "CLOCK TARGETS" \
 	    $(CHECKS)/bank_partition/clock_targets_SS.log $(CHECKS)/bank_partition/clock_targets_FF.log \
 	  --check cell-mix-partition "CELL MIX" $(CHECKS)/bank_partition/cell_mix.log \
 	  --check cell-mix-top "CELL MIX" $(CHECKS)/frontier_builder/cell_mix.log \
+	  --check eco-touch-up "ECO TOUCH-UP" $(CHECKS)/frontier_builder/eco_touch_up.log \
 	  --check check-floorplan-partition "check_floorplan bank_partition:" \
 	  --check check-floorplan-top "check_floorplan frontier_builder:" \
 	  --check ir-split "IR SPLIT" $(CHECKS)/ir_split.log

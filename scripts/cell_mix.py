@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Holds a level's layout to the hold-buffer and SLVT targets.
 
-usage: cell_mix.py DEF --lef LEF... --log LOG...
+usage: cell_mix.py DEF --lef LEF... --log LOG... [--hold-target PCT]
 
 Hold buffers are the instances that the timing repair names hold<N>. Their
 count in the DEF may not exceed the hold buffers that the repair logs report,
@@ -65,6 +65,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--log", nargs="+", required=True)
+    parser.add_argument("--hold-target", type=float, help="a release's hold buffer share, under the limit")
     arguments = parser.parse_args()
 
     try:
@@ -106,6 +107,8 @@ def main():
         failures.append(f"{holds} instances are named hold<N>, the repair logs report only {logged}")
     if hold_pct >= HOLD_AREA_LIMIT_PCT:
         failures.append(f"hold buffers take {hold_pct:.2f}% of cell area")
+    elif arguments.hold_target is not None and hold_pct >= arguments.hold_target:
+        failures.append(f"hold buffers take {hold_pct:.2f}% of cell area, over the target of under {arguments.hold_target}%")
     if slvt_pct > SLVT_LIMIT_PCT:
         failures.append(f"SLVT cells are {slvt_pct:.2f}% of cells")
     for failure in failures:

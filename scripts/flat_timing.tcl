@@ -43,6 +43,11 @@ foreach {check side} {setup max hold min} {
     lappend failures "$check slack [format %.1f $worst] ps"
   }
 }
+
+# the release's setup target at SS, beyond met timing
+if {$corner eq "SS" && [info exists ::env(SETUP_TARGET)] && [worst_slack -max] < $::env(SETUP_TARGET)} {
+  lappend failures [format "setup slack %.1f ps, under the target of %s ps" [worst_slack -max] $::env(SETUP_TARGET)]
+}
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 

@@ -8,6 +8,11 @@ synth = "build/frontier_builder/synth.v"
 def = "build/frontier_builder/final/final.def"
 gds = "build/frontier_builder/final/final.gds"
 
+# release 1.1 aims setup at SS at 2% of the period, beyond met timing
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
 [[mode]]
 name = "func"
 sdc = ["constraints/frontier_builder.func.sdc"]
