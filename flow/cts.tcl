@@ -74,25 +74,30 @@ foreach {inst clock} $srams {
   set buffer_input [$buffer findITerm A]
   set sram_pin [get_pins "[$inst getName]/$sram_clock_pin"]
 
+  # Where every node within reach arrives after the aim, the reach is
+  # doubled once, so that a node nearer the root can feed the buffer.
   set best ""
-  foreach {node output} $nodes {
-    set box [$node getBBox]
-    set distance [expr {(abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])) / double($dbu)}]
-    if {$distance > $sram_clock_reach} continue
-    if {[get_name [lindex [get_property $output clocks] 0]] ne $clock} continue
-    set node_arrival [get_property $output arrival_max_rise]
-    if {$node_arrival > $target || $node_arrival < $target - $sram_clock_window} continue
-    $buffer_input connect [[$node getFirstOutput] getNet]
-    estimate_parasitics -placement
-    set miss [expr {abs([get_property $sram_pin arrival_max_rise] - $target)}]
-    $buffer_input disconnect
-    if {$best eq "" || $miss < $best_miss} {
-      set best $node
-      set best_miss $miss
+  foreach reach [list $sram_clock_reach [expr {2 * $sram_clock_reach}]] {
+    foreach {node output} $nodes {
+      set box [$node getBBox]
+      set distance [expr {(abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])) / double($dbu)}]
+      if {$distance > $reach} continue
+      if {[get_name [lindex [get_property $output clocks] 0]] ne $clock} continue
+      set node_arrival [get_property $output arrival_max_rise]
+      if {$node_arrival > $target || $node_arrival < $target - $sram_clock_window} continue
+      $buffer_input connect [[$node getFirstOutput] getNet]
+      estimate_parasitics -placement
+      set miss [expr {abs([get_property $sram_pin arrival_max_rise] - $target)}]
+      $buffer_input disconnect
+      if {$best eq "" || $miss < $best_miss} {
+        set best $node
+        set best_miss $miss
+      }
     }
+    if {$best ne ""} break
   }
   if {$best eq ""} {
-    error "no tree node of $clock within $sram_clock_reach um of [$inst getName] arrives in time"
+    error "no tree node of $clock within [expr {2 * $sram_clock_reach}] um of [$inst getName] arrives in time"
   }
   set node_net [[$best getFirstOutput] getNet]
   $buffer_input connect $node_net
