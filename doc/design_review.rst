@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it step by step. Every finding below has a
 failing case, and the plan was fixed for each. R1 to R9 come from the first
 review of the plan and S1 to S5 from a second review of it. T1 comes from a
-check of the interface document against the RTL. Every fix is part
+check of the interface document against the RTL. U1 to U6 come from the
+review of release 1.1's changes, the egress packing moved into the partition
+and the registers clocked ahead of the mean. Every fix is part
 of "Tucana-FBB specification" and "Tucana-FBB interface".
 
 .. list-table::
@@ -92,6 +94,36 @@ of "Tucana-FBB specification" and "Tucana-FBB interface".
      - medium
      - The drain bound is 220 cycles, derived from four IDs a lane.
      - ``test=bound``, drain level
+   * - U1
+     - The tree script keys the led registers by their database names and looks them up by the timer's names, which differ in escaped brackets, so no led register is recognised, and the partitions' aim then adds delay ahead of the top's tree that widens every lead.
+     - high
+     - One name on both sides, the partitions aimed before the groups are led, and the stage stops when a group cannot reach its lead.
+     - the tree stage's log of each run, sign-off clock check
+   * - U2
+     - With only the west registers moved 40 ps earlier, the mean of all 1,392 port registers moves 31 ps and the east port registers lie 40 ps from it, against 37 ps.
+     - high
+     - The west lead is 25 ps at SS.
+     - sign-off clock check (port registers) at SS, TT and FF
+   * - U3
+     - The hold derivation takes the shortest west input path as 45 ps, about 30 ps more than the worst measured path, and leaves out the shift of the reference mean.
+     - medium
+     - The derivation now starts from the measured worst path and the reference register, and hold repair takes what the lead leaves.
+     - sign-off hold at FF, ``make cell-mix-top``
+   * - U4
+     - Trees of their own from the clock pin share nothing with the top's tree, so every path between a led register and the rest loses the common path's credit, such as the skid buffer to the ingress filter (about -34 ps of hold at FF) and the stations' idle flag.
+     - high
+     - Each group's tree hangs from the node of the top's tree that brings it to its lead, through a tap buffer where the node is not beside the group's buffer, so that the upper levels stay common. The rest of the ingress is led with the west registers, so the short paths inside the ingress no longer cross. The paths that still cross get hold repair.
+     - sign-off hold at SS and FF, ``make cell-mix-top``
+   * - U5
+     - The lead is set at SS only, and the groups' trees scale unlike the top's tree towards FF.
+     - medium
+     - The lead is set at SS and measured at FF. Sign-off's port register check and flat timing judge it at every corner.
+     - sign-off clock check at FF, flat timing at FF
+   * - U6
+     - The ``in_ready`` registers are reached by ``in_valid``, so they would be led, and their output hold would lose the lead. Scan chains cross between led and other registers.
+     - low
+     - Registers that drive an output port stay on the top's tree. The crossing chain links are timed in functional mode and get hold repair.
+     - sign-off hold, ``make scan-shift-top``
 
 Also checked and found sound: the address map both ways, the 7-cycle ingress
 and 5-cycle egress latencies, the read-modify-write on the single-port SRAM,
@@ -100,7 +132,11 @@ ring addressing by position, the outline and its aspect ratio, the edge pin
 counts against the track pitch, the spine's worst cut, the insertion split,
 the merge loop depth, the 30 ps SRAM clock offset, the partition's IR share,
 the SLVT share, the range of E, and the size of each level against the
-sign-off machine.
+sign-off machine. In the review of release 1.1 the packed egress ports were
+worked through every one of the 15 patterns of sending emitters, the egress
+credits, the per-sub-bank emitted counters, the idle flags, the station's
+tail column and the 5-cycle latency, and release 1.0 and 1.1 RTL gave the
+same cycles at the east lanes and station registers over seven bench runs.
 
 R1: double allocation
 ---------------------

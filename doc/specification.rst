@@ -261,7 +261,9 @@ in its emitter register, which is egress edge 0. It sends only against an
 egress credit. The credit counter starts at ``fbb_pkg::EGRESS_QUEUE_DEPTH``
 (32), falls by one for every ID sent and rises by one for every set bit of
 ``egr_credit``, which is registered first. Edge 1 is the partition output
-register that drives ``egr_valid[3:0]`` and ``egr_offset[63:0]``.
+register that drives ``egr_valid[3:0]`` and ``egr_offset[63:0]``. The IDs
+sent in one cycle are packed onto ports 0 to n - 1 ahead of that register,
+in emitter order, so ``egr_valid`` is always a run of ones from bit 0.
 
 With four words of eight bits from one sub-bank, all four emitters work at
 once and the partition emits four IDs a cycle.
@@ -297,8 +299,8 @@ Egress pipeline
 edge  register                         region       work in the cycle before
 ===== ================================ ============ ================================================================
 0     emitter register                 partition    find the first set bit
-1     partition output register        partition    none
-2     spine egress station             spine        pack the partition's IDs and turn them to the queue's columns
+1     partition output register        partition    pack the emitters' IDs onto ports 0 to n - 1
+2     spine egress station             spine        turn the partition's IDs to the queue's columns
 3     egress queue of the partition    east band    spine wire, up to 4 writes a cycle into 32 entries
 4     merge register                   east band    up to 8 IDs, at most 4 from one queue, round-robin over partitions
 5     east output register             east band    add the pass base and insert the bank at offset bits 8:6
@@ -317,10 +319,14 @@ registers. With ``out_ready`` high the egress carries 8 IDs a cycle. An
 emitted ID reaches the east output register 5 cycles after the emitter
 register, which meets the 5-cycle latency of the requirement.
 
-Each spine station packs the IDs of its partition onto lanes 0 to n - 1 and
-turns them to the columns of the queue at the east end, with its own copy of
-that queue's tail column. The queue write behind the 480 um spine wire is
-then a plain load.
+Each spine station turns the packed IDs of its partition to the columns of
+the queue at the east end, with its own copy of that queue's tail column.
+Behind the partition's output pins that is one 4-to-1 select by a one-hot
+register, and the queue write behind the 480 um spine wire is a plain load.
+The packing was at the station up to release 1.0, where its priority chain
+behind the partitions' pins set the top's setup before the ECO (-28.7 ps at
+SS), so it moved into the partition, whose output register had nothing in
+front of it.
 
 Every entry that leaves an egress queue returns one ``egr_credit`` bit to its
 partition through the column station. The egress credit loop must close in 8
@@ -586,6 +592,76 @@ spread over every ``clk`` sink of the partition, SRAM pins included, reached
 60.3 ps at SS against the 60 ps limit. With 24 ps it is 57.3 ps at SS and
 36.6 ps at FF (``make clock-targets-partition`` on the partition's sign-off
 parasitics at commit bc53867).
+
+Registers clocked ahead of the mean
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two groups of the top's registers are clocked ahead of the mean of the top's
+other registers. The tree script finds each group by a query on the
+netlist, takes its clock pins off the top's tree, builds a tree for the
+group behind a buffer at the middle of its registers, and feeds that buffer
+from the node of the top's tree that brings the group nearest its lead
+without passing it. A tap buffer beside the node drives the wire to the
+group's buffer where the node is farther than 40 um from it, so that the
+node's own branch sees one pin more. Delay buffers ahead of the group's
+buffer close the rest. The partitions are aimed first, at the facing
+registers outside the groups.
+
+================================ ========== ===================================================================
+group                            lead, SS   registers
+================================ ========== ===================================================================
+west inputs and ingress          25 ps      every register that ``in_valid`` or ``in_id`` reaches, and every other register of ``u_ingress``
+partition outputs                20 ps      every register that a partition output other than scan reaches
+================================ ========== ===================================================================
+
+Registers that drive an output port stay on the top's tree, since their
+output hold counts from the mean, so the 16 ``ready`` registers behind
+``in_ready`` are not led.
+
+A west input's hold check counts its minimum input delay of 0 from the
+reference register's early arrival, and takes the west register at its late
+arrival. None of the two clock paths is common beyond the pin, so with the
+5% derates and a mean insertion M the check loses 0.1 M. For a register
+clocked a lead L ahead of the reference, with a path delay d from the pin, a
+hold time t and the 8 ps hold uncertainty, the slack is
+
+    slack = 1.05 L - 0.1 M + d - t - 8
+
+In release 1.0 the worst west input, ``in_id[66]`` into a skid register,
+had d = 45 ps, t = 6 ps and M = 364 ps at FF, and its register lay 22 ps
+after the reference, which gives -28 ps before repair, as the layout read.
+Each picosecond of lead at FF is worth 1.05 ps of that slack, and the tree's
+delays at FF are 0.64 of those at SS, so closing the -28 ps and the flow's
+hold margin of 7 ps needs the west registers about 55 ps earlier at SS than
+in release 1.0. That is more than the port registers allow. Sign-off takes
+all 1,392 port registers of the top about one mean, with a limit of 37 ps
+(5% of the period), and the east port registers stay on the top's tree. A
+lead of L moves the west registers' 78% share of that mean by 0.78 L, so
+the east registers end about 0.78 L plus their own spread from it. With 25
+ps at SS that is about 28 ps, and hold repair takes the rest of the west
+inputs' hold.
+
+The rest of the ingress follows the west registers. Led alone, the skid
+registers fed the lanes' filter registers across the two trees, whose short
+paths then lost the common path's credit and took over 1,900 hold buffers,
+and the arbiters' grants into the lanes lost the lead from their setup
+(-46 ps at global route). With the whole ingress led, the paths that cross
+are the ingress to the spine stations and the controllers' inputs to the
+ingress, which are long.
+
+The station registers behind the partitions' outputs capture from the
+partitions' port registers, whose clock-to-output delay in the partition's
+timing view carries the partition's own insertion at the early derate, so
+that check loses about 0.1 M in the same way. In release 1.0 those paths
+took 1,957 hold buffers. Clocking the stations' capture registers 20 ps
+ahead at SS gives them about 13 ps at FF, and costs their setup, which the
+select behind the pins no longer needs, the same 20 ps. The same registers
+drive the spine wire to the egress queues and the status into the
+controllers, whose setup gains 20 ps.
+
+The groups' trees share the top's tree only above the node that feeds them,
+a node of the first or third level, so paths between a group and the other
+registers keep the common credit of those levels alone.
 
 Clock gates are integrated clock-gating cells behind the ``clock_gate``
 wrapper, with the test enable tied to ``scan_en`` so that every gated flop

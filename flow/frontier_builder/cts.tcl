@@ -21,6 +21,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Groups of the top's registers that are clocked ahead of the others, each
+# found by a query on the netlist (the specification's clock plan gives the
+# leads). Their clock pins leave the clock net here, and each group gets a
+# tree of its own, which is later hung from a node of the top's tree.
+set lead_pins {}
+set lead_members {}
+foreach {group lead} $register_leads {
+  set pins [lead_group_pins $group $partition_master]
+  if {![llength $pins]} {
+    error "the register group $group matches no register on the clock pin's net"
+  }
+  dict set lead_pins $group $pins
+  foreach pin $pins {
+    dict set lead_members [[$pin getInst] getName] $group
+    $pin disconnect
+  }
+  puts [format "%s: %d registers, to be clocked %.1f ps ahead of the top's other registers" \
+    $group [llength $pins] $lead]
+}
+
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
@@ -53,6 +73,30 @@ dict for {clock pins} $feeds {
   lappend feed_nets "partition_$clock"
   dict set feed_buffers $clock $buffer
 }
+# each group's tree starts from a buffer at the middle of its registers
+set group_buffers {}
+set clock_port [$block findBTerm $pin_clock]
+dict for {group pins} $lead_pins {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set box [[$pin getInst] getBBox]
+    incr x [$box xCenter]
+    incr y [$box yCenter]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "${group}_clk_buffer"]
+  $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${group}_clk"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$clock_port getNet]
+  [$buffer getFirstOutput] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  lappend feed_nets "${group}_clk"
+  dict set group_buffers $group $buffer
+}
 clock_tree_synthesis -clk_nets $feed_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -tree_buf $clock_tree_buffer -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
@@ -83,39 +127,22 @@ proc remove_delay {iterm buffer} {
   $iterm connect $source
 }
 
-# The aim at the partitions' pins is the mean arrival at the top's registers
-# that face them, less the latency to the partition's port registers that
-# its timing view reports, and less a lead: the placement's estimate prices
-# the long wires of the two trees unequally, and left the partitions 10 to
-# 25 ps late once routed. Buffers go ahead of whichever side is early, the
-# partitions' tree or the top's, while they bring the pins nearer the aim.
-proc aim_difference {pins registers latency} {
-  global partition_clock_lead
-  expr {[mean_arrival $pins] - [mean_arrival $registers] + $latency + $partition_clock_lead}
-}
-set latencies [port_latencies $partition_master]
-set index 0
-dict for {clock pins} $feeds {
-  set registers [dict values [dict get $facing $clock]]
-  set pin_list [lmap pin $pins {get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]
-  set latency [dict get $latencies $clock]
-  set difference [aim_difference $pin_list $registers $latency]
-  if {$difference < 0} {
-    set ahead [[dict get $feed_buffers $clock] findITerm A]
-  } else {
-    set ahead [dict get $tree_roots $clock]
-  }
-
-  # each new buffer takes the size that brings the pins nearest the aim, and
-  # the last one stays out if it brings them no nearer
+# Delay buffers go ahead of a pin while they bring a difference, which the
+# caller's expression measures, nearer zero. Each new buffer takes the size
+# that brings it nearest, and the last one stays out if it brings it no
+# nearer. Returns the difference left and the number of buffers.
+set delay_index 0
+proc delay_to_aim {ahead measure} {
+  global clock_delay_buffers delay_index
+  set difference [uplevel 1 $measure]
   set count 0
   while {$count < 60} {
-    set buffer [delay_ahead $ahead [[ord::get_db] findMaster [lindex $clock_delay_buffers 0]] "clock_delay_$index"]
+    set buffer [delay_ahead $ahead [[ord::get_db] findMaster [lindex $clock_delay_buffers 0]] "clock_delay_$delay_index"]
     set best ""
     foreach master $clock_delay_buffers {
       $buffer swapMaster [[ord::get_db] findMaster $master]
       estimate_parasitics -placement
-      set trial [aim_difference $pin_list $registers $latency]
+      set trial [uplevel 1 $measure]
       if {$best eq "" || abs($trial) < abs($best_difference)} {
         set best $master
         set best_difference $trial
@@ -128,11 +155,147 @@ dict for {clock pins} $feeds {
     }
     $buffer swapMaster [[ord::get_db] findMaster $best]
     set difference $best_difference
-    incr index
+    incr delay_index
     incr count
   }
+  list $difference $count
+}
+
+# The aim at the partitions' pins is the mean arrival at the top's registers
+# that face them, less the latency to the partition's port registers that
+# its timing view reports, and less a lead: the placement's estimate prices
+# the long wires of the two trees unequally, and left the partitions 10 to
+# 25 ps late once routed. Buffers go ahead of whichever side is early, the
+# partitions' tree or the top's, while they bring the pins nearer the aim.
+proc aim_difference {pins registers latency} {
+  global partition_clock_lead
+  expr {[mean_arrival $pins] - [mean_arrival $registers] + $latency + $partition_clock_lead}
+}
+# a group's buffer fed from a node of the tree, directly or through the tap
+proc feed_group {input tap tap_net node tapped} {
+  set tap_input [$tap findITerm A]
+  $input disconnect
+  $tap_input disconnect
+  if {$tapped} {
+    $tap setLocation {*}[$node getLocation]
+    $tap_input connect [[$node getFirstOutput] getNet]
+    $input connect $tap_net
+  } else {
+    $input connect [[$node getFirstOutput] getNet]
+  }
+  estimate_parasitics -placement
+}
+
+# The partitions are aimed at the facing registers that are not led, since
+# a led group is clocked apart from the partition's port registers by design.
+set latencies [port_latencies $partition_master]
+dict for {clock pins} $feeds {
+  set registers {}
+  dict for {name pin} [dict get $facing $clock] {
+    if {![dict exists $lead_members [[sta::sta_to_db_inst [get_property $pin instance]] getName]]} {
+      lappend registers $pin
+    }
+  }
+  if {![llength $registers]} {
+    set registers [dict values [dict get $facing $clock]]
+  }
+  set pin_list [lmap pin $pins {get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]
+  set latency [dict get $latencies $clock]
+  set difference [aim_difference $pin_list $registers $latency]
+  if {$difference < 0} {
+    set ahead [[dict get $feed_buffers $clock] findITerm A]
+  } else {
+    set ahead [dict get $tree_roots $clock]
+  }
+
+  lassign [delay_to_aim $ahead {aim_difference $pin_list $registers $latency}] difference count
   puts [format "%s: partition pins %.1f ps from the aim, after %d delay buffers ahead of %s" \
     $clock $difference $count [[$ahead getInst] getName]]
+}
+
+# Each led group's buffer is then fed from the node of the top's tree that
+# brings the group nearest its lead without passing it, so that the group
+# shares the tree's upper levels with the registers that it talks to and
+# their hold checks keep the common path's credit. Delay buffers ahead of the
+# group's buffer close the rest.
+set main_registers {}
+foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
+  set cell [get_property $pin instance]
+  if {![top_flop $cell] || [dict exists $lead_members [[sta::sta_to_db_inst $cell] getName]]} continue
+  if {[get_name [lindex [get_property $pin clocks] 0]] ne $pin_clock} continue
+  lappend main_registers $pin
+}
+set nodes [tree_buffers [[dict get $tree_roots $pin_clock] getInst]]
+dict for {group pins} $lead_pins {
+  set lead [dict get $register_leads $group]
+  set pin_list [lmap pin $pins {get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]
+  set measure {expr {[mean_arrival $pin_list] - [mean_arrival $main_registers] + $lead}}
+  set buffer [dict get $group_buffers $group]
+  set input [$buffer findITerm A]
+  set origin [$buffer getBBox]
+  set own [expr {[mean_arrival $pin_list] - [get_property [get_pins "[$buffer getName]/A"] arrival_max_rise]}]
+  set aim [expr {[mean_arrival $main_registers] - $lead - $own}]
+  puts [format "%s: own tree %.1f ps, node aim %.1f ps" $group $own $aim]
+
+  # A node beside the group's buffer feeds it directly. A node farther off
+  # feeds it through a tap buffer beside the node, so that the node's own
+  # branch sees one pin more and not the wire to the group.
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $lead_tap_buffer] "${group}_clk_tap"]
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block "${group}_clk_tap"]
+  $tap_net setSigType CLOCK
+  [$tap getFirstOutput] connect $tap_net
+
+  # Each node within reach that arrives ahead of the aim is tried, and the
+  # one that leaves the group nearest its lead on the early side is kept. The
+  # reach doubles until some node serves.
+  set best ""
+  set nearest ""
+  set tried {}
+  foreach reach [list $lead_group_reach [expr {2 * $lead_group_reach}] [expr {4 * $lead_group_reach}]] {
+    foreach node $nodes {
+      if {[dict exists $tried [$node getName]]} continue
+      set output [$node getFirstOutput]
+      set arrival [get_property [get_pins "[$node getName]/[[$output getMTerm] getName]"] arrival_max_rise]
+      set box [$node getBBox]
+      set distance [expr {(abs([$box xCenter] - [$origin xCenter]) + abs([$box yCenter] - [$origin yCenter])) / double($dbu)}]
+      if {$arrival > $aim || $distance > $reach} continue
+      dict set tried [$node getName] 1
+      foreach tapped [expr {$distance <= $lead_direct_reach ? {0 1} : {1}}] {
+        feed_group $input $tap $tap_net $node $tapped
+        set trial [eval $measure]
+        if {$trial <= 0 && ($best eq "" || $trial > $best_difference)} {
+          set best [list $node $tapped]
+          set best_difference $trial
+        }
+        if {$trial > 0 && ($nearest eq "" || $trial < $nearest_difference)} {
+          set nearest [list $node $tapped]
+          set nearest_difference $trial
+        }
+      }
+    }
+    if {$best ne ""} break
+  }
+
+  # Where no node brings the group to its lead, the node that brings it
+  # nearest serves, as long as the group keeps at least half its lead.
+  if {$best eq ""} {
+    if {$nearest eq "" || $nearest_difference > $lead / 2.0} {
+      error "no node of the top's tree within [expr {4 * $lead_group_reach}] um brings the $group registers to half their lead"
+    }
+    puts [format "%s: no node brings the group to its lead, the nearest leaves it %.1f ps late" $group $nearest_difference]
+    set best $nearest
+  }
+  lassign $best node tapped
+  feed_group $input $tap $tap_net $node $tapped
+  if {!$tapped} {
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy [$block findNet "${group}_clk_tap"]
+  }
+
+  lassign [delay_to_aim $input $measure] difference count
+  puts [format "%s: fed from %s%s, %.1f ps from its lead of %.1f ps, after %d delay buffers" \
+    $group [$node getName] [expr {$tapped ? " through a tap" : ""}] $difference $lead $count]
 }
 
 # the tree's new cells go to legal sites

@@ -76,3 +76,108 @@ proc report_partition_clocks {block master clock_pins path} {
   }
   close $report
 }
+
+# a register of the top's own, neither a hardened block nor a clock gate
+proc top_flop {cell} {
+  expr {![[[sta::sta_to_db_inst $cell] getMaster] isBlock] && ![get_property $cell is_clock_gate]}
+}
+
+# The clock pins, as database pins, of a group of the top's registers that is
+# clocked ahead of the others: the registers behind the west inputs, with the
+# rest of the ingress, or those behind the partitions' outputs other than
+# scan. Only registers on the clock
+# pin's own net are taken, so registers behind a clock gate stay on the
+# gate's branch.
+proc lead_group_pins {group master} {
+  global pin_clock
+  set block [ord::get_db_block]
+  set clock_net [[[$block findBTerm $pin_clock] getNet] getName]
+  switch $group {
+    west_inputs {
+      set sources [get_ports {in_valid* in_id*}]
+    }
+    partition_outputs {
+      set sources {}
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+          if {![string match scan_out* [lindex [split [get_full_name $pin] /] end]]} {
+            lappend sources $pin
+          }
+        }
+      }
+    }
+    default {
+      error "no query gives the register group $group"
+    }
+  }
+  # registers that drive an output port stay on the top's tree, since their
+  # output hold counts from the mean
+  set driving {}
+  foreach start [get_fanin -to [all_outputs] -startpoints_only] {
+    if {![catch {get_property $start instance} cell] && $cell ne ""} {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst ne "NULL"} {
+        dict set driving [$inst getName] 1
+      }
+    }
+  }
+
+  set found [led_registers $sources $clock_net $driving {}]
+
+  # The rest of the ingress follows the west registers, so that the short
+  # paths inside the ingress keep a common clock and the paths that leave it
+  # are the long ones along the spine.
+  if {$group eq "west_inputs"} {
+    global west_ingress_cells
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+      if {![regexp $west_ingress_cells [$inst getName]] || [dict exists $driving [$inst getName]]} continue
+      if {[[$inst getMaster] isBlock] || [get_property [get_cells [$inst getName]] is_clock_gate]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $clock_net && [$iterm isInputSignal]} {
+          dict set found [$inst getName] $iterm
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# the registers at the ends of paths from some pins, by name, as clock pins on
+# the clock pin's own net; those that drive an output port, or whose names
+# miss a pattern where one is given, are left out
+proc led_registers {sources clock_net driving pattern} {
+  set found {}
+  foreach end [get_fanout -from $sources -endpoints_only] {
+    if {[catch {get_property $end instance} cell] || $cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || ![top_flop $cell] || [dict exists $driving [$inst getName]]} continue
+    if {$pattern ne "" && ![regexp $pattern [$inst getName]]} continue
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+      set iterm [$inst findITerm [lindex [split [get_full_name $clock_pin] /] end]]
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $clock_net} {
+        dict set found [$inst getName] $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# the buffers of a clock tree from its root buffer down
+proc tree_buffers {root} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend found $inst
+    foreach load [[[$inst getFirstOutput] getNet] getITerms] {
+      set next [$load getInst]
+      if {[$load isInputSignal] && [string match BUF* [[$next getMaster] getName]]} {
+        lappend queue $next
+      }
+    }
+  }
+  return $found
+}

@@ -96,14 +96,29 @@ set partition_clock_pins {clk ring_clk}
 set partition_clock_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set partition_clock_lead 15
+# Registers clocked ahead of the mean of the top's other registers, by group,
+# in ps at SS (the specification's clock plan derives each lead): those behind
+# the west inputs, whose hold counts from the mean, and those behind the
+# partitions' outputs, whose hold counts from the partitions' port registers.
+set register_leads {west_inputs 25 partition_outputs 20}
+set west_ingress_cells {^u_ingress\.}
+set lead_group_reach 150
+set lead_direct_reach 40
+set lead_tap_buffer BUFx4_ASAP7_75t_L
 
 # repair after the tree; setup repair goes on to the ends within reach once
 # the worst is held
 set setup_margin 5
-set hold_margin 10
-# Each west input bit needs 40 to 55 ps of hold delay, since the ingress
-# registers' late arrival is set against the reference's early one. Delay
-# cells give that in one or two cells where buffers took five.
+# the ECO aims above the +15 ps setup target of release 1.1, since sign-off
+# read 2.6 ps less than the flow in release 1.0
+set eco_setup_margin 20
+# A port path shares no clock path with the reference register, so its hold
+# padding at FF costs about 2.9 times as much setup at SS. The margin is kept
+# at 7 ps, against 10 in release 1.0, where the east inputs missed setup by
+# the padding of a 10 ps margin.
+set hold_margin 7
+# Delay cells give the hold delay of the ports and of the paths between led
+# and other registers in one or two cells where buffers took five.
 set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 set repair_config {-close_reachable 1}
 
