@@ -94,13 +94,17 @@ if {[info exists ::env(ECO_SWAPS)]} {
     return [get_property $path_end slack]
   }
 
+  # The ECO clears its own margin, which a level's settings may set above the
+  # repair's, so that sign-off keeps a release's setup target.
+  set eco_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
+
   # Each pass takes the endpoints under the margin, worst first, and swaps the
   # cells of each one's worst path in order until that endpoint is clear.
   set changes {}
   set refused {}
   set with_hold_buffers 0
   for {set pass 1} {$pass <= 10} {incr pass} {
-    set failing [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+    set failing [find_timing_paths -path_delay max -corner slow -slack_max $eco_margin \
       -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $failing]} break
 
@@ -108,7 +112,7 @@ if {[info exists ::env(ECO_SWAPS)]} {
     foreach path_end $failing {
       set endpoint [get_property $path_end endpoint]
       set endpoint_name [get_full_name $endpoint]
-      if {[endpoint_slack $endpoint] >= $setup_margin} continue
+      if {[endpoint_slack $endpoint] >= $eco_margin} continue
       foreach {inst twin} [swap_candidates $path_end $with_hold_buffers] {
         set name [$inst getName]
         if {[dict exists $refused $name]} continue
@@ -122,11 +126,11 @@ if {[info exists ::env(ECO_SWAPS)]} {
         }
         lappend changes [list $name $from $twin $endpoint_name $pass]
         incr swapped
-        if {[endpoint_slack $endpoint] >= $setup_margin} break
+        if {[endpoint_slack $endpoint] >= $eco_margin} break
       }
     }
     puts [format "pass %d: %d endpoints under %.1f ps, %d cells swapped, setup %.1f ps at SS, hold %.1f ps at FF" \
-      $pass [llength $failing] $setup_margin $swapped [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+      $pass [llength $failing] $eco_margin $swapped [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
     # hold buffers on the failing paths are swapped only once the logic
     # around them has no faster twin left
@@ -139,7 +143,7 @@ if {[info exists ::env(ECO_SWAPS)]} {
   set setup_after [worst_slack -max -corner slow]
   set hold_after [worst_slack -min -corner fast]
   puts [format "after: setup %.1f ps at SS, hold %.1f ps at FF" $setup_after $hold_after]
-  if {$setup_after < $setup_margin} {
+  if {$setup_after < $eco_margin} {
     error [format "setup is %.1f ps at SS once every cell on the failing paths has its fastest twin" $setup_after]
   }
 

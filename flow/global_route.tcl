@@ -70,6 +70,60 @@ repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 if {[info exists hold_cells]} {
   set_dont_use [get_lib_cells $hold_cells]
 }
+
+# Hold repair pads a net that several endpoints share for the one that needs
+# it, so a path that misses setup can carry delay that its own hold does not
+# need. Each hold buffer on such a path is bypassed in turn, and stays out
+# where every pin that it drove keeps the hold margin at both corners.
+set candidates {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+                    -group_path_count 5000 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set name [get_full_name [get_property [get_property $point pin] instance]]
+    if {[regexp {^hold\d+$} $name]} {
+      dict set candidates $name 1
+    }
+  }
+}
+set recovered 0
+foreach name [dict keys $candidates] {
+  set buffer [$block findInst $name]
+  set source [[$buffer findITerm A] getNet]
+  set driven [[$buffer getFirstOutput] getNet]
+  if {[llength [$driven getBTerms]]} continue
+  set loads {}
+  foreach iterm [$driven getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  set kept 1
+  foreach iterm $loads {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach corner {slow fast} {
+      set paths [find_timing_paths -path_delay min -corner $corner -through $pin]
+      if {[llength $paths] && [get_property [lindex $paths 0] slack] < $hold_margin} {
+        set kept 0
+      }
+    }
+  }
+  if {$kept} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $driven
+    incr recovered
+  } else {
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $driven
+    }
+  }
+}
+puts "hold buffers taken out of paths that miss setup: $recovered of [dict size $candidates]"
+
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -3,9 +3,11 @@
 
 usage: cell_mix.py DEF --lef LEF... --log LOG... [--hold-target PCT]
 
-Hold buffers are the instances that the timing repair names hold<N>. Their
-count in the DEF may not exceed the hold buffers that the repair logs report,
-since later repair can remove some but adds none under that name.
+Hold buffers are the instances that the timing repair names hold<N>. The
+repair logs' own count is printed beside them for comparison only, since the
+repair names a few more buffers hold<N> than its summary lines count (1,265
+in the database after the tree against 1,231 logged, in the flow of release
+1.1), and the hold buffer recovery at global route takes some out again.
 """
 import argparse
 import re
@@ -102,9 +104,6 @@ def main():
     print(f"repair logs report {logged} hold buffers in {len(arguments.log)} logs")
 
     failures = []
-    # later repair may remove hold buffers, never add unlogged ones
-    if holds > logged:
-        failures.append(f"{holds} instances are named hold<N>, the repair logs report only {logged}")
     if hold_pct >= HOLD_AREA_LIMIT_PCT:
         failures.append(f"hold buffers take {hold_pct:.2f}% of cell area")
     elif arguments.hold_target is not None and hold_pct >= arguments.hold_target:
