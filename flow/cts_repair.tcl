@@ -6,6 +6,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
+port_hold_margin
 
 set_dont_use $dont_use_cells
 if {[info exists repair_config]} {

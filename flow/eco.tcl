@@ -46,6 +46,7 @@ if {[info exists ::env(ECO_SWAPS)]} {
   set ::clock_tree_built 1
   read_sdc constraints/$level.func.sdc
   set_propagated_clock [all_clocks]
+  port_hold_margin
   foreach corner {slow fast} {
     read_spef -corner $corner $build/$stage.spef
   }
@@ -143,8 +144,11 @@ if {[info exists ::env(ECO_SWAPS)]} {
   set setup_after [worst_slack -max -corner slow]
   set hold_after [worst_slack -min -corner fast]
   puts [format "after: setup %.1f ps at SS, hold %.1f ps at FF" $setup_after $hold_after]
-  if {$setup_after < $eco_margin} {
+  if {$setup_after < $setup_margin} {
     error [format "setup is %.1f ps at SS once every cell on the failing paths has its fastest twin" $setup_after]
+  }
+  if {$setup_after < $eco_margin} {
+    puts [format "setup is %.1f ps at SS, short of the ECO's margin of %.1f ps, once every cell on the failing paths has its fastest twin" $setup_after $eco_margin]
   }
 
   # the change list for the second session, and a report by endpoint
@@ -158,6 +162,9 @@ if {[info exists ::env(ECO_SWAPS)]} {
   puts $report [format "setup at SS %.1f ps before, %.1f ps after" $setup_before $setup_after]
   puts $report [format "hold at FF %.1f ps before, %.1f ps after" $hold_before $hold_after]
   puts $report [format "hold at SS %.1f ps after" [worst_slack -min -corner slow]]
+  if {[info exists port_hold_margin]} {
+    puts $report [format "hold figures count the inputs' port hold margin of %.1f ps" $port_hold_margin]
+  }
   puts $report "cells swapped: [llength $changes]"
   set by_endpoint {}
   foreach change $changes {

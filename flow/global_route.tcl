@@ -38,6 +38,7 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
+port_hold_margin
 
 # repair on the global routes, which are updated for the cells that move
 set_dont_use $dont_use_cells
@@ -56,6 +57,7 @@ repair_design
 if {[info exists repair_free_ports]} {
   read_sdc constraints/$level.func.sdc
   set_propagated_clock [all_clocks]
+  port_hold_margin
 }
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 set cells_before {}

@@ -109,14 +109,19 @@ set lead_tap_buffer BUFx4_ASAP7_75t_L
 # repair after the tree; setup repair goes on to the ends within reach once
 # the worst is held
 set setup_margin 5
-# the ECO aims above the +15 ps setup target of release 1.1, since sign-off
-# read 2.6 ps less than the flow in release 1.0
-set eco_setup_margin 20
+# The ECO aims well above the +15 ps setup target of release 1.1, since the
+# port paths' slack moves with the reference register that each session
+# picks, and sign-off read 10.7 ps where the ECO had cleared 20 ps.
+set eco_setup_margin 30
 # A port path shares no clock path with the reference register, so its hold
 # padding at FF costs about 2.9 times as much setup at SS. The margin is kept
 # at 7 ps, against 10 in release 1.0, where the east inputs missed setup by
 # the padding of a 10 ps margin.
 set hold_margin 7
+# the inputs' hold is repaired to 10 ps more, for sign-off's own choice of
+# the reference register (see the port hold margin in the corner loading)
+set port_hold_margin 10
+set port_hold_inputs {west_inputs east_inputs core_scan_inputs}
 # Delay cells give the hold delay of the ports and of the paths between led
 # and other registers in one or two cells where buffers took five.
 set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
