@@ -113,14 +113,14 @@ set setup_margin 5
 # port paths' slack moves with the reference register that each session
 # picks, and sign-off read 10.7 ps where the ECO had cleared 20 ps.
 set eco_setup_margin 30
-# A port path shares no clock path with the reference register, so its hold
-# padding at FF costs about 2.9 times as much setup at SS. The margin is kept
-# at 7 ps, against 10 in release 1.0, where the east inputs missed setup by
-# the padding of a 10 ps margin.
-set hold_margin 7
-# the inputs' hold is repaired to 10 ps more, for sign-off's own choice of
-# the reference register (see the port hold margin in the corner loading)
-set port_hold_margin 10
+# Sign-off read hold 8 ps under the flow on paths that cross between the led
+# groups' trees and the top's, so the margin stays at 10 ps.
+set hold_margin 10
+# The inputs' hold is repaired to 5 ps more, for sign-off's own choice of
+# the reference register (see the port hold margin in the corner loading).
+# With the 10 ps margin above, 10 ps more cost the east inputs about 30 ps of
+# setup at SS, which the ECO could not win back.
+set port_hold_margin 5
 set port_hold_inputs {west_inputs east_inputs core_scan_inputs}
 # Delay cells give the hold delay of the ports and of the paths between led
 # and other registers in one or two cells where buffers took five.
