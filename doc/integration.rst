@@ -166,7 +166,11 @@ Behind each clock pin of the top, the top's own registers have one tree, and
 the clock pins of the eight partitions hang on a second tree behind a buffer
 at the pin. Delay buffers go ahead of whichever side is early, so that each
 partition's port registers and the top's registers that face them are
-clocked together.
+clocked together. Two groups of the top's registers are clocked ahead of
+the rest, each on a tree of its own hung from a node of the top's tree: the
+ingress, 25 ps at SS, and the spine stations' registers behind the
+partitions' outputs, 20 ps ("Tucana-FBB specification", section "Clock
+tree").
 
 The specification's limit on the insertion from the ``clk`` pin to any flop
 or SRAM clock pin is 646 ps at SS, and the limit on skew across both levels
@@ -327,6 +331,11 @@ ports                                                              dir   clock  
 ``ring_out_*``, ``scan_out[10]``                                   out   ``ring_clk``   3,000      6,000
 ``scan_en``                                                        in    none           held at 0  held at 1
 ================================================================== ===== ============== ========== ===========
+
+The IDs that a partition sends in one cycle stand on ``egr_valid`` and
+``egr_offset`` ports 0 to n - 1, in emitter order, so ``egr_valid`` is
+always a run of ones from bit 0. Up to release 1.0 each emitter had its own
+port and the spine station packed them.
 
 The partition's ``rst_n`` and ``ring_rst_n`` come from the top's reset
 pipelines and are timed as synchronous inputs. The same budgets hold in

@@ -112,9 +112,16 @@ proc lead_group_pins {group master} {
     }
   }
   # registers that drive an output port stay on the top's tree, since their
-  # output hold counts from the mean
+  # output hold counts from the mean; the scan chains' last flops are left
+  # in their groups, since their outputs carry no data in functional mode
   set driving {}
-  foreach start [get_fanin -to [all_outputs] -startpoints_only] {
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  foreach start [get_fanin -to $outputs -startpoints_only] {
     if {![catch {get_property $start instance} cell] && $cell ne ""} {
       set inst [sta::sta_to_db_inst $cell]
       if {$inst ne "NULL"} {
