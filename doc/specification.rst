@@ -614,9 +614,14 @@ west inputs and ingress          25 ps      every register that ``in_valid`` or 
 partition outputs                20 ps      every register that a partition output other than scan reaches
 ================================ ========== ===================================================================
 
-Registers that drive an output port stay on the top's tree, since their
-output hold counts from the mean, so the 16 ``ready`` registers behind
-``in_ready`` are not led.
+Registers that drive a functional output port stay on the top's tree,
+since their output hold counts from the mean, so the 16 ``ready`` registers
+behind ``in_ready`` are not led. The scan chains' last flops stay in their
+groups. The groups hold 3,121 and 636 registers.
+
+The flow repairs hold to a 10 ps margin, and the inputs' to 5 ps more, since
+sign-off picks the reference register in a session of its own and its pick
+lay up to 8.5 ps away from the flow's at FF.
 
 A west input's hold check counts its minimum input delay of 0 from the
 reference register's early arrival, and takes the west register at its late

@@ -105,6 +105,14 @@ the ECO now move the minimum delay of the west, east and core scan inputs
 10 ps earlier. The last path crosses from the led ingress, fed from the
 root, into station 0 beside it, with 11.7 ps of common-path credit, and
 sign-off read it about 8 ps under the flow's margin, so the hold margin went
-back to 10 ps. The same reference noise moves the port paths' setup:
-sign-off read +10.7 ps on a west input where the ECO had cleared 20 ps, and
-the ECO now clears 30 ps.
+back to 10 ps. With the inputs' 10 ps on top, the ECO ended at +15.9 ps
+(537 swaps) short of its 30 ps, so the inputs' extra margin became 5 ps.
+The same reference noise moves the port paths' setup: sign-off read +10.7
+ps on a west input where the ECO had cleared 20 ps, and the ECO now aims at
+30 ps.
+
+The last check of this series read -2.6 ps at FF from ``entry_offset[24]``
+to ``entry_offset[8]`` of west lane 0. The second register drives
+``scan_out`` as its chain's last flop and had been kept off the group with
+the registers that drive output ports. Only functional outputs count for
+that now.

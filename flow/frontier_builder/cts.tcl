@@ -250,7 +250,6 @@ dict for {group pins} $lead_pins {
   # one that leaves the group nearest its lead on the early side is kept. The
   # reach doubles until some node serves.
   set best ""
-  set nearest ""
   set tried {}
   foreach reach [list $lead_group_reach [expr {2 * $lead_group_reach}] [expr {4 * $lead_group_reach}]] {
     foreach node $nodes {
@@ -268,23 +267,26 @@ dict for {group pins} $lead_pins {
           set best [list $node $tapped]
           set best_difference $trial
         }
-        if {$trial > 0 && ($nearest eq "" || $trial < $nearest_difference)} {
-          set nearest [list $node $tapped]
-          set nearest_difference $trial
-        }
       }
     }
     if {$best ne ""} break
   }
 
-  # Where no node brings the group to its lead, the node that brings it
-  # nearest serves, as long as the group keeps at least half its lead.
+  # Where no node of the tree brings the group to its lead, its buffer is fed
+  # from the clock pin, as early as any point of the tree, and shares no
+  # path with the tree beyond it.
   if {$best eq ""} {
-    if {$nearest eq "" || $nearest_difference > $lead / 2.0} {
-      error "no node of the top's tree within [expr {4 * $lead_group_reach}] um brings the $group registers to half their lead"
-    }
-    puts [format "%s: no node brings the group to its lead, the nearest leaves it %.1f ps late" $group $nearest_difference]
-    set best $nearest
+    puts "$group: no node of the top's tree brings the group to its lead, so the clock pin feeds it"
+    $input disconnect
+    [$tap findITerm A] disconnect
+    $input connect [$clock_port getNet]
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy [$block findNet "${group}_clk_tap"]
+    estimate_parasitics -placement
+    lassign [delay_to_aim $input $measure] difference count
+    puts [format "%s: fed from the clock pin, %.1f ps from its lead of %.1f ps, after %d delay buffers" \
+      $group $difference $lead $count]
+    continue
   }
   lassign $best node tapped
   feed_group $input $tap $tap_net $node $tapped
