@@ -601,10 +601,10 @@ other registers. The tree script finds each group by a query on the
 netlist, takes its clock pins off the top's tree, builds a tree for the
 group behind a buffer at the middle of its registers, and feeds that buffer
 from the node of the top's tree that brings the group nearest its lead
-without passing it. A tap buffer beside the node drives the wire to the
-group's buffer where the node is farther than 40 um from it, so that the
-node's own branch sees one pin more. Delay buffers ahead of the group's
-buffer close the rest. The partitions are aimed first, at the facing
+without passing it, or from the clock pin where no node reaches the lead.
+A tap buffer beside the node drives the wire to the group's buffer where the
+node is farther than 40 um from it, so that the node's own branch sees one
+pin more. Delay buffers ahead of the group's buffer close the rest. The partitions are aimed first, at the facing
 registers outside the groups.
 
 ================================ ========== ===================================================================
@@ -664,9 +664,13 @@ select behind the pins no longer needs, the same 20 ps. The same registers
 drive the spine wire to the egress queues and the status into the
 controllers, whose setup gains 20 ps.
 
-The groups' trees share the top's tree only above the node that feeds them,
-a node of the first or third level, so paths between a group and the other
-registers keep the common credit of those levels alone.
+The ingress hangs from a node of the top's tree's first level, so paths
+between it and the other registers keep the common credit of the root and
+that level alone. The stations' tree, which spans the spine, is too deep for
+any node of the top's tree to bring it to its lead, so its buffer is fed from
+the clock pin, and its paths to the other registers keep no common credit.
+Those are the spine wire to the egress queues, long enough for hold, and the
+stations' own idle flags, which hold repair pads.
 
 Clock gates are integrated clock-gating cells behind the ``clock_gate``
 wrapper, with the test enable tied to ``scan_en`` so that every gated flop

@@ -274,14 +274,17 @@ dict for {group pins} $lead_pins {
 
   # Where no node of the tree brings the group to its lead, its buffer is fed
   # from the clock pin, as early as any point of the tree, and shares no
-  # path with the tree beyond it.
+  # path with the tree beyond it. The tap then stands at the pin, since the
+  # wire to the group's buffer on the pin's own net slowed every register
+  # of the top by about 120 ps.
   if {$best eq ""} {
     puts "$group: no node of the top's tree brings the group to its lead, so the clock pin feeds it"
+    set box [$clock_port getBBox]
+    $tap setLocation [$box xMin] [$box yMin]
     $input disconnect
     [$tap findITerm A] disconnect
-    $input connect [$clock_port getNet]
-    odb::dbInst_destroy $tap
-    odb::dbNet_destroy [$block findNet "${group}_clk_tap"]
+    [$tap findITerm A] connect [$clock_port getNet]
+    $input connect $tap_net
     estimate_parasitics -placement
     lassign [delay_to_aim $input $measure] difference count
     puts [format "%s: fed from the clock pin, %.1f ps from its lead of %.1f ps, after %d delay buffers" \
