@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 set lead_pins {}
 set lead_members {}
 foreach {group lead} $register_leads {
-  set pins [lead_group_pins $group $partition_master]
+  set pins [lead_group_pins $group]
   if {![llength $pins]} {
     error "the register group $group matches no register on the clock pin's net"
   }

@@ -84,28 +84,16 @@ proc top_flop {cell} {
 
 # The clock pins, as database pins, of a group of the top's registers that is
 # clocked ahead of the others: the registers behind the west inputs, with the
-# rest of the ingress, or those behind the partitions' outputs other than
-# scan. Only registers on the clock
+# rest of the ingress. Only registers on the clock
 # pin's own net are taken, so registers behind a clock gate stay on the
 # gate's branch.
-proc lead_group_pins {group master} {
+proc lead_group_pins {group} {
   global pin_clock
   set block [ord::get_db_block]
   set clock_net [[[$block findBTerm $pin_clock] getNet] getName]
   switch $group {
     west_inputs {
       set sources [get_ports {in_valid* in_id*}]
-    }
-    partition_outputs {
-      set sources {}
-      foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $master} continue
-        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
-          if {![string match scan_out* [lindex [split [get_full_name $pin] /] end]]} {
-            lappend sources $pin
-          }
-        }
-      }
     }
     default {
       error "no query gives the register group $group"

@@ -97,10 +97,10 @@ set partition_clock_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set partition_clock_lead 15
 # Registers clocked ahead of the mean of the top's other registers, by group,
-# in ps at SS (the specification's clock plan derives each lead): those behind
-# the west inputs, whose hold counts from the mean, and those behind the
-# partitions' outputs, whose hold counts from the partitions' port registers.
-set register_leads {west_inputs 25 partition_outputs 20}
+# in ps at SS (the specification's clock plan derives the lead): those behind
+# the west inputs, whose hold counts from the mean, with the rest of the
+# ingress.
+set register_leads {west_inputs 25}
 set west_ingress_cells {^u_ingress\.}
 set lead_group_reach 150
 set lead_direct_reach 40
