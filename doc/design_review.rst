@@ -7,7 +7,8 @@ failing case, and the plan was fixed for each. R1 to R9 come from the first
 review of the plan and S1 to S5 from a second review of it. T1 comes from a
 check of the interface document against the RTL. U1 to U6 come from the
 review of release 1.1's changes, the egress packing moved into the partition
-and the registers clocked ahead of the mean. Every fix is part
+and the registers clocked ahead of the mean, which at review covered the
+stations' registers behind the partitions' outputs as well. Every fix is part
 of "Tucana-FBB specification" and "Tucana-FBB interface".
 
 .. list-table::
@@ -102,7 +103,7 @@ of "Tucana-FBB specification" and "Tucana-FBB interface".
    * - U2
      - With only the west registers moved 40 ps earlier, the mean of all 1,392 port registers moves 31 ps and the east port registers lie 40 ps from it, against 37 ps.
      - high
-     - The west lead is 25 ps at SS.
+     - The west lead is 25 ps at SS. The stations' registers are no longer led.
      - sign-off clock check (port registers) at SS, TT and FF
    * - U3
      - The hold derivation takes the shortest west input path as 45 ps, about 30 ps more than the worst measured path, and leaves out the shift of the reference mean.

@@ -166,11 +166,9 @@ Behind each clock pin of the top, the top's own registers have one tree, and
 the clock pins of the eight partitions hang on a second tree behind a buffer
 at the pin. Delay buffers go ahead of whichever side is early, so that each
 partition's port registers and the top's registers that face them are
-clocked together. Two groups of the top's registers are clocked ahead of
-the rest, each on a tree of its own hung from a node of the top's tree: the
-ingress, 25 ps at SS, and the spine stations' registers behind the
-partitions' outputs, 20 ps ("Tucana-FBB specification", section "Clock
-tree").
+clocked together. The ingress is clocked 25 ps at SS ahead of the rest of
+the top's registers, on a tree of its own hung from a node of the top's tree
+("Tucana-FBB specification", section "Clock tree").
 
 The specification's limit on the insertion from the ``clk`` pin to any flop
 or SRAM clock pin is 646 ps at SS, and the limit on skew across both levels

@@ -596,32 +596,24 @@ parasitics at commit bc53867).
 Registers clocked ahead of the mean
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two groups of the top's registers are clocked ahead of the mean of the top's
-other registers. The tree script finds each group by a query on the
-netlist, takes its clock pins off the top's tree, builds a tree for the
-group behind a buffer at the middle of its registers, and feeds that buffer
-from the node of the top's tree that brings the group nearest its lead
-without passing it, or from the clock pin where no node reaches the lead.
-A tap buffer beside the node drives the wire to the group's buffer where the
-node is farther than 40 um from it, so that the node's own branch sees one
-pin more. Delay buffers ahead of the group's buffer close the rest. The partitions are aimed first, at the facing
-registers outside the groups.
+The registers behind the west inputs, with the rest of the ingress, are
+clocked 25 ps at SS ahead of the mean of the top's other registers. The tree
+script finds them by a query on the netlist (every register that
+``in_valid`` or ``in_id`` reaches, and every other register of
+``u_ingress``), takes their clock pins off the top's tree, builds a tree for
+them behind a buffer at the middle of the group, and feeds that buffer from
+the node of the top's tree that brings the group nearest its lead without
+passing it. A tap buffer beside the node drives the wire to the group's
+buffer where the node is farther than 40 um from it, so that the node's own
+branch sees one pin more. Delay buffers ahead of the group's buffer close
+the rest. Where no node reaches the lead, a tap beside the clock pin feeds
+the group. The partitions are aimed first, at the facing registers outside
+the group.
 
-================================ ========== ===================================================================
-group                            lead, SS   registers
-================================ ========== ===================================================================
-west inputs and ingress          25 ps      every register that ``in_valid`` or ``in_id`` reaches, and every other register of ``u_ingress``
-partition outputs                20 ps      every register that a partition output other than scan reaches
-================================ ========== ===================================================================
-
-Registers that drive a functional output port stay on the top's tree,
-since their output hold counts from the mean, so the 16 ``ready`` registers
-behind ``in_ready`` are not led. The scan chains' last flops stay in their
-groups. The groups hold 3,121 and 636 registers.
-
-The flow repairs hold to a 10 ps margin, and the inputs' to 5 ps more, since
-sign-off picks the reference register in a session of its own and its pick
-lay up to 8.5 ps away from the flow's at FF.
+Registers that drive a functional output port stay on the top's tree, since
+their output hold counts from the mean, so the 16 ``ready`` registers behind
+``in_ready`` are not led. The scan chains' last flops stay in the group,
+which holds 3,121 registers.
 
 A west input's hold check counts its minimum input delay of 0 from the
 reference register's early arrival, and takes the west register at its late
@@ -636,15 +628,16 @@ In release 1.0 the worst west input, ``in_id[66]`` into a skid register,
 had d = 45 ps, t = 6 ps and M = 364 ps at FF, and its register lay 22 ps
 after the reference, which gives -28 ps before repair, as the layout read.
 Each picosecond of lead at FF is worth 1.05 ps of that slack, and the tree's
-delays at FF are 0.64 of those at SS, so closing the -28 ps and the flow's
-hold margin of 7 ps needs the west registers about 55 ps earlier at SS than
-in release 1.0. That is more than the port registers allow. Sign-off takes
-all 1,392 port registers of the top about one mean, with a limit of 37 ps
-(5% of the period), and the east port registers stay on the top's tree. A
-lead of L moves the west registers' 78% share of that mean by 0.78 L, so
-the east registers end about 0.78 L plus their own spread from it. With 25
-ps at SS that is about 28 ps, and hold repair takes the rest of the west
-inputs' hold.
+delays at FF are 0.64 of those at SS, so closing the -28 ps and a 10 ps hold
+margin needs the west registers about 60 ps earlier at SS than in release
+1.0. That is more than the port registers allow. Sign-off takes all 1,392
+port registers of the top about one mean, with a limit of 37 ps (5% of the
+period), and the east port registers stay on the top's tree. A lead of L
+moves the west registers' 78% share of that mean by 0.78 L, so the east
+registers end about 0.78 L plus their own spread from it. With 25 ps at SS
+that is about 28 ps, and hold repair takes the rest of the west inputs'
+hold. The lead costs each west input's setup the same 25 ps, against the 90
+to 120 ps of hold cells that its path carried in release 1.0.
 
 The rest of the ingress follows the west registers. Led alone, the skid
 registers fed the lanes' filter registers across the two trees, whose short
@@ -652,25 +645,25 @@ paths then lost the common path's credit and took over 1,900 hold buffers,
 and the arbiters' grants into the lanes lost the lead from their setup
 (-46 ps at global route). With the whole ingress led, the paths that cross
 are the ingress to the spine stations and the controllers' inputs to the
-ingress, which are long.
+ingress, which are long. The ingress hangs from a node of the top's tree's
+first level, so those paths keep the common credit of the root and that
+level alone.
 
-The station registers behind the partitions' outputs capture from the
-partitions' port registers, whose clock-to-output delay in the partition's
-timing view carries the partition's own insertion at the early derate, so
-that check loses about 0.1 M in the same way. In release 1.0 those paths
-took 1,957 hold buffers. Clocking the stations' capture registers 20 ps
-ahead at SS gives them about 13 ps at FF, and costs their setup, which the
-select behind the pins no longer needs, the same 20 ps. The same registers
-drive the spine wire to the egress queues and the status into the
-controllers, whose setup gains 20 ps.
+The flow repairs hold to a 10 ps margin, and the inputs' to 5 ps more, since
+sign-off picks the reference register of the port budgets in a session of
+its own, and its pick lay up to 8.5 ps away from the flow's at FF.
 
-The ingress hangs from a node of the top's tree's first level, so paths
-between it and the other registers keep the common credit of the root and
-that level alone. The stations' tree, which spans the spine, is too deep for
-any node of the top's tree to bring it to its lead, so its buffer is fed from
-the clock pin, and its paths to the other registers keep no common credit.
-Those are the spine wire to the egress queues, long enough for hold, and the
-stations' own idle flags, which hold repair pads.
+The stations' registers behind the partitions' outputs were led 20 ps as
+well while the lead was worked out, on a second group. The routed top took
+2.06% of its cell area in hold buffers with that group and 2.42% without it,
+and read 5.8 ps more setup before the ECO with it. Its tree spans the spine,
+so no node of the top's tree brought it to its lead, and it was fed from the
+clock pin: its paths to the rest of the top (the spine wire to the egress
+queues, the stations' idle flags) then keep no common clock path, and once
+the scan chains' last flops joined it, its wire on the pin's own net moved
+every register of the top about 120 ps later. The stations' registers stay
+on the top's tree, so that every group hangs below the top's root; a run with
+the stations' group fed by a tap beside the pin was not made.
 
 Clock gates are integrated clock-gating cells behind the ``clock_gate``
 wrapper, with the test enable tied to ``scan_en`` so that every gated flop

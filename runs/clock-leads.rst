@@ -116,3 +116,28 @@ to ``entry_offset[8]`` of west lane 0. The second register drives
 ``scan_out`` as its chain's last flop and had been kept off the group with
 the registers that drive output ports. Only functional outputs count for
 that now.
+
+The stations' group
+-------------------
+
+With one register more in it, the stations' group reached its lead from no
+node of the top's tree, since its own tree spans the spine (282 ps), and the
+tree stage stopped. Fed straight from the clock pin, it put a wire along
+half the spine on the pin's own net, and every register of the top came
+about 120 ps later (697 to 741 ps after the tree), with -79.7 ps of setup
+before the ECO. A tap beside the pin now feeds a group in that case. A run
+with the ingress led alone gave:
+
+==================================== ============ ============ ============
+run                                  setup, SS    hold, FF     hold cells
+==================================== ============ ============ ============
+ingress and stations led             -15.6 ps     +7.3 ps      2.06%
+ingress led alone                    -21.4 ps     +9.6 ps      2.42%
+==================================== ============ ============ ============
+
+The stations' lead saved 0.36 points of hold buffers and 5.8 ps of setup
+before the ECO, but its group is fed from the clock pin and shares no clock
+path with the rest of the top, so the release leads the ingress alone, which
+hangs from a node of the top's tree. A run with the stations' group fed
+through the tap beside the pin was not made. The two worst setup endpoints
+of the release's configuration are east inputs (lane 6), as before.
