@@ -242,7 +242,7 @@ dict for {group pins} $lead_pins {
   # branch sees one pin more and not the wire to the group.
   set tap [odb::dbInst_create $block [[ord::get_db] findMaster $lead_tap_buffer] "${group}_clk_tap"]
   $tap setPlacementStatus PLACED
-  set tap_net [odb::dbNet_create $block "${group}_clk_tap"]
+  set tap_net [odb::dbNet_create $block "${group}_clk_tap_net"]
   $tap_net setSigType CLOCK
   [$tap getFirstOutput] connect $tap_net
 
@@ -295,7 +295,7 @@ dict for {group pins} $lead_pins {
   feed_group $input $tap $tap_net $node $tapped
   if {!$tapped} {
     odb::dbInst_destroy $tap
-    odb::dbNet_destroy [$block findNet "${group}_clk_tap"]
+    odb::dbNet_destroy [$block findNet "${group}_clk_tap_net"]
   }
 
   lassign [delay_to_aim $input $measure] difference count
