@@ -41,7 +41,7 @@ signoff:
 
 # the summary alone, from the steps' statuses and the checks' logs that are there
 signoff-summary:
-	python3 scripts/signoff_summary.py $(SIGNOFF_STEPS) $(BUILD)/signoff/summary.txt \
+	python3 scripts/signoff_summary.py $(SIGNOFF_STEPS) $(BUILD)/signoff/summary.txt --pending signoff/pending \
 	  $(foreach target,$(SIGNOFF_BUILDS),--build $(target)) \
 	  $(foreach level,$(SIGNOFF_LEVELS),--level $(level)) \
 	  --check scan-shift-partition "SCAN SHIFT" $(CHECKS)/bank_partition/scan_shift.log \

@@ -6,6 +6,10 @@ A step passes only when its exit status was recorded as 0. A level passes only
 when the last line of its sign-off log starts with SIGNOFF PASS, and a check
 only when each of its logs ends with "NAME PASS". A missing status, log or
 verdict fails.
+
+A failed own check whose target is a key without a colon in the pending list
+is shown as OPEN with the list's reason, and the summary is then OPEN, not
+PASS. A listed check that passes fails the summary, since its row must go.
 """
 import argparse
 import sys
@@ -61,6 +65,36 @@ def judge_check(steps, target, name, logs):
     return target, "FAIL" if problems else "PASS", "; ".join(problems) or None
 
 
+def read_pending(path):
+    """The project's own rows of the pending list: a key without a colon and
+    its reason. The sign-off command's rows (NAME:CHECK...) are its own."""
+    rows = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        key, _, reason = line.partition(" ")
+        if ":" in key:
+            continue
+        if not reason.strip():
+            raise SystemExit(f"{path}:{number}: the row for {key} gives no reason")
+        rows[key] = reason.strip()
+    return rows
+
+
+def apply_pending(results, pending):
+    """Marks listed failures OPEN and listed passes as failures."""
+    judged = []
+    for label, verdict, problem in results:
+        if label in pending:
+            if verdict == "FAIL":
+                verdict, problem = "OPEN", f"listed: {pending[label]}; {problem}"
+            else:
+                verdict, problem = "FAIL", "listed in the pending list but passes: remove its row"
+        judged.append((label, verdict, problem))
+    return judged
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("steps", type=Path, help="folder of the steps' logs and exit statuses")
@@ -70,6 +104,7 @@ def main():
     parser.add_argument("--check", action="append", nargs="+", default=[], metavar="TARGET NAME [LOG]",
                         help="a check's target, the name its logs end with, and its logs "
                              "(the step's own log where none is given)")
+    parser.add_argument("--pending", type=Path, help="the pending list whose own rows mark a failed check open")
     args = parser.parse_args()
 
     results = [judge_build(args.steps, step) for step in args.build]
@@ -80,6 +115,12 @@ def main():
         results.append(judge_check(args.steps, check[0], check[1], check[2:]))
     if not results:
         parser.error("nothing to judge")
+    if args.pending:
+        pending = read_pending(args.pending)
+        unknown = sorted(set(pending) - {label for label, _, _ in results})
+        if unknown:
+            parser.error(f"{args.pending} lists {', '.join(unknown)}, which this summary does not judge")
+        results = apply_pending(results, pending)
 
     width = max(len(label) for label, _, _ in results)
     lines = []
@@ -88,9 +129,12 @@ def main():
         if problem:
             line += f"  ({problem})"
         lines.append(line)
-    failed = sum(1 for _, verdict, problem in results if problem or verdict == "FAIL")
+    failed = sum(1 for _, verdict, problem in results if verdict != "OPEN" and (problem or verdict == "FAIL"))
+    listed = sum(1 for _, verdict, _ in results if verdict == "OPEN")
     if failed:
         lines.append(f"SIGNOFF SUMMARY FAIL: {failed} of {len(results)} steps failed")
+    elif listed:
+        lines.append(f"SIGNOFF SUMMARY OPEN: {listed} of {len(results)} steps failed and are listed as open")
     else:
         lines.append(f"SIGNOFF SUMMARY PASS: {len(results)} steps")
 
