@@ -172,20 +172,21 @@ the top's registers, on a tree of its own hung from a node of the top's tree
 
 The specification's limit on the insertion from the ``clk`` pin to any flop
 or SRAM clock pin is 646 ps at SS, and the limit on skew across both levels
-is 120 ps. Flat timing of the release run of commit 557bbaa read these late
+is 120 ps. Flat timing of the release run of commit 713f4a6 read these late
 arrivals over every sink of each clock, from the clock's edge at the top's
 pin:
 
 ============ ====== ======== ======== ======== ======== ========
 clock        corner sinks    min      mean     max      skew
 ============ ====== ======== ======== ======== ======== ========
-``clk``      SS     76,812   546.4 ps 588.4 ps 623.5 ps 77.1 ps
-``clk``      FF     76,812   349.2 ps 374.2 ps 402.1 ps 52.9 ps
-``ring_clk`` SS     4,710    516.7 ps 523.0 ps 559.8 ps 43.2 ps
-``ring_clk`` FF     4,710    324.1 ps 337.2 ps 348.1 ps 23.9 ps
+``clk``      SS     76,812   524.8 ps 561.6 ps 587.1 ps 62.2 ps
+``clk``      FF     76,812   313.6 ps 355.5 ps 375.7 ps 62.2 ps
+``ring_clk`` SS     4,710    491.7 ps 502.6 ps 529.0 ps 37.3 ps
+``ring_clk`` FF     4,710    306.8 ps 321.4 ps 336.1 ps 29.3 ps
 ============ ====== ======== ======== ======== ======== ========
 
-The latest ``clk`` sink at SS leaves 22.5 ps to the insertion limit. The
+The latest ``clk`` sink at SS leaves 58.9 ps to the insertion limit. The
+earliest ``clk`` sinks are the ingress registers, which are led. The
 flat arrivals at each placement's port registers and SRAM clock pins are in
 the clock arrival table, under "Clock arrivals at the partitions".
 
@@ -298,13 +299,15 @@ carry no data, and those of the north row cross a partition to reach the
 edge, so they take 100 ps only to stay timed. Mode ``shift`` gives them 30%
 of the 10 ns period.
 
-In the release run of commit 557bbaa the top's own sign-off met setup at SS
-with +2.4 ps, on the west input path from ``in_valid[13]`` to its skid
-register. The top's hold repair puts 40 to 55 ps of delay at FF behind each
-west input, because the minimum input delay of 0 counts from the reference
-register's early arrival while the skid register is taken at its late one.
-That delay lies on every west input's setup path, so the west neighbor must
-keep within its 300 ps. The top's sign-off margins are in "Tucana-FBB
+In the release run of commit 713f4a6 the top's own sign-off met setup at SS
+with +30.1 ps, between two registers of the ingress. The minimum input delay
+of 0 counts from the reference register's early arrival, while the register
+behind an input is taken at its late one, so hold repair puts delay behind
+the inputs. The ingress is clocked 25 ps at SS ahead of the top's other
+registers, which takes most of that delay off the west inputs; the east
+inputs' skid buffers still carry up to 160 ps of hold buffers at SS on their
+``out_ready`` paths. That delay lies on the inputs' setup paths, so each
+neighbor must keep within its budget. The top's sign-off margins are in "Tucana-FBB
 specification", section "Sign-off results".
 
 Partition
@@ -349,14 +352,14 @@ Read flat, the constraints' own mean helper would average in the 64,000
 registers of the partitions. That mean lay about 28 ps earlier than the
 mean of the top's own registers, which gave -9.4 ps of hold at FF on the
 ``out_ready`` paths (run record "Hold repair with delay cells, and the flat
-reference"). Flat timing of the release layouts of commit 557bbaa, with
+reference"). Flat timing of the release layouts of commit 713f4a6, with
 sign-off's extracted parasitics at both levels, gave these slacks:
 
 ========== ============ ============
 check      SS           FF
 ========== ============ ============
-setup      +5.1 ps      +159.4 ps
-hold       +29.4 ps     +5.1 ps
+setup      +30.1 ps     +169.9 ps
+hold       +13.7 ps     +8.0 ps
 ========== ============ ============
 
 Power
@@ -400,19 +403,19 @@ generated arrays break the kit's spacing rules.
 The static IR drop from the top's supply pins to any cell is at most 2% per
 rail in total. The drops of the two levels add, so the specification's
 limits give the top 1.4% and each partition 0.6%. The release run of commit
-557bbaa measured:
+713f4a6 measured:
 
 ======================================== ======== ========================================
 case                                     limit    measured
 ======================================== ======== ========================================
-partition                                0.6%     0.46% on ``VDD``, 0.40% on ``VSS``
-top                                      1.4%     1.03% on ``VDD`` (7.23 mV at ``u_bank_6``),
-                                                  0.84% on ``VSS`` (5.91 mV at ``u_bank_1``)
-both levels, per rail                    2%       1.49% on ``VDD``, 1.25% on ``VSS``
+partition                                0.6%     0.39% on ``VDD``, 0.36% on ``VSS``
+top                                      1.4%     1.03% on ``VDD`` (7.22 mV at ``u_bank_6``),
+                                                  0.84% on ``VSS`` (5.90 mV at ``u_bank_1``)
+both levels, per rail                    2%       1.42% on ``VDD``, 1.20% on ``VSS``
 ======================================== ======== ========================================
 
-In the same run the sign-off command's power check gave 402.95 mW for the
-block, with each partition at 47.8 mW at TT from the partition's own run.
+In the same run the sign-off command's power check gave 402.07 mW for the
+block, with each partition at 47.75 mW at TT from the partition's own run.
 The estimate uses 1.5 mW for each of the 64 SRAMs, which is 96 mW in all,
 and the activity of the testbench's workload run for the standard cells. The
 SRAM figure rests on the kit's typical-only SRAM model and is an estimate,
@@ -545,7 +548,8 @@ MANIFEST
   the result of their read-back check, and the clock arrival table the last
   lines of the flat timing logs.
 
-The release hand-off is made from the layouts of commit 557bbaa, on which
-both levels pass sign-off (run record "Release 1.0 sign-off").
+The release hand-off is made from the layouts of commit 713f4a6 (release
+1.1), on which both levels pass sign-off (run record "Release 1.1
+sign-off"). Release 1.0's hand-off came from commit 557bbaa.
 
 .. include:: generated/clock_arrivals.rst

@@ -86,9 +86,9 @@ E = 15 the partition synthesizes to 31,098 cells and places as 32,552, about
 8,373 core flops and 559 ring flops, which give ten core chains of at most
 838 flops and one ring chain of 559, and its outline is 135.5 x 135.5 um.
 These figures come from the run recorded as "Sizing at the first synthesis".
-In the release run of commit 557bbaa the partition synthesizes to 31,090
-cells and the top to 43,022, the routed top holds 65,489 placed cells, and
-sign-off counts 291,423 cells over all levels.
+In the release run of commit 713f4a6 the partition synthesizes to 31,082
+cells and the top to 42,285, the routed top holds 60,757 placed cells, and
+sign-off counts 290,488 cells over all levels.
 
 Address map
 -----------
@@ -506,7 +506,7 @@ therefore lands at about the same insertion as the partitions.
 
 The figures below are at SS with the 5% late derate, as flat timing reads
 them. The latest sink comes from flat timing of the release run of commit
-557bbaa, and the trunk and partition tree figures from the reports of the
+713f4a6, and the trunk and partition tree figures from the reports of the
 layouts built at commit 0138822, which have no newer measurement.
 
 =================================== ================================================================ ==========
@@ -518,15 +518,15 @@ column taps                         one leaf buffer for each partition pin, near
                                     balanced to the farthest, pins at 279.1 to 283.0 ps
 partition tree                      clock pin to the latest flop, 289 ps on average                  310 ps
 sum                                 280 + 310                                                        590 ps
-latest sink, flat                   flat timing of the release run                                   623.5 ps
-margin left for OCV                 646 - 623.5, beyond the 5% derate                                22.5 ps
+latest sink, flat                   flat timing of the release run                                   587.1 ps
+margin left for OCV                 646 - 587.1, beyond the 5% derate                                58.9 ps
 top's registers                     balanced to the partitions' port registers at 292 ps, 280 + 292  about 570 ps
 =================================== ================================================================ ==========
 
-The latest sink lies 33.5 ps beyond the planned sum. In the layouts of
+The latest sink lies 2.9 ps short of the planned sum. In the layouts of
 commit 0138822 the top's registers lay between 554 and 581 ps, 569 ps on
 average. At FF the latest sink of the release run's flat timing is at
-402.1 ps.
+375.7 ps.
 
 Sign-off and the hand-off constraints take each register midway between its
 early and late arrival. The hand-off SDC step of ``make handoff`` measured
@@ -913,10 +913,10 @@ straps within about 1.4 um of each of those rows, and no band strap sits
 to about 10 uA/um2 under the clock tree's leaf buffers, whose current runs
 along the rails to the nearest M5 strap, so the top's M5 pitch is 5.4 um.
 
-In the release run of commit 557bbaa the top's static drop is 1.03% on VDD
-(7.23 mV at ``u_bank_6``) and 0.84% on VSS (5.91 mV at ``u_bank_1``) against
-1.4%, and the partition's is 0.46% on VDD and 0.40% on VSS against 0.6%.
-Added per rail across the two levels, the drop is 1.49% on VDD and 1.25% on
+In the release run of commit 713f4a6 the top's static drop is 1.03% on VDD
+(7.22 mV at ``u_bank_6``) and 0.84% on VSS (5.90 mV at ``u_bank_1``) against
+1.4%, and the partition's is 0.39% on VDD and 0.36% on VSS against 0.6%.
+Added per rail across the two levels, the drop is 1.42% on VDD and 1.20% on
 VSS against 2%. The grid that reaches these figures is the one of the run
 record "Top grid closed for static IR".
 
@@ -984,49 +984,53 @@ everywhere else as weak drivers. The top's settings list them as
 ``hold_cells``, and the hold repair calls free them and bar them again
 afterwards, so no other repair can place them. The partition repairs its
 hold with buffers alone. The figures below come from the release run of
-commit 557bbaa, and the comparison with buffers from the run record "Hold
+commit 713f4a6, and the comparison with buffers from the run record "Hold
 repair with delay cells, and the flat reference".
 
 =========== ==================================================== =========== =====================
 level       hold repair                                          hold cells  share of cell area
 =========== ==================================================== =========== =====================
-partition   buffers                                              2,830       3.81%
-top         5,386 delay cells ``HB1xp67`` to ``HB4xp67``, and    7,901       6.37%
-            buffers
+partition   buffers                                              2,688       3.64%
+top         2,476 delay cells ``HB1xp67`` to ``HB4xp67``, and    3,107       2.42%
+            631 buffers
 =========== ==================================================== =========== =====================
 
-The top's share is 0.63 points under the limit of 7%.
+The top's share is under release 1.1's target of 4% and the limit of 7%.
+In release 1.0 it was 6.37% (7,901 cells), before the ingress was led.
 
 Sign-off results
 ~~~~~~~~~~~~~~~~
 
-Both levels pass sign-off in the release run of commit 557bbaa, the
-partition on 29 checks and the top on 30. The flat column comes from flat timing of the same run.
+Both levels pass sign-off in the release run of commit 713f4a6 (release
+1.1), the partition on 29 checks and the top on 30. The flat column comes
+from flat timing of the same run.
 
 =========================== ==================== ==================== ==================
 figure                      ``bank_partition``   ``frontier_builder`` flat, both levels
 =========================== ==================== ==================== ==================
-setup at SS                 +27.2 ps             +2.4 ps              +5.1 ps
-hold at FF                  +5.1 ps              +8.5 ps              +5.1 ps
-hold at SS                  +24.4 ps             +31.6 ps             +29.4 ps
-SLVT, share of cells        0%                   0.58%
-cell area                   5,827.1 um2          9,475.5 um2
-power                       47.8 mW at TT        402.95 mW
+setup at SS                 +28.5 ps             +30.1 ps             +30.1 ps
+hold at FF                  +8.0 ps              +9.6 ps              +8.0 ps
+hold at SS                  +28.1 ps             +17.0 ps             +13.7 ps
+SLVT, share of cells        0%                   0.41%
+hold cells, share of area   3.64%                2.42%
+cell area                   5,809.7 um2          9,116.4 um2
+power                       47.75 mW at TT       402.07 mW
 =========================== ==================== ==================== ==================
 
-The partition's worst setup path runs from ``egr_credit[0]`` to
-``u_egress.credit_return_q[0]``, and its worst hold path from
-``visited_enable_q`` to ``ce_in`` of the visited SRAM. The top's worst
-hold path runs from ``out_ready[2]`` to the ``main_valid`` register of that
-lane's east skid buffer.
+The partition's worst setup path runs from ``scan_in[8]`` into a counter's
+scan input, and its worst hold path at FF from ``held_q[73]`` into a pending
+entry's scan input. The top's worst setup path runs between two lanes'
+``head_request`` registers of the ingress, and its worst hold path at FF
+from ``main_valid`` of east lane 6's skid buffer into that buffer's
+``spare_data[2]`` scan input.
 
-Two margins of the top are thin. Its setup at SS is +2.4 ps at sign-off, on
-the west input path from ``in_valid[13]`` to
-``u_ingress.g_lane[13].u_lane.u_skid.main_valid``, which carries hold delay
-cells. Setup at the top also rests on the ECO, which took it from -28.7 ps
-to +5.0 ps in the flow's timing with 681 threshold-voltage swaps, mostly on
-the spine stations' packing logic (``egr_offset``). That logic was not
-restructured.
+Setup at the top rests on the ECO for the last 21.4 ps: before it, the east
+skid buffers behind ``out_ready`` of lanes 3, 5 and 6 read down to -21.4 ps
+in the flow's timing, since their paths carry the hold buffers of the
+inputs' hold check, and the ECO took the top to +30.0 ps with 325
+threshold-voltage swaps. Release 1.0 read +2.4 ps at the top's sign-off,
+after 681 swaps from -28.7 ps on the spine stations' packing logic, which
+the partition now does ahead of its output register.
 
 Throughput
 ----------

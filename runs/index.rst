@@ -153,6 +153,27 @@ given.
      - 0
      - 9,475.5 top
 
+   * - `Egress packing and led register groups`_, ingress led
+     - 9cbaecb
+     - frontier_builder
+     - route, extracted, before the ECO
+     - -21.4
+     - -65.5
+     - +9.6 FF
+     - 2 tracks
+     - 0
+     - 9,116.4
+   * - `Release 1.1 sign-off`_
+     - 713f4a6
+     - both
+     - make signoff
+     - +28.5 partition, +30.1 top
+     - 0.0
+     - +8.0 FF
+     - 2 tracks
+     - 0
+     - 9,116.4 top
+
 .. _Sizing: sizing.rst
 .. _Partition placement: partition-placement-1.rst
 .. _Partition route: partition-route-1.rst
@@ -165,3 +186,5 @@ given.
 .. _Top sign-off on the closed grid: top-signoff-2.rst
 .. _Hold repair with delay cells: hold-cells.rst
 .. _Release 1.0 sign-off: release-1.0.rst
+.. _Egress packing and led register groups: clock-leads.rst
+.. _Release 1.1 sign-off: release-1.1.rst

@@ -19,26 +19,51 @@ which show dark where only their pins and straps are drawn.
 
 ## Targets and results
 
-Release 1.0 is commit 557bbaa. Its `make signoff` run from a clean clone,
+Release 1.1 is commit 713f4a6. Its `make signoff` run from a clean clone,
 with `--release` at both levels, gave SIGNOFF PASS at `bank_partition` and
-at `frontier_builder`, and every own check passed (run record "Release 1.0
-sign-off"). The figures below come from that run unless a row names another.
+at `frontier_builder`; every own check passed but the ECO touch-up, which is
+listed in `signoff/pending` (run record "Release 1.1 sign-off"). Release 1.0
+is commit 557bbaa, signed off at both levels in its own run (run record
+"Release 1.0 sign-off"), and stays buildable from that commit. The figures
+below come from those two runs unless a row names another source.
 
-| target | requirement | measured | source |
-|---|---|---|---|
-| clock | 740.7 ps (1.35 GHz) at SS, 0.63 V, 100 C | setup +27.2 ps in the partition, +2.4 ps at the top, +5.1 ps flat | sign-off runs; flat timing |
-| hold | SS and FF, 5% OCV, 8 ps uncertainty | +5.1 ps in the partition and +8.5 ps at the top, both at FF; flat +5.1 ps at FF and +29.4 ps at SS | sign-off runs; flat timing |
-| ingress throughput | 16 IDs a cycle on the spread schedule | 16.00 IDs a cycle; 11.37 on random words | bench run `test=workload` |
-| ingress latency | at most 7 cycles to the pending buffer | 7 cycles | specification, ingress table |
-| egress latency | at most 5 cycles to the east output register | 5 cycles | specification, egress table |
-| size | about 295,000 cells and 64 SRAMs as placed | 291,423 cells in all levels | top sign-off figure `all_levels_cells` |
-| insertion | at most 646 ps from `clk` to any flop or SRAM | 623.5 ps at SS | flat timing |
-| skew | 120 ps across levels, 60 ps in a partition | 77.1 ps across levels at SS, 57.3 ps in the partition with its SRAM clock pins | flat timing; `make clock-targets-partition` |
-| hold buffers | under 7% of cell area | 3.81% in the partition, 6.37% at the top | `make cell-mix-partition`, `make cell-mix-top` |
-| SLVT share | at most 32% of cells | 0% in the partition, 0.58% at the top | the same |
-| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.46% VDD and 0.40% VSS; top 1.03% VDD and 0.84% VSS; sum 1.49% and 1.25% | sign-off runs; `make ir-split` |
-| scan | chains of at most 1,000 flops | partition 9 x 838, 1 x 831 and 1 x 559 on `ring_clk`; top 10 x 888, 1 x 884 and 1 x 238 on `ring_clk`; every chain shifted at both levels | `scripts/check_floorplan.py`, scan shift runs |
-| mutants | 26 of 30 and 14 of 20 caught | partition 29 and 19, top 30 and 20 | mutation checks of the release run |
+Targets of release 1.1, at the same clock, outline, function and limits:
+
+| target | release 1.0 | release 1.1 | status | source |
+|---|---|---|---|---|
+| setup at SS at least +15 ps in the top's sign-off | +2.4 ps | +30.1 ps | met | top sign-off (goal on `setup_slack_ns`) |
+| setup at SS at least +15 ps in flat timing | +5.1 ps | +30.1 ps | met | `make flat-timing` |
+| hold met at SS and FF at both levels and flat | met | partition +8.0 ps, top +9.6 ps, flat +8.0 ps (all at FF) | met | sign-off runs; flat timing |
+| setup at SS met before the top's ECO, by the flow's timing | -28.7 ps | -21.4 ps | open, listed | `make eco-touch-up` |
+| cells swapped by the top's ECO | 681 | 325 | given | ECO report |
+| hold cells under 4% of the top's cell area | 6.37% | 2.42% | met | `make cell-mix-top` |
+| every target of the table below, SIGNOFF PASS at both levels | met | met | met | release runs |
+
+Setup before the ECO stays open after three attempts (run record "Egress
+packing and led register groups"). Its 13 failing endpoints are the east
+skid buffers behind `out_ready` of lanes 3, 5 and 6, whose paths carry up to
+160 ps of hold buffers at SS for the inputs' hold check at FF, which counts
+the minimum input delay of 0 from the reference register's early arrival
+(run record "Release 1.1 sign-off", section "Before the ECO").
+
+The requirements' targets:
+
+| target | requirement | release 1.0 | release 1.1 | source |
+|---|---|---|---|---|
+| clock | 740.7 ps (1.35 GHz) at SS, 0.63 V, 100 C | setup +27.2 ps in the partition, +2.4 ps at the top, +5.1 ps flat | setup +28.5 ps in the partition, +30.1 ps at the top, +30.1 ps flat | sign-off runs; flat timing |
+| hold | SS and FF, 5% OCV, 8 ps uncertainty | +5.1 ps in the partition and +8.5 ps at the top, both at FF; flat +5.1 ps at FF and +29.4 ps at SS | +8.0 ps in the partition and +9.6 ps at the top, both at FF; flat +8.0 ps at FF and +13.7 ps at SS | sign-off runs; flat timing |
+| ingress throughput | 16 IDs a cycle on the spread schedule | 16.00 IDs a cycle; 11.37 on random words | the same | bench run `test=workload` |
+| ingress latency | at most 7 cycles to the pending buffer | 7 cycles | 7 cycles | specification, ingress table |
+| egress latency | at most 5 cycles to the east output register | 5 cycles | 5 cycles | specification, egress table |
+| size | about 295,000 cells and 64 SRAMs as placed | 291,423 cells in all levels | 290,488 cells in all levels | top sign-off figure `all_levels_cells` |
+| insertion | at most 646 ps from `clk` to any flop or SRAM | 623.5 ps at SS | 587.1 ps at SS | flat timing |
+| skew | 120 ps across levels, 60 ps in a partition | 77.1 ps across levels at SS, 57.3 ps in the partition | 62.2 ps across levels at SS and FF, 37.2 ps in the partition at SS | flat timing; `make clock-targets-partition` |
+| port register skew | 37 ps (5% of the period) | passed | 32.6 ps at FF | top sign-off, `clocks` |
+| hold buffers | under 7% of cell area | 3.81% in the partition, 6.37% at the top | 3.64% in the partition, 2.42% at the top | `make cell-mix-partition`, `make cell-mix-top` |
+| SLVT share | at most 32% of cells | 0% in the partition, 0.58% at the top | 0% in the partition, 0.41% at the top | the same |
+| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.46% VDD and 0.40% VSS; top 1.03% VDD and 0.84% VSS; sum 1.49% and 1.25% | partition 0.39% VDD and 0.36% VSS; top 1.03% VDD and 0.84% VSS; sum 1.42% and 1.20% | sign-off runs; `make ir-split` |
+| scan | chains of at most 1,000 flops | partition 9 x 838, 1 x 831 and 1 x 559 on `ring_clk`; top 10 x 888, 1 x 884 and 1 x 238 on `ring_clk`; every chain shifted at both levels | the same chain lengths; every chain shifted at both levels | `scripts/check_floorplan.py`, scan shift runs |
+| mutants | 26 of 30 and 14 of 20 caught | partition 29 and 19, top 30 and 20 | partition 29 and 19, top 30 and 20 | mutation checks of the release runs |
 
 ## RTL freeze
 
@@ -53,36 +78,47 @@ reason from a report, a review or a failing test. The outlines are fixed:
 ## Status
 
 Closed: the interface and specification, the RTL of both levels, the
-reference model and the self-checking testbench, coverage and mutants at both
-levels, both levels through routing, ECO and GDS, a whole sign-off run that
-passes at each level with `--release`, equivalence of both levels' final
-netlists with their RTL, flat timing at both corners with the per-instance
-clock arrival table, the project's own scan shift, reset, clock, cell-mix,
-floorplan and IR split checks, and the hand-off views of `make handoff`.
-`signoff/pending` lists nothing.
+reference model and the self-checking testbench (locked since release 1.0),
+coverage and mutants at both levels, both levels through routing, ECO and
+GDS, a whole sign-off run that passes at each level with `--release`,
+equivalence of both levels' final netlists with their RTL, flat timing at
+both corners with the per-instance clock arrival table, the project's own
+scan shift, reset, egress packing, clock, cell-mix, floorplan and IR split
+checks, and the hand-off views of `make handoff`. Release 1.1's setup
+margin (+30.1 ps at the top's sign-off and flat) and hold cells (2.42% of
+the top's cell area) meet their targets without the ECO carrying them: the
+ECO swaps 325 cells.
+
+Open, and listed in `signoff/pending`:
+
+- `eco-touch-up`: setup at SS before the top's ECO is -21.4 ps by the flow's
+  own timing, on the east inputs `out_ready` of lanes 3, 5 and 6 into their
+  skid buffers. Three attempts are recorded; the limit is the hold buffers
+  that those inputs' hold check needs at FF.
 
 Margins that stay thin, and findings left as they are:
 
-- Setup at the top is +2.4 ps at SS in sign-off, on a west input path that
-  carries hold delay cells. The west inputs need 40 to 55 ps of hold delay at
-  FF, because the input budget's minimum counts from the reference register's
-  early arrival and the ingress registers are taken at their late one.
-  Clocking the ingress registers ahead of the mean would ease both checks and
-  was not tried.
-- The top's setup rests on 681 threshold-voltage swaps by the ECO, mostly on
-  the spine stations' packing logic (`egr_offset`), which starts at -28.7 ps.
-  That logic, a long AO332 and AO21 chain behind the partitions' egress ports,
-  was not restructured.
-- The hold cells take 6.37% of the top's cell area against the limit of 7%.
-- Global routing of the top leaves one track of overflow on one gcell edge
-  in the east band, which detailed routing clears (0 violations).
+- The top's port registers lie 32.6 ps about their mean at FF in sign-off,
+  against 37 ps. The ingress is led 25 ps at SS, but at FF its tree leads
+  the east port registers by about 41 ps against 4 ps at SS.
+- Hold at FF is +9.6 ps at the top's sign-off and +8.0 ps in the partition
+  and flat. Sign-off picks the reference register of the port budgets in a
+  session of its own, up to 8.5 ps away from the flow's at FF, which is why
+  the flow repairs the inputs' hold to 5 ps beyond its 10 ps margin.
+- The spine stations' registers behind the partitions' outputs stay on the
+  top's tree. Leading them as well saved 0.36 points of hold cells and 5.8 ps
+  of setup before the ECO in a run before the release, but their group hung
+  from the clock pin with no common clock path; a run with that group fed
+  through a tap beside the pin was not made.
+- Global routing of the top ends with 2 tracks of overflow on 2 gcell edges,
+  which detailed routing clears (0 violations).
 - The testbench's bound on the drain allows about 73 cycles beyond the
   measured worst case.
 - Two partition mutants survive the release draw. One is equivalent after the
   first ring reset and the other changes only an order that the
   specification leaves free (`runs/mutants.rst`).
 - Sign-off's DRC ran on 423 of the top's 2,112 windows, as the command draws
-  them, and reports 284,103 markers in 14 rules that stock blocks break too,
+  them, and reports 282,368 markers in 13 rules that stock blocks break too,
   which it does not judge.
 
 ## Building and testing
@@ -102,6 +138,7 @@ the equivalence proof of each level's last netlist against its RTL.
 | `make equiv-partition`, `make equiv-top` | equivalence of the final netlist with the RTL |
 | `make final-partition`, `make final-top` | each level through routing, ECO, fill and GDS |
 | `make flat-timing` | both levels timed together at SS and FF, with the clock arrival table |
+| `make scan-shift-partition`, `make scan-shift-top`, `make reset-x`, `make egress-packing`, `make clock-targets-partition`, `make cell-mix-partition`, `make cell-mix-top`, `make eco-touch-up`, `make ir-split` | the project's own checks of the sign-off run, each alone: scan shift, reset from X, egress packing, partition clock targets, hold cells and SLVT share, setup before the top's ECO, IR split |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of both levels, with a manifest, under `build/handoff/` |
 | `make signoff` | both levels from an empty `build/`, the sign-off command on each, every own check, and a summary; `SIGNOFF_FLAGS=--release` bars any open item |
 | `make ci` | everything that CI runs |
