@@ -196,15 +196,15 @@ pin. Each register's arrival is taken midway between its early and late
 arrival, as the constraints measure it. Macros and clock gates are left out
 at either level, so the SRAMs do not count in the partition, and at the top
 only the top's own registers count. The hand-off SDC step of ``make
-handoff`` measured these means on the release layouts of commit 557bbaa:
+handoff`` measured these means on the release layouts of commit 713f4a6:
 
 =================================== ============ ========= ========= =========
 level                               clock        SS        TT        FF
 =================================== ============ ========= ========= =========
-top, the top's own registers        ``clk``      569.65 ps 438.83 ps 363.62 ps
-top, the top's own registers        ``ring_clk`` 513.76 ps 383.88 ps 309.24 ps
-partition, all its registers        ``clk``      267.88 ps 200.85 ps 163.60 ps
-partition, all its registers        ``ring_clk`` 183.70 ps 136.80 ps 110.22 ps
+top, the top's own registers        ``clk``      530.35 ps 401.56 ps 327.87 ps
+top, the top's own registers        ``ring_clk`` 486.80 ps 362.04 ps 290.88 ps
+partition, all its registers        ``clk``      257.43 ps 193.98 ps 158.62 ps
+partition, all its registers        ``ring_clk`` 178.23 ps 131.06 ps 104.27 ps
 =================================== ============ ========= ========= =========
 
 For the budgets to hold as written, the chip's tree must clock the west and
