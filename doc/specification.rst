@@ -554,22 +554,25 @@ and the partition port registers facing them are then clocked within about
 ================================================ =========== ======================= ===============================================
 measured skew                                    budget      SS                      from
 ================================================ =========== ======================= ===============================================
-all ``clk`` sinks across the hierarchy           120 ps      77.1 ps (52.9 at FF)    flat timing of the release run
-all ``ring_clk`` sinks across the hierarchy      120 ps      43.2 ps (23.9 at FF)    flat timing of the release run
+all ``clk`` sinks across the hierarchy           120 ps      62.2 ps (62.2 at FF)    flat timing of the release run
+all ``ring_clk`` sinks across the hierarchy      120 ps      37.3 ps (29.3 at FF)    flat timing of the release run
 the eight partition clock pins                   60 ps       3.9 ps                  layouts of commit 0138822
 the top's registers                              60 ps       27.0 ps                 layouts of commit 0138822
 flops within a partition                         60 ps       35.2 ps                 layouts of commit 0138822
-flops and SRAM pins within a partition           60 ps       57.3 ps                 layouts of commit bc53867
+flops and SRAM pins within a partition           60 ps       37.2 ps (30.7 at FF)    ``make clock-targets-partition``, release run
 port registers about their mean, partition       30 ps       14.5 ps                 layouts of commit 0138822
-port registers about their mean, top             30 ps       16.1 ps                 flat timing of the release run
-spine stations against facing port registers     none        20.9 ps (11.2 at FF)    "Clock arrivals at the partitions"
+port registers about their mean, top             30 ps       9.9 ps (42.7 at FF)     flat timing of the release run, by port direction
+spine stations against facing port registers     none        10.7 ps (14.7 at FF)    "Clock arrivals at the partitions", ingress and egress means
 ================================================ =========== ======================= ===============================================
 
-In flat timing of the release run the 76,812 ``clk`` sinks lie between
-546.4 and 623.5 ps at SS, and the 4,710 ``ring_clk`` sinks between 516.7
-and 559.8 ps. The top's port registers lie within 6.5 ps of their own mean
-at SS for the 1,088 registers of the inputs, 8.3 ps for the 288 of the
-outputs and 16.1 ps for the 158 of the ring.
+In flat timing of the release run of commit 713f4a6 the 76,812 ``clk``
+sinks lie between 524.8 and 587.1 ps at SS, and the 4,710 ``ring_clk``
+sinks between 491.7 and 529.0 ps. The top's port registers lie within 6.5
+ps of their own mean at SS for the 1,088 registers of the inputs, 6.3 ps for
+the 288 of the outputs and 9.9 ps for the 158 of the ring; at FF within
+42.7, 5.0 and 16.7 ps, where the led ingress and the non-led registers
+behind the inputs (the west ``ready`` registers and the east skid buffers)
+part ("Registers clocked ahead of the mean" below).
 
 Sign-off read 34.6 ps of skew inside the partition and 20.5 ps at its port
 registers in the run recorded as "Partition clock tree, routing and
@@ -652,6 +655,49 @@ level alone.
 The flow repairs hold to a 10 ps margin, and the inputs' to 5 ps more, since
 sign-off picks the reference register of the port budgets in a session of
 its own, and its pick lay up to 8.5 ps away from the flow's at FF.
+
+The lead is set at SS against the mean of all the top's other registers,
+many of which lie deeper in the egress and the controllers, and it does not
+keep its size across corners. The routed top of the release run, read at
+each corner with its extracted wires, clocks these registers (late arrival
+after the ``clk`` pin's edge):
+
+================================================ ========== ==========
+register                                         SS         FF
+================================================ ========== ==========
+west skid register, led (lane 8, ``spare_data``) 552.1 ps   313.7 ps
+west skid ``ready`` register, not led (lane 8)   555.0 ps   355.5 ps
+east skid register (lane 6, ``main_data[3]``)    558.2 ps   358.1 ps
+east skid register (lane 0, ``main_data[3]``)    561.2 ps   361.8 ps
+station 0 ``egr_offset[65]``                     552.4 ps   355.7 ps
+================================================ ========== ==========
+
+Against the port registers beside them, the ingress leads by 3 to 9 ps at
+SS and by about 42 ps at FF, where the derivation above expects 16. The
+group's feed holds four delay buffers, three of them RVT, with 170 ps at SS,
+and RVT cells speed up more from SS to FF than the LVT buffers of the rest
+of the tree; the rest of the tree also runs on longer wires, whose delay the
+one set of extraction rules keeps equal at both corners. The west inputs'
+hold at FF gains the larger lead, which is where the hold cells fell. The
+costs:
+
+- Sign-off's port register check reads 32.6 ps about the mean of all 1,392
+  port registers at FF, on a led ingress register, against its limit of
+  37 ps; at SS it reads 13.0 ps.
+- The plan's 30 ps about the mean of one interface's port registers at
+  every corner is not met at FF for the west interface: its 16 ``ready``
+  registers, which drive ``in_ready`` and stay on the top's tree, lie about
+  35 ps after the mean of the interface's led registers. No check of the
+  project judges that budget; sign-off judges the 37 ps across all port
+  registers.
+- Skew across the hierarchy, flat at SS and FF, is 62.2 ps against 120 ps;
+  the led registers are the earliest ``clk`` sinks.
+- The lead costs each west input's setup at SS the few picoseconds it has
+  there against the reference register, and the ingress's paths into the
+  rest of the top hold at FF the full 42 ps.
+
+Delay buffers of the tree's own LVT kind would keep the lead closer to its
+size across corners; that was not tried for release 1.1.
 
 The stations' registers behind the partitions' outputs were led 20 ps as
 well while the lead was worked out, on a second group. The routed top took

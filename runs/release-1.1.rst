@@ -79,10 +79,21 @@ all levels' cells                                   291,423             290,488
 
 The top's hold at SS fell from +31.6 to +17.0 ps because the ingress is now
 clocked ahead of the rest: its worst path at SS runs from the reset
-controller's ``station_rst_n`` into a led ingress register's scan input. The
-port register skew, judged by sign-off at each corner, comes out at FF,
-where the ingress's tree, whose lead is set at SS through delay buffers,
-leads the east port registers by about 41 ps against 4 ps at SS.
+controller's ``station_rst_n`` into a led ingress register's scan input.
+
+The port register skew, judged by sign-off at each corner, comes out at FF.
+Read on the routed top at each corner, a led west skid register is clocked
+at 552.1 ps at SS and 313.7 ps at FF, the lane's ``ready`` register on the
+top's tree at 555.0 and 355.5 ps, and the east skid registers at 558 to 562
+and 358 to 362 ps: the lead against the neighbouring port registers is 3 to
+9 ps at SS and about 42 ps at FF. The group's feed holds three RVT delay
+buffers (of four, 170 ps at SS), which speed up more at FF than the tree's
+LVT buffers, and the rest of the tree runs on longer wires, whose delay is
+the same at both corners. The specification's plan of 30 ps about the mean
+of one interface's port registers is therefore not met at FF for the west
+interface, whose 16 ``ready`` registers lie about 35 ps after its led ones;
+no check judges that budget, and sign-off's 37 ps over all 1,392 port
+registers passes at 32.6 ps.
 
 Before the ECO
 --------------

@@ -98,9 +98,15 @@ Open, and listed in `signoff/pending`:
 
 Margins that stay thin, and findings left as they are:
 
-- The top's port registers lie 32.6 ps about their mean at FF in sign-off,
-  against 37 ps. The ingress is led 25 ps at SS, but at FF its tree leads
-  the east port registers by about 41 ps against 4 ps at SS.
+- The ingress's lead does not keep its size across corners: against the
+  port registers beside it, it is 3 to 9 ps at SS and about 42 ps at FF,
+  since its feed's RVT delay buffers speed up more at FF than the rest of
+  the tree. Sign-off's port register check reads 32.6 ps at FF against 37
+  ps, and the specification's plan of 30 ps about the mean of each
+  interface's port registers is not met at FF for the west interface, whose
+  16 `ready` registers stay on the top's tree about 35 ps after the led
+  ones. No check judges that per-interface budget (specification, section
+  "Registers clocked ahead of the mean").
 - Hold at FF is +9.6 ps at the top's sign-off and +8.0 ps in the partition
   and flat. Sign-off picks the reference register of the port budgets in a
   session of its own, up to 8.5 ps away from the flow's at FF, which is why
