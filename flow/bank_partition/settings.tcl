@@ -51,6 +51,11 @@ set scan_ring_clock ring_clk
 set scan_not_last {*stage1*}
 set scan_output_buffer BUFx2_ASAP7_75t_R
 
+# spare groups, placed after scan stitching; reach in um, share in percent
+set spare_groups 28
+set spare_reach 25.0
+set spare_share 1.5
+
 # placement; the same cells are barred as in synthesis, and scan flops and
 # clock gates come only from the scan swap and the RTL
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
