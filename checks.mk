@@ -44,7 +44,7 @@ ci: model-tests bench-check egress-packing flow-gate-partition check-floorplan-p
 # own checks of the targets that sign-off does not measure; each ends its log
 # with NAME PASS or NAME FAIL
 .PHONY: scan-shift-partition scan-shift-top egress-packing reset-x reset-x-netlist clock-targets-partition \
-  cell-mix-partition cell-mix-top eco-touch-up ir-split flat-timing
+  cell-mix-partition cell-mix-top eco-touch-up ir-split flat-timing interface-spread
 
 CHECKS := $(BUILD)/checks
 CHECK_THREADS := 4
@@ -131,6 +131,15 @@ cell-mix-top:
 ir-split:
 	$(RUN_CHECK) "IR SPLIT" 60 $(CHECKS)/ir_split.log \
 	  python3 scripts/ir_split.py $(SIGNOFF_PART)/report.json $(SIGNOFF_TOP)/report.json
+
+# the top's port registers of each interface about their own mean, from
+# flat timing at both corners
+INTERFACE_SPREAD_LIMIT := 30
+
+interface-spread:
+	$(RUN_CHECK) "INTERFACE SPREAD" 60 $(CHECKS)/interface_spread.log \
+	  python3 scripts/interface_spread.py $(INTERFACE_SPREAD_LIMIT) \
+	  SS=$(CHECKS)/flat/flat_timing_SS.log FF=$(CHECKS)/flat/flat_timing_FF.log
 
 # setup, hold and clock arrivals across both levels, one corner a session;
 # until both levels are routed, the placed netlists are timed with ideal wires

@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := $(BUILD)/signoff/steps
 SIGNOFF_BUILDS := final-partition views-partition final-top
 SIGNOFF_LEVELS := bank_partition frontier_builder
-SIGNOFF_OWN_CHECKS := scan-shift-partition scan-shift-top egress-packing reset-x flat-timing clock-targets-partition \
+SIGNOFF_OWN_CHECKS := scan-shift-partition scan-shift-top egress-packing reset-x flat-timing interface-spread clock-targets-partition \
   cell-mix-partition cell-mix-top eco-touch-up check-floorplan-partition check-floorplan-top ir-split
 
 # Each step runs in a make of its own, so that the checks' file lists are read
@@ -49,6 +49,7 @@ signoff-summary:
 	  --check egress-packing "EGRESS PACKING" $(CHECKS)/egress_packing/run.log \
 	  --check reset-x "RESET X" $(CHECKS)/reset_x/rtl.log \
 	  --check flat-timing "FLAT TIMING" $(CHECKS)/flat/flat_timing_SS.log $(CHECKS)/flat/flat_timing_FF.log \
+	  --check interface-spread "INTERFACE SPREAD" $(CHECKS)/interface_spread.log \
 	  --check clock-targets-partition "CLOCK TARGETS" \
 	    $(CHECKS)/bank_partition/clock_targets_SS.log $(CHECKS)/bank_partition/clock_targets_FF.log \
 	  --check cell-mix-partition "CELL MIX" $(CHECKS)/bank_partition/cell_mix.log \
