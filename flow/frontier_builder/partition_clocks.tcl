@@ -94,18 +94,23 @@ proc lead_group_pins {group} {
   switch $group {
     west_inputs {
       set sources [get_ports {in_valid* in_id*}]
+      set interface in_*
     }
     default {
       error "no query gives the register group $group"
     }
   }
-  # registers that drive an output port stay on the top's tree, since their
-  # output hold counts from the mean; the scan chains' last flops are left
-  # in their groups, since their outputs carry no data in functional mode
+  # Registers that drive another interface's outputs stay on the top's tree,
+  # since their output hold counts from the mean. Those behind the group's
+  # own outputs (in_ready) are led with it, so that the interface's registers
+  # share one feed and keep together at every corner. The scan chains' last
+  # flops are left in their groups, since their outputs carry no data in
+  # functional mode.
   set driving {}
   set outputs {}
   foreach port [all_outputs] {
-    if {![string match scan_out* [get_full_name $port]]} {
+    set name [get_full_name $port]
+    if {![string match scan_out* $name] && ![string match $interface $name]} {
       lappend outputs $port
     }
   }
