@@ -72,7 +72,7 @@ set scan_port_edge south
 set scan_band_split auto
 
 # spare groups, placed after scan stitching; reach in um, share in percent
-set spare_groups 44
+set spare_groups 68
 set spare_reach 40.0
 set spare_share 1.5
 
