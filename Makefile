@@ -66,7 +66,7 @@ $(TOP)/synth.v: $(TOP)/synth.sha | $(PART)/synth.v
 
 # partition layout, one database a stage
 
-PART_STAGES := 1_floorplan 2_taps 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
+PART_STAGES := 1_floorplan 2_taps 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 6_1_spares 7_detail_place
 PART_FLOW := flow/load.tcl flow/bank_partition/settings.tcl constraints/bank_partition.func.sdc Makefile
 
 place-partition: $(PART)/8_place_timing.rpt
@@ -83,6 +83,8 @@ $(PART)/4_scan_swap.sha: flow/scan_swap.tcl $(PART_FLOW) FORCE
 $(PART)/5_global_place.sha: flow/global_place.tcl $(PART_FLOW) FORCE
 	$(hash_inputs)
 $(PART)/6_scan_stitch.sha: flow/scan_stitch.tcl $(PART_FLOW) FORCE
+	$(hash_inputs)
+$(PART)/6_1_spares.sha: flow/spares.tcl flow/spare_group.txt $(PART_FLOW) FORCE
 	$(hash_inputs)
 $(PART)/7_detail_place.sha: flow/detail_place.tcl $(PART_FLOW) FORCE
 	$(hash_inputs)
@@ -107,8 +109,11 @@ $(PART)/5_global_place.odb: $(PART)/5_global_place.sha $(PART)/4_scan_swap.odb
 $(PART)/6_scan_stitch.odb: $(PART)/6_scan_stitch.sha $(PART)/5_global_place.odb
 	LEVEL=bank_partition STAGE=6_scan_stitch INPUT=$(PART)/5_global_place.odb \
 	  $(call run_stage,flow/scan_stitch.tcl,$(PART)/6_scan_stitch.log)
-$(PART)/7_detail_place.odb: $(PART)/7_detail_place.sha $(PART)/6_scan_stitch.odb
-	LEVEL=bank_partition STAGE=7_detail_place INPUT=$(PART)/6_scan_stitch.odb \
+$(PART)/6_1_spares.odb: $(PART)/6_1_spares.sha $(PART)/6_scan_stitch.odb
+	LEVEL=bank_partition STAGE=6_1_spares INPUT=$(PART)/6_scan_stitch.odb \
+	  $(call run_stage,flow/spares.tcl,$(PART)/6_1_spares.log)
+$(PART)/7_detail_place.odb: $(PART)/7_detail_place.sha $(PART)/6_1_spares.odb
+	LEVEL=bank_partition STAGE=7_detail_place INPUT=$(PART)/6_1_spares.odb \
 	  $(call run_stage,flow/detail_place.tcl,$(PART)/7_detail_place.log)
 $(PART)/8_place_timing.rpt: $(PART)/8_place_timing.sha $(PART)/7_detail_place.odb
 	LEVEL=bank_partition STAGE=8_place_timing INPUT=$(PART)/7_detail_place.odb \
@@ -218,7 +223,7 @@ $(VIEWS)/bank_partition_%.lib: $(VIEWS)/timing_model.sha $(VIEW_SOURCE) $(PART_F
 
 # top layout, one database a stage, with the partition by its views
 
-TOP_STAGES := 1_floorplan 2_taps 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
+TOP_STAGES := 1_floorplan 2_taps 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 6_1_spares 7_detail_place
 TOP_VIEWS := $(VIEWS)/bank_partition.lef $(VIEWS)/bank_partition_SS.lib
 TOP_FLOW := flow/load.tcl flow/frontier_builder/settings.tcl constraints/frontier_builder.func.sdc Makefile $(TOP_VIEWS)
 TOP_STAGE_ENV = LEVEL=frontier_builder STAGE=$(basename $(notdir $@)) \
@@ -238,6 +243,8 @@ $(TOP)/4_scan_swap.sha: flow/scan_swap.tcl $(TOP_FLOW) FORCE
 $(TOP)/5_global_place.sha: flow/frontier_builder/global_place.tcl $(TOP_FLOW) FORCE
 	$(hash_inputs)
 $(TOP)/6_scan_stitch.sha: flow/scan_stitch.tcl $(TOP_FLOW) FORCE
+	$(hash_inputs)
+$(TOP)/6_1_spares.sha: flow/spares.tcl flow/spare_group.txt $(TOP_FLOW) FORCE
 	$(hash_inputs)
 $(TOP)/7_detail_place.sha: flow/detail_place.tcl $(TOP_FLOW) FORCE
 	$(hash_inputs)
@@ -263,8 +270,11 @@ $(TOP)/5_global_place.odb: $(TOP)/5_global_place.sha $(TOP)/4_scan_swap.odb
 $(TOP)/6_scan_stitch.odb: $(TOP)/6_scan_stitch.sha $(TOP)/5_global_place.odb
 	$(TOP_STAGE_ENV) INPUT=$(TOP)/5_global_place.odb \
 	  $(call run_stage,flow/scan_stitch.tcl,$(TOP)/6_scan_stitch.log)
-$(TOP)/7_detail_place.odb: $(TOP)/7_detail_place.sha $(TOP)/6_scan_stitch.odb
+$(TOP)/6_1_spares.odb: $(TOP)/6_1_spares.sha $(TOP)/6_scan_stitch.odb
 	$(TOP_STAGE_ENV) INPUT=$(TOP)/6_scan_stitch.odb \
+	  $(call run_stage,flow/spares.tcl,$(TOP)/6_1_spares.log)
+$(TOP)/7_detail_place.odb: $(TOP)/7_detail_place.sha $(TOP)/6_1_spares.odb
+	$(TOP_STAGE_ENV) INPUT=$(TOP)/6_1_spares.odb \
 	  $(call run_stage,flow/detail_place.tcl,$(TOP)/7_detail_place.log)
 $(TOP)/8_place_timing.rpt: $(TOP)/8_place_timing.sha $(TOP)/7_detail_place.odb
 	$(TOP_STAGE_ENV) INPUT=$(TOP)/7_detail_place.odb \

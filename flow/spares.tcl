@@ -1,0 +1,439 @@
+source flow/load.tcl
+set db [ord::get_db]
+
+# the cells of one group, in the table's order
+set group {}
+set table [open flow/spare_group.txt]
+while {[gets $table line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  if {![regexp {^\s*(\w+)\s+(\S+)\s+(\d+)\s*$} $line -> name cell count]} {
+    error "flow/spare_group.txt: cannot read \"$line\""
+  }
+  set master [$db findMaster $cell]
+  if {$master eq "NULL"} {
+    error "flow/spare_group.txt: no library holds $cell"
+  }
+  lappend group $name $master $count
+}
+close $table
+set tie_count 0
+foreach {name master count} $group {
+  if {[$master getType] eq "CORE_TIELOW"} {
+    incr tie_count $count
+  }
+}
+if {!$tie_count} {
+  error "flow/spare_group.txt lists no TIELO cell to tie the spares' inputs"
+}
+
+# Rows in use, by height. Global placement leaves some cells over the SRAMs,
+# partitions and their halos, where no row runs, and such a cell counts at the
+# nearest point of a row, where legalization will take it.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows_bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] {lindex [$row getOrigin] 1}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_spans([expr {([$box yMin] - $rows_bottom) / $row_height}]) [$box xMin] [$box xMax]
+}
+proc on_rows {x y} {
+  global row_spans row_height rows_bottom dbu
+  set index [expr {($y - $rows_bottom) / $row_height}]
+  if {[info exists row_spans($index)]} {
+    foreach {left right} $row_spans($index) {
+      if {$x >= $left && $x <= $right} {
+        return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+    }
+  }
+  set nearest ""
+  foreach index [array names row_spans] {
+    set row_y [expr {$rows_bottom + $index * $row_height + $row_height / 2}]
+    foreach {left right} $row_spans($index) {
+      set row_x [expr {max($left, min($right, $x))}]
+      set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set point [list [expr {double($row_x) / $dbu}] [expr {double($row_y) / $dbu}]]
+      }
+    }
+  }
+  return $point
+}
+
+# placed logic cells: no taps, fill, ties, SRAMs or partitions
+set cells {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
+  if {[$master getType] in {CORE CORE_TIELOW CORE_TIEHIGH}} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  if {[$master getType] ne "CORE" || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  lappend cells {*}[on_rows [$box xCenter] [$box yCenter]]
+}
+if {![llength $cells]} {
+  error "no placed logic cell in $::env(INPUT)"
+}
+set logic_cells [expr {[llength $cells] / 2}]
+
+# The repair after the tree puts a buffer beside each signal port, often far
+# from other logic at the top's edges, so the ports count as logic cells.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  lappend cells {*}[on_rows [$box xCenter] [$box yCenter]]
+}
+
+# The sites cover the logic within less than the reach, which leaves room
+# for legalization and for the cells that the tree and repairs add.
+set reach_margin 0.2
+set cover_reach [expr {$spare_reach * (1.0 - $reach_margin)}]
+
+# cells by bin, with the box of their centres; each bin offers the cell
+# nearest its centroid as a site, which so lies on a row in use
+set bin_size [expr {$spare_reach / 10.0}]
+foreach {x y} $cells {
+  lappend bin_cells([expr {int(floor($x / $bin_size))}],[expr {int(floor($y / $bin_size))}]) $x $y
+}
+set bins 0
+foreach key [lsort -dictionary [array names bin_cells]] {
+  set bin_id($key) $bins
+  set xs [lmap {x y} $bin_cells($key) {set x}]
+  set ys [lmap {x y} $bin_cells($key) {set y}]
+  set bin_count($bins) [llength $xs]
+  set bin_box($bins) [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  set mean_x [expr {[tcl::mathop::+ {*}$xs] / $bin_count($bins)}]
+  set mean_y [expr {[tcl::mathop::+ {*}$ys] / $bin_count($bins)}]
+  set nearest ""
+  foreach x $xs y $ys {
+    set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set site($bins) [list $x $y]
+    }
+  }
+  incr bins
+}
+
+# bins whose every cell lies within the cover reach of each offered site
+set window [expr {int(ceil($cover_reach / $bin_size)) + 1}]
+for {set bin 0} {$bin < $bins} {incr bin} {
+  set covers($bin) {}
+  set covered_by($bin) {}
+}
+foreach key [array names bin_id] {
+  set candidate $bin_id($key)
+  lassign $site($candidate) x y
+  lassign [split $key ,] column row
+  for {set i [expr {$column - $window}]} {$i <= $column + $window} {incr i} {
+    for {set j [expr {$row - $window}]} {$j <= $row + $window} {incr j} {
+      if {![info exists bin_id($i,$j)]} continue
+      set bin $bin_id($i,$j)
+      lassign $bin_box($bin) left bottom right top
+      if {max(abs($x - $left), abs($x - $right)) + max(abs($y - $bottom), abs($y - $top)) <= $cover_reach} {
+        lappend covers($candidate) $bin
+        lappend covered_by($bin) $candidate
+      }
+    }
+  }
+}
+
+# Greedy: each new site is the one that reaches the most cells with fewer
+# than $depth sites in reach, until none is left or the sites number $limit.
+# Sites closer than $spacing to a chosen one are passed over.
+proc add_sites {depth limit spacing} {
+  global sites site bins covers covered_by bin_count reached
+  for {set bin 0} {$bin < $bins} {incr bin} {
+    set reached($bin) 0
+  }
+  foreach chosen $sites {
+    foreach bin $covers($chosen) {
+      incr reached($bin)
+    }
+  }
+  for {set candidate 0} {$candidate < $bins} {incr candidate} {
+    set gain($candidate) 0
+    foreach bin $covers($candidate) {
+      if {$reached($bin) < $depth} {
+        incr gain($candidate) $bin_count($bin)
+      }
+    }
+  }
+  while {[llength $sites] < $limit} {
+    set best -1
+    for {set candidate 0} {$candidate < $bins} {incr candidate} {
+      if {$gain($candidate) == 0 || ($best >= 0 && $gain($candidate) <= $gain($best))} continue
+      lassign $site($candidate) x y
+      set near 0
+      foreach chosen $sites {
+        lassign $site($chosen) site_x site_y
+        if {abs($x - $site_x) + abs($y - $site_y) < $spacing} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        set best $candidate
+      }
+    }
+    if {$best < 0} break
+    lappend sites $best
+    foreach bin $covers($best) {
+      incr reached($bin)
+      if {$reached($bin) == $depth} {
+        foreach candidate $covered_by($bin) {
+          incr gain($candidate) -$bin_count($bin)
+        }
+      }
+    }
+  }
+}
+
+# a greedy cover first
+set sites {}
+add_sites 1 $bins 0.0
+set greedy_sites [llength $sites]
+
+# The greedy cover is far from the least, and a local search then swaps
+# sites, under weights that grow on the bins left open. Each time the bins
+# are all covered it keeps that cover and drops its cheapest site. A site's
+# loss is the weight of the bins that only it covers, a candidate's gain the
+# weight of the open bins that it would cover. A candidate that leaves the
+# cover may return only once a bin in its reach has opened or closed, which
+# keeps the search from cycling, and ties go to the one left longest alone.
+proc cover_add {candidate} {
+  global covers covered_by weight depth owner gain loss open in_cover may_return
+  set in_cover($candidate) 1
+  foreach bin $covers($candidate) {
+    if {$depth($bin) == 0} {
+      foreach other $covered_by($bin) {
+        incr gain($other) -$weight($bin)
+        set may_return($other) 1
+      }
+      incr loss($candidate) $weight($bin)
+      unset open($bin)
+    } elseif {$depth($bin) == 1} {
+      incr loss($owner($bin)) -$weight($bin)
+    }
+    incr depth($bin)
+    incr owner($bin) $candidate
+  }
+}
+proc cover_remove {candidate} {
+  global covers covered_by weight depth owner gain loss open in_cover may_return
+  unset in_cover($candidate)
+  foreach bin $covers($candidate) {
+    incr depth($bin) -1
+    incr owner($bin) -$candidate
+    if {$depth($bin) == 0} {
+      foreach other $covered_by($bin) {
+        incr gain($other) $weight($bin)
+        set may_return($other) 1
+      }
+      set open($bin) 1
+    } elseif {$depth($bin) == 1} {
+      incr loss($owner($bin)) $weight($bin)
+    }
+  }
+  set loss($candidate) 0
+  set may_return($candidate) 0
+}
+for {set bin 0} {$bin < $bins} {incr bin} {
+  set weight($bin) 1
+  set depth($bin) 0
+  set owner($bin) 0
+  set gain($bin) [llength $covers($bin)]
+  set loss($bin) 0
+  set open($bin) 1
+  set may_return($bin) 1
+  set changed($bin) 0
+}
+array set in_cover {}
+foreach candidate $sites {
+  cover_add $candidate
+}
+
+expr {srand(1)}
+set search_steps [expr {10 * $bins}]
+set added -1
+for {set step 1} {$step <= $search_steps} {incr step} {
+  set complete [expr {![array size open]}]
+  if {$complete} {
+    set sites [lsort -integer [array names in_cover]]
+  }
+  set removed -1
+  foreach candidate [lsort -integer [array names in_cover]] {
+    if {$candidate == $added && !$complete} continue
+    if {$removed < 0 || $loss($candidate) < $loss($removed) ||
+        ($loss($candidate) == $loss($removed) && $changed($candidate) < $changed($removed))} {
+      set removed $candidate
+    }
+  }
+  if {$removed < 0} break
+  cover_remove $removed
+  set changed($removed) $step
+  if {$complete} continue
+
+  set choices [lsort -integer [array names open]]
+  set bin [lindex $choices [expr {int(rand() * [llength $choices])}]]
+  set added -1
+  foreach strict {1 0} {
+    foreach candidate $covered_by($bin) {
+      if {[info exists in_cover($candidate)] || ($strict && !$may_return($candidate))} continue
+      if {$added < 0 || $gain($candidate) > $gain($added) ||
+          ($gain($candidate) == $gain($added) && $changed($candidate) < $changed($added))} {
+        set added $candidate
+      }
+    }
+    if {$added >= 0} break
+  }
+  cover_add $added
+  set changed($added) $step
+  foreach bin [array names open] {
+    incr weight($bin)
+    foreach candidate $covered_by($bin) {
+      incr gain($candidate)
+    }
+  }
+}
+set cover_sites [llength $sites]
+if {$cover_sites > $spare_groups} {
+  error [format "covering the logic within %.1f um takes %d spare groups, and the settings give %d" \
+    $cover_reach $cover_sites $spare_groups]
+}
+
+# the other groups where the logic is densest, as long as cells with fewer
+# than two sites in reach are left, then three, and so on
+for {set depth_aim 2} {[llength $sites] < $spare_groups && $depth_aim <= $spare_groups} {incr depth_aim} {
+  add_sites $depth_aim $spare_groups [expr {$cover_reach / 2}]
+}
+if {[llength $sites] < $spare_groups} {
+  error "only [llength $sites] of $spare_groups spare groups found a site"
+}
+
+# Each tie cell drives the inputs of an even share of the group's other cells,
+# and the cells of each share go in a row of their own beside their tie.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+lassign [[lindex [$block getRows] 0] getOrigin] row_x
+set core [$block getCoreArea]
+set clock_net [[$block findBTerm $pin_clock] getNet]
+set tie_masters {}
+set other_masters {}
+foreach {name master count} $group {
+  for {set index 0} {$index < $count} {incr index} {
+    if {[$master getType] eq "CORE_TIELOW"} {
+      lappend tie_masters ${name}_$index $master
+    } else {
+      lappend other_masters ${name}_$index $master
+    }
+  }
+}
+set others [expr {[llength $other_masters] / 2}]
+
+set held_cells {}
+set held_nets {}
+set group_boxes {}
+set spare_count 0
+set spare_area 0.0
+set report [open $build/$stage.rpt w]
+set number 0
+foreach key $sites {
+  set prefix [format "spare_g%02d" $number]
+  lassign $site($key) site_x site_y
+  set base_y [expr {$rows_bottom + round(($site_y * $dbu - $rows_bottom) / $row_height) * $row_height}]
+  set group_box {}
+  for {set share 0} {$share < $tie_count} {incr share} {
+    set first [expr {$share * $others / $tie_count}]
+    set last [expr {($share + 1) * $others / $tie_count - 1}]
+    set members [concat [lrange $tie_masters [expr {2 * $share}] [expr {2 * $share + 1}]] \
+      [lrange $other_masters [expr {2 * $first}] [expr {2 * $last + 1}]]]
+    set width 0
+    foreach {name master} $members {
+      incr width [$master getWidth]
+    }
+    set y [expr {$base_y + ($share - $tie_count / 2) * $row_height}]
+    set y [expr {max([$core yMin], min([$core yMax] - $row_height, $y))}]
+    set x [expr {$row_x + round(($site_x * $dbu - $width / 2.0 - $row_x) / $site_width) * $site_width}]
+    set x [expr {max([$core xMin], min([$core xMax] - $width, $x))}]
+    lappend group_box $x $y [expr {$x + $width}] [expr {$y + $row_height}]
+
+    set tie_net ""
+    foreach {name master} $members {
+      set inst [odb::dbInst_create $block $master ${prefix}_$name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr x [$master getWidth]
+      incr spare_count
+      set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      if {$tie_net eq ""} {
+        set tie_net [odb::dbNet_create $block ${prefix}_${name}_net]
+        [$inst getFirstOutput] connect $tie_net
+        lappend held_cells [$inst getName]
+        lappend held_nets [$tie_net getName]
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          $iterm connect $clock_net
+        } else {
+          $iterm connect $tie_net
+        }
+      }
+      # registers stay free for the tree builder, which moves their clock pins
+      if {![$master isSequential]} {
+        lappend held_cells [$inst getName]
+      }
+    }
+  }
+  set left [tcl::mathfunc::min {*}[lmap {a b c d} $group_box {set a}]]
+  set bottom [tcl::mathfunc::min {*}[lmap {a b c d} $group_box {set b}]]
+  set right [tcl::mathfunc::max {*}[lmap {a b c d} $group_box {set c}]]
+  set top [tcl::mathfunc::max {*}[lmap {a b c d} $group_box {set d}]]
+  lappend group_boxes [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] \
+    [expr {double($right) / $dbu}] [expr {double($top) / $dbu}]
+  set within 0
+  foreach bin $covers($key) {
+    incr within $bin_count($bin)
+  }
+  puts $report [format "%s at %.2f %.2f, %s, %d cells within %.1f um" $prefix $site_x $site_y \
+    [expr {$number < $cover_sites ? "cover" : "dense"}] $within $cover_reach]
+  incr number
+}
+close $report
+global_connect
+set_dont_touch [get_cells $held_cells]
+set_dont_touch [get_nets $held_nets]
+
+# The reach of a logic cell is the distance to the farthest corner of the
+# nearest group, so that every cell of that group lies within it.
+set worst 0.0
+foreach {x y} $cells {
+  set nearest ""
+  foreach {left bottom right top} $group_boxes {
+    set distance [expr {max(abs($x - $left), abs($x - $right)) + max(abs($y - $bottom), abs($y - $top))}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  set worst [expr {max($worst, $nearest)}]
+}
+set share [expr {100.0 * $spare_area / ($cell_area + $spare_area)}]
+puts [format "spares: %d groups, %d for the cover within %.1f um (%d in the greedy cover) and %d where the logic is densest" \
+  [llength $sites] $cover_sites $cover_reach $greedy_sites [expr {[llength $sites] - $cover_sites}]]
+puts [format "spares: %d cells, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
+  $spare_count $spare_area $share [expr {$cell_area + $spare_area}]]
+puts [format "spares: worst reach %.1f um from %d logic cells and %d ports, against %.1f um" $worst $logic_cells \
+  [expr {[llength $cells] / 2 - $logic_cells}] $spare_reach]
+if {$worst > $spare_reach} {
+  error [format "a logic cell lies %.1f um from the nearest spare group, beyond the reach of %.1f um" $worst $spare_reach]
+}
+if {$share < $spare_share} {
+  error [format "spares take %.2f%% of the standard-cell area, under the least share of %.1f%%" $share $spare_share]
+}
+
+write_db $build/$stage.odb
+write_def $build/$stage.def
