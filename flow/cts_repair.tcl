@@ -1,4 +1,18 @@
 source flow/load_corners.tcl
+
+# The spare registers are held from here on. Until the tree was built they
+# stayed free, since the tree builder moves their clock pins to its leaves.
+set spare_registers {}
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend spare_registers [$inst getName]
+  }
+}
+if {![llength $spare_registers]} {
+  error "no spare register in $::env(INPUT)"
+}
+set_dont_touch [get_cells $spare_registers]
+
 estimate_parasitics -placement
 
 # Port delays count from the mean arrival at the port registers, which exists
