@@ -67,7 +67,8 @@ if {[info exists ::env(ECO_SWAPS)]} {
 
   # The data cells of a path that have a faster twin, from the startpoint on,
   # so that no clock buffer changes. Hold buffers come in only when asked,
-  # since the fast corner needs their delay.
+  # since the fast corner needs their delay. Cells under dont_touch, the
+  # spares among them, keep their masters.
   proc swap_candidates {path_end with_hold_buffers} {
     global faster
     set candidates {}
@@ -81,7 +82,7 @@ if {[info exists ::env(ECO_SWAPS)]} {
       if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[$master isBlock] || [$master isSequential]} continue
+      if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} continue
       if {!$with_hold_buffers && [regexp {^hold\d+$} [$inst getName]]} continue
       if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> base flavor]} continue
       # a full adder can put both of its outputs on one path
