@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed level and its flow settings to the floorplan and scan targets.
+"""Holds a placed level and its flow settings to the floorplan, scan and spare targets.
 
 usage: check_floorplan.py LEVEL DEF
 """
@@ -17,6 +17,16 @@ TARGETS = {
 }
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 RAISED = ("R90", "R270", "W", "E", "FW", "FE", "MXR90", "MYR90")
+
+# spare cells by name: spare_g<group>_<name in the group table>_<index>
+SPARE_NAME = re.compile(r"^spare_g(\d\d)_(\w+)_(\d+)$")
+SPARE_TABLE = "flow/spare_group.txt"
+# A group's cells must lie within 10 um of its centre. The group then serves
+# an ECO as one spot, and the reach of any of its cells differs from that of
+# the centre by at most 10 um, well under the partition's 25 um.
+SPARE_SPREAD = 10.0
+# side of the bins that the logic cells are sorted into for the reach
+SPARE_BIN = 5.0
 
 failures = []
 
@@ -83,8 +93,8 @@ def read_lef(paths):
 def read_def(path):
     with open(path) as handle:
         text = handle.read()
-    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "wire_layers": set(),
-              "vias": defaultdict(list), "supply_shapes": defaultdict(list)}
+    design = {"components": {}, "pins": {}, "nets": {}, "clock_nets": set(), "special_layers": set(),
+              "wire_layers": set(), "vias": defaultdict(list), "supply_shapes": defaultdict(list)}
     design["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = [float(value) / design["units"] for value in die.groups()]
@@ -95,7 +105,11 @@ def read_def(path):
             raise SystemExit(f"check_floorplan: {path} has no {name} section")
         return [entry.strip() for entry in match.group(1).split(";") if entry.strip().startswith("-")]
 
-    for entry in section("COMPONENTS"):
+    entries = section("COMPONENTS")
+    declared = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1))
+    if len(entries) != declared:
+        fail(f"{path} declares {declared} components, and {len(entries)} were read")
+    for entry in entries:
         words = entry.split()
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
         if not place:
@@ -126,6 +140,8 @@ def read_def(path):
     for entry in section("NETS"):
         name = entry.split()[1]
         design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
+        if "+ USE CLOCK" in entry:
+            design["clock_nets"].add(name)
         design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d)", entry))
     via_layers = {}
     match = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
@@ -453,13 +469,13 @@ def source_of(design, drivers, net_of, net):
     return None, None
 
 
-def check_scan(settings, design, directions, master, spans):
-    """Own chains traced from each scan_in pin; at the top, ports that lead to
-    a partition pass straight to the same chain of one partition, and lie
-    below its column."""
-    drivers, readers, on_pin = {}, defaultdict(list), {}
+def connectivity(design, directions):
+    """Driver and readers of each net, the port on it, and the net of each
+    component pin."""
+    drivers, readers, on_pin, net_of = {}, defaultdict(list), {}, {}
     for net, connections in design["nets"].items():
         for owner, pin in connections:
+            net_of[(owner, pin)] = net
             if owner == "PIN":
                 on_pin[net] = pin
                 if design["pins"].get(pin, {}).get("direction") == "INPUT":
@@ -471,23 +487,30 @@ def check_scan(settings, design, directions, master, spans):
                 drivers[net] = (owner, pin)
             else:
                 readers[net].append((owner, pin))
-    net_of = {}
-    for net, connections in design["nets"].items():
-        for owner, pin in connections:
-            net_of[(owner, pin)] = net
+    return drivers, readers, on_pin, net_of
 
-    def clock_of(flop):
-        net = net_of.get((flop, "CLK"))
-        for _ in range(50):
-            owner, pin = drivers.get(net, (None, None))
-            if owner is None:
-                return None
-            if owner == "PIN":
-                return pin
-            component = design["components"][owner][0]
-            upstream = "CLK" if component.startswith("ICG") else "A"
-            net = net_of.get((owner, upstream))
-        return None
+
+def clock_of(design, drivers, net_of, flop):
+    """The port that clocks a flop, traced back through buffers, inverters
+    and clock gates."""
+    net = net_of.get((flop, "CLK"))
+    for _ in range(50):
+        owner, pin = drivers.get(net, (None, None))
+        if owner is None:
+            return None
+        if owner == "PIN":
+            return pin
+        component = design["components"][owner][0]
+        upstream = "CLK" if component.startswith("ICG") else "A"
+        net = net_of.get((owner, upstream))
+    return None
+
+
+def check_scan(settings, design, directions, master, spans):
+    """Own chains traced from each scan_in pin; at the top, ports that lead to
+    a partition pass straight to the same chain of one partition, and lie
+    below its column."""
+    drivers, readers, on_pin, net_of = connectivity(design, directions)
 
     def behind_buffers(net):
         """Readers of a net, and of the buffers and inverters that repair put on it."""
@@ -500,7 +523,8 @@ def check_scan(settings, design, directions, master, spans):
                     nets.append(net_of.get((owner, "Y")))
         return found
 
-    flops = {name for name, (component, *_) in design["components"].items() if component.startswith("SDFH")}
+    flops = {name for name, (component, *_) in design["components"].items()
+             if component.startswith("SDFH") and not SPARE_NAME.match(name)}
     plain = [name for name, (component, *_) in design["components"].items() if component.startswith("DFFHQN")]
     if plain:
         fail(f"{len(plain)} flops were not swapped for scan flops, such as {plain[0]}")
@@ -537,7 +561,7 @@ def check_scan(settings, design, directions, master, spans):
         ends_at.add(on_pin.get(net))
         if f"scan_out[{chain}]" not in ends_at:
             fail(f"chain {chain} does not reach scan_out[{chain}]")
-        clocks = {clock_of(member) for member in members}
+        clocks = {clock_of(design, drivers, net_of, member) for member in members}
         print(f"chain {chain}: {len(members)} flops on {sorted(str(clock) for clock in clocks)}")
         if not members:
             fail(f"chain {chain} is empty")
@@ -555,6 +579,200 @@ def check_scan(settings, design, directions, master, spans):
         print(f"{passed} scan ports pass straight to the partitions' chains")
     if flops - chained:
         fail(f"{len(flops - chained)} scan flops are in no chain, such as {sorted(flops - chained)[0]}")
+
+
+def read_spare_table(path=SPARE_TABLE):
+    """Name, cell and count of each row of the spare group table."""
+    table = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) != 3 or not words[2].isdigit():
+                raise SystemExit(f"check_floorplan: {path} has a row that is not a name, cell and count: {line.strip()}")
+            table.append((words[0], words[1], int(words[2])))
+    if not table:
+        raise SystemExit(f"check_floorplan: {path} lists no spare cells")
+    return table
+
+
+def centre(design, sizes, name):
+    left, bottom, right, top = box(design, sizes, name)
+    return (left + right) / 2, (bottom + top) / 2
+
+
+def spare_layout(settings, design, sizes):
+    """Spare groups by number, each group's centre, the logic cells' centres,
+    and the standard-cell area of all cells but fill, decap and taps. A
+    component that is no known cell, SRAM or partition is a problem."""
+    found = {"groups": defaultdict(list), "centres": {}, "logic": [], "cell_area": 0.0, "spare_area": 0.0,
+             "problems": []}
+    blocks = {settings.get("sram_master"), settings.get("partition_master")} - {None}
+    for name, (master, *_) in design["components"].items():
+        if master in blocks:
+            continue
+        if "_ASAP7_75t_" not in master or master not in sizes:
+            found["problems"].append(f"component {name} is of {master}, which is no standard cell of the LEF, "
+                                     "no SRAM and no partition")
+            continue
+        if master.startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        width, height = sizes[master]
+        found["cell_area"] += width * height
+        spare = SPARE_NAME.match(name)
+        if spare:
+            found["groups"][int(spare.group(1))].append((name, spare.group(2), int(spare.group(3)), master))
+            found["spare_area"] += width * height
+        elif name.startswith("spare_"):
+            found["problems"].append(f"component {name} does not read as spare_g<NN>_<name>_<index>")
+        elif not master.startswith(("TIELO", "TIEHI")):
+            found["logic"].append((name, *centre(design, sizes, name)))
+    for group, cells in found["groups"].items():
+        points = [centre(design, sizes, name) for name, *_ in cells]
+        found["centres"][group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    return found
+
+
+def spare_reach(logic, centres, reach):
+    """The number of logic cells beyond reach of every group's centre, and the
+    farthest cell from its nearest centre as distance, cell and group.
+
+    The cells are binned, and a bin is measured cell by cell only where its
+    corners can be beyond the reach or beyond the farthest cell found so far,
+    so most of the level's cells are never measured one by one."""
+    bins = defaultdict(list)
+    for cell in logic:
+        bins[(int(cell[1] // SPARE_BIN), int(cell[2] // SPARE_BIN))].append(cell)
+    bounds = []
+    for cells in bins.values():
+        left, right = min(x for _, x, _ in cells), max(x for _, x, _ in cells)
+        bottom, top = min(y for _, _, y in cells), max(y for _, _, y in cells)
+        upper = min(max(x - left, right - x) + max(y - bottom, top - y) for x, y in centres.values())
+        bounds.append((upper, (left, bottom, right, top), cells))
+    bounds.sort(key=lambda bound: bound[0], reverse=True)
+
+    beyond, worst = 0, (0.0, None, None)
+    for upper, (left, bottom, right, top), cells in bounds:
+        if upper <= reach and upper <= worst[0]:
+            break
+        near = [(group, x, y) for group, (x, y) in centres.items()
+                if max(left - x, 0.0, x - right) + max(bottom - y, 0.0, y - top) <= upper]
+        for name, x, y in cells:
+            distance, group = min((abs(x - near_x) + abs(y - near_y), group) for group, near_x, near_y in near)
+            beyond += distance > reach
+            if distance > worst[0]:
+                worst = (distance, name, group)
+    return beyond, worst
+
+
+def check_spares(settings, table, design, sizes, directions):
+    """Spare groups complete and numbered in order, their share of the
+    standard-cell area, every logic cell within reach of a group's centre,
+    each group compact, inputs tied within the group, outputs open and
+    registers clocked."""
+    missing = [name for name in ("spare_groups", "spare_reach", "spare_share") if name not in settings]
+    if missing:
+        fail(f"the settings give no {' or '.join(missing)}, so the spares are unchecked")
+        return
+    wanted = int(settings["spare_groups"])
+    reach = float(settings["spare_reach"])
+    share = float(settings["spare_share"])
+    found = spare_layout(settings, design, sizes)
+    for problem in found["problems"]:
+        fail(problem)
+    groups, centres = found["groups"], found["centres"]
+
+    # groups and their cells
+    if sorted(groups) != list(range(wanted)):
+        numbers = " ".join(f"{group:02d}" for group in sorted(groups)) or "none"
+        fail(f"{len(groups)} spare groups are placed (numbers {numbers}), where the settings ask for {wanted}, "
+             f"numbered 00 to {wanted - 1:02d}")
+    cells = {name: cell for name, cell, _ in table}
+    for group, members in sorted(groups.items()):
+        indices = defaultdict(list)
+        for name, kind, index, master in members:
+            if kind not in cells:
+                fail(f"spare {name} names no row of the group table")
+                continue
+            if master != cells[kind]:
+                fail(f"spare {name} is {master}, where the group table gives {cells[kind]}")
+            indices[kind].append(index)
+        for kind, _, count in table:
+            if sorted(indices[kind]) != list(range(count)):
+                fail(f"group {group:02d} holds {kind} {sorted(indices[kind])}, where the group table gives "
+                     f"{count}, numbered 0 to {count - 1}")
+
+    # area
+    percent = 100.0 * found["spare_area"] / found["cell_area"] if found["cell_area"] else 0.0
+    print(f"spares: {len(groups)} groups of {sum(len(members) for members in groups.values())} cells, "
+          f"{found['spare_area']:.1f} um2, {percent:.2f}% of {found['cell_area']:.1f} um2 of standard cells "
+          "(every standard cell but fill, decap and taps, with the spares and ties; no SRAM or partition)")
+    if percent < share:
+        fail(f"spares take {percent:.2f}% of the standard-cell area, under the {share:g}% of the settings")
+
+    # reach from every logic cell
+    if not centres or not found["logic"]:
+        fail(f"{len(centres)} spare groups and {len(found['logic'])} logic cells leave no reach to measure")
+    else:
+        beyond, (distance, farthest, group) = spare_reach(found["logic"], centres, reach)
+        print(f"spare reach: {len(found['logic'])} logic cells, the farthest {farthest} at {distance:.1f} um "
+              f"from the centre of group {group:02d}, limit {reach} um")
+        if beyond:
+            fail(f"{beyond} logic cells are beyond {reach} um of every spare group, the farthest {farthest} "
+                 f"at {distance:.1f} um from group {group:02d}")
+
+    # compact groups
+    widest = (0.0, None)
+    for group, members in sorted(groups.items()):
+        centre_x, centre_y = centres[group]
+        spread, name = max((abs(x - centre_x) + abs(y - centre_y), name)
+                           for name, x, y in ((name, *centre(design, sizes, name)) for name, *_ in members))
+        widest = max(widest, (spread, group))
+        if spread > SPARE_SPREAD:
+            fail(f"spare {name} is {spread:.1f} um from the centre of group {group:02d}, over {SPARE_SPREAD} um")
+    if groups:
+        print(f"spare spread: group {widest[1]:02d} reaches {widest[0]:.1f} um from its centre, limit {SPARE_SPREAD} um")
+
+    # tie nets, open outputs and clocks
+    drivers, _, _, net_of = connectivity(design, directions)
+    clocks = {settings.get("pin_clock"), settings.get("scan_ring_clock")} - {None}
+    pins_of = defaultdict(list)
+    for (master, pin), direction in directions.items():
+        pins_of[master].append((pin, direction))
+    for group, members in sorted(groups.items()):
+        own_tie = re.compile(rf"^spare_g{group:02d}_tie_\d+_net$")
+        for name, _, _, master in members:
+            if not pins_of.get(master):
+                fail(f"the LEF gives no pins of {master}, so spare {name} is unchecked")
+            for pin, direction in pins_of[master]:
+                net = net_of.get((name, pin))
+                if direction == "OUTPUT" and master.startswith("TIELO"):
+                    if net and not own_tie.match(net):
+                        fail(f"tie cell {name} drives {net}, which is no tie net of group {group:02d}")
+                elif direction == "OUTPUT":
+                    if net and len(design["nets"][net]) > 1:
+                        fail(f"output {pin} of spare {name} is connected to {net}")
+                elif direction == "INPUT" and pin == "CLK":
+                    if not net:
+                        fail(f"clock pin of spare {name} is on no net")
+                    elif net not in design["clock_nets"] and clock_of(design, drivers, net_of, name) not in clocks:
+                        fail(f"clock pin of spare {name} is on {net}, which no clock port drives")
+                elif direction == "INPUT":
+                    owner = drivers.get(net, (None, None))[0] if net else None
+                    if not net or not own_tie.match(net):
+                        fail(f"input {pin} of spare {name} is on {net or 'no net'}, not on a tie net of group {group:02d}")
+                    elif not (owner and owner.startswith(f"spare_g{group:02d}_")
+                              and design["components"][owner][0].startswith("TIELO")):
+                        fail(f"tie net {net} of spare {name} is driven by {owner}, not by a tie cell of its group")
+    for net, connections in design["nets"].items():
+        if not net.startswith("spare_g"):
+            continue
+        match = re.match(r"^spare_g(\d\d)_tie_\d+_net$", net)
+        strangers = [owner for owner, _ in connections if not owner.startswith(f"spare_g{match.group(1)}_")] \
+            if match else []
+        if strangers:
+            fail(f"tie net {net} reaches {strangers[0]}, outside group {match.group(1)}")
 
 
 def main():
@@ -600,6 +818,7 @@ def main():
         check_pin_clearance(targets, settings, design)
         spans = []
     check_scan(settings, design, directions, master, spans)
+    check_spares(settings, read_spare_table(), design, sizes, directions)
 
     for message in failures:
         print(f"FAIL {message}")
