@@ -1,5 +1,5 @@
 # hand-off views for chip integration: GDS, LEF, Liberty, netlist, SPEF and
-# SDC of both levels, and the flat clock arrival tables
+# SDC of both levels, the flat clock arrival tables and the spare inventory
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
@@ -37,6 +37,12 @@ handoff: final-partition final-top views-partition \
 # timing run, which must have read the signed-off parasitics
 clock-arrival-table:
 	python3 scripts/clock_arrival_table.py doc/generated/clock_arrivals.rst $(CHECKS)/flat SS FF
+
+# the spare cells of both levels, from their final DEFs
+.PHONY: spare-inventory
+spare-inventory:
+	LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES)" python3 scripts/spare_inventory.py doc/generated/spares.rst \
+	  bank_partition=$(PART_FINAL)/final.def frontier_builder=$(TOP_FINAL)/final.def
 
 # the top's own views, one corner a session, with the partition by its view of
 # the same corner
