@@ -1,6 +1,15 @@
 import os
+import sys
 
 import pya
+
+
+def stop(message):
+    # KLayout ends a script that raises SystemExit with a message with status
+    # 0, so the message is printed and the exit status given as a number.
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
 
 # metal layers by GDS number, M1 to M5 by default; the supply straps above M5
 # would hide the partitions' contents
@@ -23,13 +32,13 @@ for properties in view.each_layer():
         properties.dither_pattern = 5
     shown += visible
 if not shown:
-    raise SystemExit(f"none of the layers {layers} is in {os.environ['LAYER_PROPERTIES']}")
+    stop(f"none of the layers {layers} is in {os.environ['LAYER_PROPERTIES']}")
 
 layout = view.cellview(0).layout()
 top = layout.top_cell()
 box = top.dbbox()
 if box.empty():
-    raise SystemExit(f"{os.environ['INPUT']} has an empty top cell")
+    stop(f"{os.environ['INPUT']} has an empty top cell")
 
 width = int(os.environ.get("WIDTH", "1600"))
 height = max(1, round(width * box.height() / box.width()))
