@@ -101,3 +101,16 @@ picture-routed: $(TOP_FINAL)/routed.png
 $(TOP_FINAL)/routed.png: $(TOP_FINAL)/final.gds scripts/gds_picture.py
 	LAYERS="20 30 40 50" INPUT=$(TOP_FINAL)/final.gds LAYER_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyp OUTPUT=$@ \
 	  klayout -zz -r scripts/gds_picture.py
+
+# pictures of both routed levels with a dot at the centre of each spare group,
+# magenta for the level's own groups and white for the partitions' groups in
+# the top; they are drawn from the final DEF and GDS as they stand
+.PHONY: picture-spares
+SPARE_PICTURE = LAYERS="20 30 40 50" LAYER_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyp klayout -zz -r scripts/gds_picture.py
+
+picture-spares:
+	mkdir -p doc/pictures
+	SPARES=$(PART_FINAL)/final.def INPUT=$(PART_FINAL)/final.gds WIDTH=1000 \
+	  OUTPUT=doc/pictures/bank_partition_spares.png $(SPARE_PICTURE)
+	SPARES="$(TOP_FINAL)/final.def $(PART_FINAL)/final.def" INPUT=$(TOP_FINAL)/final.gds WIDTH=1600 \
+	  OUTPUT=doc/pictures/frontier_builder_spares.png $(SPARE_PICTURE)

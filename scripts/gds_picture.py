@@ -42,6 +42,27 @@ if box.empty():
 
 width = int(os.environ.get("WIDTH", "1600"))
 height = max(1, round(width * box.height() / box.width()))
+
+# spare groups, a dot at each group's centre in the cell of each DEF's design,
+# magenta for the first DEF and white for the next
+spares = os.environ.get("SPARES", "").split()
+if spares:
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from spare_marks import mark_spares
+    radius = float(os.environ.get("SPARE_DOT", "7")) * box.width() / width
+    for index, path in enumerate(spares):
+        name, count = mark_spares(layout, path, 1000 + index, radius)
+        print(f"marked {count} spare groups of {name}")
+    view.add_missing_layers()
+    for properties in view.each_layer():
+        if properties.source_layer >= 1000:
+            properties.visible = True
+            first = properties.source_layer == 1000
+            properties.fill_color = 0xff00ff if first else 0xffffff
+            properties.frame_color = 0xffffff if first else 0x000000
+            properties.dither_pattern = 0
+            properties.width = 2
+
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

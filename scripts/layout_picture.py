@@ -1,5 +1,6 @@
 import os
 import re
+import sys
 
 import pya
 
@@ -72,6 +73,28 @@ if block:
         layers.next()
     view.set_config("default-text-size", "8")
     width, height = 2000, 1000
+
+# spare groups of the DEF, a dot at each group's centre
+if os.environ.get("SPARES"):
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from spare_marks import mark_spares
+    layout = view.cellview(0).layout()
+    extent = layout.top_cell().dbbox()
+    radius = 7 * max(extent.width() / width, extent.height() / height)
+    name, count = mark_spares(layout, os.environ["INPUT"], 1001, radius)
+    print(f"marked {count} spare groups of {name}")
+    view.add_missing_layers()
+    layers = view.begin_layers()
+    while not layers.at_end():
+        properties = layers.current()
+        if properties.source_layer == 1001:
+            properties.visible = True
+            properties.fill_color = 0xFFFF00
+            properties.frame_color = 0x000000
+            properties.dither_pattern = 0
+            properties.width = 2
+            view.set_layer_properties(layers, properties)
+        layers.next()
 
 view.zoom_fit()
 view.save_image(os.environ["OUTPUT"], width, height)
