@@ -590,7 +590,8 @@ def read_spare_table(path=SPARE_TABLE):
             if not words:
                 continue
             if len(words) != 3 or not words[2].isdigit():
-                raise SystemExit(f"check_floorplan: {path} has a row that is not a name, cell and count: {line.strip()}")
+                raise SystemExit(f"check_floorplan: {path} has a row that is not a name, cell and count: "
+                                 f"{line.strip()}")
             table.append((words[0], words[1], int(words[2])))
     if not table:
         raise SystemExit(f"check_floorplan: {path} lists no spare cells")
@@ -732,10 +733,12 @@ def check_spares(settings, table, design, sizes, directions):
         if spread > SPARE_SPREAD:
             fail(f"spare {name} is {spread:.1f} um from the centre of group {group:02d}, over {SPARE_SPREAD} um")
     if groups:
-        print(f"spare spread: group {widest[1]:02d} reaches {widest[0]:.1f} um from its centre, limit {SPARE_SPREAD} um")
+        print(f"spare spread: group {widest[1]:02d} reaches {widest[0]:.1f} um from its centre, "
+              f"limit {SPARE_SPREAD} um")
 
     # tie nets, open outputs and clocks
     drivers, _, _, net_of = connectivity(design, directions)
+    wiring = []
     clocks = {settings.get("pin_clock"), settings.get("scan_ring_clock")} - {None}
     pins_of = defaultdict(list)
     for (master, pin), direction in directions.items():
@@ -744,27 +747,29 @@ def check_spares(settings, table, design, sizes, directions):
         own_tie = re.compile(rf"^spare_g{group:02d}_tie_\d+_net$")
         for name, _, _, master in members:
             if not pins_of.get(master):
-                fail(f"the LEF gives no pins of {master}, so spare {name} is unchecked")
+                wiring.append(f"the LEF gives no pins of {master}, so spare {name} is unchecked")
             for pin, direction in pins_of[master]:
                 net = net_of.get((name, pin))
                 if direction == "OUTPUT" and master.startswith("TIELO"):
                     if net and not own_tie.match(net):
-                        fail(f"tie cell {name} drives {net}, which is no tie net of group {group:02d}")
+                        wiring.append(f"tie cell {name} drives {net}, which is no tie net of group {group:02d}")
                 elif direction == "OUTPUT":
                     if net and len(design["nets"][net]) > 1:
-                        fail(f"output {pin} of spare {name} is connected to {net}")
+                        wiring.append(f"output {pin} of spare {name} is connected to {net}")
                 elif direction == "INPUT" and pin == "CLK":
                     if not net:
-                        fail(f"clock pin of spare {name} is on no net")
+                        wiring.append(f"clock pin of spare {name} is on no net")
                     elif net not in design["clock_nets"] and clock_of(design, drivers, net_of, name) not in clocks:
-                        fail(f"clock pin of spare {name} is on {net}, which no clock port drives")
+                        wiring.append(f"clock pin of spare {name} is on {net}, which no clock port drives")
                 elif direction == "INPUT":
                     owner = drivers.get(net, (None, None))[0] if net else None
                     if not net or not own_tie.match(net):
-                        fail(f"input {pin} of spare {name} is on {net or 'no net'}, not on a tie net of group {group:02d}")
+                        wiring.append(f"input {pin} of spare {name} is on {net or 'no net'}, "
+                                      f"not on a tie net of group {group:02d}")
                     elif not (owner and owner.startswith(f"spare_g{group:02d}_")
                               and design["components"][owner][0].startswith("TIELO")):
-                        fail(f"tie net {net} of spare {name} is driven by {owner}, not by a tie cell of its group")
+                        wiring.append(f"tie net {net} of spare {name} is driven by {owner}, "
+                                      "not by a tie cell of its group")
     for net, connections in design["nets"].items():
         if not net.startswith("spare_g"):
             continue
@@ -772,7 +777,11 @@ def check_spares(settings, table, design, sizes, directions):
         strangers = [owner for owner, _ in connections if not owner.startswith(f"spare_g{match.group(1)}_")] \
             if match else []
         if strangers:
-            fail(f"tie net {net} reaches {strangers[0]}, outside group {match.group(1)}")
+            wiring.append(f"tie net {net} reaches {strangers[0]}, outside group {match.group(1)}")
+    for message in wiring[:10]:
+        fail(message)
+    if len(wiring) > 10:
+        fail(f"{len(wiring) - 10} more spare pins or tie nets are wired against the convention")
 
 
 def main():
