@@ -5,7 +5,8 @@ from collections import defaultdict
 
 import pya
 
-SPARE = re.compile(r"^\s*- spare_g(\d\d)_\w+ (\S+) [^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
+SPARE = re.compile(r"^\s*- spare_g(\d\d)_\w+ (\S+) [^;]*?\+ (?:PLACED|FIXED|FIRM|COVER) "
+                   r"\( (-?\d+) (-?\d+) \) (\S+)", re.M)
 TURNED = ("W", "E", "FW", "FE")
 
 
