@@ -686,9 +686,10 @@ def check_spares(settings, table, design, sizes, directions):
 
     # groups and their cells
     if sorted(groups) != list(range(wanted)):
-        numbers = " ".join(f"{group:02d}" for group in sorted(groups)) or "none"
-        fail(f"{len(groups)} spare groups are placed (numbers {numbers}), where the settings ask for {wanted}, "
-             f"numbered 00 to {wanted - 1:02d}")
+        missing = " ".join(f"{group:02d}" for group in range(wanted) if group not in groups) or "none"
+        extra = " ".join(f"{group:02d}" for group in sorted(groups) if group >= wanted) or "none"
+        fail(f"{len(groups)} spare groups are placed, where the settings ask for {wanted}, numbered 00 to "
+             f"{wanted - 1:02d} (missing {missing}, beyond {extra})")
     cells = {name: cell for name, cell, _ in table}
     for group, members in sorted(groups.items()):
         indices = defaultdict(list)
