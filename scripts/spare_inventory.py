@@ -52,7 +52,7 @@ def kind_table(table, sizes, found, counts):
 
 def summary_column(settings, found, beyond, worst):
     distance, farthest, _ = worst
-    return [len(found["groups"]), f"{found['cell_area']:.1f}", f"{found['spare_area']:.1f}",
+    return [len(found["groups"]), settings["spare_groups"], f"{found['cell_area']:.1f}", f"{found['spare_area']:.1f}",
             f"{100.0 * found['spare_area'] / found['cell_area']:.2f}", settings["spare_share"], f"{distance:.1f}",
             settings["spare_reach"], beyond, f"``{farthest}``"]
 
@@ -72,7 +72,7 @@ def main():
             stop(f"{argument} is not LEVEL=DEF")
         levels.append((level, path, *level_figures(level, path, table, sizes)))
 
-    labels = ["spare groups", "standard-cell area (um2)", "spare area (um2)", "spare share (%)",
+    labels = ["spare groups", "groups set", "standard-cell area (um2)", "spare area (um2)", "spare share (%)",
               "least share (%)", "worst reach (um)", "reach limit (um)", "logic cells beyond reach",
               "farthest logic cell"]
     columns = [summary_column(settings, found, beyond, worst) for _, _, settings, found, _, beyond, worst in levels]
