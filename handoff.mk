@@ -1,5 +1,5 @@
 # hand-off views for chip integration: GDS, LEF, Liberty, netlist, SPEF and
-# SDC of both levels, and the flat clock arrival tables
+# SDC of both levels, the flat clock arrival tables and the spare inventory
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
@@ -37,6 +37,12 @@ handoff: final-partition final-top views-partition \
 # timing run, which must have read the signed-off parasitics
 clock-arrival-table:
 	python3 scripts/clock_arrival_table.py doc/generated/clock_arrivals.rst $(CHECKS)/flat SS FF
+
+# the spare cells of both levels, from their final DEFs
+.PHONY: spare-inventory
+spare-inventory:
+	LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES)" python3 scripts/spare_inventory.py doc/generated/spares.rst \
+	  bank_partition=$(PART_FINAL)/final.def frontier_builder=$(TOP_FINAL)/final.def
 
 # the top's own views, one corner a session, with the partition by its view of
 # the same corner
@@ -95,3 +101,16 @@ picture-routed: $(TOP_FINAL)/routed.png
 $(TOP_FINAL)/routed.png: $(TOP_FINAL)/final.gds scripts/gds_picture.py
 	LAYERS="20 30 40 50" INPUT=$(TOP_FINAL)/final.gds LAYER_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyp OUTPUT=$@ \
 	  klayout -zz -r scripts/gds_picture.py
+
+# pictures of both routed levels with a dot at the centre of each spare group,
+# magenta for the level's own groups and white for the partitions' groups in
+# the top; they are drawn from the final DEF and GDS as they stand
+.PHONY: picture-spares
+SPARE_PICTURE = LAYERS="20 30 40 50" LAYER_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyp klayout -zz -r scripts/gds_picture.py
+
+picture-spares:
+	mkdir -p doc/pictures
+	SPARES=$(PART_FINAL)/final.def INPUT=$(PART_FINAL)/final.gds WIDTH=1000 \
+	  OUTPUT=doc/pictures/bank_partition_spares.png $(SPARE_PICTURE)
+	SPARES="$(TOP_FINAL)/final.def $(PART_FINAL)/final.def" INPUT=$(TOP_FINAL)/final.gds WIDTH=1600 \
+	  OUTPUT=doc/pictures/frontier_builder_spares.png $(SPARE_PICTURE)

@@ -1,6 +1,15 @@
 import os
+import sys
 
 import pya
+
+
+def stop(message):
+    # KLayout ends a script that raises SystemExit with a message with status
+    # 0, so the message is printed and the exit status given as a number.
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
 
 # metal layers by GDS number, M1 to M5 by default; the supply straps above M5
 # would hide the partitions' contents
@@ -23,16 +32,37 @@ for properties in view.each_layer():
         properties.dither_pattern = 5
     shown += visible
 if not shown:
-    raise SystemExit(f"none of the layers {layers} is in {os.environ['LAYER_PROPERTIES']}")
+    stop(f"none of the layers {layers} is in {os.environ['LAYER_PROPERTIES']}")
 
 layout = view.cellview(0).layout()
 top = layout.top_cell()
 box = top.dbbox()
 if box.empty():
-    raise SystemExit(f"{os.environ['INPUT']} has an empty top cell")
+    stop(f"{os.environ['INPUT']} has an empty top cell")
 
 width = int(os.environ.get("WIDTH", "1600"))
 height = max(1, round(width * box.height() / box.width()))
+
+# spare groups, a dot at each group's centre in the cell of each DEF's design,
+# magenta for the first DEF and white for the next
+spares = os.environ.get("SPARES", "").split()
+if spares:
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from spare_marks import mark_spares
+    radius = float(os.environ.get("SPARE_DOT", "7")) * box.width() / width
+    for index, path in enumerate(spares):
+        name, count = mark_spares(layout, path, 1000 + index, radius)
+        print(f"marked {count} spare groups of {name}")
+    view.add_missing_layers()
+    for properties in view.each_layer():
+        if properties.source_layer >= 1000:
+            properties.visible = True
+            first = properties.source_layer == 1000
+            properties.fill_color = 0xff00ff if first else 0xffffff
+            properties.frame_color = 0xffffff if first else 0x000000
+            properties.dither_pattern = 0
+            properties.width = 2
+
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
