@@ -38,11 +38,13 @@ for path in os.environ.get("BLOCK_GDS_FILES", "").split():
     source = pya.Layout()
     source.read(path)
     if source.dbu != layout.dbu:
-        sys.exit(f"error: {path} has a database unit of {source.dbu}, the design {layout.dbu}")
+        print(f"error: {path} has a database unit of {source.dbu}, the design {layout.dbu}")
+        sys.exit(1)
     block = source.top_cell()
     target = layout.cell(block.name)
     if target is None:
-        sys.exit(f"error: {block.name} from {path} is placed nowhere in {design.name}")
+        print(f"error: {block.name} from {path} is placed nowhere in {design.name}")
+        sys.exit(1)
     for index in source.layer_indexes():
         target.shapes(layout.layer(source.get_info(index))).insert(block.shapes(index))
     mapped = {}
