@@ -27,7 +27,8 @@ set clock_report [open $build/$stage.clock.rpt w]
 set flop_times {}
 set worst_slew 0.0
 foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
-  if {![is_flop [get_property $pin instance]]} continue
+  # spare registers have no clock until the repair after the tree
+  if {![is_flop [get_property $pin instance]] || ![llength [get_property $pin clocks]]} continue
   dict lappend flop_times [clock_of $pin] [arrival $pin]
   set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise])}]
 }

@@ -1,17 +1,65 @@
 source flow/load_corners.tcl
 
-# The spare registers are held from here on. Until the tree was built they
-# stayed free, since the tree builder moves their clock pins to its leaves.
-set spare_registers {}
-foreach inst [$block getInsts] {
-  if {[string match spare_g* [$inst getName]] && [[$inst getMaster] isSequential]} {
-    lappend spare_registers [$inst getName]
+# Each spare register hangs on the leaf of the clk tree that clocks the
+# nearest design register, so that an ECO that uses it adds no sink to the
+# tree. Only ungated leaves count, those of the led groups among them, and
+# only within spare_clock_reach: a spare farther from every register (in the
+# top's channels and south strip) keeps its clock pin on its tie net, and an
+# ECO that uses it brings the clock by metal. The registers are held from
+# then on.
+set leaf_pattern "^clknet_leaf_\\d+_(${pin_clock}"
+if {[info exists register_leads]} {
+  foreach {group lead} $register_leads {
+    append leaf_pattern "|${group}_${pin_clock}"
   }
 }
-if {![llength $spare_registers]} {
-  error "no spare register in $::env(INPUT)"
+append leaf_pattern ")\$"
+set leaves {}
+set spare_registers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match spare_g* [$inst getName]]} {
+    lappend spare_registers $inst
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  set net [$clock_pin getNet]
+  if {$net ne "NULL" && [regexp $leaf_pattern [$net getName]]} {
+    set box [$inst getBBox]
+    lappend leaves [$box xCenter] [$box yCenter] $net
+  }
 }
-set_dont_touch [get_cells $spare_registers]
+if {![llength $spare_registers] || ![llength $leaves]} {
+  error "[llength $spare_registers] spare registers and [expr {[llength $leaves] / 3}] registers on leaves of $pin_clock"
+}
+set hung 0
+set farthest 0.0
+foreach inst $spare_registers {
+  set box [$inst getBBox]
+  set nearest ""
+  foreach {x y net} $leaves {
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set leaf $net
+    }
+  }
+  set nearest [expr {double($nearest) / $dbu}]
+  if {$nearest <= $spare_clock_reach} {
+    [$inst findITerm CLK] connect $leaf
+    set farthest [expr {max($farthest, $nearest)}]
+    incr hung
+  } else {
+    set tie_net [[$inst findITerm D] getNet]
+    $tie_net setDoNotTouch 0
+    [$inst findITerm CLK] connect $tie_net
+    $tie_net setDoNotTouch 1
+  }
+}
+puts [format "spares: %d of %d registers on leaves of %s, the farthest %.1f um from the leaf's register, the rest tied" \
+  $hung [llength $spare_registers] $pin_clock $farthest]
+set_dont_touch [get_cells [lmap inst $spare_registers {$inst getName}]]
 
 estimate_parasitics -placement
 

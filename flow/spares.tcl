@@ -78,43 +78,70 @@ if {![llength $cells]} {
 }
 set logic_cells [expr {[llength $cells] / 2}]
 
-# The repair after the tree puts a buffer beside each signal port, often far
-# from other logic at the top's edges, so the ports count as logic cells.
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  set box [$bterm getBBox]
-  lappend cells {*}[on_rows [$box xCenter] [$box yCenter]]
-}
-
-# The sites cover the logic within less than the reach, which leaves room
-# for legalization and for the cells that the tree and repairs add.
-set reach_margin 0.2
+# The sites cover every row in use, not only the logic placed so far, since
+# the repairs after this stage put buffers into rows that hold no logic yet.
+# The margin is left for the group's own width and for legalization.
+set reach_margin 0.15
 set cover_reach [expr {$spare_reach * (1.0 - $reach_margin)}]
 
-# cells by bin, with the box of their centres; each bin offers the cell
-# nearest its centroid as a site, which so lies on a row in use
+# bins of the rows in use, each with the box of the cell centres that its
+# rows can hold
 set bin_size [expr {$spare_reach / 10.0}]
-foreach {x y} $cells {
-  lappend bin_cells([expr {int(floor($x / $bin_size))}],[expr {int(floor($y / $bin_size))}]) $x $y
-}
-set bins 0
-foreach key [lsort -dictionary [array names bin_cells]] {
-  set bin_id($key) $bins
-  set xs [lmap {x y} $bin_cells($key) {set x}]
-  set ys [lmap {x y} $bin_cells($key) {set y}]
-  set bin_count($bins) [llength $xs]
-  set bin_box($bins) [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-  set mean_x [expr {[tcl::mathop::+ {*}$xs] / $bin_count($bins)}]
-  set mean_y [expr {[tcl::mathop::+ {*}$ys] / $bin_count($bins)}]
-  set nearest ""
-  foreach x $xs y $ys {
-    set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
-      set site($bins) [list $x $y]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set row_left [expr {double([$box xMin]) / $dbu}]
+  set row_right [expr {double([$box xMax]) / $dbu}]
+  set j [expr {int(floor($row_y / $bin_size))}]
+  for {set i [expr {int(floor($row_left / $bin_size))}]} {$i * $bin_size < $row_right} {incr i} {
+    set left [expr {max($row_left, $i * $bin_size)}]
+    set right [expr {min($row_right, ($i + 1) * $bin_size)}]
+    if {$right <= $left} continue
+    if {[info exists row_box($i,$j)]} {
+      lassign $row_box($i,$j) box_left box_bottom box_right box_top
+      set row_box($i,$j) [list [expr {min($box_left, $left)}] [expr {min($box_bottom, $row_y)}] \
+        [expr {max($box_right, $right)}] [expr {max($box_top, $row_y)}]]
+    } else {
+      set row_box($i,$j) [list $left $row_y $right $row_y]
     }
   }
+}
+foreach {x y} $cells {
+  set key [expr {int(floor($x / $bin_size))}],[expr {int(floor($y / $bin_size))}]
+  lappend bin_cells($key) $x $y
+  if {![info exists row_box($key)]} {
+    set row_box($key) [list $x $y $x $y]
+  }
+}
+
+# Each bin weighs one more than the logic cells in it, so that rows without
+# logic are covered and the densest logic draws the extra groups. A bin
+# offers as its site the logic cell nearest the centre of its rows, or with
+# no logic the point of its rows nearest that centre.
+set bins 0
+foreach key [lsort -dictionary [array names row_box]] {
+  set bin_id($key) $bins
+  lassign $row_box($key) left bottom right top
+  set centre_x [expr {($left + $right) / 2.0}]
+  set centre_y [expr {($bottom + $top) / 2.0}]
+  set bin_count($bins) 1
+  set site($bins) [list $centre_x $centre_y]
+  if {[info exists bin_cells($key)]} {
+    set nearest ""
+    foreach {x y} $bin_cells($key) {
+      incr bin_count($bins)
+      set left [expr {min($left, $x)}]
+      set right [expr {max($right, $x)}]
+      set bottom [expr {min($bottom, $y)}]
+      set top [expr {max($top, $y)}]
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set site($bins) [list $x $y]
+      }
+    }
+  }
+  set bin_box($bins) [list $left $bottom $right $top]
   incr bins
 }
 
@@ -319,7 +346,6 @@ if {[llength $sites] < $spare_groups} {
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 lassign [[lindex [$block getRows] 0] getOrigin] row_x
 set core [$block getCoreArea]
-set clock_net [[$block findBTerm $pin_clock] getNet]
 set tie_masters {}
 set other_masters {}
 foreach {name master count} $group {
@@ -375,15 +401,14 @@ foreach key $sites {
         lappend held_nets [$tie_net getName]
         continue
       }
+      # A register's clock pin waits for the tree's nearest leaf: as sinks of
+      # the tree builder, the registers drew the tree out to their sites.
       foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-          $iterm connect $clock_net
-        } else {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
           $iterm connect $tie_net
         }
       }
-      # registers stay free for the tree builder, which moves their clock pins
+      # registers stay free until their clock pins are connected
       if {![$master isSequential]} {
         lappend held_cells [$inst getName]
       }
@@ -397,7 +422,7 @@ foreach key $sites {
     [expr {double($right) / $dbu}] [expr {double($top) / $dbu}]
   set within 0
   foreach bin $covers($key) {
-    incr within $bin_count($bin)
+    incr within [expr {$bin_count($bin) - 1}]
   }
   puts $report [format "%s at %.2f %.2f, %s, %d cells within %.1f um" $prefix $site_x $site_y \
     [expr {$number < $cover_sites ? "cover" : "dense"}] $within $cover_reach]
@@ -426,8 +451,7 @@ puts [format "spares: %d groups, %d for the cover within %.1f um (%d in the gree
   [llength $sites] $cover_sites $cover_reach $greedy_sites [expr {[llength $sites] - $cover_sites}]]
 puts [format "spares: %d cells, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
   $spare_count $spare_area $share [expr {$cell_area + $spare_area}]]
-puts [format "spares: worst reach %.1f um from %d logic cells and %d ports, against %.1f um" $worst $logic_cells \
-  [expr {[llength $cells] / 2 - $logic_cells}] $spare_reach]
+puts [format "spares: worst reach %.1f um from %d logic cells, against %.1f um" $worst $logic_cells $spare_reach]
 if {$worst > $spare_reach} {
   error [format "a logic cell lies %.1f um from the nearest spare group, beyond the reach of %.1f um" $worst $spare_reach]
 }

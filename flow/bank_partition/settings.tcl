@@ -55,6 +55,7 @@ set scan_output_buffer BUFx2_ASAP7_75t_R
 set spare_groups 28
 set spare_reach 25.0
 set spare_share 1.5
+set spare_clock_reach 10.0
 
 # placement; the same cells are barred as in synthesis, and scan flops and
 # clock gates come only from the scan swap and the RTL

@@ -222,7 +222,8 @@ set main_registers {}
 foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
   set cell [get_property $pin instance]
   if {![top_flop $cell] || [dict exists $lead_members [[sta::sta_to_db_inst $cell] getName]]} continue
-  if {[get_name [lindex [get_property $pin clocks] 0]] ne $pin_clock} continue
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks] || [get_name [lindex $clocks 0]] ne $pin_clock} continue
   lappend main_registers $pin
 }
 set nodes [tree_buffers [[dict get $tree_roots $pin_clock] getInst]]

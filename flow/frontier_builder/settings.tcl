@@ -75,6 +75,7 @@ set scan_band_split auto
 set spare_groups 68
 set spare_reach 40.0
 set spare_share 1.5
+set spare_clock_reach 20.0
 
 # placement; the same cells are barred as in synthesis, and scan flops and
 # clock gates come only from the scan swap and the RTL
