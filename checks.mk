@@ -3,7 +3,7 @@
 EQUIV_LIBS = $(SLOW_LIB_FILES) $(SLVT_SLOW_LIB_FILES)
 
 .PHONY: equiv-partition equiv-top model-tests bench-check early-partition early-top flow-gate-partition \
-  flow-gate-top ci
+  flow-gate-top check-spares-partition check-spares-top ci
 
 # the partition's last layout netlist against its RTL
 equiv-partition: $(PART_FINAL)/final.odb
@@ -38,8 +38,16 @@ flow-gate-top: final-top
 	python3 scripts/flow_gate.py frontier_builder route --hold --drc $(TOP)/12_detail_route.log \
 	  $(TOP_FINAL)/timing_SS.rpt $(TOP_FINAL)/timing_FF.rpt
 
-ci: model-tests bench-check egress-packing flow-gate-partition check-floorplan-partition early-partition equiv-partition \
-  flow-gate-top check-floorplan-top early-top equiv-top
+# the spare groups of each routed level, their clock pins on the tree's leaves
+check-spares-partition: final-partition
+	python3 scripts/check_floorplan.py bank_partition $(PART_FINAL)/final.def --spares
+
+check-spares-top: final-top
+	LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" \
+	  python3 scripts/check_floorplan.py frontier_builder $(TOP_FINAL)/final.def --spares
+
+ci: model-tests bench-check egress-packing flow-gate-partition check-floorplan-partition check-spares-partition \
+  early-partition equiv-partition flow-gate-top check-floorplan-top check-spares-top early-top equiv-top
 
 # own checks of the targets that sign-off does not measure; each ends its log
 # with NAME PASS or NAME FAIL
@@ -138,7 +146,7 @@ INTERFACE_SPREAD_LIMIT := 30
 
 interface-spread:
 	$(RUN_CHECK) "INTERFACE SPREAD" 60 $(CHECKS)/interface_spread.log \
-	  python3 scripts/interface_spread.py $(INTERFACE_SPREAD_LIMIT) \
+	  python3 scripts/interface_spread.py $(INTERFACE_SPREAD_LIMIT) in,out,ring \
 	  SS=$(CHECKS)/flat/flat_timing_SS.log FF=$(CHECKS)/flat/flat_timing_FF.log
 
 # setup, hold and clock arrivals across both levels, one corner a session;

@@ -10,7 +10,8 @@ SIGNOFF_STEPS := $(BUILD)/signoff/steps
 SIGNOFF_BUILDS := final-partition views-partition final-top
 SIGNOFF_LEVELS := bank_partition frontier_builder
 SIGNOFF_OWN_CHECKS := scan-shift-partition scan-shift-top egress-packing reset-x flat-timing interface-spread clock-targets-partition \
-  cell-mix-partition cell-mix-top eco-touch-up check-floorplan-partition check-floorplan-top ir-split
+  cell-mix-partition cell-mix-top eco-touch-up check-floorplan-partition check-floorplan-top check-spares-partition \
+  check-spares-top ir-split
 
 # Each step runs in a make of its own, so that the checks' file lists are read
 # after the build. A failed step leaves its exit status and log behind and the
@@ -57,4 +58,6 @@ signoff-summary:
 	  --check eco-touch-up "ECO TOUCH-UP" $(CHECKS)/frontier_builder/eco_touch_up.log \
 	  --check check-floorplan-partition "check_floorplan bank_partition:" \
 	  --check check-floorplan-top "check_floorplan frontier_builder:" \
+	  --check check-spares-partition "check_spares bank_partition:" \
+	  --check check-spares-top "check_spares frontier_builder:" \
 	  --check ir-split "IR SPLIT" $(CHECKS)/ir_split.log

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Holds a placed level and its flow settings to the floorplan, scan and spare targets.
 
-usage: check_floorplan.py LEVEL DEF
+usage: check_floorplan.py LEVEL DEF [--spares]
+
+With --spares only the spare groups are checked, as on a routed level.
 """
 
 import os
@@ -667,6 +669,24 @@ def spare_reach(logic, centres, reach):
     return beyond, worst
 
 
+def spare_second_reach(logic, centres):
+    """The farthest distance from a logic cell to its second nearest group
+    centre, and that cell."""
+    points = list(centres.values())
+    worst = (0.0, None)
+    for name, x, y in logic:
+        first = second = float("inf")
+        for centre_x, centre_y in points:
+            distance = abs(x - centre_x) + abs(y - centre_y)
+            if distance < first:
+                first, second = distance, first
+            elif distance < second:
+                second = distance
+        if second > worst[0]:
+            worst = (second, name)
+    return worst
+
+
 def check_spares(settings, table, design, sizes, directions):
     """Spare groups complete and numbered in order, their share of the
     standard-cell area, every logic cell within reach of a group's centre,
@@ -724,6 +744,14 @@ def check_spares(settings, table, design, sizes, directions):
             fail(f"{beyond} logic cells are beyond {reach} um of every spare group, the farthest {farthest} "
                  f"at {distance:.1f} um from group {group:02d}")
 
+    # the next group, which the plan's larger changes draw on
+    if len(centres) > 1 and found["logic"]:
+        second, farthest = spare_second_reach(found["logic"], centres)
+        print(f"spare second reach: the farthest {farthest} at {second:.1f} um from its second group, "
+              f"limit {2 * reach} um")
+        if second > 2 * reach:
+            fail(f"{farthest} lies {second:.1f} um from its second spare group, beyond {2 * reach} um")
+
     # compact groups
     widest = (0.0, None)
     for group, members in sorted(groups.items()):
@@ -741,6 +769,10 @@ def check_spares(settings, table, design, sizes, directions):
     drivers, _, _, net_of = connectivity(design, directions)
     wiring = []
     clocks = {settings.get("pin_clock"), settings.get("scan_ring_clock")} - {None}
+    # a spare register's clock pin stays open until the tree is built, and
+    # then hangs on one of its leaves
+    tree_built = any(net.startswith("clknet_") for net in design["nets"])
+    clock_reach = float(settings.get("spare_clock_reach", 0.0))
     pins_of = defaultdict(list)
     for (master, pin), direction in directions.items():
         pins_of[master].append((pin, direction))
@@ -757,11 +789,25 @@ def check_spares(settings, table, design, sizes, directions):
                 elif direction == "OUTPUT":
                     if net and len(design["nets"][net]) > 1:
                         wiring.append(f"output {pin} of spare {name} is connected to {net}")
+                elif direction == "INPUT" and pin == "CLK" and not tree_built:
+                    if net:
+                        wiring.append(f"clock pin of spare {name} is on {net} before the clock tree is built")
                 elif direction == "INPUT" and pin == "CLK":
                     if not net:
                         wiring.append(f"clock pin of spare {name} is on no net")
-                    elif net not in design["clock_nets"] and clock_of(design, drivers, net_of, name) not in clocks:
-                        wiring.append(f"clock pin of spare {name} is on {net}, which no clock port drives")
+                    elif own_tie.match(net):
+                        continue
+                    elif not net.startswith("clknet_leaf_") or clock_of(design, drivers, net_of, name) not in clocks:
+                        wiring.append(f"clock pin of spare {name} is on {net}, which is no leaf of a clock tree")
+                    else:
+                        x, y = centre(design, sizes, name)
+                        sinks = [centre(design, sizes, owner) for owner, _ in design["nets"][net]
+                                 if owner != "PIN" and not owner.startswith("spare_")]
+                        nearest = min((abs(x - sink_x) + abs(y - sink_y) for sink_x, sink_y in sinks), default=None)
+                        if nearest is None or nearest > clock_reach:
+                            wiring.append(f"clock pin of spare {name} is on {net}, whose nearest own register lies "
+                                          f"{'nowhere' if nearest is None else f'{nearest:.1f} um off'}, "
+                                          f"beyond {clock_reach} um")
                 elif direction == "INPUT":
                     owner = drivers.get(net, (None, None))[0] if net else None
                     if not net or not own_tie.match(net):
@@ -786,13 +832,22 @@ def check_spares(settings, table, design, sizes, directions):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = [argument for argument in sys.argv[1:] if argument != "--spares"]
+    if len(arguments) != 2:
         raise SystemExit(__doc__)
-    level, def_path = sys.argv[1:]
+    level, def_path = arguments
     targets = TARGETS[level]
     settings = read_settings(level)
     sizes, directions, shapes = read_lef(lef_paths())
     design = read_def(def_path)
+
+    # the spares alone, on a routed level
+    if "--spares" in sys.argv:
+        check_spares(settings, read_spare_table(), design, sizes, directions)
+        for message in failures:
+            print(f"FAIL {message}")
+        print(f"check_spares {level}: {'FAIL' if failures else 'PASS'}")
+        return 1 if failures else 0
     die_left, die_bottom, die_right, die_top = design["die"]
 
     check_layers(targets, settings, design)

@@ -14,7 +14,8 @@ CELLS = [
     ("INVx1_ASAP7_75t_R", 0.162, "A", "Y"),
 ]
 TABLE = [("register", "SDFHx1_ASAP7_75t_R", 1), ("nand2", "NAND2x1_ASAP7_75t_R", 2), ("tie", "TIELOx1_ASAP7_75t_R", 2)]
-SETTINGS = {"spare_groups": "2", "spare_reach": "20.0", "spare_share": "50", "pin_clock": "clk"}
+SETTINGS = {"spare_groups": "2", "spare_reach": "20.0", "spare_share": "50", "pin_clock": "clk",
+            "spare_clock_reach": "5.0"}
 
 
 def write_lef(path):
@@ -28,8 +29,8 @@ def write_lef(path):
 
 
 def good_layout():
-    """Two groups 50 um apart on a 100 x 20 um die, four inverters between
-    and beside them."""
+    """Two groups 50 um apart on a 100 x 20 um die, and four inverters
+    between them."""
     components = {}
     nets = {"clk": [("PIN", "clk")]}
     for group, middle in ((0, 20.0), (1, 70.0)):
@@ -43,8 +44,7 @@ def good_layout():
                                        (f"{prefix}_nand2_1", "A")]
         nets[f"{prefix}_tie_1_net"] = [(f"{prefix}_tie_1", "L"), (f"{prefix}_register_0", "SI"),
                                        (f"{prefix}_nand2_0", "B"), (f"{prefix}_nand2_1", "B")]
-        nets["clk"].append((f"{prefix}_register_0", "CLK"))
-    for index, x in enumerate((5.0, 30.0, 55.0, 85.0)):
+    for index, x in enumerate((32.0, 38.0, 52.0, 58.0)):
         components[f"u_logic_{index}"] = ["INVx1_ASAP7_75t_R", x, 10.0]
     return components, nets
 
@@ -101,7 +101,7 @@ def test_group_out_of_reach(tmp_path):
         if name.startswith("spare_g01"):
             place[1] += 25.0
     failures = run_check(tmp_path, components, nets)
-    assert any("1 logic cells are beyond 20.0 um" in failure and "u_logic_2" in failure for failure in failures)
+    assert any("2 logic cells are beyond 20.0 um" in failure and "u_logic_3" in failure for failure in failures)
 
 
 def test_output_connected(tmp_path):
@@ -121,6 +121,34 @@ def test_too_little_area(tmp_path):
     settings = dict(SETTINGS, spare_share="95")
     assert any("under the 95% of the settings" in failure
                for failure in run_check(tmp_path, *good_layout(), settings=settings))
+
+
+def test_clock_pin_on_the_clock_before_the_tree(tmp_path):
+    components, nets = good_layout()
+    nets["clk"].append(("spare_g00_register_0", "CLK"))
+    failures = run_check(tmp_path, components, nets)
+    assert any("is on clk before the clock tree is built" in failure for failure in failures)
+
+
+def test_clock_pin_on_a_leaf_once_the_tree_is_built(tmp_path):
+    components, nets = good_layout()
+    settings = dict(SETTINGS, spare_reach="30.0")
+    components["u_flop"] = ["SDFHx1_ASAP7_75t_R", 22.0, 10.0]
+    nets["clknet_leaf_0_clk"] = [("PIN", "clk"), ("u_flop", "CLK"), ("spare_g00_register_0", "CLK")]
+    nets["spare_g01_tie_0_net"].append(("spare_g01_register_0", "CLK"))
+    assert run_check(tmp_path, components, nets, settings) == []
+    components["u_flop"][1] = 40.0
+    assert any("whose nearest own register lies" in failure for failure in run_check(tmp_path, components, nets, settings))
+    nets["clknet_leaf_0_clk"].remove(("spare_g00_register_0", "CLK"))
+    nets["clk"].append(("spare_g00_register_0", "CLK"))
+    assert any("is on clk, which is no leaf" in failure for failure in run_check(tmp_path, components, nets, settings))
+
+
+def test_second_group_out_of_reach(tmp_path):
+    components, nets = good_layout()
+    components["u_logic_4"] = ["INVx1_ASAP7_75t_R", 5.0, 10.0]
+    assert any("u_logic_4 lies" in failure and "from its second spare group" in failure
+               for failure in run_check(tmp_path, components, nets))
 
 
 def test_missing_nets_section(tmp_path):
