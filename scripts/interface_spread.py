@@ -2,7 +2,10 @@
 """Holds the top's port registers of each interface within a budget about
 their own mean, at every corner that flat timing was run at.
 
-usage: interface_spread.py LIMIT_PS CORNER=LOG [CORNER=LOG ...]
+usage: interface_spread.py LIMIT_PS INTERFACE,... CORNER=LOG [CORNER=LOG ...]
+
+Every interface named must be reported at every corner, from a run on
+extracted wires.
 """
 
 import re
@@ -14,8 +17,11 @@ LINE = re.compile(r"^(\S+)\s+ports on (\S+)\s+(\d+) registers\s+min\s+(-?[\d.]+)
 
 def read_log(path):
     rows = []
+    extracted = False
     with open(path) as handle:
         for line in handle:
+            if " parasitics extracted" in line:
+                extracted = True
             if "ports on" not in line:
                 continue
             match = LINE.match(line.strip())
@@ -23,16 +29,19 @@ def read_log(path):
                 raise ValueError(f"{path}: unparsed line: {line.strip()}")
             interface, clock, count, low, mean, high, off = match.groups()
             rows.append((interface, clock, int(count), float(low), float(mean), float(high), float(off)))
+    if not extracted:
+        raise ValueError(f"{path}: flat timing ran without extracted wires")
     return rows
 
 
 def main(arguments):
-    if len(arguments) < 2:
+    if len(arguments) < 3:
         print(__doc__.strip())
         return 2
     limit = float(arguments[0])
+    required = set(arguments[1].split(","))
     failures = []
-    for argument in arguments[1:]:
+    for argument in arguments[2:]:
         corner, _, path = argument.partition("=")
         if not path:
             failures.append(f"{argument}: give CORNER=LOG")
@@ -45,6 +54,8 @@ def main(arguments):
         if not rows:
             failures.append(f"{corner}: {path} reports no interface")
             continue
+        for interface in sorted(required - {row[0] for row in rows}):
+            failures.append(f"{corner}: {path} does not report interface {interface}")
         for interface, clock, count, low, mean, high, off in rows:
             # the spread is taken afresh from the extremes, not from the log's own figure
             spread = max(high - mean, mean - low)
