@@ -8,8 +8,13 @@ review of the plan and S1 to S5 from a second review of it. T1 comes from a
 check of the interface document against the RTL. U1 to U6 come from the
 review of release 1.1's changes, the egress packing moved into the partition
 and the registers clocked ahead of the mean, which at review covered the
-stations' registers behind the partitions' outputs as well. Every fix is part
-of "Tucana-FBB specification" and "Tucana-FBB interface".
+stations' registers behind the partitions' outputs as well. V1 to V7 come
+from the review of release 1.2's changes, the spare cells of both levels and
+the west interface led as one, which at review hung the spare registers on
+the nearest ``clk`` leaf at any distance. U6's fix is replaced by the
+specification's rule that the ``in_ready`` registers are led with their
+interface. Every fix is part of "Tucana-FBB specification" and "Tucana-FBB
+interface".
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +130,41 @@ of "Tucana-FBB specification" and "Tucana-FBB interface".
      - low
      - Registers that drive an output port stay on the top's tree. The crossing chain links are timed in functional mode and get hold repair.
      - sign-off hold, ``make scan-shift-top``
+   * - V1
+     - Spare registers far from any register of their leaf net (38 at the top more than 100 um off, 21 on the reset controller's leaf) load it with long wires, and 366 design registers arrive more than 5 ps later, one 56 ps with a 208 ps clock slew. The led group's leaves were not offered.
+     - high
+     - A spare register hangs only on an ungated ``clk`` leaf, led groups' leaves included, whose register lies within 10 um (partition) or 20 um (top); otherwise its clock pin is tied in its group and an ECO brings the clock by metal.
+     - ``make check-spares-partition``, ``make check-spares-top``, ``make flat-timing``, ``make interface-spread``
+   * - V2
+     - The floorplan check reads only the placed level, before the tree, so a spare clock pin on the root net or far from its leaf passes, and the routed layout's spares are never checked.
+     - medium
+     - The spare check also runs on each level's final DEF in CI and sign-off, and requires a spare clock pin on a leaf within reach of that leaf's own register, or tied.
+     - ``make check-spares-partition``, ``make check-spares-top``, ``tests/test_spare_check.py``
+   * - V3
+     - A change of 4 registers needs two groups, and only one is within reach of every cell: in the partition the second lies 42.1 um from ``rebuffer1401``, at the top 63.0 um from ``load_slew18510``.
+     - medium
+     - The plan draws the second group from within twice the reach, and the check holds that distance at every logic cell. The extra groups still go where the logic is densest.
+     - ``make check-floorplan-partition``, ``make check-floorplan-top``, the spare inventory
+   * - V4
+     - The interface spread passes on flat timing with ideal wires, where every arrival is equal, and on a log that lacks an interface.
+     - medium
+     - The check requires extracted wires and the ``in``, ``out`` and ``ring`` interfaces at both corners.
+     - ``tests/test_interface_spread.py``, ``make interface-spread``
+   * - V5
+     - A compare of one bit a cell finds 6 XNOR2 and XOR2 cells in the two nearest groups, short of the filter window's 13-bit field.
+     - low
+     - Each group holds 4 XNOR2, so two groups compare 10 bits. A compare as wide as the window's draws on a third group, which no check holds.
+     - the specification's group table
+   * - V6
+     - A spare register linked into a scan chain by its SI and QN alone captures D during shift, since its SE stays tied low.
+     - low
+     - The ECO moves SE to ``scan_en`` as well, and the chain inverts once more through QN.
+     - the specification's rule for linking a spare register
+   * - V7
+     - The lead's bound counted 1,104 west registers, where flat timing counts 1,088 with the ``ready`` registers among them; the cover counts and the groups in the top's channels and south strip were misstated.
+     - low
+     - The figures are corrected from the release layout.
+     - the release run record
 
 Also checked and found sound: the address map both ways, the 7-cycle ingress
 and 5-cycle egress latencies, the read-modify-write on the single-port SRAM,
@@ -138,6 +178,15 @@ worked through every one of the 15 patterns of sending emitters, the egress
 credits, the per-sub-bank emitted counters, the idle flags, the station's
 tail column and the 5-cycle latency, and release 1.0 and 1.1 RTL gave the
 same cycles at the east lanes and station registers over seven bench runs.
+
+The review of release 1.2 also found sound: the group's area from the cell
+library and each level's spare share and least group count, the spare
+register being the design's own SDFHx1, the tie nets' fanout (12 to 23 pins
+a tie cell), every spare surviving the repairs, the ECO and fill to the
+routed layouts, the spare check's binned reach search, the lead's factors and
+its sum at FF (35.9 ps against 35.8 ps read), and the interface spread
+script's choice of registers, with the ``in_ready`` drivers in the west
+interface and the ``out_ready`` registers in the east.
 
 R1: double allocation
 ---------------------

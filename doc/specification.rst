@@ -613,10 +613,13 @@ the rest. Where no node reaches the lead, a tap beside the clock pin feeds
 the group. The partitions are aimed first, at the facing registers outside
 the group.
 
-Registers that drive a functional output port stay on the top's tree, since
-their output hold counts from the mean, so the 16 ``ready`` registers behind
-``in_ready`` are not led. The scan chains' last flops stay in the group,
-which holds 3,121 registers.
+Registers that drive the outputs of another interface stay on the top's
+tree, since their output hold counts from the mean. The 16 ``ready``
+registers behind ``in_ready`` belong to the west interface and are led with
+it, so that every port register of the interface shares one feed and the
+interface keeps together at every corner (below). Their output hold loses
+the lead at FF, which hold repair makes up on those 16 outputs. The scan
+chains' last flops stay in the group, which holds 3,137 registers.
 
 A west input's hold check counts its minimum input delay of 0 from the
 reference register's early arrival, and takes the west register at its late
@@ -658,46 +661,68 @@ its own, and its pick lay up to 8.5 ps away from the flow's at FF.
 
 The lead is set at SS against the mean of all the top's other registers,
 many of which lie deeper in the egress and the controllers, and it does not
-keep its size across corners. The routed top of the release run, read at
-each corner with its extracted wires, clocks these registers (late arrival
-after the ``clk`` pin's edge):
+keep its size across corners. Each part of a clock path speeds up from SS to
+FF by its own factor k. The top's tree from the node that feeds the group
+runs on long wires, whose delay the one set of extraction rules keeps equal
+at both corners, while the group's path (the tap, the four delay buffers,
+the group's buffer and its short tree) is mostly cell delay. With D_i the
+parts of the group's path at SS and k_tree the factor of the tree's path,
+the lead at FF is
 
-================================================ ========== ==========
-register                                         SS         FF
-================================================ ========== ==========
-west skid register, led (lane 8, ``spare_data``) 552.1 ps   313.7 ps
-west skid ``ready`` register, not led (lane 8)   555.0 ps   355.5 ps
-east skid register (lane 6, ``main_data[3]``)    558.2 ps   358.1 ps
-east skid register (lane 0, ``main_data[3]``)    561.2 ps   361.8 ps
-station 0 ``egr_offset[65]``                     552.4 ps   355.7 ps
-================================================ ========== ==========
+    L_FF = k_tree L_SS + sum over i of (k_tree - k_i) D_i
 
-Against the port registers beside them, the ingress leads by 3 to 9 ps at
-SS and by about 42 ps at FF, where the derivation above expects 16. The
-group's feed holds four delay buffers, three of them RVT, with 170 ps at SS,
-and RVT cells speed up more from SS to FF than the LVT buffers of the rest
-of the tree; the rest of the tree also runs on longer wires, whose delay the
-one set of extraction rules keeps equal at both corners. The west inputs'
-hold at FF gains the larger lead, which is where the hold cells fell. The
-costs:
+The routed top built at commit 4d0f5cc, read at each corner with its own
+extracted wires, gives these parts, the lead taken against the mean of the
+east port registers:
 
-- Sign-off's port register check reads 32.6 ps about the mean of all 1,392
-  port registers at FF, on a led ingress register, against its limit of
-  37 ps; at SS it reads 13.0 ps.
-- The plan's 30 ps about the mean of one interface's port registers at
-  every corner is not met at FF for the west interface: its 16 ``ready``
-  registers, which drive ``in_ready`` and stay on the top's tree, lie about
-  35 ps after the mean of the interface's led registers. No check of the
-  project judges that budget; sign-off judges the 37 ps across all port
-  registers.
-- Skew across the hierarchy, flat at SS and FF, is 62.2 ps against 120 ps;
-  the led registers are the earliest ``clk`` sinks.
-- The lead costs each west input's setup at SS the few picoseconds it has
-  there against the reference register, and the ingress's paths into the
-  rest of the top hold at FF the full 42 ps.
+=============================================== ======== ======== ======
+part of the clock path, from the feeding node   SS       FF       k
+=============================================== ======== ======== ======
+top's tree to the east port registers' mean     366.6 ps 244.1 ps 0.666
+tap and its wire to the group's buffer (LVT)    46.8 ps  22.6 ps  0.483
+four delay buffers (BUFx4, RVT)                 167.1 ps 92.1 ps  0.551
+group's buffer and its tree to the west mean    156.4 ps 93.6 ps  0.598
+lead of the west interface                      -3.7 ps  35.8 ps
+=============================================== ======== ======== ======
 
-Delay buffers of the tree's own LVT kind would keep the lead closer to its
-size across corners; that was not tried for release 1.1.
+The sum gives 0.666 x (-3.7) + 0.183 x 46.8 + 0.115 x 167.1 + 0.068 x 156.4
+= 35.9 ps at FF, as read. The LVT tap scales further than the RVT delay
+buffers, so delay buffers of the tree's own LVT kind would not bring the lead
+at FF down: the cause is the share of cell delay in the group's path against
+the share of wire in the tree's. The lead at FF is what the west inputs'
+hold check uses, and a lead at SS would cost their setup, so this split is
+kept. Its bound is sign-off's check of the port registers at FF, which takes
+all of the top's port registers about one mean with a limit of 37 ps. The
+west interface holds 1,088 of the 1,392 registers, the ``ready`` registers
+among them, so the mean lies 0.22 x 35.8 = 7.9 ps after the west registers
+and 0.78 x 35.8 = 27.9 ps before the east registers, which add their own
+spread of about 5 ps.
+
+The plan's budget of 30 ps is per interface, each interface's port
+registers about their own mean. In release 1.1 the 16 ``ready`` registers
+stayed on the top's tree while the rest of the west interface was led, and
+the interface spread to 42.7 ps about its mean at FF. With the ``ready``
+registers in the group, every interface keeps within the budget at both
+corners, which ``make interface-spread`` holds from flat timing:
+
+=========== ============ ============= ============= =============================================
+interface   clock        SS            FF            from
+=========== ============ ============= ============= =============================================
+west        ``clk``      6.3 ps        6.7 ps        flat timing of the layout at commit 4d0f5cc
+east        ``clk``      6.1 ps        5.2 ps        flat timing of the layout at commit 4d0f5cc
+ring        ``ring_clk`` 11.2 ps       15.4 ps       flat timing of the layout at commit 4d0f5cc
+=========== ============ ============= ============= =============================================
+
+The costs of the lead:
+
+- Sign-off's port register check reads the led west interface against the
+  east registers at FF, with the margin of its 37 ps limit given in the
+  release record.
+- Skew across the hierarchy, flat, stays within 120 ps; the led registers
+  are the earliest ``clk`` sinks at FF.
+- The ingress's paths into the rest of the top hold at FF the full lead of
+  about 36 ps, and lose the few picoseconds of the SS lead from their setup.
+- The 16 ``in_ready`` outputs take hold buffers for the lead at FF.
 
 The stations' registers behind the partitions' outputs were led 20 ps as
 well while the lead was worked out, on a second group. The routed top took
@@ -762,6 +787,167 @@ until insertion. At the top, bits
 ``scan_out`` connect to chain i of ``u_bank_<p>``, and bits 0 to
 ``TOP_SCAN_CHAINS - 1`` are the top's own chains. All scan pins are on the
 south edge.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late change of function can be made
+by a metal-only ECO once the base layers are fixed. The spares come in
+groups of one fixed mix, spread over the logic of each level, and every spare
+input is tied low through a tie cell of its group. An ECO takes a spare by
+cutting its inputs from the tie net and wiring it in on the metal layers.
+
+Group
+~~~~~
+
+The mix follows the kinds of late change that this design's logic would
+need. A change of a condition adds an enable to a valid, a credit or a write
+enable. A change of an address or ID rule adds a compare of a field against a
+constant or a register. A counter or a limit gains a bit. The phase
+controller or a sub-bank controller decodes one more state. A pipeline or
+a status register gains a register bit. Inverters and buffers set polarity
+and drive for all of these.
+
+============ ============== ===== ============ ========================================================
+name         cell           count area (um2)   use
+============ ============== ===== ============ ========================================================
+register     SDFHx1 (RVT)   2     0.729        a register bit, the design's own register
+select       AO22x1         2     0.262        a load enable or a next-state select ahead of a register
+and2         AND2x2         2     0.175        an enable
+or2          OR2x2          2     0.175        an enable
+nand2        NAND2x1        2     0.175        an enable, a decode
+nor2         NOR2x1         2     0.175        an enable, a decode
+xnor2        XNOR2x2        4     0.642        a compare, one bit a cell
+and4         AND4x1         1     0.102        the reduction of a compare
+xor2         XOR2x2         1     0.160        a count bit's sum, a parity
+adder        FAx1           1     0.204        a count or an add bit with carry
+and3         AND3x1         2     0.175        a state decode
+ao21         AO21x1         1     0.087        a state decode
+oa21         OA21x2         1     0.102        a state decode
+aoi21        AOI21x1        1     0.117        a state decode
+oai21        OAI21x1        1     0.117        a state decode
+ao32         AO32x1         1     0.117        a state decode, the design's most used complex gate
+inverter     INVx1          4     0.175        polarity
+inverter_x2  INVx2          1     0.058        polarity with drive
+buffer       BUFx2          1     0.073        drive
+buffer_x4    BUFx4          1     0.102        drive of a long ECO net
+tie          TIELOx1        4     0.175        the group's tie nets, about eight cells each
+============ ============== ===== ============ ========================================================
+
+A group holds 31 gates, 2 registers and 4 tie cells, 37 cells in 4.097 um2.
+Every cell is RVT, the flavor of most of the logic. None of the gates is on
+the placement's list of barred cells, where the scan register stands only so
+that repair never adds one. The change that the spares are planned for
+is up to about 40 gates and 4 registers in either level. The two groups
+nearest to a change hold 62 gates and 4 registers. The nearest lies within
+the reach below and the second within twice the reach, which the check holds
+at every logic cell. Two groups compare a field of 10 bits. A wider compare,
+such as the filter window's 13-bit field, draws on a third group, which no
+check holds.
+
+Count and reach
+~~~~~~~~~~~~~~~
+
+The spares must take at least 1.5% of each level's standard-cell area, so
+the spare area S against the rest A must meet S / (A + S) >= 0.015, which is
+S >= 0.01523 A. The partition's standard-cell area was 5,809.7 um2 in release
+1.1 and the top's 9,116.4 um2, which needs 22 and 34 groups. The reach asks
+for more: every row in use must lie within reach of a group (below), which
+takes 26 groups in the partition and 65 at the top. The
+partition's count leaves two groups over its cover, so that a small change
+of the placement still fits, and the top's count is set by its cover, which
+========= =========== ================ ====== ========== ===== ===== ===============
+level     cell area   least spare area groups spare area share reach groups to cover
+========= =========== ================ ====== ========== ===== ===== ===============
+partition 5,809.7 um2 88.5 um2, 22     28     114.7 um2  1.94% 25 um 26
+top       9,116.4 um2 138.8 um2, 34    68     278.6 um2  2.97% 40 um 65
+========= =========== ================ ====== ========== ===== ===== ===============
+
+Every placed logic cell must lie within the reach of a group, as the
+Manhattan distance between its centre and the group's centre (the centroid
+of the group's cells). With the platform's signal wire estimate of 32 ohm
+and 0.173 fF a micron, an ECO wire of 25 um adds 0.8 kohm and 4.3 fF (about
+2 ps of its own Elmore delay) and one of 40 um 1.3 kohm and 6.9 fF (about
+4.5 ps), so the spare's gate and its load, not the distance, set the
+change's delay. The partition's reach is a fifth of its core's side. The
+top's reach spans its west band (45.2 um) and its spine (30.24 um) across.
+
+Placement
+~~~~~~~~~
+
+A stage of the flow places the groups after scan stitching and ahead of
+detailed placement, at both levels. It covers every row in use and not only
+the logic placed so far, because the repairs after it put buffers into rows
+that held no logic at that point (slew buffers in the west band and the
+south strip at the top, hold buffers beside the SRAMs' input pins in the
+partition). The rows are cut into bins of a tenth of the reach, and group
+sites are chosen so that every bin lies within 85% of the reach of one, by a
+greedy cover that a swap search then shortens. The remaining 15% is left for
+the group's own width and for legalization. The groups beyond the cover go
+where the logic is densest, so that a change in a crowded place finds
+several groups. A site in a bin with logic is moved onto the logic cell
+nearest the bin's centre, and no row runs inside a partition or an SRAM's
+halo, so no group lands there. The groups therefore stand among the
+sub-bank controllers, pending buffers, scanner, emitters and counters in the
+partition, and along the west band, the spine stations and the east band at
+the top. The top's channels and south strip hold few logic cells but take
+their own groups, since no group outside them is within reach. The columns
+above give the number of groups that the cover alone needs. The routed top
+of commit c60c554 places them as follows:
+
+=============== ====== ============= ==============
+region          groups logic cells   share of logic
+=============== ====== ============= ==============
+west band       15     21,184        35.4%
+spine           16     12,934        21.6%
+east band       11     24,464        40.9%
+channels        14     565           0.9%
+south strip     12     701           1.2%
+=============== ====== ============= ==============
+
+The bands are covered by a single file of groups along their length, so the
+east band, which holds the most logic, has the fewest cells within reach of
+two groups. Every logic cell has its second group within twice the reach,
+61.9 um at the most at the top and 42.1 um in the partition.
+
+Cells are named ``spare_g<NN>_<name>_<i>``, with the group NN from 00 and
+the name from the table (``spare_g07_nand2_1``), and the tie nets
+``spare_g<NN>_tie_<i>_net``, so that a query on the name finds every spare
+and its group. Gates, tie cells and tie nets are marked dont_touch as they
+are placed, so no repair, ECO swap or fill step removes, resizes or
+reconnects them.
+
+The spare registers' clock pins stay open until the tree is built. The
+repair stage after the tree then puts each one on the ungated ``clk`` leaf
+net that clocks the design register nearest to it, the led group's leaves
+included, as long as that register lies within 10 um in the partition or 20
+um at the top. An ECO that uses such a spare adds no sink to the tree, and
+its clock arrives with that leaf's other registers. The leaf gains one pin
+and at most that wire, about 3.5 fF at 20 um, against its load of about 25
+registers. A spare register with no design register that near (in the top's
+channels and south strip, where repair buffers but no registers are placed)
+has its clock pin tied in its group, and an ECO that uses it brings the
+clock by metal from the nearest leaf, whose arrival the longer wire delays.
+The count of each kind is given in the inventory of spares. Hung on the
+``clk`` net ahead of the tree instead, the 56 spare registers of the
+partition were sinks of the tree builder, which drew the tree out to their
+sites: the partition's mean insertion rose from 290.3 to 319.5 ps and its
+spread from 21.6 to 31.1 ps. Hung on the nearest leaf at any distance, they
+loaded leaves with wires of up to 179 um and made some design registers up to
+56 ps late. The registers are marked dont_touch once their clock pins are
+connected, so that no later repair moves them. They have no reset,
+since the design resets synchronously through its logic. A change on
+``ring_clk`` moves a spare register's clock pin by metal to a ``ring_clk``
+leaf, which adds that leaf one sink on a clock with ample slack.
+
+The spares are not on the scan chains. They are placed after the chains are
+stitched, so the chains keep the order and lengths given under "Scan". A
+spare register that an ECO puts to use is therefore not scanned. For a
+change of up to 4 registers that leaves 4 of the level's 8,932 or 10,002
+flops off the chains, and the ECO can link the register into the nearest
+chain by metal (the chain's net into its SI, its QN onward and its SE onto
+``scan_en``) where the coverage needs it. The chain then inverts once more
+through the register's QN.
 
 Floorplan
 ---------
