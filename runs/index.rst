@@ -173,6 +173,26 @@ given.
      - 2 tracks
      - 0
      - 9,116.4 top
+   * - `Spare cells`_, registers on the clock net
+     - 91b714b
+     - both
+     - route
+     - +21.3 partition, +18.1 top
+     - 0.0
+     - +3.7 FF
+     - not read
+     - 0
+     - 5,897.8 partition, 9,277.7 top
+   * - `Spare cells`_, leaves within reach
+     - c60c554
+     - both
+     - route
+     - +23.4 partition, +23.7 top
+     - 0.0
+     - +8.2 FF
+     - 3 and 5 tracks
+     - 0
+     - 5,869.0 partition, 9,324.0 top
 
 .. _Sizing: sizing.rst
 .. _Partition placement: partition-placement-1.rst
@@ -188,3 +208,4 @@ given.
 .. _Release 1.0 sign-off: release-1.0.rst
 .. _Egress packing and led register groups: clock-leads.rst
 .. _Release 1.1 sign-off: release-1.1.rst
+.. _Spare cells: spare-cells.rst

@@ -37,6 +37,13 @@ def level_figures(level, path, table, sizes):
     if unknown:
         stop(f"{path} holds spares of {sorted(unknown)}, which are not in the group table")
     beyond, worst = floorplan.spare_reach(found["logic"], found["centres"], float(settings["spare_reach"]))
+    second, _ = floorplan.spare_second_reach(found["logic"], found["centres"])
+    clocked = 0
+    for net, connections in design["nets"].items():
+        if net.startswith("clknet_leaf_"):
+            clocked += sum(1 for owner, pin in connections if pin == "CLK" and owner.startswith("spare_g"))
+    found["second_reach"] = second
+    found["registers_on_leaves"] = clocked
     return settings, found, counts, beyond, worst
 
 
@@ -54,7 +61,8 @@ def summary_column(settings, found, beyond, worst):
     distance, farthest, _ = worst
     return [len(found["groups"]), settings["spare_groups"], f"{found['cell_area']:.1f}", f"{found['spare_area']:.1f}",
             f"{100.0 * found['spare_area'] / found['cell_area']:.2f}", settings["spare_share"], f"{distance:.1f}",
-            settings["spare_reach"], beyond, f"``{farthest}``"]
+            settings["spare_reach"], beyond, f"``{farthest}``", f"{found['second_reach']:.1f}",
+            found["registers_on_leaves"]]
 
 
 def main():
@@ -74,18 +82,19 @@ def main():
 
     labels = ["spare groups", "groups set", "standard-cell area (um2)", "spare area (um2)", "spare share (%)",
               "least share (%)", "worst reach (um)", "reach limit (um)", "logic cells beyond reach",
-              "farthest logic cell"]
+              "farthest logic cell", "worst second reach (um)", "registers on clock leaves"]
     columns = [summary_column(settings, found, beyond, worst) for _, _, settings, found, _, beyond, worst in levels]
     summary = [[label, *values] for label, *values in zip(labels, *columns)]
     intro = [
         f"The levels {' and '.join(f'``{level}``' for level, *_ in levels)} each hold groups of spare cells for a "
         "metal-only ECO. Every group holds the cells of the group table, placed together, with its inputs "
-        "tied low by its own tie cells, its outputs open and its registers on the clock.",
+        "tied low by its own tie cells and its outputs open. A spare register's clock pin is on a leaf "
+        "of the clk tree where a design register of that leaf lies near, and tied in its group elsewhere.",
         "The standard-cell area counts every standard cell but fill, decap and taps, so the spares and "
         "the tie cells are in it and the SRAMs and partitions are not. The reach is the Manhattan "
         "distance from the centre of a logic cell to the centre of the nearest group, which is the "
-        "centroid of the group's cells. Logic cells are all standard cells but spares, tie cells, fill, "
-        "decap and taps.",
+        "centroid of the group's cells, and the second reach the distance to the second nearest group. "
+        "Logic cells are all standard cells but spares, tie cells, fill, decap and taps.",
     ]
     sources = ", ".join(path for _, path, *_ in levels)
     lines = [
