@@ -83,56 +83,70 @@ coverage and mutants at both levels, both levels through routing, ECO and
 GDS, a whole sign-off run that passes at each level with `--release`,
 equivalence of both levels' final netlists with their RTL, flat timing at
 both corners with the per-instance clock arrival table, the project's own
-scan shift, reset, egress packing, clock, cell-mix, floorplan and IR split
-checks, and the hand-off views of `make handoff`. Release 1.1's setup
-margin (+30.1 ps at the top's sign-off and flat) and hold cells (2.42% of
-the top's cell area) meet their targets without the ECO carrying them: the
-ECO swaps 325 cells.
+scan shift, reset, egress packing, clock, interface spread, cell-mix,
+floorplan, spare and IR split checks, and the hand-off views of `make
+handoff`. Release 1.2 adds spare cells to both levels for a metal-only ECO
+(specification, section "Spare cells"; inventory in
+`doc/generated/spares.rst`) and leads the west interface's port registers
+as one, so that every interface keeps within 30 ps of its own mean at SS and
+FF (specification, section "Registers clocked ahead of the mean").
 
 Open, and listed in `signoff/pending`:
 
-- `eco-touch-up`: setup at SS before the top's ECO is -21.4 ps by the flow's
-  own timing, on the east inputs `out_ready` of lanes 3, 5 and 6 into their
-  skid buffers. Three attempts are recorded; the limit is the hold buffers
+- `eco-touch-up`: setup at SS before the top's ECO is -23.9 ps by the
+  flow's own timing (release 1.1: -21.4 ps), on the east inputs `out_ready`
+  into their skid registers. Three attempts are recorded in the run record
+  "Egress packing and led register groups"; the limit is the hold buffers
   that those inputs' hold check needs at FF.
 
 Margins that stay thin, and findings left as they are:
 
-- The ingress's lead does not keep its size across corners: against the
-  port registers beside it, it is 3 to 9 ps at SS and about 42 ps at FF,
-  since its feed's RVT delay buffers speed up more at FF than the rest of
-  the tree. Sign-off's port register check reads 32.6 ps at FF against 37
-  ps, and the specification's plan of 30 ps about the mean of each
-  interface's port registers is not met at FF for the west interface, whose
-  16 `ready` registers stay on the top's tree about 35 ps after the led
-  ones. No check judges that per-interface budget (specification, section
+- Half of the spare registers are tied: 28 of the partition's 56 and 71 of
+  the top's 136 have no design register on an ungated `clk` leaf within 10
+  um (partition) or 20 um (top), so their clock pin is tied in their group
+  and an ECO that uses one brings the clock by metal from the nearest leaf.
+- The top's spare groups cover the rows in a single file along each band,
+  so the east band, which holds 40.9% of the top's logic, has 11 of the 68
+  groups, and 26 stand in the channels and the south strip, which hold 2.1%
+  of the logic but need their own groups for the reach. A change's second
+  group is held within twice the reach (62.9 um at most at the top), not
+  within the reach.
+- A compare as wide as the filter window's 13-bit field needs the XNOR2
+  cells of three groups, and no check holds the third group's distance.
+- The spares are RVT; a late change on a path that needs LVT speed has no
+  faster spare, since the threshold voltage is a base layer.
+- Sign-off's port register check at FF reads the led west interface against
+  the east registers, 29.2 ps against 37 ps (release 1.1: 32.6 ps). The lead at FF (about 35
+  ps against the east interface) comes from the share of cell delay in the
+  led group's clock path against the share of wire in the top's tree, not
+  from the threshold voltage of its delay buffers (specification, section
   "Registers clocked ahead of the mean").
-- Hold at FF is +9.6 ps at the top's sign-off and +8.0 ps in the partition
-  and flat. Sign-off picks the reference register of the port budgets in a
-  session of its own, up to 8.5 ps away from the flow's at FF, which is why
-  the flow repairs the inputs' hold to 5 ps beyond its 10 ps margin.
+- Sign-off picks the reference register of the port budgets in a session of
+  its own, up to 8.5 ps away from the flow's at FF, which is why the flow
+  repairs the inputs' hold to 5 ps beyond its 10 ps margin.
 - The spine stations' registers behind the partitions' outputs stay on the
   top's tree. Leading them as well saved 0.36 points of hold cells and 5.8 ps
-  of setup before the ECO in a run before the release, but their group hung
+  of setup before the ECO in a run before release 1.1, but their group hung
   from the clock pin with no common clock path; a run with that group fed
   through a tap beside the pin was not made.
-- Global routing of the top ends with 2 tracks of overflow on 2 gcell edges,
-  which detailed routing clears (0 violations).
+- Global routing ends with 3 tracks of overflow in the partition and 5 at the
+  top, which detailed routing clears (0 violations).
 - The testbench's bound on the drain allows about 73 cycles beyond the
   measured worst case.
 - Two partition mutants survive the release draw. One is equivalent after the
   first ring reset and the other changes only an order that the
   specification leaves free (`runs/mutants.rst`).
-- Sign-off's DRC ran on 423 of the top's 2,112 windows, as the command draws
-  them, and reports 282,368 markers in 13 rules that stock blocks break too,
-  which it does not judge.
+- Sign-off's DRC ran on a sample of the top's windows, as the command draws
+  them, and reports markers in rules that stock blocks break too, which it
+  does not judge.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's unit
 tests, the sign-off command's lock, design, bench, coverage and mutation checks at both levels,
-the flow of both levels at full size through routing, the floorplan and scan
-check on each placed level, the early sign-off run of each placed level, and
+the flow of both levels at full size through routing, the floorplan, scan
+and spare check on each placed level, the spare check on each routed level,
+the early sign-off run of each placed level, and
 the equivalence proof of each level's last netlist against its RTL.
 
 | command | what it does |
@@ -140,11 +154,13 @@ the equivalence proof of each level's last netlist against its RTL.
 | `make place-partition`, `make place-top` | synthesis and layout of a level through placement |
 | `make picture-partition`, `make picture-top`, `make picture-routed` | layout pictures under `build/`, the last from the top's merged GDS |
 | `make clock-arrival-table` | `doc/generated/clock_arrivals.rst` from the last flat timing run |
-| `make check-floorplan-partition`, `make check-floorplan-top` | floorplan and scan targets |
+| `make check-floorplan-partition`, `make check-floorplan-top` | floorplan, scan and spare targets of each placed level |
 | `make equiv-partition`, `make equiv-top` | equivalence of the final netlist with the RTL |
 | `make final-partition`, `make final-top` | each level through routing, ECO, fill and GDS |
 | `make flat-timing` | both levels timed together at SS and FF, with the clock arrival table |
-| `make scan-shift-partition`, `make scan-shift-top`, `make reset-x`, `make egress-packing`, `make clock-targets-partition`, `make cell-mix-partition`, `make cell-mix-top`, `make eco-touch-up`, `make ir-split` | the project's own checks of the sign-off run, each alone: scan shift, reset from X, egress packing, partition clock targets, hold cells and SLVT share, setup before the top's ECO, IR split |
+| `make check-spares-partition`, `make check-spares-top` | the spare groups of each routed level: count, mix, share, reach, second reach and wiring |
+| `make scan-shift-partition`, `make scan-shift-top`, `make reset-x`, `make egress-packing`, `make clock-targets-partition`, `make interface-spread`, `make cell-mix-partition`, `make cell-mix-top`, `make eco-touch-up`, `make ir-split` | the project's own checks of the sign-off run, each alone: scan shift, reset from X, egress packing, partition clock targets, each interface's port registers about their mean, hold cells and SLVT share, setup before the top's ECO, IR split |
+| `make spare-inventory`, `make picture-spares` | `doc/generated/spares.rst` and the routed pictures of both levels with the spare groups marked, from the final DEFs and GDS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of both levels, with a manifest, under `build/handoff/` |
 | `make signoff` | both levels from an empty `build/`, the sign-off command on each, every own check, and a summary; `SIGNOFF_FLAGS=--release` bars any open item |
 | `make ci` | everything that CI runs |
