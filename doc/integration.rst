@@ -172,20 +172,21 @@ the top's registers, on a tree of its own hung from a node of the top's tree
 
 The specification's limit on the insertion from the ``clk`` pin to any flop
 or SRAM clock pin is 646 ps at SS, and the limit on skew across both levels
-is 120 ps. Flat timing of the release run of commit 713f4a6 read these late
+is 120 ps. Flat timing of the release run of commit b9e5382 read these late
 arrivals over every sink of each clock, from the clock's edge at the top's
 pin:
 
 ============ ====== ======== ======== ======== ======== ========
 clock        corner sinks    min      mean     max      skew
 ============ ====== ======== ======== ======== ======== ========
-``clk``      SS     76,812   524.8 ps 561.6 ps 587.1 ps 62.2 ps
-``clk``      FF     76,812   313.6 ps 355.5 ps 375.7 ps 62.2 ps
-``ring_clk`` SS     4,710    491.7 ps 502.6 ps 529.0 ps 37.3 ps
-``ring_clk`` FF     4,710    306.8 ps 321.4 ps 336.1 ps 29.3 ps
+``clk``      SS     77,101   549.3 ps 583.3 ps 619.1 ps 69.8 ps
+``clk``      FF     77,101   326.9 ps 367.8 ps 388.2 ps 61.2 ps
+``ring_clk`` SS     4,710    522.6 ps 526.8 ps 546.8 ps 24.2 ps
+``ring_clk`` FF     4,710    321.0 ps 341.4 ps 351.7 ps 30.7 ps
 ============ ====== ======== ======== ======== ======== ========
 
-The latest ``clk`` sink at SS leaves 58.9 ps to the insertion limit. The
+The latest ``clk`` sink at SS leaves 26.9 ps to the insertion limit. The
+``clk`` sinks include the spare registers that hang on the tree's leaves. The
 earliest ``clk`` sinks are the ingress registers, which are led. The
 flat arrivals at each placement's port registers and SRAM clock pins are in
 the clock arrival table, under "Clock arrivals at the partitions".
@@ -196,15 +197,15 @@ pin. Each register's arrival is taken midway between its early and late
 arrival, as the constraints measure it. Macros and clock gates are left out
 at either level, so the SRAMs do not count in the partition, and at the top
 only the top's own registers count. The hand-off SDC step of ``make
-handoff`` measured these means on the release layouts of commit 713f4a6:
+handoff`` measured these means on the release layouts of commit b9e5382:
 
 =================================== ============ ========= ========= =========
 level                               clock        SS        TT        FF
 =================================== ============ ========= ========= =========
-top, the top's own registers        ``clk``      530.35 ps 401.56 ps 327.87 ps
-top, the top's own registers        ``ring_clk`` 486.80 ps 362.04 ps 290.88 ps
-partition, all its registers        ``clk``      257.43 ps 193.98 ps 158.62 ps
-partition, all its registers        ``ring_clk`` 178.23 ps 131.06 ps 104.27 ps
+top, the top's own registers        ``clk``      552.92 ps 415.52 ps 336.82 ps
+top, the top's own registers        ``ring_clk`` 511.28 ps 380.39 ps 305.70 ps
+partition, all its registers        ``clk``      272.08 ps 203.81 ps 165.80 ps
+partition, all its registers        ``ring_clk`` 185.16 ps 138.08 ps 111.42 ps
 =================================== ============ ========= ========= =========
 
 For the budgets to hold as written, the chip's tree must clock the west and
@@ -299,8 +300,8 @@ carry no data, and those of the north row cross a partition to reach the
 edge, so they take 100 ps only to stay timed. Mode ``shift`` gives them 30%
 of the 10 ns period.
 
-In the release run of commit 713f4a6 the top's own sign-off met setup at SS
-with +30.1 ps, between two registers of the ingress. The minimum input delay
+In the release run of commit b9e5382 the top's own sign-off met setup at SS
+with +23.7 ps, from ``out_ready[1]`` into its skid register. The minimum input delay
 of 0 counts from the reference register's early arrival, while the register
 behind an input is taken at its late one, so hold repair puts delay behind
 the inputs. The ingress is clocked 25 ps at SS ahead of the top's other
@@ -352,14 +353,14 @@ Read flat, the constraints' own mean helper would average in the 64,000
 registers of the partitions. That mean lay about 28 ps earlier than the
 mean of the top's own registers, which gave -9.4 ps of hold at FF on the
 ``out_ready`` paths (run record "Hold repair with delay cells, and the flat
-reference"). Flat timing of the release layouts of commit 713f4a6, with
+reference"). Flat timing of the release layouts of commit b9e5382, with
 sign-off's extracted parasitics at both levels, gave these slacks:
 
 ========== ============ ============
 check      SS           FF
 ========== ============ ============
-setup      +30.1 ps     +169.9 ps
-hold       +13.7 ps     +8.0 ps
+setup      +27.1 ps     +167.4 ps
+hold       +5.5 ps      +9.3 ps
 ========== ============ ============
 
 Power
@@ -403,19 +404,19 @@ generated arrays break the kit's spacing rules.
 The static IR drop from the top's supply pins to any cell is at most 2% per
 rail in total. The drops of the two levels add, so the specification's
 limits give the top 1.4% and each partition 0.6%. The release run of commit
-713f4a6 measured:
+b9e5382 measured:
 
 ======================================== ======== ========================================
 case                                     limit    measured
 ======================================== ======== ========================================
-partition                                0.6%     0.39% on ``VDD``, 0.36% on ``VSS``
-top                                      1.4%     1.03% on ``VDD`` (7.22 mV at ``u_bank_6``),
-                                                  0.84% on ``VSS`` (5.90 mV at ``u_bank_1``)
-both levels, per rail                    2%       1.42% on ``VDD``, 1.20% on ``VSS``
+partition                                0.6%     0.59% on ``VDD``, 0.41% on ``VSS``
+top                                      1.4%     1.03% on ``VDD`` (7.23 mV at ``u_bank_6``),
+                                                  0.84% on ``VSS`` (5.91 mV at ``u_bank_1``)
+both levels, per rail                    2%       1.62% on ``VDD``, 1.26% on ``VSS``
 ======================================== ======== ========================================
 
-In the same run the sign-off command's power check gave 402.07 mW for the
-block, with each partition at 47.75 mW at TT from the partition's own run.
+In the same run the sign-off command's power check gave 402.78 mW for the
+block, with each partition at 47.83 mW at TT from the partition's own run.
 The estimate uses 1.5 mW for each of the 64 SRAMs, which is 96 mW in all,
 and the activity of the testbench's workload run for the standard cells. The
 SRAM figure rests on the kit's typical-only SRAM model and is an estimate,
@@ -548,8 +549,11 @@ MANIFEST
   the result of their read-back check, and the clock arrival table the last
   lines of the flat timing logs.
 
-The release hand-off is made from the layouts of commit 713f4a6 (release
-1.1), on which both levels pass sign-off (run record "Release 1.1
-sign-off"). Release 1.0's hand-off came from commit 557bbaa.
+The release hand-off is made from the layouts of commit b9e5382 (release
+1.2), on which both levels pass sign-off (run record "Release 1.2
+sign-off"). Release 1.1's hand-off came from commit 713f4a6 and release
+1.0's from commit 557bbaa. The layouts of release 1.2 hold spare cells for a
+metal-only ECO, whose inputs are tied and outputs open ("Tucana-FBB
+specification", section "Spare cells").
 
 .. include:: generated/clock_arrivals.rst

@@ -506,7 +506,7 @@ therefore lands at about the same insertion as the partitions.
 
 The figures below are at SS with the 5% late derate, as flat timing reads
 them. The latest sink comes from flat timing of the release run of commit
-713f4a6, and the trunk and partition tree figures from the reports of the
+b9e5382, and the trunk and partition tree figures from the reports of the
 layouts built at commit 0138822, which have no newer measurement.
 
 =================================== ================================================================ ==========
@@ -518,28 +518,29 @@ column taps                         one leaf buffer for each partition pin, near
                                     balanced to the farthest, pins at 279.1 to 283.0 ps
 partition tree                      clock pin to the latest flop, 289 ps on average                  310 ps
 sum                                 280 + 310                                                        590 ps
-latest sink, flat                   flat timing of the release run                                   587.1 ps
-margin left for OCV                 646 - 587.1, beyond the 5% derate                                58.9 ps
+latest sink, flat                   flat timing of the release run                                   619.1 ps
+margin left for OCV                 646 - 619.1, beyond the 5% derate                                26.9 ps
 top's registers                     balanced to the partitions' port registers at 292 ps, 280 + 292  about 570 ps
 =================================== ================================================================ ==========
 
-The latest sink lies 2.9 ps short of the planned sum. In the layouts of
+The latest sink lies 29.1 ps beyond the planned sum (it was 587.1 ps in
+release 1.1), which was not traced to its cause. In the layouts of
 commit 0138822 the top's registers lay between 554 and 581 ps, 569 ps on
 average. At FF the latest sink of the release run's flat timing is at
-375.7 ps.
+388.2 ps.
 
 Sign-off and the hand-off constraints take each register midway between its
 early and late arrival. The hand-off SDC step of ``make handoff`` measured
-these means on the release layouts, each from the clock's edge at the
+these means on the release layouts of commit b9e5382, each from the clock's edge at the
 level's own pin:
 
 ============================================= ============ ======== ======== ========
 mean arrival, ps                              clock        SS       TT       FF
 ============================================= ============ ======== ======== ========
-partition, all its registers                  ``clk``      267.88   200.85   163.60
-partition, all its registers                  ``ring_clk`` 183.70   136.80   110.22
-top, the top's own registers                  ``clk``      569.65   438.83   363.62
-top, the top's own registers                  ``ring_clk`` 513.76   383.88   309.24
+partition, all its registers                  ``clk``      272.08   203.81   165.80
+partition, all its registers                  ``ring_clk`` 185.16   138.08   111.42
+top, the top's own registers                  ``clk``      552.92   415.52   336.82
+top, the top's own registers                  ``ring_clk`` 511.28   380.39   305.70
 ============================================= ============ ======== ======== ========
 
 The cross-hierarchy skew of 120 ps is shared as 60 ps inside each partition
@@ -554,25 +555,23 @@ and the partition port registers facing them are then clocked within about
 ================================================ =========== ======================= ===============================================
 measured skew                                    budget      SS                      from
 ================================================ =========== ======================= ===============================================
-all ``clk`` sinks across the hierarchy           120 ps      62.2 ps (62.2 at FF)    flat timing of the release run
-all ``ring_clk`` sinks across the hierarchy      120 ps      37.3 ps (29.3 at FF)    flat timing of the release run
+all ``clk`` sinks across the hierarchy           120 ps      69.8 ps (61.2 at FF)    flat timing of the release run
+all ``ring_clk`` sinks across the hierarchy      120 ps      24.2 ps (30.7 at FF)    flat timing of the release run
 the eight partition clock pins                   60 ps       3.9 ps                  layouts of commit 0138822
 the top's registers                              60 ps       27.0 ps                 layouts of commit 0138822
 flops within a partition                         60 ps       35.2 ps                 layouts of commit 0138822
-flops and SRAM pins within a partition           60 ps       37.2 ps (30.7 at FF)    ``make clock-targets-partition``, release run
+flops and SRAM pins within a partition           60 ps       50.0 ps (32.0 at FF)    ``make clock-targets-partition``, release run
 port registers about their mean, partition       30 ps       14.5 ps                 layouts of commit 0138822
-port registers about their mean, top             30 ps       9.9 ps (42.7 at FF)     flat timing of the release run, by port direction
+port registers about their mean, top             30 ps       10.3 ps (19.7 at FF)    ``make interface-spread``, release run
 spine stations against facing port registers     none        10.7 ps (14.7 at FF)    "Clock arrivals at the partitions", ingress and egress means
 ================================================ =========== ======================= ===============================================
 
-In flat timing of the release run of commit 713f4a6 the 76,812 ``clk``
-sinks lie between 524.8 and 587.1 ps at SS, and the 4,710 ``ring_clk``
-sinks between 491.7 and 529.0 ps. The top's port registers lie within 6.5
-ps of their own mean at SS for the 1,088 registers of the inputs, 6.3 ps for
-the 288 of the outputs and 9.9 ps for the 158 of the ring; at FF within
-42.7, 5.0 and 16.7 ps, where the led ingress and the non-led registers
-behind the inputs (the west ``ready`` registers and the east skid buffers)
-part ("Registers clocked ahead of the mean" below).
+In flat timing of the release run of commit b9e5382 the 77,101 ``clk``
+sinks lie between 549.3 and 619.1 ps at SS, and the 4,710 ``ring_clk``
+sinks between 522.6 and 546.8 ps. The top's port registers lie within 3.6
+ps of their own mean at SS for the 1,088 registers of the west interface,
+10.3 ps for the 288 of the east and 10.0 ps for the 158 of the ring; at FF
+within 5.3, 9.7 and 19.7 ps ("Registers clocked ahead of the mean" below).
 
 Sign-off read 34.6 ps of skew inside the partition and 20.5 ps at its port
 registers in the run recorded as "Partition clock tree, routing and
@@ -1233,36 +1232,34 @@ In release 1.0 it was 6.37% (7,901 cells), before the ingress was led.
 Sign-off results
 ~~~~~~~~~~~~~~~~
 
-Both levels pass sign-off in the release run of commit 713f4a6 (release
-1.1), the partition on 29 checks and the top on 30. The flat column comes
+Both levels pass sign-off in the release run of commit b9e5382 (release
+1.2), the partition on 29 checks and the top on 30. The flat column comes
 from flat timing of the same run.
 
 =========================== ==================== ==================== ==================
 figure                      ``bank_partition``   ``frontier_builder`` flat, both levels
 =========================== ==================== ==================== ==================
-setup at SS                 +28.5 ps             +30.1 ps             +30.1 ps
-hold at FF                  +8.0 ps              +9.6 ps              +8.0 ps
-hold at SS                  +28.1 ps             +17.0 ps             +13.7 ps
-SLVT, share of cells        0%                   0.41%
-hold cells, share of area   3.64%                2.42%
-cell area                   5,809.7 um2          9,116.4 um2
-power                       47.75 mW at TT       402.07 mW
+setup at SS                 +22.9 ps             +23.7 ps             +27.1 ps
+hold at FF                  +9.3 ps              +8.4 ps              +9.3 ps
+hold at SS                  +29.2 ps             +8.9 ps              +5.5 ps
+SLVT, share of cells        0%                   0.39%
+hold cells, share of area   2.91%                2.22%
+cell area, spares included  5,869.0 um2          9,324.0 um2
+power                       47.83 mW at TT       402.78 mW
 =========================== ==================== ==================== ==================
 
-The partition's worst setup path runs from ``scan_in[8]`` into a counter's
-scan input, and its worst hold path at FF from ``held_q[73]`` into a pending
-entry's scan input. The top's worst setup path runs between two lanes'
-``head_request`` registers of the ingress, and its worst hold path at FF
-from ``main_valid`` of east lane 6's skid buffer into that buffer's
-``spare_data[2]`` scan input.
+The partition's worst setup path runs from ``ing_valid[1]`` into its input
+register, and its worst hold path at FF between two counters' scan chain
+links. The top's worst setup path runs from ``out_ready[1]`` into that
+lane's skid ``ready`` register, and its worst hold paths from ``out_ready[1]``
+at FF and from ``in_id[500]`` into a led skid register at SS.
 
-Setup at the top rests on the ECO for the last 21.4 ps: before it, the east
-skid buffers behind ``out_ready`` of lanes 3, 5 and 6 read down to -21.4 ps
-in the flow's timing, since their paths carry the hold buffers of the
-inputs' hold check, and the ECO took the top to +30.0 ps with 325
-threshold-voltage swaps. Release 1.0 read +2.4 ps at the top's sign-off,
-after 681 swaps from -28.7 ps on the spine stations' packing logic, which
-the partition now does ahead of its output register.
+Setup at the top rests on the ECO for the last 23.9 ps: before it, the east
+skid registers behind ``out_ready`` read down to -23.9 ps in the flow's
+timing, since their paths carry the hold buffers of the inputs' hold check,
+and the ECO took the top to +30.0 ps with 385 threshold-voltage swaps.
+Release 1.1 read +30.1 ps at the top's sign-off after 325 swaps from -21.4
+ps (run record "Release 1.2 sign-off").
 
 Throughput
 ----------

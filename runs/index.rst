@@ -193,6 +193,16 @@ given.
      - 3 and 5 tracks
      - 0
      - 5,869.0 partition, 9,324.0 top
+   * - `Release 1.2 sign-off`_
+     - b9e5382
+     - both
+     - make signoff
+     - +22.9 partition, +23.7 top
+     - 0.0
+     - +8.4 FF
+     - 3 and 5 tracks
+     - 0
+     - 9,324.0 top
 
 .. _Sizing: sizing.rst
 .. _Partition placement: partition-placement-1.rst
@@ -209,3 +219,4 @@ given.
 .. _Egress packing and led register groups: clock-leads.rst
 .. _Release 1.1 sign-off: release-1.1.rst
 .. _Spare cells: spare-cells.rst
+.. _Release 1.2 sign-off: release-1.2.rst

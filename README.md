@@ -19,51 +19,57 @@ which show dark where only their pins and straps are drawn.
 
 ## Targets and results
 
-Release 1.1 is commit 713f4a6. Its `make signoff` run from a clean clone,
-with `--release` at both levels, gave SIGNOFF PASS at `bank_partition` and
-at `frontier_builder`; every own check passed but the ECO touch-up, which is
-listed in `signoff/pending` (run record "Release 1.1 sign-off"). Release 1.0
-is commit 557bbaa, signed off at both levels in its own run (run record
-"Release 1.0 sign-off"), and stays buildable from that commit. The figures
-below come from those two runs unless a row names another source.
+Release 1.2 is commit b9e5382. Its `make signoff` run from a clean clone,
+with `--release` at both levels, gave SIGNOFF PASS at `bank_partition` (29
+checks) and at `frontier_builder` (30 checks); every own check passed but
+the ECO touch-up, which is listed in `signoff/pending` (run record "Release
+1.2 sign-off"). A second clean build of the same commit at 8 threads gave
+byte-identical final DEF and GDS at both levels; the checksums are in that
+record. Release 1.1 is commit 713f4a6 (run record "Release 1.1 sign-off")
+and release 1.0 is commit 557bbaa (run record "Release 1.0 sign-off"); both
+stay buildable from their commits. The figures below come from the release
+runs unless a row names another source.
 
-Targets of release 1.1, at the same clock, outline, function and limits:
+Targets of release 1.2, at the same clock, outline, function, pin plan and
+limits:
 
-| target | release 1.0 | release 1.1 | status | source |
+| target | release 1.1 | release 1.2 | status | source |
 |---|---|---|---|---|
-| setup at SS at least +15 ps in the top's sign-off | +2.4 ps | +30.1 ps | met | top sign-off (goal on `setup_slack_ns`) |
-| setup at SS at least +15 ps in flat timing | +5.1 ps | +30.1 ps | met | `make flat-timing` |
-| hold met at SS and FF at both levels and flat | met | partition +8.0 ps, top +9.6 ps, flat +8.0 ps (all at FF) | met | sign-off runs; flat timing |
-| setup at SS met before the top's ECO, by the flow's timing | -28.7 ps | -21.4 ps | open, listed | `make eco-touch-up` |
-| cells swapped by the top's ECO | 681 | 325 | given | ECO report |
-| hold cells under 4% of the top's cell area | 6.37% | 2.42% | met | `make cell-mix-top` |
-| every target of the table below, SIGNOFF PASS at both levels | met | met | met | release runs |
+| spare cells at least 1.5% of each level's standard-cell area | none | 1.95% in the partition, 2.99% at the top (routed) | met | `make check-spares-partition`, `make check-spares-top` |
+| every logic cell within 25 um (partition) and 40 um (top) of a spare group | none | 20.9 um and 33.4 um at most (routed) | met | the same, and `make check-floorplan-*` after placement |
+| each interface's port registers within 30 ps of their mean at SS and FF | west 42.7 ps at FF | at most 10.3 ps at SS and 19.7 ps at FF (ring) | met | `make interface-spread` |
+| setup at SS at least +15 ps in the top's sign-off | +30.1 ps | +23.7 ps | met | top sign-off |
+| setup at SS at least +15 ps in flat timing | +30.1 ps | +27.1 ps | met | `make flat-timing` |
+| hold met at SS and FF at both levels and flat | met | partition +9.3 ps, top +8.4 ps, flat +9.3 ps at FF; flat +5.5 ps at SS | met | sign-off runs; flat timing |
+| hold cells under 4% of the top's cell area | 2.42% | 2.22% | met | `make cell-mix-top` |
+| setup at SS met before the top's ECO, by the flow's timing | -21.4 ps | -23.9 ps | open, listed | `make eco-touch-up` |
+| cells swapped by the top's ECO | 325 | 385 | given | ECO report |
+| the same final DEF and GDS from two builds | not asked | identical | met | run record "Release 1.2 sign-off" |
+| every earlier target, SIGNOFF PASS at both levels | met | met | met | release runs |
 
-Setup before the ECO stays open after three attempts (run record "Egress
-packing and led register groups"). Its 13 failing endpoints are the east
-skid buffers behind `out_ready` of lanes 3, 5 and 6, whose paths carry up to
-160 ps of hold buffers at SS for the inputs' hold check at FF, which counts
-the minimum input delay of 0 from the reference register's early arrival
-(run record "Release 1.1 sign-off", section "Before the ECO").
+Setup before the ECO stays open after the three attempts of release 1.1
+(run record "Egress packing and led register groups"): the east skid
+registers behind `out_ready` carry the hold buffers of the inputs' hold
+check at FF on their setup paths.
 
 The requirements' targets:
 
-| target | requirement | release 1.0 | release 1.1 | source |
+| target | requirement | release 1.1 | release 1.2 | source |
 |---|---|---|---|---|
-| clock | 740.7 ps (1.35 GHz) at SS, 0.63 V, 100 C | setup +27.2 ps in the partition, +2.4 ps at the top, +5.1 ps flat | setup +28.5 ps in the partition, +30.1 ps at the top, +30.1 ps flat | sign-off runs; flat timing |
-| hold | SS and FF, 5% OCV, 8 ps uncertainty | +5.1 ps in the partition and +8.5 ps at the top, both at FF; flat +5.1 ps at FF and +29.4 ps at SS | +8.0 ps in the partition and +9.6 ps at the top, both at FF; flat +8.0 ps at FF and +13.7 ps at SS | sign-off runs; flat timing |
+| clock | 740.7 ps (1.35 GHz) at SS, 0.63 V, 100 C | setup +28.5 ps in the partition, +30.1 ps at the top, +30.1 ps flat | setup +22.9 ps in the partition, +23.7 ps at the top, +27.1 ps flat | sign-off runs; flat timing |
+| hold | SS and FF, 5% OCV, 8 ps uncertainty | +8.0 ps in the partition and +9.6 ps at the top, both at FF; flat +8.0 ps at FF and +13.7 ps at SS | +9.3 ps in the partition and +8.4 ps at the top, both at FF; flat +9.3 ps at FF and +5.5 ps at SS | sign-off runs; flat timing |
 | ingress throughput | 16 IDs a cycle on the spread schedule | 16.00 IDs a cycle; 11.37 on random words | the same | bench run `test=workload` |
 | ingress latency | at most 7 cycles to the pending buffer | 7 cycles | 7 cycles | specification, ingress table |
 | egress latency | at most 5 cycles to the east output register | 5 cycles | 5 cycles | specification, egress table |
-| size | about 295,000 cells and 64 SRAMs as placed | 291,423 cells in all levels | 290,488 cells in all levels | top sign-off figure `all_levels_cells` |
-| insertion | at most 646 ps from `clk` to any flop or SRAM | 623.5 ps at SS | 587.1 ps at SS | flat timing |
-| skew | 120 ps across levels, 60 ps in a partition | 77.1 ps across levels at SS, 57.3 ps in the partition | 62.2 ps across levels at SS and FF, 37.2 ps in the partition at SS | flat timing; `make clock-targets-partition` |
-| port register skew | 37 ps (5% of the period) | passed | 32.6 ps at FF | top sign-off, `clocks` |
-| hold buffers | under 7% of cell area | 3.81% in the partition, 6.37% at the top | 3.64% in the partition, 2.42% at the top | `make cell-mix-partition`, `make cell-mix-top` |
-| SLVT share | at most 32% of cells | 0% in the partition, 0.58% at the top | 0% in the partition, 0.41% at the top | the same |
-| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.46% VDD and 0.40% VSS; top 1.03% VDD and 0.84% VSS; sum 1.49% and 1.25% | partition 0.39% VDD and 0.36% VSS; top 1.03% VDD and 0.84% VSS; sum 1.42% and 1.20% | sign-off runs; `make ir-split` |
-| scan | chains of at most 1,000 flops | partition 9 x 838, 1 x 831 and 1 x 559 on `ring_clk`; top 10 x 888, 1 x 884 and 1 x 238 on `ring_clk`; every chain shifted at both levels | the same chain lengths; every chain shifted at both levels | `scripts/check_floorplan.py`, scan shift runs |
-| mutants | 26 of 30 and 14 of 20 caught | partition 29 and 19, top 30 and 20 | partition 29 and 19, top 30 and 20 | mutation checks of the release runs |
+| size | about 295,000 cells and 64 SRAMs as placed | 290,488 cells in all levels | 290,488 cells in all levels before layout, and 10,804 spare cells (8 x 1,036 + 2,516) | top sign-off figure `all_levels_cells`; spare inventory |
+| insertion | at most 646 ps from `clk` to any flop or SRAM | 587.1 ps at SS | 619.1 ps at SS | flat timing |
+| skew | 120 ps across levels, 60 ps in a partition | 62.2 ps across levels, 37.2 ps in the partition at SS | 69.8 ps across levels at SS, 50.0 ps in the partition at SS (32.0 at FF) | flat timing; `make clock-targets-partition` |
+| port register skew | 37 ps (5% of the period) | 32.6 ps at FF | 29.2 ps at FF, 23.3 ps at SS | top sign-off, `clocks` |
+| hold buffers | under 7% of cell area | 3.64% in the partition, 2.42% at the top | 2.91% in the partition, 2.22% at the top | `make cell-mix-partition`, `make cell-mix-top` |
+| SLVT share | at most 32% of cells | 0% in the partition, 0.41% at the top | 0% in the partition, 0.39% at the top | the same |
+| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.39% VDD and 0.36% VSS; top 1.03% VDD and 0.84% VSS | partition 0.59% VDD and 0.41% VSS; top 1.03% VDD and 0.84% VSS; sum 1.62% and 1.26% | sign-off runs; `make ir-split` |
+| scan | chains of at most 1,000 flops | partition 9 x 838, 1 x 831 and 1 x 559 on `ring_clk`; top 10 x 888, 1 x 884 and 1 x 238 | the same chains, spares off them; every chain shifted at both levels | `scripts/check_floorplan.py`, scan shift runs |
+| mutants | 26 of 30 and 14 of 20 caught | partition 29 and 19, top 30 and 20 | the same | mutation checks of the release runs |
 
 ## RTL freeze
 
@@ -129,6 +135,12 @@ Margins that stay thin, and findings left as they are:
   of setup before the ECO in a run before release 1.1, but their group hung
   from the clock pin with no common clock path; a run with that group fed
   through a tap beside the pin was not made.
+- The partition's static drop on VDD is 0.59% against its 0.6% share
+  (release 1.1: 0.39%), at a clock buffer of the tree near the west edge;
+  the sum over both levels stays at 1.62% of 2%.
+- The top's insertion reaches 619.1 ps at SS against 646 ps (release 1.1:
+  587.1 ps), and the top's setup at sign-off fell from +30.1 to +23.7 ps,
+  its worst path now `out_ready[1]` into its skid register.
 - Global routing ends with 3 tracks of overflow in the partition and 5 at the
   top, which detailed routing clears (0 violations).
 - The testbench's bound on the drain allows about 73 cycles beyond the
