@@ -4,8 +4,8 @@ source flow/load_corners.tcl
 # nearest design register, so that an ECO that uses it adds no sink to the
 # tree. Only ungated leaves count, those of the led groups among them, and
 # only within spare_clock_reach: a spare farther from every register (in the
-# top's channels and south strip) keeps its clock pin on its tie net, and an
-# ECO that uses it brings the clock by metal. The registers are held from
+# top's channels and south strip) keeps the clock pin on its tie net, where
+# the spare stage put it, and an ECO that uses it brings the clock by metal. The registers are held from
 # then on.
 set leaf_pattern "^clknet_leaf_\\d+_(${pin_clock}"
 if {[info exists register_leads]} {
@@ -47,14 +47,13 @@ foreach inst $spare_registers {
   }
   set nearest [expr {double($nearest) / $dbu}]
   if {$nearest <= $spare_clock_reach} {
+    set tie_net [[$inst findITerm CLK] getNet]
+    $tie_net setDoNotTouch 0
+    [$inst findITerm CLK] disconnect
     [$inst findITerm CLK] connect $leaf
+    $tie_net setDoNotTouch 1
     set farthest [expr {max($farthest, $nearest)}]
     incr hung
-  } else {
-    set tie_net [[$inst findITerm D] getNet]
-    $tie_net setDoNotTouch 0
-    [$inst findITerm CLK] connect $tie_net
-    $tie_net setDoNotTouch 1
   }
 }
 puts [format "spares: %d of %d registers on leaves of %s, the farthest %.1f um from the leaf's register, the rest tied" \

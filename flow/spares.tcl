@@ -401,10 +401,11 @@ foreach key $sites {
         lappend held_nets [$tie_net getName]
         continue
       }
-      # A register's clock pin waits for the tree's nearest leaf: as sinks of
-      # the tree builder, the registers drew the tree out to their sites.
+      # A register's clock pin is tied until the tree is built and it can
+      # move to the nearest leaf: as sinks of the tree builder, the registers
+      # drew the tree out to their sites.
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        if {[$iterm isInputSignal]} {
           $iterm connect $tie_net
         }
       }

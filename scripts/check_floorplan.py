@@ -769,8 +769,8 @@ def check_spares(settings, table, design, sizes, directions):
     drivers, _, _, net_of = connectivity(design, directions)
     wiring = []
     clocks = {settings.get("pin_clock"), settings.get("scan_ring_clock")} - {None}
-    # a spare register's clock pin stays open until the tree is built, and
-    # then hangs on one of its leaves
+    # a spare register's clock pin is tied until the tree is built, and then
+    # hangs on one of its leaves or stays tied
     tree_built = any(net.startswith("clknet_") for net in design["nets"])
     clock_reach = float(settings.get("spare_clock_reach", 0.0))
     pins_of = defaultdict(list)
@@ -790,8 +790,9 @@ def check_spares(settings, table, design, sizes, directions):
                     if net and len(design["nets"][net]) > 1:
                         wiring.append(f"output {pin} of spare {name} is connected to {net}")
                 elif direction == "INPUT" and pin == "CLK" and not tree_built:
-                    if net:
-                        wiring.append(f"clock pin of spare {name} is on {net} before the clock tree is built")
+                    if not net or not own_tie.match(net):
+                        wiring.append(f"clock pin of spare {name} is on {net or 'no net'} before the clock tree "
+                                      f"is built, not on a tie net of group {group:02d}")
                 elif direction == "INPUT" and pin == "CLK":
                     if not net:
                         wiring.append(f"clock pin of spare {name} is on no net")

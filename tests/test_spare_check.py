@@ -43,6 +43,7 @@ def good_layout():
                                        (f"{prefix}_register_0", "SE"), (f"{prefix}_nand2_0", "A"),
                                        (f"{prefix}_nand2_1", "A")]
         nets[f"{prefix}_tie_1_net"] = [(f"{prefix}_tie_1", "L"), (f"{prefix}_register_0", "SI"),
+                                       (f"{prefix}_register_0", "CLK"),
                                        (f"{prefix}_nand2_0", "B"), (f"{prefix}_nand2_1", "B")]
     for index, x in enumerate((32.0, 38.0, 52.0, 58.0)):
         components[f"u_logic_{index}"] = ["INVx1_ASAP7_75t_R", x, 10.0]
@@ -125,6 +126,7 @@ def test_too_little_area(tmp_path):
 
 def test_clock_pin_on_the_clock_before_the_tree(tmp_path):
     components, nets = good_layout()
+    nets["spare_g00_tie_1_net"].remove(("spare_g00_register_0", "CLK"))
     nets["clk"].append(("spare_g00_register_0", "CLK"))
     failures = run_check(tmp_path, components, nets)
     assert any("is on clk before the clock tree is built" in failure for failure in failures)
@@ -135,7 +137,7 @@ def test_clock_pin_on_a_leaf_once_the_tree_is_built(tmp_path):
     settings = dict(SETTINGS, spare_reach="30.0")
     components["u_flop"] = ["SDFHx1_ASAP7_75t_R", 22.0, 10.0]
     nets["clknet_leaf_0_clk"] = [("PIN", "clk"), ("u_flop", "CLK"), ("spare_g00_register_0", "CLK")]
-    nets["spare_g01_tie_0_net"].append(("spare_g01_register_0", "CLK"))
+    nets["spare_g00_tie_1_net"].remove(("spare_g00_register_0", "CLK"))
     assert run_check(tmp_path, components, nets, settings) == []
     components["u_flop"][1] = 40.0
     assert any("whose nearest own register lies" in failure for failure in run_check(tmp_path, components, nets, settings))
