@@ -916,8 +916,9 @@ and its group. Gates, tie cells and tie nets are marked dont_touch as they
 are placed, so no repair, ECO swap or fill step removes, resizes or
 reconnects them.
 
-The spare registers' clock pins stay open until the tree is built. The
-repair stage after the tree then puts each one on the ungated ``clk`` leaf
+The spare registers' clock pins are tied in their group until the tree is
+built. The repair stage after the tree then moves each one to the ungated
+``clk`` leaf
 net that clocks the design register nearest to it, the led group's leaves
 included, as long as that register lies within 10 um in the partition or 20
 um at the top. An ECO that uses such a spare adds no sink to the tree, and
@@ -925,7 +926,7 @@ its clock arrives with that leaf's other registers. The leaf gains one pin
 and at most that wire, about 3.5 fF at 20 um, against its load of about 25
 registers. A spare register with no design register that near (in the top's
 channels and south strip, where repair buffers but no registers are placed)
-has its clock pin tied in its group, and an ECO that uses it brings the
+keeps its clock pin tied in its group, and an ECO that uses it brings the
 clock by metal from the nearest leaf, whose arrival the longer wire delays.
 The count of each kind is given in the inventory of spares. Hung on the
 ``clk`` net ahead of the tree instead, the 56 spare registers of the
@@ -934,7 +935,10 @@ sites: the partition's mean insertion rose from 290.3 to 319.5 ps and its
 spread from 21.6 to 31.1 ps. Hung on the nearest leaf at any distance, they
 loaded leaves with wires of up to 179 um and made some design registers up to
 56 ps late. The registers are marked dont_touch once their clock pins are
-connected, so that no later repair moves them. They have no reset,
+connected, so that no later repair moves them. In release 1.2 (commit
+b9e5382) the clock pins were left open until the tree, which early sign-off
+of the placed layouts fails as registers without a clock; the tie came after
+that release and its layouts have not been through sign-off. They have no reset,
 since the design resets synchronously through its logic. A change on
 ``ring_clk`` moves a spare register's clock pin by metal to a ``ring_clk``
 leaf, which adds that leaf one sink on a clock with ample slack.

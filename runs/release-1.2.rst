@@ -131,6 +131,12 @@ path differing.
 Not checked
 -----------
 
+CI was not run on the release commit before its sign-off run. Run on the
+commit after this record, its early sign-off of the placed partition failed
+the ``constrained`` check: the 56 spare registers' clock pins were open until
+the repair after the tree. Commit 3a67dfe ties them at insertion; its
+layouts differ from the release's and were not signed off.
+
 The failing endpoints before the ECO were not listed one by one for this
 release; the ECO's report names the east skid registers of lanes 1, 2, 4
 and 5 among the endpoints that it worked on. The rise in the top's insertion

@@ -19,7 +19,12 @@ which show dark where only their pins and straps are drawn.
 
 ## Targets and results
 
-Release 1.2 is commit b9e5382. Its `make signoff` run from a clean clone,
+Release 1.2 is commit b9e5382. Commit 3a67dfe, after it, ties the spare
+registers' clock pins until the clock tree is built, because early sign-off
+of the placed layouts, which CI runs, failed on them as registers without a
+clock; its layouts differ from the release's (partition setup at SS +15.1
+ps and top hold at FF +3.7 ps by the flow's own timing) and have not been
+through sign-off, so every figure below is the release's. Its `make signoff` run from a clean clone,
 with `--release` at both levels, gave SIGNOFF PASS at `bank_partition` (29
 checks) and at `frontier_builder` (30 checks); every own check passed but
 the ECO touch-up, which is listed in `signoff/pending` (run record "Release
@@ -96,6 +101,13 @@ handoff`. Release 1.2 adds spare cells to both levels for a metal-only ECO
 `doc/generated/spares.rst`) and leads the west interface's port registers
 as one, so that every interface keeps within 30 ps of its own mean at SS and
 FF (specification, section "Registers clocked ahead of the mean").
+
+Open:
+
+- The layouts of the current flow (commit 3a67dfe, spare clock pins tied
+  at insertion) have not been through sign-off; the signed-off layouts are
+  those of release 1.2, commit b9e5382, whose placed layouts fail CI's early
+  sign-off run on the spare registers' open clock pins.
 
 Open, and listed in `signoff/pending`:
 
