@@ -58,7 +58,7 @@ if {[info exists ::env(ECO_SWAPS)]} {
   # A swap that leaves hold under this floor at either corner is taken back.
   # Where hold already starts under it, the floor is the starting hold, so
   # that a thin hold path elsewhere does not bar every swap.
-  set hold_floor 3.0
+  set hold_floor [expr {[info exists eco_hold_floor] ? $eco_hold_floor : 3.0}]
   set floor_fast [expr {min($hold_floor, $hold_before)}]
   set floor_slow [expr {min($hold_floor, [worst_slack -min -corner slow])}]
 

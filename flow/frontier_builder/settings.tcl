@@ -119,6 +119,11 @@ set setup_margin 5
 # port paths' slack moves with the reference register that each session
 # picks, and sign-off read 10.7 ps where the ECO had cleared 20 ps.
 set eco_setup_margin 30
+# An ECO swap that takes hold at FF under this floor is taken back. The east
+# inputs' cone feeds both the skid ready register, which misses setup before
+# the ECO, and the skid data registers, which set hold, so with a floor of
+# 3 ps the swaps took the top's hold at FF from 8.3 to 4.0 ps.
+set eco_hold_floor 8
 # Sign-off read hold 8 ps under the flow on paths that cross between the led
 # groups' trees and the top's, so the margin stays at 10 ps.
 set hold_margin 10
