@@ -78,7 +78,11 @@ set sram_clock_window 80
 
 # repair after the tree; flat timing across the levels reads hold inside a
 # partition up to 6 ps worse than the partition alone
-set setup_margin 5
+# The partition has no ECO, and its routed setup at SS reads about 5 ps
+# better than at global route, so a repair to 5 ps left its paths near
+# +10 ps against the +15 ps that flat timing must keep. Hold buffers on the
+# paths under this margin are also bypassed where hold allows.
+set setup_margin 15
 set hold_margin 10
 
 # global route
