@@ -78,6 +78,67 @@ if {![llength $cells]} {
 }
 set logic_cells [expr {[llength $cells] / 2}]
 
+# Regions of the top, from its placed partitions: the bands west and east of
+# the columns, the spine between the rows, the south strip below them and the
+# channels between the columns. A level without partitions is one region.
+set region_names {{whole level}}
+if {[info exists partition_master]} {
+  set partition_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set box [$inst getBBox]
+    lappend partition_boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  if {![llength $partition_boxes]} {
+    error "no $partition_master is placed, so the spares' regions are unknown"
+  }
+  set west_edge [tcl::mathfunc::min {*}[lmap {a b c d} $partition_boxes {set a}]]
+  set east_edge [tcl::mathfunc::max {*}[lmap {a b c d} $partition_boxes {set c}]]
+  set south_edge [tcl::mathfunc::min {*}[lmap {a b c d} $partition_boxes {set b}]]
+  set spine_bottom $south_edge
+  set spine_top ""
+  foreach {left bottom right top} $partition_boxes {
+    if {$bottom == $south_edge} {
+      set spine_bottom [expr {max($spine_bottom, $top)}]
+    } elseif {$spine_top eq "" || $bottom < $spine_top} {
+      set spine_top $bottom
+    }
+  }
+  if {$spine_top eq ""} {
+    set spine_top $spine_bottom
+  }
+  foreach name {west_edge east_edge south_edge spine_bottom spine_top} {
+    set $name [expr {double([set $name]) / $dbu}]
+  }
+  set region_names {{west band} spine {east band} channels {south strip}}
+}
+proc region_of {x y} {
+  global partition_master west_edge east_edge south_edge spine_bottom spine_top
+  if {![info exists partition_master]} {
+    return "whole level"
+  }
+  if {$x < $west_edge} {
+    return "west band"
+  }
+  if {$x > $east_edge} {
+    return "east band"
+  }
+  if {$y < $south_edge} {
+    return "south strip"
+  }
+  if {$y >= $spine_bottom && $y <= $spine_top} {
+    return spine
+  }
+  return channels
+}
+foreach name $region_names {
+  set region_logic($name) 0
+  set region_groups($name) 0
+}
+foreach {x y} $cells {
+  incr region_logic([region_of $x $y])
+}
+
 # The sites cover every row in use, not only the logic placed so far, since
 # the repairs after this stage put buffers into rows that hold no logic yet.
 # The margin is left for the group's own width and for legalization.
@@ -142,6 +203,7 @@ foreach key [lsort -dictionary [array names row_box]] {
     }
   }
   set bin_box($bins) [list $left $bottom $right $top]
+  set site_region($bins) [region_of {*}$site($bins)]
   incr bins
 }
 
@@ -170,9 +232,10 @@ foreach key [array names bin_id] {
 
 # Greedy: each new site is the one that reaches the most cells with fewer
 # than $depth sites in reach, until none is left or the sites number $limit.
-# Sites closer than $spacing to a chosen one are passed over.
-proc add_sites {depth limit spacing} {
-  global sites site bins covers covered_by bin_count reached
+# Sites closer than $spacing to a chosen one, or outside $region where one is
+# given, are passed over.
+proc add_sites {depth limit spacing {region ""}} {
+  global sites site site_region bins covers covered_by bin_count reached
   for {set bin 0} {$bin < $bins} {incr bin} {
     set reached($bin) 0
   }
@@ -193,6 +256,7 @@ proc add_sites {depth limit spacing} {
     set best -1
     for {set candidate 0} {$candidate < $bins} {incr candidate} {
       if {$gain($candidate) == 0 || ($best >= 0 && $gain($candidate) <= $gain($best))} continue
+      if {$region ne "" && $site_region($candidate) ne $region} continue
       lassign $site($candidate) x y
       set near 0
       foreach chosen $sites {
@@ -332,13 +396,38 @@ if {$cover_sites > $spare_groups} {
     $cover_reach $cover_sites $spare_groups]
 }
 
-# the other groups where the logic is densest, as long as cells with fewer
-# than two sites in reach are left, then three, and so on
-for {set depth_aim 2} {[llength $sites] < $spare_groups && $depth_aim <= $spare_groups} {incr depth_aim} {
-  add_sites $depth_aim $spare_groups [expr {$cover_reach / 2}]
+# The other groups go one at a time to the region whose share of the groups
+# is the least against its share of the logic cells, where its logic is
+# densest, as long as cells with fewer than two sites in reach are left, then
+# three, and so on. The cover alone follows the rows, and at the top it left
+# the east band, with the most logic, the fewest groups.
+foreach candidate $sites {
+  incr region_groups($site_region($candidate))
 }
-if {[llength $sites] < $spare_groups} {
-  error "only [llength $sites] of $spare_groups spare groups found a site"
+foreach name $region_names {
+  set region_depth($name) 2
+}
+while {[llength $sites] < $spare_groups} {
+  set region ""
+  foreach name $region_names {
+    if {!$region_logic($name)} continue
+    set ratio [expr {double($region_groups($name)) / $region_logic($name)}]
+    if {$region eq "" || $ratio < $least_ratio} {
+      set region $name
+      set least_ratio $ratio
+    }
+  }
+  set placed [llength $sites]
+  while {[llength $sites] == $placed && $region_depth($region) <= $spare_groups} {
+    add_sites $region_depth($region) [expr {$placed + 1}] [expr {$cover_reach / 2}] $region
+    if {[llength $sites] == $placed} {
+      incr region_depth($region)
+    }
+  }
+  if {[llength $sites] == $placed} {
+    error "only $placed of $spare_groups spare groups found a site, and none is left in the $region"
+  }
+  incr region_groups($region)
 }
 
 # Each tie cell drives the inputs of an even share of the group's other cells,
@@ -425,8 +514,12 @@ foreach key $sites {
   foreach bin $covers($key) {
     incr within [expr {$bin_count($bin) - 1}]
   }
-  puts $report [format "%s at %.2f %.2f, %s, %d cells within %.1f um" $prefix $site_x $site_y \
+  set line [format "%s at %.2f %.2f, %s, %d cells within %.1f um" $prefix $site_x $site_y \
     [expr {$number < $cover_sites ? "cover" : "dense"}] $within $cover_reach]
+  if {[llength $region_names] > 1} {
+    append line ", $site_region($key)"
+  }
+  puts $report $line
   incr number
 }
 close $report
@@ -458,6 +551,18 @@ if {$worst > $spare_reach} {
 }
 if {$share < $spare_share} {
   error [format "spares take %.2f%% of the standard-cell area, under the least share of %.1f%%" $share $spare_share]
+}
+
+# every region's share of the groups against half its share of the logic
+foreach name $region_names {
+  set group_share [expr {100.0 * $region_groups($name) / [llength $sites]}]
+  set logic_share [expr {100.0 * $region_logic($name) / $logic_cells}]
+  puts [format "spares: %s, %d groups, %.1f%% of the spare area, %d logic cells, %.1f%% of the logic" \
+    $name $region_groups($name) $group_share $region_logic($name) $logic_share]
+  if {$group_share < $logic_share / 2} {
+    error [format "the %s holds %.1f%% of the spare area, under half its %.1f%% of the logic cells" \
+      $name $group_share $logic_share]
+  }
 }
 
 write_db $build/$stage.odb

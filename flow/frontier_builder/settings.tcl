@@ -72,7 +72,14 @@ set scan_port_edge south
 set scan_band_split auto
 
 # spare groups, placed after scan stitching; reach in um, share in percent
-set spare_groups 68
+# The cover takes 66 groups, 13 of them in the west band and 10 in the east
+# band, whose logic is 36.8% and 44.0% of the level's when the spares are
+# placed and less once routed. Each band must meet half its share with one
+# group fewer, so the west band needs 0.184 N + 1 groups and the east band
+# 0.220 N + 1. The other regions hold over twice their need, so the groups
+# over the cover all go to the bands, 23 + (N - 66) in all. N = 76 gives the
+# 15 and 18 needed, where 75 leaves 32 for the same need.
+set spare_groups 76
 set spare_reach 40.0
 set spare_share 1.5
 set spare_clock_reach 20.0
