@@ -687,10 +687,64 @@ def spare_second_reach(logic, centres):
     return worst
 
 
+def spare_regions(settings, design, sizes):
+    """The regions that the spares are shared over, in order, and a function
+    that names the region of a point. The top's regions come from the boxes
+    of its placed partitions, and a level without partitions is one region."""
+    master = settings.get("partition_master")
+    if not master:
+        return ["whole level"], lambda x, y: "whole level"
+    if master not in sizes:
+        raise SystemExit(f"check_floorplan: the LEF files give no size of {master}, so the spares' regions "
+                         "cannot be found")
+    boxes = [box(design, sizes, name) for name, (kind, *_) in design["components"].items() if kind == master]
+    if not boxes:
+        return [], None
+    west = min(left for left, _, _, _ in boxes)
+    east = max(right for _, _, right, _ in boxes)
+    south = min(bottom for _, bottom, _, _ in boxes)
+    south_top = max(top for _, bottom, _, top in boxes if bottom == south)
+    north = min((bottom for _, bottom, _, _ in boxes if bottom > south), default=south_top)
+
+    def region_of(x, y):
+        if x < west:
+            return "west band"
+        if x > east:
+            return "east band"
+        if y < south:
+            return "south strip"
+        if south_top <= y <= north:
+            return "spine"
+        return "channels"
+    return ["west band", "spine", "east band", "channels", "south strip"], region_of
+
+
+def spare_shares(settings, design, sizes, found):
+    """Groups, spare area and logic cells of each region, or None where the
+    level's regions cannot be found. A group counts in the region of its
+    centre."""
+    names, region_of = spare_regions(settings, design, sizes)
+    if region_of is None:
+        return None
+    regions = {name: {"groups": 0, "spare_area": 0.0, "logic": 0} for name in names}
+    for group, members in found["groups"].items():
+        region = regions[region_of(*found["centres"][group])]
+        region["groups"] += 1
+        region["spare_area"] += sum(sizes[master][0] * sizes[master][1] for *_, master in members)
+    for _, x, y in found["logic"]:
+        regions[region_of(x, y)]["logic"] += 1
+    spare_area = sum(region["spare_area"] for region in regions.values())
+    logic = sum(region["logic"] for region in regions.values())
+    for region in regions.values():
+        region["spare_share"] = 100.0 * region["spare_area"] / spare_area if spare_area else 0.0
+        region["logic_share"] = 100.0 * region["logic"] / logic if logic else 0.0
+    return regions
+
+
 def check_spares(settings, table, design, sizes, directions):
     """Spare groups complete and numbered in order, their share of the
     standard-cell area, every logic cell within reach of a group's centre,
-    each group compact, inputs tied within the group, outputs open and
+    each region's spare area against its logic, each group compact, inputs tied within the group, outputs open and
     registers clocked."""
     missing = [name for name in ("spare_groups", "spare_reach", "spare_share") if name not in settings]
     if missing:
@@ -751,6 +805,21 @@ def check_spares(settings, table, design, sizes, directions):
               f"limit {2 * reach} um")
         if second > 2 * reach:
             fail(f"{farthest} lies {second:.1f} um from its second spare group, beyond {2 * reach} um")
+
+    # Each region must hold at least half its share of the logic in spare
+    # area, so that the groups follow the logic and not only the rows.
+    regions = spare_shares(settings, design, sizes, found)
+    if regions is None:
+        fail(f"no {settings['partition_master']} is placed, so the spares' regions are unchecked")
+    elif groups and found["logic"]:
+        for name, region in regions.items():
+            print(f"spare region {name}: {region['groups']} groups, {region['spare_area']:.1f} um2, "
+                  f"{region['spare_share']:.1f}% of the spare area, {region['logic']} logic cells, "
+                  f"{region['logic_share']:.1f}% of the logic")
+            if region["spare_share"] < region["logic_share"] / 2:
+                fail(f"the {name} holds {region['groups']} spare groups, {region['spare_share']:.1f}% of the "
+                     f"spare area, under half its {region['logic_share']:.1f}% of the logic cells "
+                     f"({region['logic']})")
 
     # compact groups
     widest = (0.0, None)

@@ -19,7 +19,7 @@ SETTINGS = {"spare_groups": "2", "spare_reach": "20.0", "spare_share": "50", "pi
 
 
 def write_lef(path):
-    lines = []
+    lines = [f"MACRO {PARTITION}", "  CLASS BLOCK ;", "  SIZE 30 BY 30 ;", f"END {PARTITION}"]
     for cell, width, inputs, outputs in CELLS:
         lines += [f"MACRO {cell}", f"  SIZE {width} BY 0.27 ;"]
         for pin, direction in [(pin, "INPUT") for pin in inputs.split()] + [(outputs, "OUTPUT")]:
@@ -28,37 +28,65 @@ def write_lef(path):
     path.write_text("\n".join(lines) + "\n")
 
 
+def add_group(components, nets, group, middle, y=10.0):
+    prefix = f"spare_g{group:02d}"
+    cells = [("register_0", "SDFHx1"), ("nand2_0", "NAND2x1"), ("nand2_1", "NAND2x1"),
+             ("tie_0", "TIELOx1"), ("tie_1", "TIELOx1")]
+    for place, (name, cell) in enumerate(cells):
+        components[f"{prefix}_{name}"] = [f"{cell}_ASAP7_75t_R", middle - 3.0 + 1.5 * place, y]
+    nets[f"{prefix}_tie_0_net"] = [(f"{prefix}_tie_0", "L"), (f"{prefix}_register_0", "D"),
+                                   (f"{prefix}_register_0", "SE"), (f"{prefix}_nand2_0", "A"),
+                                   (f"{prefix}_nand2_1", "A")]
+    nets[f"{prefix}_tie_1_net"] = [(f"{prefix}_tie_1", "L"), (f"{prefix}_register_0", "SI"),
+                                   (f"{prefix}_register_0", "CLK"),
+                                   (f"{prefix}_nand2_0", "B"), (f"{prefix}_nand2_1", "B")]
+
+
 def good_layout():
     """Two groups 50 um apart on a 100 x 20 um die, and four inverters
     between them."""
     components = {}
     nets = {"clk": [("PIN", "clk")]}
     for group, middle in ((0, 20.0), (1, 70.0)):
-        prefix = f"spare_g{group:02d}"
-        cells = [("register_0", "SDFHx1"), ("nand2_0", "NAND2x1"), ("nand2_1", "NAND2x1"),
-                 ("tie_0", "TIELOx1"), ("tie_1", "TIELOx1")]
-        for place, (name, cell) in enumerate(cells):
-            components[f"{prefix}_{name}"] = [f"{cell}_ASAP7_75t_R", middle - 3.0 + 1.5 * place, 10.0]
-        nets[f"{prefix}_tie_0_net"] = [(f"{prefix}_tie_0", "L"), (f"{prefix}_register_0", "D"),
-                                       (f"{prefix}_register_0", "SE"), (f"{prefix}_nand2_0", "A"),
-                                       (f"{prefix}_nand2_1", "A")]
-        nets[f"{prefix}_tie_1_net"] = [(f"{prefix}_tie_1", "L"), (f"{prefix}_register_0", "SI"),
-                                       (f"{prefix}_register_0", "CLK"),
-                                       (f"{prefix}_nand2_0", "B"), (f"{prefix}_nand2_1", "B")]
+        add_group(components, nets, group, middle)
     for index, x in enumerate((32.0, 38.0, 52.0, 58.0)):
         components[f"u_logic_{index}"] = ["INVx1_ASAP7_75t_R", x, 10.0]
     return components, nets
 
 
+# Four 30 um partitions in two columns and two rows on a 200 x 100 um die:
+# west band below x 40, east band above x 110, south strip below y 10, spine
+# from y 40 to 60, channels from x 70 to 80.
+PARTITION = "tiny_partition"
+TOP_SETTINGS = dict(SETTINGS, spare_groups="6", spare_reach="200.0", spare_share="1.5",
+                    partition_master=PARTITION)
+
+
+def top_layout():
+    """A group in each region and two in the east band, which holds over half
+    the logic cells."""
+    components = {f"u_part_{column}_{row}": [PARTITION, x, y, "N" if row == 0 else "FS"]
+                  for column, x in enumerate((40.0, 80.0)) for row, y in enumerate((10.0, 60.0))}
+    nets = {"clk": [("PIN", "clk")]}
+    for group, (middle, y) in enumerate(((20.0, 30.0), (60.0, 50.0), (130.0, 30.0), (130.0, 80.0),
+                                         (75.0, 30.0), (60.0, 4.0))):
+        add_group(components, nets, group, middle, y)
+    logic = [(10.0 + 2.0 * index, 20.0) for index in range(6)] + [(150.0, 10.0 + 6.0 * index) for index in range(12)]
+    logic += [(50.0, 45.0), (90.0, 45.0), (75.0, 20.0), (90.0, 5.0)]
+    for index, (x, y) in enumerate(logic):
+        components[f"u_logic_{index}"] = ["INVx1_ASAP7_75t_R", x, y]
+    return components, nets
+
+
 def write_def(path, components, nets, sections=("COMPONENTS", "PINS", "NETS")):
     text = {
-        "COMPONENTS": [f"    - {name} {master} + PLACED ( {round(x * 1000)} {round(y * 1000)} ) N ;"
-                       for name, (master, x, y) in components.items()],
+        "COMPONENTS": [f"    - {name} {master} + PLACED ( {round(x * 1000)} {round(y * 1000)} ) {orient[0] if orient else 'N'} ;"
+                       for name, (master, x, y, *orient) in components.items()],
         "PINS": ["    - clk + NET clk + DIRECTION INPUT + USE SIGNAL + PLACED ( 0 10000 ) N ;"],
         "NETS": [f"    - {net} " + " ".join(f"( {owner} {pin} )" for owner, pin in connections) + " + USE SIGNAL ;"
                  for net, connections in nets.items()],
     }
-    lines = ["VERSION 5.8 ;", "DESIGN tiny ;", "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 100000 20000 ) ;"]
+    lines = ["VERSION 5.8 ;", "DESIGN tiny ;", "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 200000 100000 ) ;"]
     for section in sections:
         lines += [f"{section} {len(text[section])} ;", *text[section], f"END {section}"]
     path.write_text("\n".join(lines + ["END DESIGN"]) + "\n")
@@ -157,3 +185,25 @@ def test_missing_nets_section(tmp_path):
     write_def(tmp_path / "tiny.def", *good_layout(), sections=("COMPONENTS", "PINS"))
     with pytest.raises(SystemExit, match="no NETS section"):
         cf.read_def(tmp_path / "tiny.def")
+
+
+def test_regions_of_the_top_pass(tmp_path):
+    assert run_check(tmp_path, *top_layout(), settings=TOP_SETTINGS) == []
+
+
+def test_east_band_short_of_groups(tmp_path):
+    components, nets = top_layout()
+    for name, place in components.items():
+        if name.startswith("spare_g03_"):
+            place[1:3] = [place[1] - 70.0, 45.0]
+    failures = run_check(tmp_path, components, nets, settings=TOP_SETTINGS)
+    assert any(failure.startswith("the east band holds 1 spare groups, 16.7% of the spare area, under half its "
+                                  "54.5% of the logic cells (12)") for failure in failures)
+
+
+def test_regions_without_partitions(tmp_path):
+    components, nets = top_layout()
+    for name in [name for name in components if name.startswith("u_part_")]:
+        del components[name]
+    failures = run_check(tmp_path, components, nets, settings=TOP_SETTINGS)
+    assert any(f"no {PARTITION} is placed, so the spares' regions are unchecked" in failure for failure in failures)
