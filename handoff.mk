@@ -41,7 +41,7 @@ clock-arrival-table:
 # the spare cells of both levels, from their final DEFs
 .PHONY: spare-inventory
 spare-inventory:
-	LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES)" python3 scripts/spare_inventory.py doc/generated/spares.rst \
+	LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" python3 scripts/spare_inventory.py doc/generated/spares.rst \
 	  bank_partition=$(PART_FINAL)/final.def frontier_builder=$(TOP_FINAL)/final.def
 
 # the top's own views, one corner a session, with the partition by its view of

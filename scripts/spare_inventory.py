@@ -44,6 +44,9 @@ def level_figures(level, path, table, sizes):
             clocked += sum(1 for owner, pin in connections if pin == "CLK" and owner.startswith("spare_g"))
     found["second_reach"] = second
     found["registers_on_leaves"] = clocked
+    found["regions"] = floorplan.spare_shares(settings, design, sizes, found)
+    if found["regions"] is None:
+        stop(f"{path} holds no {settings['partition_master']}, so its regions are unknown")
     return settings, found, counts, beyond, worst
 
 
@@ -55,6 +58,17 @@ def kind_table(table, sizes, found, counts):
     rows.append(["total", "", sum(counts.values()), f"{found['spare_area']:.2f}",
                  f"{100.0 * found['spare_area'] / found['cell_area']:.3f}"])
     return simple_table(["name", "cell", "count", "area (um2)", "share (%)"], rows)
+
+
+def region_table(found):
+    rows = []
+    for name, region in found["regions"].items():
+        rows.append([name, region["groups"], f"{region['spare_area']:.1f}", f"{region['spare_share']:.1f}",
+                     region["logic"], f"{region['logic_share']:.1f}", f"{region['logic_share'] / 2:.1f}"])
+    rows.append(["total", len(found["groups"]), f"{found['spare_area']:.1f}", "100.0", len(found["logic"]),
+                 "100.0", ""])
+    return simple_table(["region", "groups", "spare area (um2)", "spare share (%)", "logic cells",
+                         "logic share (%)", "least spare share (%)"], rows)
 
 
 def summary_column(settings, found, beyond, worst):
@@ -116,6 +130,13 @@ def main():
                                 f"share of the level's {found['cell_area']:.1f} um2 of standard cells.", 79), ""]
         lines += kind_table(table, sizes, found, counts)
         lines.append("")
+        if len(found["regions"]) > 1:
+            lines += [textwrap.fill(f"The groups of ``{level}`` by region, each counted where its centre "
+                                    "lies, against the logic cells of the region. The regions come from "
+                                    "the boxes of the placed partitions. Every region's spare share must "
+                                    "be at least half its logic share.", 79), ""]
+            lines += region_table(found)
+            lines.append("")
 
     args.output.parent.mkdir(parents=True, exist_ok=True)
     args.output.write_text("\n".join(lines))
