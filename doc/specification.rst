@@ -852,14 +852,15 @@ the spare area S against the rest A must meet S / (A + S) >= 0.015, which is
 S >= 0.01523 A. The partition's standard-cell area was 5,809.7 um2 in release
 1.1 and the top's 9,116.4 um2, which needs 22 and 34 groups. The reach asks
 for more: every row in use must lie within reach of a group (below), which
-takes 26 groups in the partition and 65 at the top. The
-partition's count leaves two groups over its cover, so that a small change
-of the placement still fits, and the top's count is set by its cover, which
+takes 26 groups in the partition and 66 at the top. The partition's count
+leaves two groups over its cover, so that a small change of the placement
+still fits. The top's count is set by the share of its regions (below).
+
 ========= =========== ================ ====== ========== ===== ===== ===============
 level     cell area   least spare area groups spare area share reach groups to cover
 ========= =========== ================ ====== ========== ===== ===== ===============
 partition 5,809.7 um2 88.5 um2, 22     28     114.7 um2  1.94% 25 um 26
-top       9,116.4 um2 138.8 um2, 34    68     278.6 um2  2.97% 40 um 65
+top       9,116.4 um2 138.8 um2, 34    76     311.4 um2  3.30% 40 um 66
 ========= =========== ================ ====== ========== ===== ===== ===============
 
 Every placed logic cell must lie within the reach of a group, as the
@@ -882,32 +883,63 @@ south strip at the top, hold buffers beside the SRAMs' input pins in the
 partition). The rows are cut into bins of a tenth of the reach, and group
 sites are chosen so that every bin lies within 85% of the reach of one, by a
 greedy cover that a swap search then shortens. The remaining 15% is left for
-the group's own width and for legalization. The groups beyond the cover go
-where the logic is densest, so that a change in a crowded place finds
-several groups. A site in a bin with logic is moved onto the logic cell
-nearest the bin's centre, and no row runs inside a partition or an SRAM's
-halo, so no group lands there. The groups therefore stand among the
+the group's own width and for legalization. A site in a bin with logic is
+moved onto the logic cell nearest the bin's centre, and no row runs inside a
+partition or an SRAM's halo, so no group lands there.
+
+The groups beyond the cover are placed by logic. The top is divided into
+regions by the bounding boxes of its placed partitions: the west band lies
+west of the partition columns, the east band east of them, the spine between
+the two rows, the channels between the columns and the south strip below the
+south row. A logic cell counts in the region of its centre and a group in
+the region of its centroid. Each group beyond the cover goes to the region
+whose share of the groups is the least against its share of the logic cells,
+and there to the site that reaches the most logic cells with fewer than two
+groups in reach (then three, and so on), at least half the cover reach from
+every group placed. Every region's share of the level's spare area must be at
+least half its share of the level's logic cells. The spare stage stops on a
+region that misses this, and the spare check holds it after placement and on
+the routed level. The partition has no bands and is one region, so its
+groups beyond the cover still go where its logic is densest.
+
+The cover alone follows the rows and not the logic. At the top it takes 13
+groups in the west band and 10 in the east band, which hold 36.8% and 44.0%
+of the logic cells when the spares are placed. The count is set so that each
+band still meets the rule with one group fewer, which allows for a group
+that legalization or a small change of the placement moves across a
+region's edge, or for a cover that needs one more group. With N groups the
+west band then needs 0.184 N + 1 groups and the east band 0.220 N + 1. The
+spine, channels and south strip hold more than twice their need from the
+cover alone, so every group over the cover goes to a band, and the bands
+hold 23 + (N - 66). At N = 75 they would need 15 and 18 and hold 32, and
+N = 76 gives exactly 15 and 18. The bands' shares of the logic fall after
+placement, as repair and the clock tree add buffers in the spine, so the
+shares at the spare stage are the harder case. The routed top places the
+groups as follows, where the least share is the half of the logic share that
+the rule allows:
+
+=========== ====== =========== =========== =========== ===========
+region      groups spare share logic cells logic share least share
+=========== ====== =========== =========== =========== ===========
+west band   15     19.7%       21,253      35.8%       17.9%
+spine       18     23.7%       12,125      20.4%       10.2%
+east band   18     23.7%       24,552      41.4%       20.7%
+channels    12     15.8%       671         1.1%        0.6%
+south strip 13     17.1%       764         1.3%        0.6%
+=========== ====== =========== =========== =========== ===========
+
+With 68 groups, the cover and two groups at the densest logic of the whole
+level, the east band held 11 groups, 16.2% of the spare area against 41.3%
+of the logic, under the 20.7% that the rule asks. The groups stand among the
 sub-bank controllers, pending buffers, scanner, emitters and counters in the
 partition, and along the west band, the spine stations and the east band at
 the top. The top's channels and south strip hold few logic cells but take
-their own groups, since no group outside them is within reach. The columns
-above give the number of groups that the cover alone needs. The routed top
-of commit c60c554 places them as follows:
+their own groups, since no group outside them is within reach.
 
-=============== ====== ============= ==============
-region          groups logic cells   share of logic
-=============== ====== ============= ==============
-west band       15     21,184        35.4%
-spine           16     12,934        21.6%
-east band       11     24,464        40.9%
-channels        14     565           0.9%
-south strip     12     701           1.2%
-=============== ====== ============= ==============
-
-The bands are covered by a single file of groups along their length, so the
-east band, which holds the most logic, has the fewest cells within reach of
-two groups. Every logic cell has its second group within twice the reach,
-61.9 um at the most at the top and 42.1 um in the partition.
+The cover runs in a single file along each band, and the groups over it
+stand beside that file where the band's logic is densest. Every logic cell
+has its second group within twice the reach, 61.5 um at the most at the top
+and 42.1 um in the partition.
 
 Cells are named ``spare_g<NN>_<name>_<i>``, with the group NN from 00 and
 the name from the table (``spare_g07_nand2_1``), and the tie nets
