@@ -140,7 +140,7 @@ ports                                       x from the west edge, um
 ``egr_*``, ``sts_*``                        71.808 to 108.389
 ``scan_out``                                108.389 to 116.518
 ``ring_out_*``                              116.518 to 132.776
-``VDD``, ``VSS``                            M5 straps over the whole height
+``VDD``, ``VSS``                            M5 straps over the whole height, and three pairs over the rows cut by an SRAM halo or the core edge
 =========================================== ========================
 
 Clocks and resets
@@ -397,7 +397,9 @@ partition M5        straps and supply pins, 0.072 um between the       0.12     
 
 The top's M5, M7, M8 and M9 straps start a quarter of their pitch from the
 core's edge, its regular M6 straps 1.98 um from it, and the partition's first
-strap pair 0.3 um from its core's west edge. The M6 to M7 vias are drawn at
+strap pair 0.3 um from its core's west edge. The partition adds a pair one
+strap width inside each row end that lies more than half a pitch from a
+strap, over the rows cut there, and these are supply pins too. The M6 to M7 vias are drawn at
 a cut pitch of 0.078 um and the M8 to M9 vias at 0.114 um, because the
 generated arrays break the kit's spacing rules.
 

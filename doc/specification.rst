@@ -1147,6 +1147,17 @@ partition   M1, M2  0.018        0.54        rails
 partition   M5      0.12         5.4         supply pins, VDD and VSS 0.072 um apart
 =========== ======= ============ =========== ====================================================
 
+Rows that an SRAM halo or the core's east edge cuts can end up to 3.9 um
+past the partition's last strap, and their rails are then fed from one end.
+The partition's grid stage adds a ``VSS`` and ``VDD`` pair one strap width
+inside every row end that lies more than half a pitch from a strap of either
+net, over the cut rows only, and fails when a rail ends more than half a
+pitch from its last via to the straps. Three such pairs stand in the
+partition, at the east end of the rows west of slice 0, at the west end of
+the middle column and at the core's east edge. An SRAM clock buffer stands
+at the first of these row ends, and two tree buffers stood there in release
+1.2, which drew the partition's static drop on ``VDD`` to 0.59%.
+
 The top's M5 straps start a quarter pitch from the edge of the core and its
 regular M6 straps 1.98 um from it. The top's rails and M5 straps stop
 2.16 um from each partition. The SRAMs' M4 supply stripes meet the
