@@ -126,6 +126,19 @@ foreach name [dict keys $candidates] {
 }
 puts "hold buffers taken out of paths that miss setup: $recovered of [dict size $candidates]"
 
+# Hold repair can put a delay cell, a weak driver, at the head of a long net:
+# one at the top drove a partition's scan input through 500 ps of slew. Slew
+# and capacitance are therefore repaired once more behind it.
+if {[info exists repair_free_ports]} {
+  unset_case_analysis [get_ports $repair_free_ports]
+}
+repair_design
+if {[info exists repair_free_ports]} {
+  read_sdc constraints/$level.func.sdc
+  set_propagated_clock [all_clocks]
+  port_hold_margin
+}
+
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

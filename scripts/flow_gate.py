@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Holds a level's last flow reports to no negative slack and no router
-violation, unless signoff/pending lists the miss under the key named here.
+"""Holds a level's last flow reports to no negative slack, no slew or
+capacitance violation and no router violation, unless signoff/pending lists
+the miss under the key named here.
 
-usage: flow_gate.py LEVEL STAGE [--hold] [--drc ROUTE_LOG] REPORT...
+usage: flow_gate.py LEVEL STAGE [--hold] [--electrical] [--drc ROUTE_LOG] REPORT...
 """
 import argparse
 import re
@@ -27,6 +28,7 @@ def main():
     parser.add_argument("stage")
     parser.add_argument("reports", nargs="+")
     parser.add_argument("--hold", action="store_true", help="judge hold as well as setup")
+    parser.add_argument("--electrical", action="store_true", help="judge max slew and capacitance")
     parser.add_argument("--drc", help="log of the detailed route")
     options = parser.parse_args()
     listed = pending_keys()
@@ -48,6 +50,13 @@ def main():
             wns = float(match.group(1))
             print(f"{options.level} {options.stage} {report}: {name} WNS {wns} ps")
             judge(f"{options.level}_{options.stage}_{name}", wns < 0, f"{name} WNS {wns} ps in {report}")
+        if options.electrical:
+            if not re.search(r"^Design area ", text, re.M):
+                sys.exit(f"flow_gate: no design area line after the electrical checks in {report}")
+            electrical = re.findall(r"^(\S+)[ \t].*\(VIOLATED\)[ \t]*$", text, re.M)
+            print(f"{options.level} {options.stage} {report}: {len(electrical)} slew or capacitance violations")
+            judge(f"{options.level}_{options.stage}_electrical", len(electrical) > 0,
+                  f"{len(electrical)} slew or capacitance violations in {report}, the first on {electrical[:1]}")
 
     if options.drc:
         counts = re.findall(r"Number of violations = (\d+)", open(options.drc).read())
