@@ -55,13 +55,6 @@ if {[info exists ::env(ECO_SWAPS)]} {
   set hold_before [worst_slack -min -corner fast]
   puts [format "before: setup %.1f ps at SS, hold %.1f ps at FF" $setup_before $hold_before]
 
-  # A swap that leaves hold under this floor at either corner is taken back.
-  # Where hold already starts under it, the floor is the starting hold, so
-  # that a thin hold path elsewhere does not bar every swap.
-  set hold_floor [expr {[info exists eco_hold_floor] ? $eco_hold_floor : 3.0}]
-  set floor_fast [expr {min($hold_floor, $hold_before)}]
-  set floor_slow [expr {min($hold_floor, [worst_slack -min -corner slow])}]
-
   # each flavor's next faster twin
   set faster {R L L SL}
 
@@ -100,45 +93,63 @@ if {[info exists ::env(ECO_SWAPS)]} {
   # repair's, so that sign-off keeps a release's setup target.
   set eco_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
 
-  # Each pass takes the endpoints under the margin, worst first, and swaps the
+  # A swap that leaves hold under the floor at either corner is taken back.
+  # Where hold already stands under it, the floor is the hold of that moment,
+  # so that a thin hold path elsewhere does not bar every swap. The ECO works
+  # first to its margin at the level's hold floor, and then, where the level
+  # sets a setup floor, on the endpoints still under that floor at 3 ps, so
+  # that hold gives way only where setup would miss its target.
+  set stages [list [list [expr {[info exists eco_hold_floor] ? $eco_hold_floor : 3.0}] $eco_margin]]
+  if {[info exists eco_setup_floor]} {
+    lappend stages [list 3.0 $eco_setup_floor]
+  }
+
+  # Each pass takes the endpoints under the aim, worst first, and swaps the
   # cells of each one's worst path in order until that endpoint is clear.
   set changes {}
-  set refused {}
-  set with_hold_buffers 0
-  for {set pass 1} {$pass <= 10} {incr pass} {
-    set failing [find_timing_paths -path_delay max -corner slow -slack_max $eco_margin \
-      -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
-    if {![llength $failing]} break
+  set pass 0
+  foreach stage_limits $stages {
+    lassign $stage_limits hold_floor aim
+    set floor_fast [expr {min($hold_floor, [worst_slack -min -corner fast])}]
+    set floor_slow [expr {min($hold_floor, [worst_slack -min -corner slow])}]
+    set refused {}
+    set with_hold_buffers 0
+    for {set round 1} {$round <= 10} {incr round} {
+      incr pass
+      set failing [find_timing_paths -path_delay max -corner slow -slack_max $aim \
+        -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+      if {![llength $failing]} break
 
-    set swapped 0
-    foreach path_end $failing {
-      set endpoint [get_property $path_end endpoint]
-      set endpoint_name [get_full_name $endpoint]
-      if {[endpoint_slack $endpoint] >= $eco_margin} continue
-      foreach {inst twin} [swap_candidates $path_end $with_hold_buffers] {
-        set name [$inst getName]
-        if {[dict exists $refused $name]} continue
-        set from [[$inst getMaster] getName]
-        $inst swapMaster [$db findMaster $twin]
-        if {[worst_slack -min -corner fast] < $floor_fast || [worst_slack -min -corner slow] < $floor_slow} {
-          $inst swapMaster [$db findMaster $from]
-          dict set refused $name 1
-          puts "pass $pass: $name stays $from, since hold would fall under [format %.1f $floor_fast] ps"
-          continue
+      set swapped 0
+      foreach path_end $failing {
+        set endpoint [get_property $path_end endpoint]
+        set endpoint_name [get_full_name $endpoint]
+        if {[endpoint_slack $endpoint] >= $aim} continue
+        foreach {inst twin} [swap_candidates $path_end $with_hold_buffers] {
+          set name [$inst getName]
+          if {[dict exists $refused $name]} continue
+          set from [[$inst getMaster] getName]
+          $inst swapMaster [$db findMaster $twin]
+          if {[worst_slack -min -corner fast] < $floor_fast || [worst_slack -min -corner slow] < $floor_slow} {
+            $inst swapMaster [$db findMaster $from]
+            dict set refused $name 1
+            puts "pass $pass: $name stays $from, since hold would fall under [format %.1f $floor_fast] ps"
+            continue
+          }
+          lappend changes [list $name $from $twin $endpoint_name $pass]
+          incr swapped
+          if {[endpoint_slack $endpoint] >= $aim} break
         }
-        lappend changes [list $name $from $twin $endpoint_name $pass]
-        incr swapped
-        if {[endpoint_slack $endpoint] >= $eco_margin} break
       }
-    }
-    puts [format "pass %d: %d endpoints under %.1f ps, %d cells swapped, setup %.1f ps at SS, hold %.1f ps at FF" \
-      $pass [llength $failing] $eco_margin $swapped [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+      puts [format "pass %d: %d endpoints under %.1f ps, hold floor %.1f ps, %d cells swapped, setup %.1f ps at SS, hold %.1f ps at FF" \
+        $pass [llength $failing] $aim $floor_fast $swapped [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
-    # hold buffers on the failing paths are swapped only once the logic
-    # around them has no faster twin left
-    if {!$swapped} {
-      if {$with_hold_buffers} break
-      set with_hold_buffers 1
+      # hold buffers on the failing paths are swapped only once the logic
+      # around them has no faster twin left
+      if {!$swapped} {
+        if {$with_hold_buffers} break
+        set with_hold_buffers 1
+      }
     }
   }
 

@@ -127,17 +127,18 @@ foreach name [dict keys $candidates] {
 puts "hold buffers taken out of paths that miss setup: $recovered of [dict size $candidates]"
 
 # Hold repair can put a delay cell, a weak driver, at the head of a long net:
-# one at the top drove a partition's scan input through 500 ps of slew. Slew
-# and capacitance are therefore repaired once more behind it.
-if {[info exists repair_free_ports]} {
-  unset_case_analysis [get_ports $repair_free_ports]
+# one at the top drove a partition's scan input through 500 ps of slew. A
+# buffer goes in behind each delay cell that breaks the slew limit, since a
+# second repair_design here re-buffers long wires across the level.
+set drive_buffer BUFx4_ASAP7_75t_R
+with_output_to_variable violations {report_check_types -max_slew -violators}
+set buffered 0
+foreach {line name} [regexp -all -inline -line {^(hold\d+)/Y\s} $violations] {
+  set net [[[$block findInst $name] getFirstOutput] getNet]
+  insert_buffer -buffer_cell $drive_buffer -net [get_nets [$net getName]] -buffer_name ${name}_drive
+  incr buffered
 }
-repair_design
-if {[info exists repair_free_ports]} {
-  read_sdc constraints/$level.func.sdc
-  set_propagated_clock [all_clocks]
-  port_hold_margin
-}
+puts "delay cells given a buffer behind them for slew: $buffered"
 
 detailed_placement
 global_route -end_incremental

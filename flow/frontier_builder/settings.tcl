@@ -131,6 +131,11 @@ set eco_setup_margin 30
 # the ECO, and the skid data registers, which set hold, so with a floor of
 # 3 ps the swaps took the top's hold at FF from 8.3 to 4.0 ps.
 set eco_hold_floor 8
+# Endpoints still under this setup slack once that floor has stopped the
+# swaps are worked again at a floor of 3 ps, so that hold gives way only
+# where setup would otherwise miss the +15 ps target, less 5 ps for
+# sign-off's own choice of the reference register.
+set eco_setup_floor 20
 # Sign-off read hold 8 ps under the flow on paths that cross between the led
 # groups' trees and the top's, so the margin stays at 10 ps.
 set hold_margin 10
