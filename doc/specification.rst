@@ -969,8 +969,8 @@ loaded leaves with wires of up to 179 um and made some design registers up to
 56 ps late. The registers are marked dont_touch once their clock pins are
 connected, so that no later repair moves them. In release 1.2 (commit
 b9e5382) the clock pins were left open until the tree, which early sign-off
-of the placed layouts fails as registers without a clock; the tie came after
-that release and its layouts have not been through sign-off. They have no reset,
+of the placed layouts fails as registers without a clock. The tie came after
+that release, and release 1.2.1 is the first signed off with it. They have no reset,
 since the design resets synchronously through its logic. A change on
 ``ring_clk`` moves a spare register's clock pin by metal to a ``ring_clk``
 leaf, which adds that leaf one sink on a clock with ample slack.

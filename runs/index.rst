@@ -203,6 +203,16 @@ given.
      - 3 and 5 tracks
      - 0
      - 9,324.0 top
+   * - `Traces of the release 1.2 losses`_
+     - 6169ffa
+     - both
+     - route
+     - +28.1 partition, +24.3 top
+     - 0.0
+     - +5.4 FF
+     - 6 and 2 tracks
+     - 0
+     - 5,891.1 partition, 9,258.9 top
 
 .. _Sizing: sizing.rst
 .. _Partition placement: partition-placement-1.rst
@@ -220,3 +230,4 @@ given.
 .. _Release 1.1 sign-off: release-1.1.rst
 .. _Spare cells: spare-cells.rst
 .. _Release 1.2 sign-off: release-1.2.rst
+.. _Traces of the release 1.2 losses: traces-1.2.rst

@@ -7,11 +7,11 @@ bank_partition,core_area_um2,17783
 bank_partition,die_area_um2,18363.8
 bank_partition,excepted_endpoints,2052
 bank_partition,exceptions,6
-bank_partition,hold_slack_ns,0.0093
+bank_partition,hold_slack_ns,0.008758
 bank_partition,max_delays_ns,0.7407
 bank_partition,period_ns,0.7407
-bank_partition,power_mw,47.8298
-bank_partition,setup_slack_ns,0.022876
+bank_partition,power_mw,47.8155
+bank_partition,setup_slack_ns,0.037638
 bank_partition,synth_cells,31082
 bank_partition,timed_endpoints,37380
 bank_partition,wire_length_um,238911
@@ -23,11 +23,11 @@ frontier_builder,core_area_um2,208874
 frontier_builder,die_area_um2,210985
 frontier_builder,excepted_endpoints,588
 frontier_builder,exceptions,18
-frontier_builder,hold_slack_ns,0.00844
+frontier_builder,hold_slack_ns,0.005654
 frontier_builder,max_delays_ns,5.7407
 frontier_builder,period_ns,0.7407
-frontier_builder,power_mw,402.778
-frontier_builder,setup_slack_ns,0.02372
+frontier_builder,power_mw,402.742
+frontier_builder,setup_slack_ns,0.024529
 frontier_builder,synth_cells,42285
 frontier_builder,timed_endpoints,42934
 frontier_builder,wire_length_um,842472
