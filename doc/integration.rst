@@ -172,20 +172,20 @@ the top's registers, on a tree of its own hung from a node of the top's tree
 
 The specification's limit on the insertion from the ``clk`` pin to any flop
 or SRAM clock pin is 646 ps at SS, and the limit on skew across both levels
-is 120 ps. Flat timing of the release run of commit b9e5382 read these late
+is 120 ps. Flat timing of the release run of commit 31c463c read these late
 arrivals over every sink of each clock, from the clock's edge at the top's
 pin:
 
 ============ ====== ======== ======== ======== ======== ========
 clock        corner sinks    min      mean     max      skew
 ============ ====== ======== ======== ======== ======== ========
-``clk``      SS     77,101   549.3 ps 583.3 ps 619.1 ps 69.8 ps
-``clk``      FF     77,101   326.9 ps 367.8 ps 388.2 ps 61.2 ps
-``ring_clk`` SS     4,710    522.6 ps 526.8 ps 546.8 ps 24.2 ps
-``ring_clk`` FF     4,710    321.0 ps 341.4 ps 351.7 ps 30.7 ps
+``clk``      SS     77,116   569.3 ps 604.5 ps 622.9 ps 53.6 ps
+``clk``      FF     77,116   334.3 ps 379.5 ps 391.8 ps 57.5 ps
+``ring_clk`` SS     4,710    517.4 ps 523.4 ps 544.6 ps 27.2 ps
+``ring_clk`` FF     4,710    322.7 ps 338.5 ps 349.1 ps 26.4 ps
 ============ ====== ======== ======== ======== ======== ========
 
-The latest ``clk`` sink at SS leaves 26.9 ps to the insertion limit. The
+The latest ``clk`` sink at SS leaves 23.1 ps to the insertion limit. The
 ``clk`` sinks include the spare registers that hang on the tree's leaves. The
 earliest ``clk`` sinks are the ingress registers, which are led. The
 flat arrivals at each placement's port registers and SRAM clock pins are in
@@ -197,15 +197,15 @@ pin. Each register's arrival is taken midway between its early and late
 arrival, as the constraints measure it. Macros and clock gates are left out
 at either level, so the SRAMs do not count in the partition, and at the top
 only the top's own registers count. The hand-off SDC step of ``make
-handoff`` measured these means on the release layouts of commit b9e5382:
+handoff`` measured these means on the release layouts of commit 31c463c:
 
 =================================== ============ ========= ========= =========
 level                               clock        SS        TT        FF
 =================================== ============ ========= ========= =========
-top, the top's own registers        ``clk``      552.92 ps 415.52 ps 336.82 ps
-top, the top's own registers        ``ring_clk`` 511.28 ps 380.39 ps 305.70 ps
-partition, all its registers        ``clk``      272.08 ps 203.81 ps 165.80 ps
-partition, all its registers        ``ring_clk`` 185.16 ps 138.08 ps 111.42 ps
+top, the top's own registers        ``clk``      565.55 ps 423.46 ps 341.87 ps
+top, the top's own registers        ``ring_clk`` 508.72 ps 379.97 ps 305.71 ps
+partition, all its registers        ``clk``      279.96 ps 209.98 ps 170.91 ps
+partition, all its registers        ``ring_clk`` 184.59 ps 137.61 ps 111.06 ps
 =================================== ============ ========= ========= =========
 
 For the budgets to hold as written, the chip's tree must clock the west and
@@ -300,8 +300,8 @@ carry no data, and those of the north row cross a partition to reach the
 edge, so they take 100 ps only to stay timed. Mode ``shift`` gives them 30%
 of the 10 ns period.
 
-In the release run of commit b9e5382 the top's own sign-off met setup at SS
-with +23.7 ps, from ``out_ready[1]`` into its skid register. The minimum input delay
+In the release run of commit 31c463c the top's own sign-off met setup at SS
+with +24.5 ps, from ``out_ready[6]`` into its skid register. The minimum input delay
 of 0 counts from the reference register's early arrival, while the register
 behind an input is taken at its late one, so hold repair puts delay behind
 the inputs. The ingress is clocked 25 ps at SS ahead of the top's other
@@ -353,14 +353,14 @@ Read flat, the constraints' own mean helper would average in the 64,000
 registers of the partitions. That mean lay about 28 ps earlier than the
 mean of the top's own registers, which gave -9.4 ps of hold at FF on the
 ``out_ready`` paths (run record "Hold repair with delay cells, and the flat
-reference"). Flat timing of the release layouts of commit b9e5382, with
+reference"). Flat timing of the release layouts of commit 31c463c, with
 sign-off's extracted parasitics at both levels, gave these slacks:
 
 ========== ============ ============
 check      SS           FF
 ========== ============ ============
-setup      +27.1 ps     +167.4 ps
-hold       +5.5 ps      +9.3 ps
+setup      +21.9 ps     +175.9 ps
+hold       +18.1 ps     +8.7 ps
 ========== ============ ============
 
 Power
@@ -406,19 +406,19 @@ generated arrays break the kit's spacing rules.
 The static IR drop from the top's supply pins to any cell is at most 2% per
 rail in total. The drops of the two levels add, so the specification's
 limits give the top 1.4% and each partition 0.6%. The release run of commit
-b9e5382 measured:
+31c463c measured:
 
 ======================================== ======== ========================================
 case                                     limit    measured
 ======================================== ======== ========================================
-partition                                0.6%     0.59% on ``VDD``, 0.41% on ``VSS``
-top                                      1.4%     1.03% on ``VDD`` (7.23 mV at ``u_bank_6``),
-                                                  0.84% on ``VSS`` (5.91 mV at ``u_bank_1``)
-both levels, per rail                    2%       1.62% on ``VDD``, 1.26% on ``VSS``
+partition                                0.6%     0.32% on ``VDD``, 0.34% on ``VSS``
+top                                      1.4%     1.00% on ``VDD`` (6.97 mV at ``u_bank_6``),
+                                                  0.80% on ``VSS`` (5.63 mV at ``u_bank_1``)
+both levels, per rail                    2%       1.31% on ``VDD``, 1.14% on ``VSS``
 ======================================== ======== ========================================
 
-In the same run the sign-off command's power check gave 402.78 mW for the
-block, with each partition at 47.83 mW at TT from the partition's own run.
+In the same run the sign-off command's power check gave 402.74 mW for the
+block, with each partition at 47.82 mW at TT from the partition's own run.
 The estimate uses 1.5 mW for each of the 64 SRAMs, which is 96 mW in all,
 and the activity of the testbench's workload run for the standard cells. The
 SRAM figure rests on the kit's typical-only SRAM model and is an estimate,
@@ -551,10 +551,11 @@ MANIFEST
   the result of their read-back check, and the clock arrival table the last
   lines of the flat timing logs.
 
-The release hand-off is made from the layouts of commit b9e5382 (release
-1.2), on which both levels pass sign-off (run record "Release 1.2
-sign-off"). Release 1.1's hand-off came from commit 713f4a6 and release
-1.0's from commit 557bbaa. The layouts of release 1.2 hold spare cells for a
+The release hand-off is made from the layouts of commit 31c463c (release
+1.2.1), on which both levels pass sign-off (run record "Release 1.2.1
+sign-off"). Release 1.2's hand-off came from commit b9e5382, release 1.1's
+from commit 713f4a6 and release 1.0's from commit 557bbaa. The layouts of
+release 1.2.1 are the frozen start of the next ECO and hold spare cells for a
 metal-only ECO, whose inputs are tied and outputs open ("Tucana-FBB
 specification", section "Spare cells").
 

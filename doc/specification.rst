@@ -506,7 +506,7 @@ therefore lands at about the same insertion as the partitions.
 
 The figures below are at SS with the 5% late derate, as flat timing reads
 them. The latest sink comes from flat timing of the release run of commit
-b9e5382, and the trunk and partition tree figures from the reports of the
+31c463c, and the trunk and partition tree figures from the reports of the
 layouts built at commit 0138822, which have no newer measurement.
 
 =================================== ================================================================ ==========
@@ -518,29 +518,32 @@ column taps                         one leaf buffer for each partition pin, near
                                     balanced to the farthest, pins at 279.1 to 283.0 ps
 partition tree                      clock pin to the latest flop, 289 ps on average                  310 ps
 sum                                 280 + 310                                                        590 ps
-latest sink, flat                   flat timing of the release run                                   619.1 ps
-margin left for OCV                 646 - 619.1, beyond the 5% derate                                26.9 ps
+latest sink, flat                   flat timing of the release run                                   622.9 ps
+margin left for OCV                 646 - 622.9, beyond the 5% derate                                23.1 ps
 top's registers                     balanced to the partitions' port registers at 292 ps, 280 + 292  about 570 ps
 =================================== ================================================================ ==========
 
-The latest sink lies 29.1 ps beyond the planned sum (it was 587.1 ps in
-release 1.1), which was not traced to its cause. In the layouts of
+The latest sink lies 32.9 ps beyond the planned sum (it was 587.1 ps in
+release 1.1). Release 1.2 raised it, as the partition's tree grew a level
+once the spare groups were placed and the top's tree took a fourth delay
+buffer ahead of its root to meet the partitions (run record "Traces of the
+release 1.2 losses"). In the layouts of
 commit 0138822 the top's registers lay between 554 and 581 ps, 569 ps on
 average. At FF the latest sink of the release run's flat timing is at
-388.2 ps.
+391.8 ps.
 
 Sign-off and the hand-off constraints take each register midway between its
 early and late arrival. The hand-off SDC step of ``make handoff`` measured
-these means on the release layouts of commit b9e5382, each from the clock's edge at the
+these means on the release layouts of commit 31c463c, each from the clock's edge at the
 level's own pin:
 
 ============================================= ============ ======== ======== ========
 mean arrival, ps                              clock        SS       TT       FF
 ============================================= ============ ======== ======== ========
-partition, all its registers                  ``clk``      272.08   203.81   165.80
-partition, all its registers                  ``ring_clk`` 185.16   138.08   111.42
-top, the top's own registers                  ``clk``      552.92   415.52   336.82
-top, the top's own registers                  ``ring_clk`` 511.28   380.39   305.70
+partition, all its registers                  ``clk``      279.96   209.98   170.91
+partition, all its registers                  ``ring_clk`` 184.59   137.61   111.06
+top, the top's own registers                  ``clk``      565.55   423.46   341.87
+top, the top's own registers                  ``ring_clk`` 508.72   379.97   305.71
 ============================================= ============ ======== ======== ========
 
 The cross-hierarchy skew of 120 ps is shared as 60 ps inside each partition
@@ -555,23 +558,23 @@ and the partition port registers facing them are then clocked within about
 ================================================ =========== ======================= ===============================================
 measured skew                                    budget      SS                      from
 ================================================ =========== ======================= ===============================================
-all ``clk`` sinks across the hierarchy           120 ps      69.8 ps (61.2 at FF)    flat timing of the release run
-all ``ring_clk`` sinks across the hierarchy      120 ps      24.2 ps (30.7 at FF)    flat timing of the release run
+all ``clk`` sinks across the hierarchy           120 ps      53.6 ps (57.5 at FF)    flat timing of the release run
+all ``ring_clk`` sinks across the hierarchy      120 ps      27.2 ps (26.4 at FF)    flat timing of the release run
 the eight partition clock pins                   60 ps       3.9 ps                  layouts of commit 0138822
 the top's registers                              60 ps       27.0 ps                 layouts of commit 0138822
 flops within a partition                         60 ps       35.2 ps                 layouts of commit 0138822
-flops and SRAM pins within a partition           60 ps       50.0 ps (32.0 at FF)    ``make clock-targets-partition``, release run
+flops and SRAM pins within a partition           60 ps       47.0 ps (29.2 at FF)    ``make clock-targets-partition``, release run
 port registers about their mean, partition       30 ps       14.5 ps                 layouts of commit 0138822
-port registers about their mean, top             30 ps       10.3 ps (19.7 at FF)    ``make interface-spread``, release run
-spine stations against facing port registers     none        10.7 ps (14.7 at FF)    "Clock arrivals at the partitions", ingress and egress means
+port registers about their mean, top             30 ps       12.0 ps (17.5 at FF)    ``make interface-spread``, release run
+spine stations against facing port registers     none        13.5 ps (14.8 at FF)    "Clock arrivals at the partitions", ingress and egress means
 ================================================ =========== ======================= ===============================================
 
-In flat timing of the release run of commit b9e5382 the 77,101 ``clk``
-sinks lie between 549.3 and 619.1 ps at SS, and the 4,710 ``ring_clk``
-sinks between 522.6 and 546.8 ps. The top's port registers lie within 3.6
+In flat timing of the release run of commit 31c463c the 77,116 ``clk``
+sinks lie between 569.3 and 622.9 ps at SS, and the 4,710 ``ring_clk``
+sinks between 517.4 and 544.6 ps. The top's port registers lie within 6.2
 ps of their own mean at SS for the 1,088 registers of the west interface,
-10.3 ps for the 288 of the east and 10.0 ps for the 158 of the ring; at FF
-within 5.3, 9.7 and 19.7 ps ("Registers clocked ahead of the mean" below).
+5.9 ps for the 288 of the east and 12.0 ps for the 158 of the ring; at FF
+within 4.4, 6.1 and 17.5 ps ("Registers clocked ahead of the mean" below).
 
 Sign-off read 34.6 ps of skew inside the partition and 20.5 ps at its port
 registers in the run recorded as "Partition clock tree, routing and
@@ -902,7 +905,8 @@ region that misses this, and the spare check holds it after placement and on
 the routed level. The partition has no bands and is one region, so its
 groups beyond the cover still go where its logic is densest.
 
-The cover alone follows the rows and not the logic. At the top it takes 13
+The cover alone follows the rows and not the logic. On the top's placement
+at commit c3359bc it took 13
 groups in the west band and 10 in the east band, which hold 36.8% and 44.0%
 of the logic cells when the spares are placed. The count is set so that each
 band still meets the rule with one group fewer, which allows for a group
@@ -916,16 +920,17 @@ N = 76 gives exactly 15 and 18. The bands' shares of the logic fall after
 placement, as repair and the clock tree add buffers in the spine, so the
 shares at the spare stage are the harder case. The routed top places the
 groups as follows, where the least share is the half of the logic share that
-the rule allows:
+the rule allows. The cover moves with the placement, and in release 1.2.1
+the cover and the groups over it stand as follows:
 
 =========== ====== =========== =========== =========== ===========
 region      groups spare share logic cells logic share least share
 =========== ====== =========== =========== =========== ===========
-west band   15     19.7%       21,253      35.8%       17.9%
-spine       18     23.7%       12,125      20.4%       10.2%
-east band   18     23.7%       24,552      41.4%       20.7%
-channels    12     15.8%       671         1.1%        0.6%
-south strip 13     17.1%       764         1.3%        0.6%
+west band   16     21.1%       21,255      35.6%       17.8%
+spine       14     18.4%       12,890      21.6%       10.8%
+east band   18     23.7%       24,425      40.9%       20.4%
+channels    15     19.7%       536         0.9%        0.4%
+south strip 13     17.1%       653         1.1%        0.5%
 =========== ====== =========== =========== =========== ===========
 
 With 68 groups, the cover and two groups at the densest logic of the whole
@@ -938,7 +943,7 @@ their own groups, since no group outside them is within reach.
 
 The cover runs in a single file along each band, and the groups over it
 stand beside that file where the band's logic is densest. Every logic cell
-has its second group within twice the reach, 61.5 um at the most at the top
+has its second group within twice the reach, 61.9 um at the most at the top
 and 42.1 um in the partition.
 
 Cells are named ``spare_g<NN>_<name>_<i>``, with the group NN from 00 and
@@ -1279,33 +1284,37 @@ In release 1.0 it was 6.37% (7,901 cells), before the ingress was led.
 Sign-off results
 ~~~~~~~~~~~~~~~~
 
-Both levels pass sign-off in the release run of commit b9e5382 (release
-1.2), the partition on 29 checks and the top on 30. The flat column comes
+Both levels pass sign-off in the release run of commit 31c463c (release
+1.2.1), the partition on 29 checks and the top on 30. The flat column comes
 from flat timing of the same run.
 
 =========================== ==================== ==================== ==================
 figure                      ``bank_partition``   ``frontier_builder`` flat, both levels
 =========================== ==================== ==================== ==================
-setup at SS                 +22.9 ps             +23.7 ps             +27.1 ps
-hold at FF                  +9.3 ps              +8.4 ps              +9.3 ps
-hold at SS                  +29.2 ps             +8.9 ps              +5.5 ps
-SLVT, share of cells        0%                   0.39%
-hold cells, share of area   2.91%                2.22%
-cell area, spares included  5,869.0 um2          9,324.0 um2
-power                       47.83 mW at TT       402.78 mW
+setup at SS                 +37.6 ps             +24.5 ps             +21.9 ps
+hold at FF                  +8.8 ps              +5.7 ps              +8.7 ps
+hold at SS                  +27.1 ps             +17.5 ps             +18.1 ps
+SLVT, share of cells        0%                   0.43%
+hold cells, share of area   3.13%                2.70%
+cell area, spares included  5,896.0 um2          9,272.3 um2
+power                       47.82 mW at TT       402.74 mW
 =========================== ==================== ==================== ==================
 
-The partition's worst setup path runs from ``ing_valid[1]`` into its input
-register, and its worst hold path at FF between two counters' scan chain
-links. The top's worst setup path runs from ``out_ready[1]`` into that
-lane's skid ``ready`` register, and its worst hold paths from ``out_ready[1]``
-at FF and from ``in_id[500]`` into a led skid register at SS.
+The partition's worst setup path runs from ``egr_credit[3]`` into its
+credit return register, and its worst hold path at FF between two word
+queue registers. The top's worst setup path runs from ``out_ready[6]`` into
+that lane's skid data registers, and its worst hold paths from
+``out_ready[7]`` into that lane's skid at FF and from ``in_id[501]`` into a
+led skid register at SS.
 
-Setup at the top rests on the ECO for the last 23.9 ps: before it, the east
-skid registers behind ``out_ready`` read down to -23.9 ps in the flow's
-timing, since their paths carry the hold buffers of the inputs' hold check,
-and the ECO took the top to +30.0 ps with 385 threshold-voltage swaps.
-Release 1.1 read +30.1 ps at the top's sign-off after 325 swaps from -21.4
+Setup at the top rests on the ECO for the last 44.5 ps: before it, the east
+skid registers behind ``out_ready`` read down to -44.5 ps in the flow's
+timing, since their paths carry the hold buffers of the inputs' hold check.
+The ECO swaps threshold voltages to its 30 ps aim while hold at FF stays
+above 8 ps, and then, on the endpoints still under 20 ps, while it stays
+above 3 ps. In release 1.2.1 it made 559 swaps and left the top at +21.8 ps
+in its own timing, with the skid register of lane 7 at +3.2 ps of hold.
+Release 1.2 read +23.7 ps at the top's sign-off after 385 swaps from -23.9
 ps (run record "Release 1.2 sign-off").
 
 Throughput

@@ -213,6 +213,16 @@ given.
      - 6 and 2 tracks
      - 0
      - 5,891.1 partition, 9,258.9 top
+   * - `Release 1.2.1 sign-off`_
+     - 31c463c
+     - both
+     - make signoff
+     - +37.6 partition, +24.5 top
+     - 0.0
+     - +5.7 FF
+     - 6 and 2 tracks
+     - 0
+     - 5,896.0 partition, 9,272.3 top
 
 .. _Sizing: sizing.rst
 .. _Partition placement: partition-placement-1.rst
@@ -231,3 +241,4 @@ given.
 .. _Spare cells: spare-cells.rst
 .. _Release 1.2 sign-off: release-1.2.rst
 .. _Traces of the release 1.2 losses: traces-1.2.rst
+.. _Release 1.2.1 sign-off: release-1.2.1.rst

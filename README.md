@@ -19,61 +19,69 @@ which show dark where only their pins and straps are drawn.
 
 ## Targets and results
 
-Release 1.2 is commit b9e5382. Commit 3a67dfe, after it, ties the spare
-registers' clock pins until the clock tree is built, because early sign-off
-of the placed layouts, which CI runs, failed on them as registers without a
-clock; its layouts differ from the release's (partition setup at SS +15.1
-ps and top hold at FF +3.7 ps by the flow's own timing) and have not been
-through sign-off, so every figure below is the release's. Its `make signoff` run from a clean clone,
-with `--release` at both levels, gave SIGNOFF PASS at `bank_partition` (29
-checks) and at `frontier_builder` (30 checks); every own check passed but
-the ECO touch-up, which is listed in `signoff/pending` (run record "Release
-1.2 sign-off"). A second clean build of the same commit at 8 threads gave
-byte-identical final DEF and GDS at both levels; the checksums are in that
-record. Release 1.1 is commit 713f4a6 (run record "Release 1.1 sign-off")
-and release 1.0 is commit 557bbaa (run record "Release 1.0 sign-off"); both
-stay buildable from their commits. The figures below come from the release
-runs unless a row names another source.
+Release 1.2.1 is commit 31c463c, and it replaces release 1.2 as the base of
+later work. Release 1.2 (commit b9e5382) was signed off, but its own
+commit fails CI's early sign-off of the placed layouts, where the spare
+registers' clock pins were open until the repair after the tree. Release
+1.2.1 ties those pins at insertion and fixes at their cause the losses that
+the tie and the spares brought (run record "Traces of the release 1.2
+losses"). `.ci/run` passed on a clean clone of the release commit with an
+empty HOME, and its `make signoff` run from a clean clone, with `--release`
+at both levels, gave SIGNOFF PASS at `bank_partition` (29 checks) and at
+`frontier_builder` (30 checks). Every own check passed but the ECO
+touch-up, which is listed in `signoff/pending` (run record "Release 1.2.1
+sign-off"). The CI clone's build and the release build gave byte-identical
+final DEF and GDS at both levels, and the checksums in that record are the
+frozen start of the next ECO. Release 1.2 (run record "Release 1.2
+sign-off"), release 1.1, commit 713f4a6 (run record "Release 1.1
+sign-off"), and release 1.0, commit 557bbaa (run record "Release 1.0
+sign-off"), stay buildable from their commits. The figures below come from
+the release runs unless a row names another source.
 
-Targets of release 1.2, at the same clock, outline, function, pin plan and
+Targets of release 1.2.1, at the same clock, outline, function, pin plan and
 limits:
 
-| target | release 1.1 | release 1.2 | status | source |
+| target | release 1.2 | release 1.2.1 | status | source |
 |---|---|---|---|---|
-| spare cells at least 1.5% of each level's standard-cell area | none | 1.95% in the partition, 2.99% at the top (routed) | met | `make check-spares-partition`, `make check-spares-top` |
-| every logic cell within 25 um (partition) and 40 um (top) of a spare group | none | 20.9 um and 33.4 um at most (routed) | met | the same, and `make check-floorplan-*` after placement |
-| each interface's port registers within 30 ps of their mean at SS and FF | west 42.7 ps at FF | at most 10.3 ps at SS and 19.7 ps at FF (ring) | met | `make interface-spread` |
-| setup at SS at least +15 ps in the top's sign-off | +30.1 ps | +23.7 ps | met | top sign-off |
-| setup at SS at least +15 ps in flat timing | +30.1 ps | +27.1 ps | met | `make flat-timing` |
-| hold met at SS and FF at both levels and flat | met | partition +9.3 ps, top +8.4 ps, flat +9.3 ps at FF; flat +5.5 ps at SS | met | sign-off runs; flat timing |
-| hold cells under 4% of the top's cell area | 2.42% | 2.22% | met | `make cell-mix-top` |
-| setup at SS met before the top's ECO, by the flow's timing | -21.4 ps | -23.9 ps | open, listed | `make eco-touch-up` |
-| cells swapped by the top's ECO | 325 | 385 | given | ECO report |
-| the same final DEF and GDS from two builds | not asked | identical | met | run record "Release 1.2 sign-off" |
+| CI passes on the release commit | fails early sign-off | passes | met | `.ci/run` on a clean clone |
+| setup at SS at least +15 ps in the top's sign-off | +23.7 ps | +24.5 ps | met | top sign-off |
+| setup at SS at least +15 ps in flat timing | +27.1 ps | +21.9 ps | met | `make flat-timing` |
+| hold met at SS and FF at both levels and flat | partition +9.3 ps, top +8.4 ps, flat +9.3 ps at FF; flat +5.5 ps at SS | partition +8.8 ps, top +5.7 ps, flat +8.7 ps at FF; flat +18.1 ps at SS | met | sign-off runs; flat timing |
+| hold cells under 4% of the top's cell area | 2.22% | 2.70% | met | `make cell-mix-top` |
+| spare cells at least 1.5% of each level's standard-cell area | 1.95%, 2.99% | 1.95% in the partition, 3.36% at the top | met | `make check-spares-partition`, `make check-spares-top` |
+| reach 25 um (partition) and 40 um (top), second reach within twice that | 20.9 and 33.4 um; 42.1 and 62.9 um | 20.9 and 33.6 um; 42.1 and 61.9 um | met | the same |
+| each band's share of the top's spare area at least half its share of logic cells | east band 16.2% against 40.9% | east band 23.7% against 40.9%, every band met | met | `make check-spares-top`; inventory |
+| each interface's port registers within 30 ps of their mean at SS and FF | 19.7 ps (ring, FF) | 17.5 ps (ring, FF) | met | `make interface-spread` |
+| partition static drop on VDD under 0.5% | 0.59% | 0.32% | met | partition sign-off, `ir` |
+| setup at SS met before the top's ECO, by the flow's timing | -23.9 ps | -44.5 ps | open, listed | `make eco-touch-up` |
+| cells swapped by the top's ECO | 385 | 559 | given | ECO report |
+| the same final DEF and GDS from two builds | identical | identical | met | run record "Release 1.2.1 sign-off" |
 | every earlier target, SIGNOFF PASS at both levels | met | met | met | release runs |
 
 Setup before the ECO stays open after the three attempts of release 1.1
 (run record "Egress packing and led register groups"): the east skid
 registers behind `out_ready` carry the hold buffers of the inputs' hold
-check at FF on their setup paths.
+check at FF on their setup paths. The ECO now keeps hold at FF above 8 ps
+and gives it up only on the endpoints that would stay under +20 ps of
+setup, which is why the top's hold at FF is +5.7 ps on `out_ready[7]`.
 
 The requirements' targets:
 
-| target | requirement | release 1.1 | release 1.2 | source |
+| target | requirement | release 1.2 | release 1.2.1 | source |
 |---|---|---|---|---|
-| clock | 740.7 ps (1.35 GHz) at SS, 0.63 V, 100 C | setup +28.5 ps in the partition, +30.1 ps at the top, +30.1 ps flat | setup +22.9 ps in the partition, +23.7 ps at the top, +27.1 ps flat | sign-off runs; flat timing |
-| hold | SS and FF, 5% OCV, 8 ps uncertainty | +8.0 ps in the partition and +9.6 ps at the top, both at FF; flat +8.0 ps at FF and +13.7 ps at SS | +9.3 ps in the partition and +8.4 ps at the top, both at FF; flat +9.3 ps at FF and +5.5 ps at SS | sign-off runs; flat timing |
+| clock | 740.7 ps (1.35 GHz) at SS, 0.63 V, 100 C | setup +22.9 ps in the partition, +23.7 ps at the top, +27.1 ps flat | setup +37.6 ps in the partition, +24.5 ps at the top, +21.9 ps flat | sign-off runs; flat timing |
+| hold | SS and FF, 5% OCV, 8 ps uncertainty | +9.3 ps in the partition and +8.4 ps at the top, both at FF; flat +9.3 ps at FF and +5.5 ps at SS | +8.8 ps in the partition and +5.7 ps at the top, both at FF; flat +8.7 ps at FF and +18.1 ps at SS | sign-off runs; flat timing |
 | ingress throughput | 16 IDs a cycle on the spread schedule | 16.00 IDs a cycle; 11.37 on random words | the same | bench run `test=workload` |
 | ingress latency | at most 7 cycles to the pending buffer | 7 cycles | 7 cycles | specification, ingress table |
 | egress latency | at most 5 cycles to the east output register | 5 cycles | 5 cycles | specification, egress table |
-| size | about 295,000 cells and 64 SRAMs as placed | 290,488 cells in all levels | 290,488 cells in all levels before layout, and 10,804 spare cells (8 x 1,036 + 2,516) | top sign-off figure `all_levels_cells`; spare inventory |
-| insertion | at most 646 ps from `clk` to any flop or SRAM | 587.1 ps at SS | 619.1 ps at SS | flat timing |
-| skew | 120 ps across levels, 60 ps in a partition | 62.2 ps across levels, 37.2 ps in the partition at SS | 69.8 ps across levels at SS, 50.0 ps in the partition at SS (32.0 at FF) | flat timing; `make clock-targets-partition` |
-| port register skew | 37 ps (5% of the period) | 32.6 ps at FF | 29.2 ps at FF, 23.3 ps at SS | top sign-off, `clocks` |
-| hold buffers | under 7% of cell area | 3.64% in the partition, 2.42% at the top | 2.91% in the partition, 2.22% at the top | `make cell-mix-partition`, `make cell-mix-top` |
-| SLVT share | at most 32% of cells | 0% in the partition, 0.41% at the top | 0% in the partition, 0.39% at the top | the same |
-| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.39% VDD and 0.36% VSS; top 1.03% VDD and 0.84% VSS | partition 0.59% VDD and 0.41% VSS; top 1.03% VDD and 0.84% VSS; sum 1.62% and 1.26% | sign-off runs; `make ir-split` |
-| scan | chains of at most 1,000 flops | partition 9 x 838, 1 x 831 and 1 x 559 on `ring_clk`; top 10 x 888, 1 x 884 and 1 x 238 | the same chains, spares off them; every chain shifted at both levels | `scripts/check_floorplan.py`, scan shift runs |
+| size | about 295,000 cells and 64 SRAMs as placed | 290,488 cells in all levels before layout, and 10,804 spare cells | 290,488 cells in all levels before layout, and 11,100 spare cells (8 x 1,036 + 2,812) | top sign-off figure `all_levels_cells`; spare inventory |
+| insertion | at most 646 ps from `clk` to any flop or SRAM | 619.1 ps at SS | 622.9 ps at SS | flat timing |
+| skew | 120 ps across levels, 60 ps in a partition | 69.8 ps across levels at SS, 50.0 ps in the partition at SS | 53.6 ps across levels at SS (57.5 at FF), 47.0 ps in the partition at SS | flat timing; `make clock-targets-partition` |
+| port register skew | 37 ps (5% of the period) | 29.2 ps at FF, 23.3 ps at SS | 27.3 ps at FF, 14.0 ps at SS | top sign-off, `clocks` |
+| hold buffers | under 7% of cell area | 2.91% in the partition, 2.22% at the top | 3.13% in the partition, 2.70% at the top | `make cell-mix-partition`, `make cell-mix-top` |
+| SLVT share | at most 32% of cells | 0% in the partition, 0.39% at the top | 0% in the partition, 0.43% at the top | the same |
+| static IR drop | 2% per rail: 0.6% partition, 1.4% top | partition 0.59% VDD and 0.41% VSS; top 1.03% VDD and 0.84% VSS | partition 0.32% VDD and 0.34% VSS; top 1.00% VDD and 0.80% VSS; worst rails summed 1.33% | sign-off runs; `make ir-split` |
+| scan | chains of at most 1,000 flops | the chains of release 1.1, spares off them | the same | `scripts/check_floorplan.py`, scan shift runs |
 | mutants | 26 of 30 and 14 of 20 caught | partition 29 and 19, top 30 and 20 | the same | mutation checks of the release runs |
 
 ## RTL freeze
@@ -96,49 +104,55 @@ equivalence of both levels' final netlists with their RTL, flat timing at
 both corners with the per-instance clock arrival table, the project's own
 scan shift, reset, egress packing, clock, interface spread, cell-mix,
 floorplan, spare and IR split checks, and the hand-off views of `make
-handoff`. Release 1.2 adds spare cells to both levels for a metal-only ECO
+handoff`. Release 1.2 added spare cells to both levels for a metal-only ECO
 (specification, section "Spare cells"; inventory in
-`doc/generated/spares.rst`) and leads the west interface's port registers
-as one, so that every interface keeps within 30 ps of its own mean at SS and
-FF (specification, section "Registers clocked ahead of the mean").
+`doc/generated/spares.rst`) and led the west interface's port registers as
+one (specification, section "Registers clocked ahead of the mean"). Release
+1.2.1 ties the spare registers' clock pins at insertion, places the top's
+spare groups by each band's logic, adds strap pairs at the partition's cut
+row ends, repairs the partition's setup to 15 ps, holds the top's ECO swaps
+above 8 ps of hold where setup allows, and gates the flow on slew and
+capacitance. From release 1.2.1 on, its RTL, constraints and flow scripts
+stay as they are, so that make rebuilds the frozen database of the next ECO.
 
 Open:
 
-- The layouts of the current flow (commit 3a67dfe, spare clock pins tied
-  at insertion) have not been through sign-off; the signed-off layouts are
-  those of release 1.2, commit b9e5382, whose placed layouts fail CI's early
-  sign-off run on the spare registers' open clock pins.
+- Release 1.3, the `STATUS.dropped` bit by a metal-only ECO on the frozen
+  release 1.2.1 database, is begun only. `eco/status_dropped.patch` holds
+  the RTL, model and document change, the model's tests and directed
+  testbench cases, written separately from the RTL; it applies cleanly to
+  release 1.2.1 but nothing in the Makefile applies it yet. On a copy, the
+  RTL passed four short runs of the locked testbench (which does not read
+  bit 10), the model passed its new tests, and the directed cases failed on
+  the unpatched RTL as they should; the cases have not yet run on the
+  patched RTL, and there is no gate-level change, ECO script, sign-off
+  configuration or review.
 
 Open, and listed in `signoff/pending`:
 
-- `eco-touch-up`: setup at SS before the top's ECO is -23.9 ps by the
-  flow's own timing (release 1.1: -21.4 ps), on the east inputs `out_ready`
+- `eco-touch-up`: setup at SS before the top's ECO is -44.5 ps by the
+  flow's own timing (release 1.2: -23.9 ps), on the east inputs `out_ready`
   into their skid registers. Three attempts are recorded in the run record
   "Egress packing and led register groups"; the limit is the hold buffers
-  that those inputs' hold check needs at FF.
+  that those inputs' hold check needs at FF. The rise from release 1.2 was
+  not traced.
 
 Margins that stay thin, and findings left as they are:
 
-- Half of the spare registers are tied: 28 of the partition's 56 and 71 of
-  the top's 136 have no design register on an ungated `clk` leaf within 10
-  um (partition) or 20 um (top), so their clock pin is tied in their group
-  and an ECO that uses one brings the clock by metal from the nearest leaf.
-- The top's spare groups cover the rows in a single file along each band,
-  so the east band, which holds 40.9% of the top's logic, has 11 of the 68
-  groups, and 26 stand in the channels and the south strip, which hold 2.1%
-  of the logic but need their own groups for the reach. A change's second
-  group is held within twice the reach (62.9 um at most at the top), not
-  within the reach.
+- The top's hold at FF is +5.7 ps in sign-off (release 1.2: +8.4 ps), on
+  `out_ready[7]` into the skid register of lane 7, where the ECO gave up
+  hold to bring setup from +6.9 to +21.8 ps in its own view.
+- About half of the spare registers are tied: 28 of the partition's 56 and
+  72 of the top's 152 have no design register on an ungated `clk` leaf
+  within 10 um (partition) or 20 um (top), so an ECO that uses one brings
+  the clock by metal from the nearest leaf.
+- The west band meets the spare share rule with one group to spare, and a
+  change's second group is held within twice the reach, not within the
+  reach.
 - A compare as wide as the filter window's 13-bit field needs the XNOR2
   cells of three groups, and no check holds the third group's distance.
 - The spares are RVT; a late change on a path that needs LVT speed has no
   faster spare, since the threshold voltage is a base layer.
-- Sign-off's port register check at FF reads the led west interface against
-  the east registers, 29.2 ps against 37 ps (release 1.1: 32.6 ps). The lead at FF (about 35
-  ps against the east interface) comes from the share of cell delay in the
-  led group's clock path against the share of wire in the top's tree, not
-  from the threshold voltage of its delay buffers (specification, section
-  "Registers clocked ahead of the mean").
 - Sign-off picks the reference register of the port budgets in a session of
   its own, up to 8.5 ps away from the flow's at FF, which is why the flow
   repairs the inputs' hold to 5 ps beyond its 10 ps margin.
@@ -147,14 +161,12 @@ Margins that stay thin, and findings left as they are:
   of setup before the ECO in a run before release 1.1, but their group hung
   from the clock pin with no common clock path; a run with that group fed
   through a tap beside the pin was not made.
-- The partition's static drop on VDD is 0.59% against its 0.6% share
-  (release 1.1: 0.39%), at a clock buffer of the tree near the west edge;
-  the sum over both levels stays at 1.62% of 2%.
-- The top's insertion reaches 619.1 ps at SS against 646 ps (release 1.1:
-  587.1 ps), and the top's setup at sign-off fell from +30.1 to +23.7 ps,
-  its worst path now `out_ready[1]` into its skid register.
-- Global routing ends with 3 tracks of overflow in the partition and 5 at the
-  top, which detailed routing clears (0 violations).
+- The top's insertion reaches 622.9 ps at SS against 646 ps. It rose in
+  release 1.2 with a fourth delay buffer ahead of the top's root, because
+  the partition's tree grew a level once the spare groups were placed; that
+  cause rests on elimination, and no tree was built without the spares.
+- Global routing ends with 6 tracks of overflow in the partition and 2 at
+  the top, which detailed routing clears (0 violations).
 - The testbench's bound on the drain allows about 73 cycles beyond the
   measured worst case.
 - Two partition mutants survive the release draw. One is equivalent after the
