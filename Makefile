@@ -387,3 +387,4 @@ signoff-top: final-top
 include checks.mk
 include handoff.mk
 include signoff.mk
+include eco.mk

@@ -47,7 +47,7 @@ check-spares-top: final-top
 	  python3 scripts/check_floorplan.py frontier_builder $(TOP_FINAL)/final.def --spares
 
 ci: model-tests bench-check egress-packing flow-gate-partition check-floorplan-partition check-spares-partition \
-  early-partition equiv-partition flow-gate-top check-floorplan-top check-spares-top early-top equiv-top
+  early-partition equiv-partition flow-gate-top check-floorplan-top check-spares-top early-top equiv-top eco-ci
 
 # own checks of the targets that sign-off does not measure; each ends its log
 # with NAME PASS or NAME FAIL
@@ -62,12 +62,14 @@ SIM_CACHE := $(CHECKS)/cache
 SIGNOFF_PART := $(BUILD)/signoff/bank_partition.full
 SIGNOFF_TOP := $(BUILD)/signoff/frontier_builder.full
 
-# each level's last layout netlist and DEF, the routed ones once they exist
+# each level's last layout netlist and DEF, the routed ones once they exist;
+# the top's own checks run on the ECO's layout with LAYOUT_TOP set to it
+LAYOUT_TOP ?= $(TOP_FINAL)
 PART_NETLIST := $(firstword $(wildcard $(PART_FINAL)/final.v) $(PART)/7_detail_place.v)
-TOP_NETLIST := $(firstword $(wildcard $(TOP)/final/final.v) $(TOP)/7_detail_place.v)
+TOP_NETLIST := $(firstword $(wildcard $(LAYOUT_TOP)/final.v) $(TOP)/7_detail_place.v)
 PART_LAST_DEF := $(firstword $(wildcard $(PART_FINAL)/final.def $(PART)/12_detail_route.def \
   $(PART)/11_global_route.def $(PART)/10_cts_repair.def $(PART)/9_cts.def) $(PART)/7_detail_place.def)
-TOP_LAST_DEF := $(firstword $(wildcard $(TOP)/final/final.def) $(TOP)/7_detail_place.def)
+TOP_LAST_DEF := $(firstword $(wildcard $(LAYOUT_TOP)/final.def) $(TOP)/7_detail_place.def)
 
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $(PLATFORM_DIR) $@
@@ -133,7 +135,7 @@ TOP_HOLD_TARGET := 4.0
 cell-mix-top:
 	$(RUN_CHECK) "CELL MIX" 300 $(CHECKS)/frontier_builder/cell_mix.log \
 	  python3 scripts/cell_mix.py $(TOP_LAST_DEF) --lef $(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef \
-	  --log $(wildcard $(TOP)/*.log $(TOP)/final/*.log) --hold-target $(TOP_HOLD_TARGET)
+	  --log $(wildcard $(TOP)/*.log $(TOP)/final/*.log $(LAYOUT_TOP)/*.log) --hold-target $(TOP_HOLD_TARGET)
 
 # the partition's static drop and the top's, added per rail
 ir-split:

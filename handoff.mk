@@ -1,7 +1,8 @@
 # hand-off views for chip integration: GDS, LEF, Liberty, netlist, SPEF and
 # SDC of both levels, the flat clock arrival tables and the spare inventory
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_TOP ?= $(TOP_FINAL)
 HANDOFF_CORNERS := SS TT FF
 TOP_VIEW_LIBS_SS := $(CORNER_LIB_FILES_SS) $(SLVT_SLOW_LIB_FILES) $(VIEWS)/bank_partition_SS.lib
 TOP_VIEW_LIBS_TT := $(CORNER_LIB_FILES_TT) $(subst _SS_,_TT_,$(SLVT_SLOW_LIB_FILES)) $(VIEWS)/bank_partition_TT.lib
@@ -11,23 +12,23 @@ HANDOFF_MODES := func shift
 HANDOFF_SDC := $(foreach level,bank_partition frontier_builder,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(level).$(mode).sdc))
 HANDOFF_SDC_CHECKS := $(CHECKS)/handoff_sdc
 
-.PHONY: handoff clock-arrival-table
+.PHONY: handoff-views clock-arrival-table
 
-handoff: final-partition final-top views-partition \
+handoff-views: final-partition views-partition $(HANDOFF_TOP)/final.gds \
   $(HANDOFF)/frontier_builder.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frontier_builder_$(corner).lib) \
   $(HANDOFF_SDC)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/clock
 	cp $(PART_FINAL)/final.gds $(HANDOFF)/gds/bank_partition.gds
-	cp $(TOP_FINAL)/final.gds $(HANDOFF)/gds/frontier_builder.gds
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/gds/frontier_builder.gds
 	cp $(VIEWS)/bank_partition.lef $(HANDOFF)/frontier_builder.lef $(HANDOFF)/lef/
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/bank_partition_$(corner).lib $(HANDOFF)/frontier_builder_$(corner).lib) $(HANDOFF)/lib/
-	cat $(TOP_FINAL)/final.v $(PART_FINAL)/final.v > $(HANDOFF)/netlist/frontier_builder.v
+	cat $(HANDOFF_TOP)/final.v $(PART_FINAL)/final.v > $(HANDOFF)/netlist/frontier_builder.v
 	cp $(PART_FINAL)/final.v $(HANDOFF)/netlist/bank_partition.v
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/bank_partition.$(corner).spef $(HANDOFF)/frontier_builder.$(corner).spef) $(HANDOFF)/spef/
 	cp doc/generated/clock_arrivals.rst $(HANDOFF)/clock/
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF)/MANIFEST \
 	  --run bank_partition $(SIGNOFF_PART) $(PART_FINAL)/final.def \
-	  --run frontier_builder $(SIGNOFF_TOP) $(TOP_FINAL)/final.def \
+	  --run frontier_builder $(SIGNOFF_TOP) $(HANDOFF_TOP)/final.def \
 	  $(foreach level,bank_partition frontier_builder,$(foreach mode,$(HANDOFF_MODES), \
 	    --check sdc/$(level).$(mode).sdc $(HANDOFF_SDC_CHECKS)/$(level).$(mode).check.log)) \
 	  --check 'clock/*' $(CHECKS)/flat/flat_timing_SS.log --check 'clock/*' $(CHECKS)/flat/flat_timing_FF.log
@@ -42,19 +43,19 @@ clock-arrival-table:
 .PHONY: spare-inventory
 spare-inventory:
 	LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" python3 scripts/spare_inventory.py doc/generated/spares.rst \
-	  bank_partition=$(PART_FINAL)/final.def frontier_builder=$(TOP_FINAL)/final.def
+	  bank_partition=$(PART_FINAL)/final.def frontier_builder=$(HANDOFF_TOP)/final.def
 
 # the top's own views, one corner a session, with the partition by its view of
 # the same corner
-$(HANDOFF)/frontier_builder.lef: $(TOP_FINAL)/final.odb flow/abstract.tcl
+$(HANDOFF)/frontier_builder.lef: $(HANDOFF_TOP)/final.odb flow/abstract.tcl
 	mkdir -p $(HANDOFF)
-	INPUT=$(TOP_FINAL)/final.odb OUTPUT=$@ $(call run_stage,flow/abstract.tcl,$(HANDOFF)/abstract.log)
+	INPUT=$(HANDOFF_TOP)/final.odb OUTPUT=$@ $(call run_stage,flow/abstract.tcl,$(HANDOFF)/abstract.log)
 
-$(HANDOFF)/frontier_builder_%.lib: $(TOP_FINAL)/final.odb $(TOP_FINAL)/final.spef flow/timing_model.tcl \
+$(HANDOFF)/frontier_builder_%.lib: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef flow/timing_model.tcl \
   $(VIEWS)/bank_partition_%.lib
 	mkdir -p $(HANDOFF)
-	LEVEL=frontier_builder CORNER=$* CORNER_LIB_FILES="$(TOP_VIEW_LIBS_$*)" INPUT=$(TOP_FINAL)/final.odb OUTPUT=$@ \
-	  PARASITICS=$(TOP_FINAL)/final.spef \
+	LEVEL=frontier_builder CORNER=$* CORNER_LIB_FILES="$(TOP_VIEW_LIBS_$*)" INPUT=$(HANDOFF_TOP)/final.odb OUTPUT=$@ \
+	  PARASITICS=$(HANDOFF_TOP)/final.spef \
 	  LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" \
 	  $(call run_stage,flow/timing_model.tcl,$(HANDOFF)/timing_model_$*.log)
 
@@ -67,7 +68,7 @@ HANDOFF_SDC_RUN := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) 
 PART_SDC_ENV := LEVEL=bank_partition CORNERS="$(HANDOFF_CORNERS)" DEF=$(PART_FINAL)/final.def LEF_FILES="$(LEF_FILES)" \
   $(foreach corner,$(HANDOFF_CORNERS),LIB_FILES_$(corner)="$(CORNER_LIB_FILES_$(corner))" \
   SPEF_$(corner)=$(VIEWS)/bank_partition.$(corner).spef)
-TOP_SDC_ENV := LEVEL=frontier_builder CORNERS="$(HANDOFF_CORNERS)" DEF=$(TOP_FINAL)/final.def \
+TOP_SDC_ENV := LEVEL=frontier_builder CORNERS="$(HANDOFF_CORNERS)" DEF=$(HANDOFF_TOP)/final.def \
   LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" \
   $(foreach corner,$(HANDOFF_CORNERS),LIB_FILES_$(corner)="$(TOP_VIEW_LIBS_$(corner))" \
   SPEF_$(corner)=$(HANDOFF)/frontier_builder.$(corner).spef)
@@ -87,7 +88,7 @@ $(HANDOFF)/sdc/bank_partition.%.sdc: constraints/bank_partition.%.sdc scripts/ha
   $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/bank_partition_$(corner).lib)
 	$(call handoff_sdc,bank_partition,$*,$(PART_SDC_ENV))
 
-$(HANDOFF)/sdc/frontier_builder.%.sdc: constraints/frontier_builder.%.sdc scripts/handoff_sdc.tcl $(TOP_FINAL)/final.odb \
+$(HANDOFF)/sdc/frontier_builder.%.sdc: constraints/frontier_builder.%.sdc scripts/handoff_sdc.tcl $(HANDOFF_TOP)/final.odb \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frontier_builder_$(corner).lib)
 	$(call handoff_sdc,frontier_builder,$*,$(TOP_SDC_ENV))
 
@@ -96,10 +97,10 @@ flat-timing: $(if $(FLAT_ROUTED),$(HANDOFF)/sdc/frontier_builder.func.sdc)
 
 # picture of the routed top from its merged GDS, M2 to M5, for the README
 .PHONY: picture-routed
-picture-routed: $(TOP_FINAL)/routed.png
+picture-routed: $(HANDOFF_TOP)/routed.png
 
-$(TOP_FINAL)/routed.png: $(TOP_FINAL)/final.gds scripts/gds_picture.py
-	LAYERS="20 30 40 50" INPUT=$(TOP_FINAL)/final.gds LAYER_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyp OUTPUT=$@ \
+$(HANDOFF_TOP)/routed.png: $(HANDOFF_TOP)/final.gds scripts/gds_picture.py
+	LAYERS="20 30 40 50" INPUT=$(HANDOFF_TOP)/final.gds LAYER_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyp OUTPUT=$@ \
 	  klayout -zz -r scripts/gds_picture.py
 
 # pictures of both routed levels with a dot at the centre of each spare group,
@@ -112,5 +113,5 @@ picture-spares:
 	mkdir -p doc/pictures
 	SPARES=$(PART_FINAL)/final.def INPUT=$(PART_FINAL)/final.gds WIDTH=1000 \
 	  OUTPUT=doc/pictures/bank_partition_spares.png $(SPARE_PICTURE)
-	SPARES="$(TOP_FINAL)/final.def $(PART_FINAL)/final.def" INPUT=$(TOP_FINAL)/final.gds WIDTH=1600 \
+	SPARES="$(HANDOFF_TOP)/final.def $(PART_FINAL)/final.def" INPUT=$(HANDOFF_TOP)/final.gds WIDTH=1600 \
 	  OUTPUT=doc/pictures/frontier_builder_spares.png $(SPARE_PICTURE)

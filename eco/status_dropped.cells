@@ -47,6 +47,9 @@ register_high  nor2   A=port:ring_in_reg[3] B=port:ring_in_reg[2] Y=dropped_regi
 register_low   inverter A=port:ring_in_reg[0] Y=dropped_register_low near=u_ring_node.ring_out_data[10]$_DFF_P_
 read_here      and4   A=dropped_hop_low B=dropped_hop_high C=dropped_plain_read D=dropped_register_high Y=dropped_read_here
 read_status    and4   A=port:ring_in_valid B=port:ring_in_reg[1] C=dropped_register_low D=@u_ring_node.node_reset$_DFF_P_/QN Y=dropped_read_status near=u_ring_node.ring_out_data[10]$_DFF_P_
-read_select_n  nand2  A=dropped_read_here B=dropped_read_status Y=dropped_read_select_n
-read_bit       nor2   A=dropped_copy_n B=dropped_read_select_n Y=dropped_read_bit
+# the copy's QN reaches the read path through an inverter beside the register,
+# since the register alone drove both branches at 327 ps of slew
+read_select    and2   A=dropped_read_here B=dropped_read_status Y=dropped_read_select
+copy_read      inverter A=dropped_copy_n Y=dropped_copy near=u_ring_node.core_status[6]$_DFFE_PP_
+read_bit       and2   A=dropped_copy B=dropped_read_select Y=dropped_read_bit
 read_data      or2    A=dropped_read_bit B=@u_ring_node.ring_out_data[10]$_DFF_P_/D Y=>u_ring_node.ring_out_data[10]$_DFF_P_/D

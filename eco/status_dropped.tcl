@@ -5,6 +5,10 @@ source flow/load.tcl
 set build [file dirname $::env(OUTPUT)]
 set change $::env(CHANGE)
 
+# Nets that only gain a pin keep their wires and get a branch; nets that lose
+# one are routed again. The router keeps its layers of the base: with M4 as
+# its top layer it takes every wire above as a fault and routes the whole top
+# again.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
@@ -67,6 +71,7 @@ puts "change: [llength $cells] cells from $change"
 
 # base nets are resolved before any pin moves
 set touched {}
+set released {}
 set resolved {}
 foreach cell $cells {
   foreach {pin value} [dict get $cell pins] {
@@ -80,7 +85,6 @@ foreach cell $cells {
     } elseif {[string index $value 0] eq ">"} {
       set iterm [find_pin [string range $value 1 end]]
       dict set resolved $value $iterm
-      lappend touched [$iterm getNet]
     }
   }
 }
@@ -188,11 +192,12 @@ proc attach {iterm net} {
 }
 
 proc release {iterm} {
-  global touched
+  global touched released
   set net [$iterm getNet]
   if {$net ne "NULL"} {
     $net setDoNotTouch 0
     lappend touched $net
+    lappend released $net
     $iterm disconnect
   }
 }
@@ -314,17 +319,22 @@ dict for {name net} $new_nets {
   }
 }
 
-# only the nets whose pins changed are routed again
+# only the nets whose pins changed are routed
 set touched [lsort -unique $touched]
+set released [lsort -unique $released]
 set rerouted [open $build/$stage.nets w]
 foreach net $touched {
-  puts $rerouted [$net getName]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set how [expr {[dict exists $new_nets [$net getName]] ? "new" : "branch"}]
+  if {$net in $released} {
+    set how "again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  puts $rerouted "[$net getName] $how"
 }
 close $rerouted
-puts "nets to route: [llength $touched]"
+puts "nets to route: [llength $touched], [llength $released] of them again"
 global_route -end_incremental
 detailed_route -output_drc $build/$stage.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer $top_routing_layer -verbose 1

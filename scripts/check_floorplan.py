@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Holds a placed level and its flow settings to the floorplan, scan and spare targets.
 
-usage: check_floorplan.py LEVEL DEF [--spares]
+usage: check_floorplan.py LEVEL DEF [--spares [--used RECORD]]
 
-With --spares only the spare groups are checked, as on a routed level.
+With --spares only the spare groups are checked, as on a routed level. The
+record of an ECO lists the spares that it used, which are then left out of
+the reach, so the reach is that of the free spares.
 """
 
 import os
@@ -29,6 +31,8 @@ SPARE_TABLE = "flow/spare_group.txt"
 SPARE_SPREAD = 10.0
 # side of the bins that the logic cells are sorted into for the reach
 SPARE_BIN = 5.0
+# columns of an ECO's record of the spares it used
+USED_COLUMNS = ("group", "kind", "spare", "name", "cell")
 
 failures = []
 
@@ -605,10 +609,79 @@ def centre(design, sizes, name):
     return (left + right) / 2, (bottom + top) / 2
 
 
-def spare_layout(settings, design, sizes):
+def read_used(path):
+    """Rows of an ECO's record of the spares it used, each as its line number,
+    its text and its columns."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise SystemExit(f"check_floorplan: the record of used spares cannot be read: {error}")
+    header = lines[0].split("\t") if lines else []
+    missing = [column for column in USED_COLUMNS if column not in header]
+    if missing:
+        raise SystemExit(f"check_floorplan: {path} has no column {' or '.join(missing)} in its header line")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        values = [value.strip() for value in line.split("\t")]
+        if len(values) != len(header) or not all(values):
+            raise SystemExit(f"check_floorplan: line {number} of {path} does not fill the {len(header)} columns "
+                             f"of the header: {line}")
+        rows.append((number, line, dict(zip(header, values))))
+    if not rows:
+        raise SystemExit(f"check_floorplan: {path} lists no used spare")
+    return rows
+
+
+def match_used(rows, table, design):
+    """The renamed spares of the record by their names in the DEF, the names
+    of all used spares, and the rows that name no spare of the table in the
+    DEF."""
+    cells = {name: (cell, count) for name, cell, count in table}
+    renamed, used, problems = {}, set(), []
+    spares_seen = set()
+
+    # The DEF escapes the brackets of bus bits in instance names, and the
+    # record may not, so either form is found.
+    unescaped = {re.sub(r"\\(.)", r"\1", name): name for name in design["components"] if "\\" in name}
+    for number, line, row in rows:
+        spare = SPARE_NAME.match(row["spare"])
+        name = row["name"] if row["name"] in design["components"] else unescaped.get(row["name"], row["name"])
+        component = design["components"].get(name)
+        if not spare:
+            reason = "names no spare_g<NN>_<name>_<index>"
+        elif row["group"] != f"spare_g{spare.group(1)}" or row["kind"] != spare.group(2):
+            reason = f"gives group {row['group']} and kind {row['kind']} against the name {row['spare']}"
+        elif spare.group(2) not in cells or int(spare.group(3)) >= cells[spare.group(2)][1]:
+            reason = f"names {row['spare']}, which is no cell of the group table"
+        elif row["cell"] != cells[spare.group(2)][0]:
+            reason = f"gives {row['cell']}, where the group table gives {cells[spare.group(2)][0]}"
+        elif component is None:
+            reason = f"names {row['name']}, which is no component of the DEF"
+        elif component[0] != row["cell"]:
+            reason = f"names {row['name']}, which is {component[0]} in the DEF"
+        elif row["name"] != row["spare"] and row["spare"] in design["components"]:
+            reason = f"renames {row['spare']}, which is still in the DEF under that name"
+        elif row["spare"] in spares_seen or name in used:
+            reason = f"names {row['spare']} or {row['name']} a second time"
+        else:
+            spares_seen.add(row["spare"])
+            used.add(name)
+            if name != row["spare"]:
+                renamed[name] = row["spare"]
+            continue
+        problems.append(f"used spare on line {number} ({' '.join(line.split())}) {reason}")
+    return renamed, used, problems
+
+
+def spare_layout(settings, design, sizes, renamed=None):
     """Spare groups by number, each group's centre, the logic cells' centres,
     and the standard-cell area of all cells but fill, decap and taps. A
-    component that is no known cell, SRAM or partition is a problem."""
+    component that is no known cell, SRAM or partition is a problem. A spare
+    that an ECO renamed is found under its name in the DEF."""
+    renamed = renamed or {}
     found = {"groups": defaultdict(list), "centres": {}, "logic": [], "cell_area": 0.0, "spare_area": 0.0,
              "problems": []}
     blocks = {settings.get("sram_master"), settings.get("partition_master")} - {None}
@@ -623,7 +696,7 @@ def spare_layout(settings, design, sizes):
             continue
         width, height = sizes[master]
         found["cell_area"] += width * height
-        spare = SPARE_NAME.match(name)
+        spare = SPARE_NAME.match(renamed.get(name, name))
         if spare:
             found["groups"][int(spare.group(1))].append((name, spare.group(2), int(spare.group(3)), master))
             found["spare_area"] += width * height
@@ -741,11 +814,84 @@ def spare_shares(settings, design, sizes, found):
     return regions
 
 
-def check_spares(settings, table, design, sizes, directions):
+def check_reach(logic, centres, reach, holding="", of=""):
+    """Every logic cell within reach of a group's centre and within twice the
+    reach of its second group. The groups may be those that hold free cells,
+    or a free cell of one kind, which holding and of then name."""
+    if not centres or not logic:
+        fail(f"{len(centres)} spare groups{holding} and {len(logic)} logic cells leave no reach to measure")
+    else:
+        beyond, (distance, farthest, group) = spare_reach(logic, centres, reach)
+        print(f"spare reach{of}: {len(logic)} logic cells, the farthest {farthest} at {distance:.1f} um "
+              f"from the centre of group {group:02d}, limit {reach} um")
+        if beyond:
+            fail(f"{beyond} logic cells are beyond {reach} um of every spare group{holding}, the farthest "
+                 f"{farthest} at {distance:.1f} um from group {group:02d}")
+
+    # the next group, which the plan's larger changes draw on
+    if len(centres) > 1 and logic:
+        second, farthest = spare_second_reach(logic, centres)
+        print(f"spare second reach{of}: the farthest {farthest} at {second:.1f} um from its second group, "
+              f"limit {2 * reach} um")
+        if second > 2 * reach:
+            fail(f"{farthest} lies {second:.1f} um from its second spare group{holding}, beyond {2 * reach} um")
+
+
+def free_spares(design, sizes, groups, used):
+    """Centres of the groups over their free cells, for all groups with a
+    free cell and for the groups with a free cell of each kind."""
+    points, kinds = defaultdict(list), defaultdict(set)
+    for group, members in groups.items():
+        for name, kind, _, _ in members:
+            if name not in used:
+                points[group].append(centre(design, sizes, name))
+                kinds[kind].add(group)
+    centres = {group: (sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
+               for group, cells in points.items()}
+    return centres, kinds
+
+
+def aligned(rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(*rows)]
+    numbers = [all(isinstance(cell, int) for cell in column[1:]) for column in zip(*rows)]
+    return ["  ".join(f"{cell:>{width}}" if number else f"{cell:<{width}}"
+                      for cell, width, number in zip(row, widths, numbers)).rstrip() for row in rows]
+
+
+def print_use(table, groups, used):
+    """Used and free spares by kind and in total, and in each group that
+    gave any."""
+    placed, taken = defaultdict(int), defaultdict(int)
+    for members in groups.values():
+        for name, kind, _, _ in members:
+            placed[kind] += 1
+            taken[kind] += name in used
+    rows = [("kind", "cell", "placed", "used", "free")]
+    for kind, cell, _ in table:
+        rows.append((kind, cell, placed[kind], taken[kind], placed[kind] - taken[kind]))
+    total, total_used = sum(placed.values()), sum(taken.values())
+    rows.append(("total", "", total, total_used, total - total_used))
+    print(f"spares used by the ECO: {total_used} of {total}, by kind")
+    for line in aligned(rows):
+        print(f"  {line}")
+    rows = [("group", "used", "free", "used cells")]
+    for group, members in sorted(groups.items()):
+        names = [f"{kind}_{index}" for name, kind, index, _ in sorted(members, key=lambda member: member[1:3])
+                 if name in used]
+        if names:
+            rows.append((f"spare_g{group:02d}", len(names), len(members) - len(names), " ".join(names)))
+    print(f"spares used by the ECO, by group ({len(rows) - 1} groups)")
+    for line in aligned(rows):
+        print(f"  {line}")
+
+
+def check_spares(settings, table, design, sizes, directions, used_rows=None):
     """Spare groups complete and numbered in order, their share of the
     standard-cell area, every logic cell within reach of a group's centre,
     each region's spare area against its logic, each group compact, inputs tied within the group, outputs open and
-    registers clocked."""
+    registers clocked. With an ECO's record of used spares, the reach is
+    measured to the free spares, and the used ones are not held to the tie
+    and clock conventions."""
     missing = [name for name in ("spare_groups", "spare_reach", "spare_share") if name not in settings]
     if missing:
         fail(f"the settings give no {' or '.join(missing)}, so the spares are unchecked")
@@ -753,7 +899,12 @@ def check_spares(settings, table, design, sizes, directions):
     wanted = int(settings["spare_groups"])
     reach = float(settings["spare_reach"])
     share = float(settings["spare_share"])
-    found = spare_layout(settings, design, sizes)
+    renamed, used = {}, set()
+    if used_rows is not None:
+        renamed, used, problems = match_used(used_rows, table, design)
+        for problem in problems:
+            fail(problem)
+    found = spare_layout(settings, design, sizes, renamed)
     for problem in found["problems"]:
         fail(problem)
     groups, centres = found["groups"], found["centres"]
@@ -788,23 +939,25 @@ def check_spares(settings, table, design, sizes, directions):
         fail(f"spares take {percent:.2f}% of the standard-cell area, under the {share:g}% of the settings")
 
     # reach from every logic cell
-    if not centres or not found["logic"]:
-        fail(f"{len(centres)} spare groups and {len(found['logic'])} logic cells leave no reach to measure")
+    if used_rows is None:
+        check_reach(found["logic"], centres, reach)
     else:
-        beyond, (distance, farthest, group) = spare_reach(found["logic"], centres, reach)
-        print(f"spare reach: {len(found['logic'])} logic cells, the farthest {farthest} at {distance:.1f} um "
-              f"from the centre of group {group:02d}, limit {reach} um")
-        if beyond:
-            fail(f"{beyond} logic cells are beyond {reach} um of every spare group, the farthest {farthest} "
-                 f"at {distance:.1f} um from group {group:02d}")
+        print_use(table, groups, used)
+        free_centres, kinds = free_spares(design, sizes, groups, used)
 
-    # the next group, which the plan's larger changes draw on
-    if len(centres) > 1 and found["logic"]:
-        second, farthest = spare_second_reach(found["logic"], centres)
-        print(f"spare second reach: the farthest {farthest} at {second:.1f} um from its second group, "
-              f"limit {2 * reach} um")
-        if second > 2 * reach:
-            fail(f"{farthest} lies {second:.1f} um from its second spare group, beyond {2 * reach} um")
+        # A kind that is used up in some groups has a reach of its own. Kinds
+        # left in the same groups share their figures, which are measured once.
+        holders_of = [(frozenset(free_centres), "free cells", " with free cells", " of the free spares")]
+        holders_of += [(frozenset(kinds[kind]), f"a free {kind}", f" with a free {kind}", f" of {kind}")
+                       for kind, _, _ in table]
+        measured = set()
+        for holders, held, holding, of in holders_of:
+            if holders in measured:
+                continue
+            measured.add(holders)
+            if len(holders) == 1:
+                fail(f"only group {min(holders):02d} holds {held}, so no logic cell has a second group with it")
+            check_reach(found["logic"], {group: free_centres[group] for group in holders}, reach, holding, of)
 
     # Each region must hold at least half its share of the logic in spare
     # area, so that the groups follow the logic and not only the rows.
@@ -848,6 +1001,8 @@ def check_spares(settings, table, design, sizes, directions):
     for group, members in sorted(groups.items()):
         own_tie = re.compile(rf"^spare_g{group:02d}_tie_\d+_net$")
         for name, _, _, master in members:
+            if name in used:
+                continue
             if not pins_of.get(master):
                 wiring.append(f"the LEF gives no pins of {master}, so spare {name} is unchecked")
             for pin, direction in pins_of[master]:
@@ -891,8 +1046,8 @@ def check_spares(settings, table, design, sizes, directions):
         if not net.startswith("spare_g"):
             continue
         match = re.match(r"^spare_g(\d\d)_tie_\d+_net$", net)
-        strangers = [owner for owner, _ in connections if not owner.startswith(f"spare_g{match.group(1)}_")] \
-            if match else []
+        strangers = [owner for owner, _ in connections
+                     if not renamed.get(owner, owner).startswith(f"spare_g{match.group(1)}_")] if match else []
         if strangers:
             wiring.append(f"tie net {net} reaches {strangers[0]}, outside group {match.group(1)}")
     for message in wiring[:10]:
@@ -903,17 +1058,25 @@ def check_spares(settings, table, design, sizes, directions):
 
 def main():
     arguments = [argument for argument in sys.argv[1:] if argument != "--spares"]
+    used_path = None
+    if "--used" in arguments:
+        position = arguments.index("--used")
+        if "--spares" not in sys.argv or position + 1 >= len(arguments):
+            raise SystemExit(__doc__)
+        used_path = arguments.pop(position + 1)
+        arguments.pop(position)
     if len(arguments) != 2:
         raise SystemExit(__doc__)
     level, def_path = arguments
     targets = TARGETS[level]
     settings = read_settings(level)
+    used_rows = read_used(used_path) if used_path else None
     sizes, directions, shapes = read_lef(lef_paths())
     design = read_def(def_path)
 
     # the spares alone, on a routed level
     if "--spares" in sys.argv:
-        check_spares(settings, read_spare_table(), design, sizes, directions)
+        check_spares(settings, read_spare_table(), design, sizes, directions, used_rows)
         for message in failures:
             print(f"FAIL {message}")
         print(f"check_spares {level}: {'FAIL' if failures else 'PASS'}")

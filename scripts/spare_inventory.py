@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Writes the spare cell inventory of each level from its DEF.
 
-usage: spare_inventory.py OUTPUT LEVEL=DEF...
+usage: spare_inventory.py OUTPUT LEVEL=DEF... [--used LEVEL=RECORD]...
 
 The cell sizes come from the LEF files in LEF_FILES, or from the platform's
-cell and SRAM LEFs.
+cell and SRAM LEFs. An ECO's record of the spares it used splits the level's
+spares into used and free ones, and its reach is then that of the free ones.
 """
 import argparse
 import sys
@@ -21,12 +22,17 @@ def stop(message):
     sys.exit(1)
 
 
-def level_figures(level, path, table, sizes):
+def level_figures(level, path, table, sizes, used_path=None):
     if not Path(path).is_file():
         stop(f"{path} is missing")
     settings = floorplan.read_settings(level)
     design = floorplan.read_def(path)
-    found = floorplan.spare_layout(settings, design, sizes)
+    renamed, used = {}, set()
+    if used_path:
+        renamed, used, problems = floorplan.match_used(floorplan.read_used(used_path), table, design)
+        if problems:
+            stop(f"{used_path}: {problems[0]}")
+    found = floorplan.spare_layout(settings, design, sizes, renamed)
     problems = floorplan.failures + found["problems"]
     if problems:
         stop(f"{path}: {problems[0]}")
@@ -36,12 +42,19 @@ def level_figures(level, path, table, sizes):
     unknown = set(counts) - {name for name, _, _ in table}
     if unknown:
         stop(f"{path} holds spares of {sorted(unknown)}, which are not in the group table")
-    beyond, worst = floorplan.spare_reach(found["logic"], found["centres"], float(settings["spare_reach"]))
-    second, _ = floorplan.spare_second_reach(found["logic"], found["centres"])
+    centres = found["centres"]
+    found["used"] = used
+    if used_path:
+        centres, _ = floorplan.free_spares(design, sizes, found["groups"], used)
+        if len(centres) < 2:
+            stop(f"{used_path} leaves free cells in {len(centres)} groups of {level}, so it has no second reach")
+    beyond, worst = floorplan.spare_reach(found["logic"], centres, float(settings["spare_reach"]))
+    second, _ = floorplan.spare_second_reach(found["logic"], centres)
     clocked = 0
     for net, connections in design["nets"].items():
         if net.startswith("clknet_leaf_"):
-            clocked += sum(1 for owner, pin in connections if pin == "CLK" and owner.startswith("spare_g"))
+            clocked += sum(1 for owner, pin in connections
+                           if pin == "CLK" and owner.startswith("spare_g") and owner not in used)
     found["second_reach"] = second
     found["registers_on_leaves"] = clocked
     found["regions"] = floorplan.spare_shares(settings, design, sizes, found)
@@ -57,7 +70,28 @@ def kind_table(table, sizes, found, counts):
         rows.append([name, cell, counts[name], f"{area:.2f}", f"{100.0 * area / found['cell_area']:.3f}"])
     rows.append(["total", "", sum(counts.values()), f"{found['spare_area']:.2f}",
                  f"{100.0 * found['spare_area'] / found['cell_area']:.3f}"])
-    return simple_table(["name", "cell", "count", "area (um2)", "share (%)"], rows)
+    header = ["name", "cell", "count", "area (um2)", "share (%)"]
+    if found["used"]:
+        used = Counter(kind for members in found["groups"].values() for name, kind, _, _ in members
+                       if name in found["used"])
+        for row in rows[:-1]:
+            row[3:3] = [used[row[0]], row[2] - used[row[0]]]
+        rows[-1][3:3] = [sum(used.values()), rows[-1][2] - sum(used.values())]
+        header[3:3] = ["used", "free"]
+    return simple_table(header, rows)
+
+
+def use_table(found):
+    rows = []
+    for group, members in sorted(found["groups"].items()):
+        names = []
+        for name, kind, index, _ in sorted(members, key=lambda member: member[1:3]):
+            if name in found["used"]:
+                spare = f"{kind}_{index}"
+                names.append(f"{spare} as ``{name}``" if name != f"spare_g{group:02d}_{spare}" else spare)
+        if names:
+            rows.append([f"spare_g{group:02d}", len(names), len(members) - len(names), ", ".join(names)])
+    return simple_table(["group", "used", "free", "used cells"], rows)
 
 
 def region_table(found):
@@ -83,7 +117,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("output", type=Path)
     parser.add_argument("levels", nargs="+", metavar="LEVEL=DEF")
+    parser.add_argument("--used", action="append", default=[], metavar="LEVEL=RECORD")
     args = parser.parse_args()
+
+    records = {}
+    for argument in args.used:
+        level, _, path = argument.partition("=")
+        if not path:
+            stop(f"{argument} is not LEVEL=RECORD")
+        records[level] = path
+    named = {argument.partition("=")[0] for argument in args.levels}
+    if set(records) - named:
+        stop(f"the records of used spares name {sorted(set(records) - named)}, which are no level given")
 
     table = floorplan.read_spare_table()
     sizes, _, _ = floorplan.read_lef(floorplan.lef_paths())
@@ -92,12 +137,17 @@ def main():
         level, _, path = argument.partition("=")
         if not path:
             stop(f"{argument} is not LEVEL=DEF")
-        levels.append((level, path, *level_figures(level, path, table, sizes)))
+        levels.append((level, path, *level_figures(level, path, table, sizes, records.get(level))))
 
     labels = ["spare groups", "groups set", "standard-cell area (um2)", "spare area (um2)", "spare share (%)",
               "least share (%)", "worst reach (um)", "reach limit (um)", "logic cells beyond reach",
               "farthest logic cell", "worst second reach (um)", "registers on clock leaves"]
     columns = [summary_column(settings, found, beyond, worst) for _, _, settings, found, _, beyond, worst in levels]
+    if records:
+        labels += ["spares used", "spares free"]
+        for column, (level, _, _, found, counts, _, _) in zip(columns, levels):
+            used = len(found["used"])
+            column += [used, sum(counts.values()) - used] if level in records else ["", ""]
     summary = [[label, *values] for label, *values in zip(labels, *columns)]
     intro = [
         f"The levels {' and '.join(f'``{level}``' for level, *_ in levels)} each hold groups of spare cells for a "
@@ -110,7 +160,12 @@ def main():
         "centroid of the group's cells, and the second reach the distance to the second nearest group. "
         "Logic cells are all standard cells but spares, tie cells, fill, decap and taps.",
     ]
-    sources = ", ".join(path for _, path, *_ in levels)
+    if records:
+        named = " and ".join(f"``{level}``" for level in records)
+        intro.append(f"The records of an ECO name the spares it used in {named}. Those spares are counted as "
+                     "used, and the reach figures of such a level are those of the free spares, each group's "
+                     "centre taken over its free cells and a group with none left out.")
+    sources = ", ".join([path for _, path, *_ in levels] + list(records.values()))
     lines = [
         ".. generated by scripts/spare_inventory.py (make spare-inventory) from",
         *textwrap.wrap(f"{sources}, flow/spare_group.txt and the levels' settings; not edited by hand", 76,
@@ -130,6 +185,11 @@ def main():
                                 f"share of the level's {found['cell_area']:.1f} um2 of standard cells.", 79), ""]
         lines += kind_table(table, sizes, found, counts)
         lines.append("")
+        if found["used"]:
+            lines += [textwrap.fill(f"The groups of ``{level}`` that gave cells to the ECO. A register that "
+                                    "the ECO renamed is listed with its new name.", 79), ""]
+            lines += use_table(found)
+            lines.append("")
         if len(found["regions"]) > 1:
             lines += [textwrap.fill(f"The groups of ``{level}`` by region, each counted where its centre "
                                     "lies, against the logic cells of the region. The regions come from "

@@ -207,3 +207,121 @@ def test_regions_without_partitions(tmp_path):
         del components[name]
     failures = run_check(tmp_path, components, nets, settings=TOP_SETTINGS)
     assert any(f"no {PARTITION} is placed, so the spares' regions are unchecked" in failure for failure in failures)
+
+
+def write_used(path, rows):
+    cells = {kind: cell for kind, cell, _ in TABLE}
+    lines = ["group\tkind\tspare\tname\tcell"]
+    for spare, name in rows:
+        group, kind = spare[:9], spare[10:].rsplit("_", 1)[0]
+        lines.append(f"{group}\t{kind}\t{spare}\t{name}\t{cells.get(kind, 'NAND2x1_ASAP7_75t_R')}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def run_used(tmp_path, components, nets, rows, settings=SETTINGS):
+    write_lef(tmp_path / "tiny.lef")
+    write_def(tmp_path / "tiny.def", components, nets)
+    write_used(tmp_path / "used.tsv", rows)
+    sizes, directions, _ = cf.read_lef([tmp_path / "tiny.lef"])
+    cf.failures.clear()
+    design = cf.read_def(tmp_path / "tiny.def")
+    cf.check_spares(settings, TABLE, design, sizes, directions, cf.read_used(tmp_path / "used.tsv"))
+    return list(cf.failures)
+
+
+def rename(components, nets, old, new):
+    components[new] = components.pop(old)
+    for net in nets:
+        nets[net] = [(new if owner == old else owner, pin) for owner, pin in nets[net]]
+
+
+ECO_SETTINGS = dict(SETTINGS, spare_groups="3")
+
+
+def eco_layout():
+    """A third group between the two, and group 00's register renamed and
+    clocked and its first NAND2 driving logic, as an ECO leaves them."""
+    components, nets = good_layout()
+    add_group(components, nets, 2, 45.0, 14.0)
+    rename(components, nets, "spare_g00_register_0", "u_core.flag$_DFF_P_")
+    nets["spare_g00_tie_1_net"].remove(("u_core.flag$_DFF_P_", "CLK"))
+    nets["clk"].append(("u_core.flag$_DFF_P_", "CLK"))
+    nets["n_flag"] = [("u_core.flag$_DFF_P_", "QN"), ("spare_g00_nand2_0", "A")]
+    nets["spare_g00_tie_0_net"].remove(("spare_g00_nand2_0", "A"))
+    nets["n_eco"] = [("spare_g00_nand2_0", "Y"), ("u_logic_1", "A")]
+    return components, nets
+
+
+ECO_ROWS = [("spare_g00_register_0", "u_core.flag$_DFF_P_"), ("spare_g00_nand2_0", "spare_g00_nand2_0")]
+
+
+def test_used_spares_pass(tmp_path, capsys):
+    assert run_used(tmp_path, *eco_layout(), ECO_ROWS, ECO_SETTINGS) == []
+    output = capsys.readouterr().out
+    assert "spares used by the ECO: 2 of 15" in output
+    assert "spare_g00     2     3  nand2_0 register_0" in output
+
+
+def test_used_spares_without_record(tmp_path):
+    failures = run_check(tmp_path, *eco_layout(), ECO_SETTINGS)
+    assert any("group 00 holds register []" in failure for failure in failures)
+    assert any("output Y of spare spare_g00_nand2_0" in failure for failure in failures)
+
+
+def test_used_spare_missing(tmp_path):
+    rows = ECO_ROWS + [("spare_g01_nand2_1", "u_core.gone")]
+    failures = run_used(tmp_path, *eco_layout(), rows, ECO_SETTINGS)
+    assert failures == ["used spare on line 4 (spare_g01 nand2 spare_g01_nand2_1 u_core.gone NAND2x1_ASAP7_75t_R) "
+                        "names u_core.gone, which is no component of the DEF"]
+
+
+def test_used_spare_not_in_table(tmp_path):
+    rows = [("spare_g00_register_0", "u_core.flag$_DFF_P_"), ("spare_g00_nand2_2", "spare_g00_nand2_2"),
+            ("spare_g00_register_0", "spare_g00_register_0")]
+    failures = run_used(tmp_path, *eco_layout(), rows, ECO_SETTINGS)
+    assert any("line 3" in failure and "which is no cell of the group table" in failure for failure in failures)
+    assert any("line 4" in failure and "spare_g00_register_0, which is no component" in failure
+               for failure in failures)
+
+
+def test_used_up_kind_leaves_the_reach(tmp_path):
+    rows = [("spare_g01_nand2_0", "spare_g01_nand2_0"), ("spare_g01_nand2_1", "spare_g01_nand2_1")]
+    failures = run_used(tmp_path, *good_layout(), rows)
+    assert any(failure.startswith("2 logic cells are beyond 20.0 um of every spare group with a free nand2, "
+                                  "the farthest u_logic_3") for failure in failures)
+    assert "only group 00 holds a free nand2, so no logic cell has a second group with it" in failures
+    assert len(failures) == 2
+
+
+def test_emptied_group(tmp_path):
+    names = [name for name in good_layout()[0] if name.startswith("spare_g01_")]
+    failures = run_used(tmp_path, *good_layout(), [(name, name) for name in names])
+    assert any("beyond 20.0 um of every spare group with free cells" in failure for failure in failures)
+    assert "only group 00 holds free cells, so no logic cell has a second group with it" in failures
+
+
+def test_every_spare_used(tmp_path):
+    names = [name for name in good_layout()[0] if name.startswith("spare_")]
+    failures = run_used(tmp_path, *good_layout(), [(name, name) for name in names])
+    assert "0 spare groups with free cells and 4 logic cells leave no reach to measure" in failures
+
+
+def test_unreadable_record(tmp_path):
+    with pytest.raises(SystemExit, match="cannot be read"):
+        cf.read_used(tmp_path / "absent.tsv")
+    (tmp_path / "short.tsv").write_text("group\tkind\tspare\tname\tcell\nspare_g00\tnand2\tspare_g00_nand2_0\n")
+    with pytest.raises(SystemExit, match="line 2 of .* does not fill the 5 columns"):
+        cf.read_used(tmp_path / "short.tsv")
+    (tmp_path / "empty.tsv").write_text("group\tkind\tspare\tname\tcell\n")
+    with pytest.raises(SystemExit, match="lists no used spare"):
+        cf.read_used(tmp_path / "empty.tsv")
+    (tmp_path / "header.tsv").write_text("group\tspare\tname\n")
+    with pytest.raises(SystemExit, match="no column kind or cell"):
+        cf.read_used(tmp_path / "header.tsv")
+
+
+def test_used_spare_with_bus_bit(tmp_path):
+    components, nets = eco_layout()
+    rename(components, nets, "u_core.flag$_DFF_P_", "u_core.word\\[6\\]$_DFF_P_")
+    rows = [("spare_g00_register_0", "u_core.word[6]$_DFF_P_"), ("spare_g00_nand2_0", "spare_g00_nand2_0")]
+    assert run_used(tmp_path, components, nets, rows, ECO_SETTINGS) == []
