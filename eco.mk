@@ -162,10 +162,13 @@ eco-check-spares: $(ECO_FINAL)/final.odb
 	LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" \
 	  python3 scripts/check_floorplan.py frontier_builder $(ECO_FINAL)/final.def --spares --used $(ECO_FINAL)/final.spares.tsv
 
-# the layers that the change drew on, from the two GDS; it may move the
-# signal layers' metal and vias (M2 to M7), never a base layer, M8 or M9
+# the nets and layers that the change drew on, from the two DEFs and GDS; it
+# may move the signal layers' metal and vias (M2 to M7), never a base layer,
+# M8 or M9
 ECO_LAYERS := M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6
 eco-layers: $(ECO_FINAL)/final.gds
+	mkdir -p $(ECO_CHECKS)
+	python3 scripts/def_net_diff.py $(TOP_FINAL)/final.def $(ECO_FINAL)/final.def $(ECO_CHECKS)/nets_rerouted.tsv
 	$(RUN_CHECK) "GDS LAYERS" 1800 $(ECO_CHECKS)/gds_layers.log \
 	  $(or $(PYTHON_EXE),python3) scripts/gds_layer_diff.py $(TOP_FINAL)/final.gds $(ECO_FINAL)/final.gds \
 	  --top frontier_builder --allow $(ECO_LAYERS) --table $(ECO_CHECKS)/gds_layers.rst
@@ -190,10 +193,11 @@ handoff:
 	$(MAKE) --no-print-directory handoff-views $(ECO_CHECK_ENV)
 
 # continuous integration of the ECO: the patch applies, the change routes on
-# the base's final database, its netlist equals the patched RTL, the spares
-# still meet their rules, and the patched bench passes on the patched RTL
+# the base's final database with its timing met, its netlist equals the
+# patched RTL, and the patched bench passes on the patched RTL. The spare
+# check runs in the sign-off, where its listed misses are read.
 .PHONY: eco-ci
-eco-ci: eco-top eco-design eco-equiv eco-check-spares
+eco-ci: eco-top eco-design eco-equiv
 	python3 scripts/flow_gate.py frontier_builder eco --hold --electrical --drc $(ECO_FINAL)/final.log \
 	  $(ECO_FINAL)/timing_SS.rpt $(ECO_FINAL)/timing_FF.rpt
 	signoff run signoff/frontier_builder_eco.toml --only lock,design,bench --out $(BUILD)/signoff/frontier_builder_eco.ci

@@ -43,7 +43,8 @@ clock-arrival-table:
 .PHONY: spare-inventory
 spare-inventory:
 	LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" python3 scripts/spare_inventory.py doc/generated/spares.rst \
-	  bank_partition=$(PART_FINAL)/final.def frontier_builder=$(HANDOFF_TOP)/final.def
+	  bank_partition=$(PART_FINAL)/final.def frontier_builder=$(HANDOFF_TOP)/final.def \
+	  $(if $(wildcard $(HANDOFF_TOP)/final.spares.tsv),--used frontier_builder=$(HANDOFF_TOP)/final.spares.tsv)
 
 # the top's own views, one corner a session, with the partition by its view of
 # the same corner

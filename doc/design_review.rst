@@ -11,7 +11,10 @@ and the registers clocked ahead of the mean, which at review covered the
 stations' registers behind the partitions' outputs as well. V1 to V7 come
 from the review of release 1.2's changes, the spare cells of both levels and
 the west interface led as one, which at review hung the spare registers on
-the nearest ``clk`` leaf at any distance. U6's fix is replaced by the
+the nearest ``clk`` leaf at any distance. W1 to W5 come from the review of
+release 1.3's change, ``STATUS.dropped`` in the top's spare cells, its
+mapping and its timing and crossing plan, on the routed ECO. U6's fix is
+replaced by the
 specification's rule that the ``in_ready`` registers are led with their
 interface. Every fix is part of "Tucana-FBB specification" and "Tucana-FBB
 interface".
@@ -165,6 +168,31 @@ interface".
      - low
      - The figures are corrected from the release layout.
      - the release run record
+   * - W1
+     - The change adds 121 M5, 43 M6 and 27 M7 segments and their vias on 39 nets (``dropped_all_kept``, ``dropped_read_status``, ``clknet_leaf_9_ring_clk`` and more), and removes some on ``_28440_`` and ``clknet_leaf_26_clk``, against a check that allowed M1 to M4 only.
+     - high
+     - The router's top layer stays M7, since with M4 it took every base wire above as a fault and routed the whole top again (185,789 violations, 13,897 nets changed); its layer range for the incremental global route changed nothing. The change may move M2 to M7 and V1 to V6, never a base layer, M8 or M9, and the record names the masks to be cut again.
+     - ``make eco-layers``, the release 1.3 run record
+   * - W2
+     - The ECO lifts dont_touch from the spares and tie nets it edits and never sets it again: 16 tie nets lose it, with free spares still on them.
+     - medium
+     - The ECO sets the flag again on every cell and net it lifted it from, and its log gives the count.
+     - the ECO's log
+   * - W3
+     - The list of nets that the ECO routes misses four nets that the router changed beside them (``_27790_``, ``_09728_``, ``_26613_``, ``net12279``).
+     - low
+     - The record's list of rerouted nets comes from a comparison of every net in the two DEFs.
+     - ``make eco-layers`` (``nets_rerouted.tsv``)
+   * - W4
+     - The directed cases never send a STATUS flit with ack 1, a STATUS write whose data has bit 10 clear, a read of a reserved register or a STATUS read that passes the node, so a read select of bit 10 that ignored ``ack``, ``write``, ``reg[3]`` or the hop count would pass them.
+     - low
+     - ``test_status_dropped_keep`` sends each of them while the bit reads 1 and checks the data as the interface gives it. Five broken copies of the RTL's read select each fail the run.
+     - the patched testbench's ``commands`` run
+   * - W5
+     - The change needs 8 AND4 and 7 NOR2 cells where a group holds 1 and 2, so it draws on 9 groups, and three cells stand 61 to 62 um from their targets, beyond twice the reach.
+     - low
+     - None in the layout, which is frozen. The spare check now measures the reach of the free spares by kind and lists the misses that the change leaves, and the limit of the group's mix for wide AND and NOR terms goes to the next change of the plan.
+     - ``make eco-check-spares`` (listed in ``signoff/pending``)
 
 Also checked and found sound: the address map both ways, the 7-cycle ingress
 and 5-cycle egress latencies, the read-modify-write on the single-port SRAM,
@@ -187,6 +215,16 @@ routed layouts, the spare check's binned reach search, the lead's factors and
 its sum at FF (35.9 ps against 35.8 ps read), and the interface spread
 script's choice of registers, with the ``in_ready`` drivers in the west
 interface and the ``out_ready`` registers in the east.
+
+The review of release 1.3 also found sound: the next state of ``dropped``,
+``status_word[6]`` and ``core_status[6]`` taken from the ECO's netlist with
+QN polarity against the patched RTL over every control combination, the read
+path of ``ring_out_data[10]`` over all 2^18 combinations of its inputs, the
+decoding of the start into expand (a start discarded in expand keeps the
+bit), the new status bit behind the same load enable and handshake as bits 0
+to 5 with 482 ps of slack on its crossing at SS, the ring copy's clock on a
+buffer-only ``ring_clk`` leaf, the resets, the spare registers' SE and SI on
+their tie, and the interface text's latency, reset and priorities.
 
 R1: double allocation
 ---------------------

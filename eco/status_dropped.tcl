@@ -183,10 +183,20 @@ proc net_of {name} {
   dict get $new_nets $name
 }
 
-# spares, their ties and the clock leaves are dont_touch in the base
+# Spares, their ties and the clock leaves are dont_touch in the base. The
+# flag is lifted for the edit and set again before the database is written.
+set held {}
+proc lift {object} {
+  global held
+  if {[$object isDoNotTouch]} {
+    lappend held $object
+    $object setDoNotTouch 0
+  }
+}
+
 proc attach {iterm net} {
   global touched
-  $net setDoNotTouch 0
+  lift $net
   $iterm connect $net
   lappend touched $net
 }
@@ -195,7 +205,7 @@ proc release {iterm} {
   global touched released
   set net [$iterm getNet]
   if {$net ne "NULL"} {
-    $net setDoNotTouch 0
+    lift $net
     lappend touched $net
     lappend released $net
     $iterm disconnect
@@ -246,7 +256,7 @@ foreach cell $cells {
   set inst [lindex $candidates $best]
   dict set spares $kind [lreplace $candidates $best $best]
   set spare [$inst getName]
-  $inst setDoNotTouch 0
+  lift $inst
 
   foreach {pin value} [dict get $cell pins] {
     set iterm [$inst findITerm $pin]
@@ -350,6 +360,11 @@ foreach net $touched {
 if {[llength $unrouted]} {
   error "[llength $unrouted] nets of the change carry no wires, such as [lindex $unrouted 0]"
 }
+
+foreach object [lsort -unique $held] {
+  $object setDoNotTouch 1
+}
+puts "dont_touch set again on [llength [lsort -unique $held]] cells and nets"
 
 write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def

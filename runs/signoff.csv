@@ -31,3 +31,19 @@ frontier_builder,setup_slack_ns,0.024529
 frontier_builder,synth_cells,42285
 frontier_builder,timed_endpoints,42934
 frontier_builder,wire_length_um,842472
+frontier_builder_eco,bench_cycles,7505
+frontier_builder_eco,bench_ingress_ids_per_cycle,16
+frontier_builder_eco,bench_ingress_random_ids_per_cycle,11.37
+frontier_builder_eco,cell_area_um2,9272.28
+frontier_builder_eco,core_area_um2,208874
+frontier_builder_eco,die_area_um2,210985
+frontier_builder_eco,excepted_endpoints,592
+frontier_builder_eco,exceptions,18
+frontier_builder_eco,hold_slack_ns,0.005532
+frontier_builder_eco,max_delays_ns,5.7407
+frontier_builder_eco,period_ns,0.7407
+frontier_builder_eco,power_mw,402.744
+frontier_builder_eco,setup_slack_ns,0.024367
+frontier_builder_eco,synth_cells,42181
+frontier_builder_eco,timed_endpoints,42940
+frontier_builder_eco,wire_length_um,844788
