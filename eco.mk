@@ -139,15 +139,17 @@ eco-build: eco-top eco-synth eco-design $(ECO_FINAL)/paths_SS.rpt $(ECO_FINAL)/p
 # with the top's layout, RTL, sign-off run and hand-off set to the ECO's.
 ECO_CHECKS := $(ECO)/checks
 ECO_SIGNOFF := $(BUILD)/signoff/frontier_builder_eco.full
+# TOP_RTL is set for the RTL check alone: set for a target that reaches the
+# base's layout, it would rebuild the base from the patched RTL.
 ECO_CHECK_ENV = LAYOUT_TOP=$(ECO_FINAL) CHECKS=$(ECO_CHECKS) SIGNOFF_TOP=$(ECO_SIGNOFF) HANDOFF=$(ECO)/handoff \
-  HANDOFF_TOP=$(ECO_FINAL) TOP_RTL="$(ECO_TOP_RTL)"
+  HANDOFF_TOP=$(ECO_FINAL)
 .PHONY: eco-scan-shift eco-reset-x eco-flat-timing eco-interface-spread eco-cell-mix eco-ir-split eco-check-spares \
   eco-layers eco-repeat handoff
 
 eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift-top $(ECO_CHECK_ENV)
 eco-reset-x:
-	$(MAKE) --no-print-directory reset-x $(ECO_CHECK_ENV)
+	$(MAKE) --no-print-directory reset-x $(ECO_CHECK_ENV) TOP_RTL="$(ECO_TOP_RTL)"
 eco-flat-timing:
 	$(MAKE) --no-print-directory flat-timing $(ECO_CHECK_ENV)
 eco-interface-spread:
