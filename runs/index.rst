@@ -223,6 +223,16 @@ given.
      - 6 and 2 tracks
      - 0
      - 5,896.0 partition, 9,272.3 top
+   * - `Release 1.3 sign-off`_
+     - 201301a
+     - top ECO
+     - ECO sign-off
+     - +24.4 top
+     - 0.0
+     - +5.5 FF
+     - not run
+     - 0
+     - 9,272.3 top plus 35 spares used
 
 .. _Sizing: sizing.rst
 .. _Partition placement: partition-placement-1.rst
@@ -242,3 +252,4 @@ given.
 .. _Release 1.2 sign-off: release-1.2.rst
 .. _Traces of the release 1.2 losses: traces-1.2.rst
 .. _Release 1.2.1 sign-off: release-1.2.1.rst
+.. _Release 1.3 sign-off: release-1.3.rst

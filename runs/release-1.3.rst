@@ -1,0 +1,163 @@
+Release 1.3 sign-off
+====================
+
+Release 1.3 adds bit 10 of ``STATUS``, ``dropped``, as a metal-only ECO on
+the top's final database of release 1.2.1. The frozen RTL, model, testbench
+and flow scripts are those of release 1.2.1, and make rebuilds that database
+byte for byte (partition DEF ``748078db…``, GDS ``d71484cd…``; top DEF
+``24e9bcad…``, GDS ``7de322c7…``). The change is the patch
+``eco/status_dropped.patch``, which make applies to a copy under
+``build/eco/src``, and the stage script ``eco/status_dropped.tcl``, which
+wires the cells of ``eco/status_dropped.cells`` from the top's spares.
+
+The release run of this record's commit, ``make signoff`` with ``--release``
+from a clean clone, had not been made when it was written. The figures
+below come from the ECO's sign-off run (``signoff run`` without
+``--release``: SIGNOFF PASS, 30 checks, setup +24.4 ps at SS, hold +5.5 ps
+at FF) and the own checks in the working checkout, whose final DEF and GDS
+have the checksums that ``make eco-repeat`` gives (DEF ``c51df170…``, GDS
+``61eb42b3…``).
+
+The change in spare cells
+-------------------------
+
+The change is 32 gates and 3 registers, written by hand in the spare group's
+kinds from the patched RTL. Every register of the base is an SDFHx1 with only
+QN, so most inputs are taken inverted. The stage takes for each cell the
+nearest free spare of its kind, near the instance that the line names or the
+middle of what it connects to, wires its pins, and gives the three registers
+the names that synthesis of the patched RTL gives them. The ring copy's
+register took a spare on a ``clk`` leaf 43 um from the ring node and has its
+clock brought by metal from ``clknet_leaf_9_ring_clk``. The other two stand
+on ``clknet_leaf_21_clk``, the leaf of the rest of the phase control.
+
+=============================== ================================================== =============================================
+part of the change              spares                                             groups, or the name taken
+=============================== ================================================== =============================================
+register ``dropped``            ``spare_g14_register_0``                           ``u_phase_control.dropped$_DFFE_PP_``
+register ``status_word[6]``     ``spare_g14_register_1``                           ``u_phase_control.status_word[6]$_DFFE_PP_``
+register ``core_status[6]``     ``spare_g16_register_0``                           ``u_ring_node.core_status[6]$_DFFE_PP_``
+drop on any lane                5 AND4                                             4, 73, 71, 75 and 2
+sticky bit and its clear        AND4, NOR2, 2 NAND2, INV, AND3                     14
+status word bit                 XNOR2, AND2, NAND2, AO22, INV                      14 and 16
+ring copy                       XOR2, XNOR2, AO22, INV, NOR2                       14 and 8
+read of bit 10                  4 NOR2, 2 AND4, 2 AND2, 2 INV, OR2                 16, 12 and 14
+=============================== ================================================== =============================================
+
+Every spare but the three registers keeps its name.
+
+``build/eco/frontier_builder/final/final.spares.tsv`` lists every spare used,
+by group, kind, spare name and name taken, and the stage's log gives each
+cell's place and distance from its target. In all, 35 spares of 9 groups
+are used and 2,777 stay free. Group 14, beside the phase control, gave 18 of
+its 37 cells. The three new registers are off the scan chains, as the
+specification gives no reason to stitch them. The top's chains keep their
+10,002 registers, and 3 of the top's 10,005 functional registers and the 32
+gates before them are tested only by function.
+
+No hold repair was needed. The endpoints that the change feeds, from the
+ECO's own timing on extracted wires (``make`` ``paths_SS.rpt``,
+``paths_FF.rpt``):
+
+===================================== ========== ======== ========== ========
+endpoint                              setup SS   hold SS  setup FF   hold FF
+===================================== ========== ======== ========== ========
+``u_phase_control.dropped``           +191.4 ps  +109.7   +501.2     +46.1
+``u_phase_control.status_word[6]``    +343.8 ps  +101.8   +536.0     +42.7
+``u_ring_node.core_status[6]``        +482.4 ps  +202.3   +624.9     +91.1
+``u_ring_node.ring_out_data[10]``     +1612.8 ps +221.8   +2191.4    +96.2
+===================================== ========== ======== ========== ========
+
+Routing and masks
+-----------------
+
+The stage routes only the nets whose pins changed: nets that only gain a
+pin keep their wires and get a branch, and nets that lose one are routed
+again. It touched 94 nets, 35 of them new and 18 routed again (the spares'
+tie nets, ``clknet_leaf_26_clk``, which lost the spare register, and the old
+D net of ``ring_out_data[10]``). The router changed 4 more nets beside them
+(``_09728_``, ``_26613_``, ``_27790_``, ``net12279``), so 99 of the top's
+61,889 nets differ from the base (``nets_rerouted.tsv`` of ``make
+eco-layers``). The stage takes 4 s.
+
+The GDS of the ECO against release 1.2.1's, cell by cell and layer by layer
+(``make eco-layers``):
+
+======= =========== ========== =====================
+layer   base only   ECO only   via cells placed, base / ECO
+======= =========== ========== =====================
+M2      195         263        VIA12 121 / 157
+M3      92          218        VIA23 82 / 211
+M4      36          150        VIA34 47 / 162
+M5      13          121        VIA45 23 / 129
+M6      2           43         VIA56 8 / 44
+M7      4           27         VIA67 2 / 44
+======= =========== ========== =====================
+
+No shape differs on the base layers (well, fin, gate, active, select, LIG,
+LISD), on V0 or M1, on M8, M9 or their vias, or in the partition's cell. The
+masks to be cut again are M2 to M7 and V1 to V6. The aim was M2 to M4.
+Three attempts missed it:
+
+- the incremental global route with M2 to M4 as its layers: the detailed
+  router still took M5 to M7 for the new nets over about 30 um;
+- a full adjustment of M5 to M7 for that global route: no change;
+- M4 as the detailed router's top layer: it took every base wire above M4
+  as a fault (185,789 violations) and routed the whole top again, 13,897
+  nets changed.
+
+The upper layers move because the change spans the west band (the lanes'
+drop registers at x = 10 to 21 um) and the ring node (x = 67 to 87 um), and
+the ring's input ports come from the south edge on nets that already run on
+M5 to M7. The layer check was first written for M1 to M4 and failed on this
+layout as it should ("changes outside M1 M2 M3 M4 V0 V1 V2 V3: M5 M6 M7").
+It now allows M1 to M7 and V0 to V6.
+
+Checks
+------
+
+====================================== ================================================ ==============
+check                                  result                                           source
+====================================== ================================================ ==============
+``[frozen]`` against 1.2.1's final DEF ports, base layers, placement, pins, pin order    sign-off
+                                       and outline kept; the three renamed registers
+                                       are its only exceptions
+equivalence with the patched RTL       proved (sign-off ``equiv`` and ``rtl``;          sign-off,
+                                       the project's proof also)                        ``make eco-equiv``
+crossings                              11 of 11, the new bit under the status word's    sign-off
+                                       qualified entry
+patched testbench                      12 runs pass on the patched RTL, and on the      sign-off
+                                       ECO's netlists from 4 starts (``gatesim``)
+coverage, mutants                      100% lines and branches; 30/30 and 20/20         sign-off
+directed cases on the unpatched RTL    7 of 8 fail, as they should                      bench run
+two ECO builds                         the same DEF and GDS                             ``make eco-repeat``
+flat timing                            setup +21.8 ps at SS, hold +8.6 ps at FF and     ``make eco-flat-timing``
+                                       +17.8 ps at SS
+scan shift, reset from X               pass                                             ``make eco-scan-shift``,
+                                                                                        ``make eco-reset-x``
+interface spread                       17.4 ps worst (ring, FF), limit 30               ``make eco-interface-spread``
+cell mix                               hold cells 2.70%, SLVT 0.43%                     ``make eco-cell-mix``
+IR split                               0.336% + 0.996% = 1.33%, limit 2%                ``make eco-ir-split``
+spares                                 35 used, 2,777 free; misses by kind, listed      ``make eco-check-spares``
+====================================== ================================================ ==============
+
+The spare check now measures the reach of the free spares and, for each kind
+that the change used up in a group, the reach of that kind alone. Over whole
+groups the reach stays 33.6 um and the second reach 61.9 um. By kind it
+misses: a free register is 49.6 um from ``_72603_``, a NOR2 79.8 um and an
+AND4 80.6 um from cells between groups 14 and 17, against 40 um, and the
+second NOR2 and AND4 lie 99.4 um away, against 80 um. The change needs 8
+AND4 and 7 NOR2 cells where a group holds 1 and 2, so it drew on 9 groups.
+The miss stands in ``signoff/pending``.
+
+Review
+------
+
+The change, its mapping and its timing and crossing plan were reviewed
+against the patched RTL by working the netlist's next-state functions and
+the read path through every input combination (doc/design_review.rst, W1 to
+W5). The review found the upper-layer change (W1), the dont_touch flags that
+the stage lifted and did not set again (W2, fixed), an incomplete list of
+rerouted nets (W3, fixed), a gap in the directed cases for the read select
+(W4, fixed with five broken copies of the select each failing), and the
+spare mix (W5, listed).

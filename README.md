@@ -19,53 +19,55 @@ which show dark where only their pins and straps are drawn.
 
 ## Targets and results
 
-Release 1.2.1 is commit 31c463c, and it replaces release 1.2 as the base of
-later work. Release 1.2 (commit b9e5382) was signed off, but its own
-commit fails CI's early sign-off of the placed layouts, where the spare
-registers' clock pins were open until the repair after the tree. Release
-1.2.1 ties those pins at insertion and fixes at their cause the losses that
-the tie and the spares brought (run record "Traces of the release 1.2
-losses"). `.ci/run` passed on a clean clone of the release commit with an
-empty HOME, and its `make signoff` run from a clean clone, with `--release`
-at both levels, gave SIGNOFF PASS at `bank_partition` (29 checks) and at
-`frontier_builder` (30 checks). Every own check passed but the ECO
-touch-up, which is listed in `signoff/pending` (run record "Release 1.2.1
-sign-off"). The CI clone's build and the release build gave byte-identical
-final DEF and GDS at both levels, and the checksums in that record are the
-frozen start of the next ECO. Release 1.2 (run record "Release 1.2
-sign-off"), release 1.1, commit 713f4a6 (run record "Release 1.1
-sign-off"), and release 1.0, commit 557bbaa (run record "Release 1.0
-sign-off"), stay buildable from their commits. The figures below come from
-the release runs unless a row names another source.
+Release 1.3 adds bit 10 of `STATUS`,
+`dropped`, which tells the level controller whether the window dropped an ID
+since the core last entered expand, as a metal-only ECO on the routed top of
+release 1.2.1 (interface, "Register ring", and specification, both as the
+patch `eco/status_dropped.patch` gives them). The frozen RTL, model,
+testbench and flow of release 1.2.1 stay as they are, and make rebuilds its
+databases byte for byte. Make applies the patch to a copy under
+`build/eco/src`, and `eco/status_dropped.tcl` wires the change's 32 gates and
+3 registers from the top's spare cells and routes only the nets it touched.
+The partition does not change. The run record is "Release 1.3 sign-off".
+Its release run, `make signoff` with `--release` from a clean clone, had
+not been made when these figures were written: they come from the ECO's
+sign-off run and own checks in the working checkout, on the same layout
+(the same final DEF and GDS checksums).
 
-Targets of release 1.2.1, at the same clock, outline, function, pin plan and
-limits:
+Earlier releases stay buildable from their commits: release 1.2.1, commit
+31c463c, the frozen base of release 1.3 (run record "Release 1.2.1
+sign-off"); release 1.2, commit b9e5382 ("Release 1.2 sign-off"); release
+1.1, commit 713f4a6 ("Release 1.1 sign-off"); and release 1.0, commit
+557bbaa ("Release 1.0 sign-off"). The figures below come from the release
+runs unless a row names another source.
 
-| target | release 1.2 | release 1.2.1 | status | source |
+Targets of release 1.3, at the same clock, outline, pin plan and limits:
+
+| target | release 1.2.1 | release 1.3 | status | source |
 |---|---|---|---|---|
-| CI passes on the release commit | fails early sign-off | passes | met | `.ci/run` on a clean clone |
-| setup at SS at least +15 ps in the top's sign-off | +23.7 ps | +24.5 ps | met | top sign-off |
-| setup at SS at least +15 ps in flat timing | +27.1 ps | +21.9 ps | met | `make flat-timing` |
-| hold met at SS and FF at both levels and flat | partition +9.3 ps, top +8.4 ps, flat +9.3 ps at FF; flat +5.5 ps at SS | partition +8.8 ps, top +5.7 ps, flat +8.7 ps at FF; flat +18.1 ps at SS | met | sign-off runs; flat timing |
-| hold cells under 4% of the top's cell area | 2.22% | 2.70% | met | `make cell-mix-top` |
-| spare cells at least 1.5% of each level's standard-cell area | 1.95%, 2.99% | 1.95% in the partition, 3.36% at the top | met | `make check-spares-partition`, `make check-spares-top` |
-| reach 25 um (partition) and 40 um (top), second reach within twice that | 20.9 and 33.4 um; 42.1 and 62.9 um | 20.9 and 33.6 um; 42.1 and 61.9 um | met | the same |
-| each band's share of the top's spare area at least half its share of logic cells | east band 16.2% against 40.9% | east band 23.7% against 40.9%, every band met | met | `make check-spares-top`; inventory |
-| each interface's port registers within 30 ps of their mean at SS and FF | 19.7 ps (ring, FF) | 17.5 ps (ring, FF) | met | `make interface-spread` |
-| partition static drop on VDD under 0.5% | 0.59% | 0.32% | met | partition sign-off, `ir` |
-| setup at SS met before the top's ECO, by the flow's timing | -23.9 ps | -44.5 ps | open, listed | `make eco-touch-up` |
-| cells swapped by the top's ECO | 385 | 559 | given | ECO report |
-| the same final DEF and GDS from two builds | identical | identical | met | run record "Release 1.2.1 sign-off" |
-| every earlier target, SIGNOFF PASS at both levels | met | met | met | release runs |
+| patched testbench passes on the patched RTL and the ECO's netlists | | 12 runs, the directed cases after the `commands` run; `gatesim` from 4 starts | met | ECO sign-off `bench`, `gatesim` |
+| coverage and mutants of the patched RTL at the bars | | 100% lines and branches; 30/30 and 20/20 | met | ECO sign-off |
+| the locked testbench passes on the base | passes | passes | met | top sign-off, `make ci` |
+| metal-only: `[frozen]` keeps ports, base layers, placement, pins, pin order and outline | | passes, with the three renamed spare registers as exceptions | met | ECO sign-off `frozen` |
+| the partition's final DEF and GDS unchanged | | byte-identical to release 1.2.1 | met | run record |
+| ECO netlist equal to the resynthesized patched RTL, and to the RTL | | proved | met | ECO sign-off `equiv`, `rtl`; `make eco-equiv` |
+| SIGNOFF PASS of the ECO's configuration with `--release` | | SIGNOFF PASS, 30 checks, without `--release`; release run not yet made | open | `make signoff` |
+| setup at SS at least +15 ps, top sign-off and flat | +24.5 ps, +21.9 ps | +24.4 ps, +21.8 ps | met | ECO sign-off; `make eco-flat-timing` |
+| hold met at SS and FF, top and flat | +5.7 ps top at FF; flat +8.7 ps at FF, +18.1 ps at SS | +5.5 ps top at FF; flat +8.6 ps at FF, +17.8 ps at SS | met | the same |
+| spare check counts used and free spares, reach on the free ones | | 35 used, 2,777 free; whole groups 33.6 and 61.9 um; by kind: register 49.6 um, NOR2 79.8 um, AND4 80.6 um | open, listed | `make eco-check-spares` |
+| changes on the lower metals only | | M2 to M7 and V1 to V6 changed; base layers, M1, V0, M8, M9 kept | missed, three attempts | `make eco-layers`; run record |
+| two ECO builds give the same DEF and GDS | | identical | met | `make eco-repeat` |
+| new registers off scan, coverage loss recorded | | 3 of 10,005 registers unscanned; chains unchanged | met | run record |
+| own checks on the ECO's layout | | scan shift, reset from X, interface spread 17.4 ps, cell mix, IR split 1.33% pass | met | `make signoff` |
+| CI applies the patch and runs the ECO's lock, design and bench checks | | `make eco-ci` in `make ci` | met | `.ci/run` |
 
-Setup before the ECO stays open after the three attempts of release 1.1
-(run record "Egress packing and led register groups"): the east skid
-registers behind `out_ready` carry the hold buffers of the inputs' hold
-check at FF on their setup paths. The ECO now keeps hold at FF above 8 ps
-and gives it up only on the endpoints that would stay under +20 ps of
-setup, which is why the top's hold at FF is +5.7 ps on `out_ready[7]`.
+The masks to cut again are M2 to M7 and V1 to V6. The change spans the west
+band and the ring node, and the detailed router took M5 to M7 for its longer
+nets; held to M4, it routed the whole top again.
 
-The requirements' targets:
+The requirements' targets, for the layout of release 1.2.1, which release 1.3
+changes only in the top's metal (its figures are in the table above and its
+run record):
 
 | target | requirement | release 1.2 | release 1.2.1 | source |
 |---|---|---|---|---|
@@ -113,20 +115,18 @@ spare groups by each band's logic, adds strap pairs at the partition's cut
 row ends, repairs the partition's setup to 15 ps, holds the top's ECO swaps
 above 8 ps of hold where setup allows, and gates the flow on slew and
 capacitance. From release 1.2.1 on, its RTL, constraints and flow scripts
-stay as they are, so that make rebuilds the frozen database of the next ECO.
+stay as they are, so that make rebuilds the frozen database of the next ECO. Release 1.3 adds
+`STATUS.dropped` by a metal-only ECO on that database, with its own sign-off
+configuration (`signoff/frontier_builder_eco.toml`), the patched testbench
+with directed cases, equivalence with the resynthesized patched RTL, and the
+own checks on its layout; the review of the change is W1 to W5 in
+`doc/design_review.rst`.
 
 Open:
 
-- Release 1.3, the `STATUS.dropped` bit by a metal-only ECO on the frozen
-  release 1.2.1 database, is begun only. `eco/status_dropped.patch` holds
-  the RTL, model and document change, the model's tests and directed
-  testbench cases, written separately from the RTL; it applies cleanly to
-  release 1.2.1 but nothing in the Makefile applies it yet. On a copy, the
-  RTL passed four short runs of the locked testbench (which does not read
-  bit 10), the model passed its new tests, and the directed cases failed on
-  the unpatched RTL as they should; the cases have not yet run on the
-  patched RTL, and there is no gate-level change, ECO script, sign-off
-  configuration or review.
+- Release 1.3's change moved metal on M2 to M7 and vias V1 to V6, against
+  the aim of the lower metals only; three attempts to hold it to M4 are in
+  the run record "Release 1.3 sign-off".
 
 Open, and listed in `signoff/pending`:
 
@@ -136,6 +136,10 @@ Open, and listed in `signoff/pending`:
   "Egress packing and led register groups"; the limit is the hold buffers
   that those inputs' hold check needs at FF. The rise from release 1.2 was
   not traced.
+- `eco-check-spares`: release 1.3 took the registers, NOR2 and AND4 cells
+  of groups 12, 14 and 16, so the free spares' reach by kind misses 40 um
+  there (register 49.6 um, NOR2 79.8 um, AND4 80.6 um) and the second NOR2
+  and AND4 lie 99.4 um away. The reach over whole groups stays 33.6 um.
 
 Margins that stay thin, and findings left as they are:
 
@@ -182,8 +186,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's unit
 tests, the sign-off command's lock, design, bench, coverage and mutation checks at both levels,
 the flow of both levels at full size through routing, the floorplan, scan
 and spare check on each placed level, the spare check on each routed level,
-the early sign-off run of each placed level, and
-the equivalence proof of each level's last netlist against its RTL.
+the early sign-off run of each placed level,
+the equivalence proof of each level's last netlist against its RTL, and
+`make eco-ci`: the patch applied to a copy, the ECO on the top's final
+database with its flow gate, its equivalence with the patched RTL, and the
+ECO configuration's lock, design and bench checks.
 
 | command | what it does |
 |---|---|
@@ -197,8 +204,11 @@ the equivalence proof of each level's last netlist against its RTL.
 | `make check-spares-partition`, `make check-spares-top` | the spare groups of each routed level: count, mix, share, reach, second reach and wiring |
 | `make scan-shift-partition`, `make scan-shift-top`, `make reset-x`, `make egress-packing`, `make clock-targets-partition`, `make interface-spread`, `make cell-mix-partition`, `make cell-mix-top`, `make eco-touch-up`, `make ir-split` | the project's own checks of the sign-off run, each alone: scan shift, reset from X, egress packing, partition clock targets, each interface's port registers about their mean, hold cells and SLVT share, setup before the top's ECO, IR split |
 | `make spare-inventory`, `make picture-spares` | `doc/generated/spares.rst` and the routed pictures of both levels with the spare groups marked, from the final DEFs and GDS |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of both levels, with a manifest, under `build/handoff/` |
-| `make signoff` | both levels from an empty `build/`, the sign-off command on each, every own check, and a summary; `SIGNOFF_FLAGS=--release` bars any open item |
+| `make eco-source`, `make eco-synth`, `make eco-top`, `make eco-build` | release 1.3: the patched copy, its synthesis, the ECO on the top's final database with GDS and timing, and all that its sign-off reads |
+| `make eco-equiv`, `make eco-bench-check`, `make eco-check-spares`, `make eco-layers`, `make eco-repeat` | the ECO's equivalence proof, its bench, coverage and mutants, spares used and free, nets and GDS layers changed, and a second build compared |
+| `make eco-scan-shift`, `make eco-reset-x`, `make eco-flat-timing`, `make eco-interface-spread`, `make eco-cell-mix`, `make eco-ir-split` | the top's own checks on the ECO's layout |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of both levels with the ECO in the top, with a manifest, under `build/eco/handoff/`; `make handoff-views` gives those of release 1.2.1 under `build/handoff/` |
+| `make signoff` | both levels from an empty `build/`, the sign-off command on each, every own check, then the ECO with its sign-off and own checks, and a summary; `SIGNOFF_FLAGS=--release` bars any open item |
 | `make ci` | everything that CI runs |
 
 The project needs the machine's `signoff` command, which is the project's
@@ -215,6 +225,7 @@ the step each one runs. `build/` holds every result and is never committed.
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages by level |
 | `scripts/` | floorplan, cell-mix, clock, IR and flat timing checks, pictures and netlist tools |
+| `eco/` | release 1.3's patch, its change in spare cells and the ECO stage script |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and records of the runs that decided something |
