@@ -165,15 +165,22 @@ eco-check-spares: $(ECO_FINAL)/final.odb
 	  python3 scripts/check_floorplan.py frontier_builder $(ECO_FINAL)/final.def --spares --used $(ECO_FINAL)/final.spares.tsv
 
 # the nets and layers that the change drew on, from the two DEFs and GDS; it
-# may move the signal layers' metal and vias (M2 to M7), never a base layer,
-# M8 or M9
-ECO_LAYERS := M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6
+# may move M2 to M4 and the vias V1 to V3, and M1 only in the enclosures of
+# the via cells VIA12; never a base layer, V0, or M5 and above
+ECO_LAYERS := M1 M2 M3 M4 V1 V2 V3
+# M1 changes only in the enclosures of the via cells VIA12, which must lie
+# inside M1 that both layouts hold, so that its mask and V0's stay as they are
+ECO_MASKS_KEPT := M1=19/0 V0=18/0
 eco-layers: $(ECO_FINAL)/final.gds
 	mkdir -p $(ECO_CHECKS)
 	python3 scripts/def_net_diff.py $(TOP_FINAL)/final.def $(ECO_FINAL)/final.def $(ECO_CHECKS)/nets_rerouted.tsv
 	$(RUN_CHECK) "GDS LAYERS" 1800 $(ECO_CHECKS)/gds_layers.log \
 	  $(or $(PYTHON_EXE),python3) scripts/gds_layer_diff.py $(TOP_FINAL)/final.gds $(ECO_FINAL)/final.gds \
 	  --top frontier_builder --allow $(ECO_LAYERS) --table $(ECO_CHECKS)/gds_layers.rst
+	$(RUN_CHECK) "GDS LAYERS" 1800 $(ECO_CHECKS)/gds_masks.log \
+	  $(or $(PYTHON_EXE),python3) scripts/gds_mask_xor.py $(TOP_FINAL)/final.gds $(ECO_FINAL)/final.gds \
+	  --top frontier_builder $(foreach layer,$(ECO_MASKS_KEPT),--layer $(layer)) \
+	  --same $(foreach layer,$(ECO_MASKS_KEPT),$(firstword $(subst =, ,$(layer))))
 
 # a second ECO from the same base must give the same DEF and GDS
 ECO_REPEAT := $(ECO)/repeat

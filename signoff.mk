@@ -91,5 +91,5 @@ signoff-summary:
 	  --check eco-cell-mix "CELL MIX" $(ECO_CHECKS)/frontier_builder/cell_mix.log \
 	  --check eco-ir-split "IR SPLIT" $(ECO_CHECKS)/ir_split.log \
 	  --check eco-check-spares "check_spares frontier_builder:" \
-	  --check eco-layers "GDS LAYERS" $(ECO_CHECKS)/gds_layers.log \
+	  --check eco-layers "GDS LAYERS" $(ECO_CHECKS)/gds_layers.log $(ECO_CHECKS)/gds_masks.log \
 	  --check eco-repeat "ECO REPEAT" $(ECO_CHECKS)/repeat.log

@@ -171,7 +171,7 @@ interface".
    * - W1
      - The change adds 121 M5, 43 M6 and 27 M7 segments and their vias on 39 nets (``dropped_all_kept``, ``dropped_read_status``, ``clknet_leaf_9_ring_clk`` and more), and removes some on ``_28440_`` and ``clknet_leaf_26_clk``, against a check that allowed M1 to M4 only.
      - high
-     - The router's top layer stays M7, since with M4 it took every base wire above as a fault and routed the whole top again (185,789 violations, 13,897 nets changed); its layer range for the incremental global route changed nothing. The change may move M2 to M7 and V1 to V6, never a base layer, M8 or M9, and the record names the masks to be cut again.
+     - The stage routes the change on M2 to M4 alone. Every wire that it does not route stands as special wiring during the route; a net with wire above M4 that loses a pin loses only the path that lands on it, and one that gains a pin keeps its wire and is joined from its nearest old pin. (M4 as the router's top layer alone took every base wire above as a fault and routed the whole top again; a layer range for the incremental global route alone changed nothing.) The masks to be cut again are V1, M2, V2, M3, V3 and M4: the layer check allows M1 to M4 and V1 to V3, and a flattened comparison round every changed via requires M1 and V0 to be the same.
      - ``make eco-layers``, the release 1.3 run record
    * - W2
      - The ECO lifts dont_touch from the spares and tie nets it edits and never sets it again: 16 tie nets lose it, with free spares still on them.

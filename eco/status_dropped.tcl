@@ -5,11 +5,12 @@ source flow/load.tcl
 set build [file dirname $::env(OUTPUT)]
 set change $::env(CHANGE)
 
-# Nets that only gain a pin keep their wires and get a branch; nets that lose
-# one are routed again. The router keeps its layers of the base: with M4 as
-# its top layer it takes every wire above as a fault and routes the whole top
-# again.
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# The change is routed on M2 to M4 alone, so that the masks of M5 and above
+# stay as they are. Every wire that the change does not need is held as
+# special wiring, which the router keeps as it is and routes round.
+set eco_layers M2-M4
+set eco_top_layer M4
+set_routing_layers -signal $eco_layers -clock $eco_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
 
@@ -194,20 +195,24 @@ proc lift {object} {
   }
 }
 
+set gained {}
 proc attach {iterm net} {
-  global touched
+  global touched gained
   lift $net
   $iterm connect $net
   lappend touched $net
+  dict lappend gained [$net getName] $iterm
 }
 
+set lost {}
 proc release {iterm} {
-  global touched released
+  global touched released lost
   set net [$iterm getNet]
   if {$net ne "NULL"} {
     lift $net
     lappend touched $net
     lappend released $net
+    dict lappend lost [$net getName] $iterm
     $iterm disconnect
   }
 }
@@ -329,25 +334,390 @@ dict for {name net} $new_nets {
   }
 }
 
-# only the nets whose pins changed are routed
+# Only the nets whose pins changed are routed, on M2 to M4. A net that loses
+# a pin and has wire above M4 keeps its wire but for the path that lands on
+# that pin; its other paths stay, open at that end. A net with wire above M4
+# that gains a pin keeps its whole wire, and the router joins the new pin to
+# the old pin nearest to it. Other nets that lose a pin are routed again
+# whole; other nets that gain one keep their wires and get a branch.
+set tech [[$block getDb] getTech]
+set top_level [[$tech findLayer $eco_top_layer] getRoutingLevel]
+
+proc shape_level {shape} {
+  if {[$shape isVia]} {
+    return [[[$shape getTechVia] getTopLayer] getRoutingLevel]
+  }
+  return [[$shape getTechLayer] getRoutingLevel]
+}
+
+proc wire_above {wire level} {
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[shape_level $shape] > $level} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the shapes of a pin on routing layers, as {level x0 y0 x1 y1} in the
+# layout's coordinates
+proc pin_boxes {iterm} {
+  set boxes {}
+  set transform [[$iterm getInst] getTransform]
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} {
+        continue
+      }
+      set rect [$box getBox]
+      $transform apply $rect
+      lappend boxes [list [$layer getRoutingLevel] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  if {![llength $boxes]} {
+    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape on a routing layer"
+  }
+  return $boxes
+}
+
+proc inside {level x y boxes} {
+  foreach box $boxes {
+    lassign $box on x0 y0 x1 y1
+    if {$on == $level && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# how many shapes of a wire overlap the boxes on their own routing layer
+proc overlaps {wire boxes} {
+  set count 0
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+    } else {
+      set levels [list [[$shape getTechLayer] getRoutingLevel]]
+    }
+    foreach box $boxes {
+      lassign $box on x0 y0 x1 y1
+      if {$on in $levels && [$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# A routed wire as a list of paths, each a list of items: path, point,
+# point_ext, via, block_via, rect, iterm, bterm. The router writes each
+# segment and via as a path of its own, so a wire with junctions is refused.
+proc decode_paths {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths {}
+  set path {}
+  while 1 {
+    set op [$decoder next]
+    if {$op == 0 || $op == 1 || $op == 12} {
+      if {[llength $path]} {
+        lappend paths $path
+      }
+      set path {}
+      if {$op == 12} {
+        break
+      } elseif {$op == 1} {
+        error "[[$wire getNet] getName]: a wire with junctions is not copied"
+      }
+      set rule ""
+      if {[$decoder peek] == 11} {
+        $decoder next
+        set rule [$decoder getRule]
+      }
+      lappend path [list path [$decoder getLayer] [$decoder getWireType] $rule]
+      continue
+    }
+    switch -- $op {
+      4 { lappend path [list point {*}[$decoder getPoint]] }
+      5 { lappend path [list point_ext {*}[$decoder getPoint_ext]] }
+      6 { lappend path [list block_via [$decoder getVia]] }
+      7 { lappend path [list via [$decoder getTechVia]] }
+      8 { lappend path [list rect {*}[$decoder getRect]] }
+      9 { lappend path [list iterm [$decoder getITerm]] }
+      10 { lappend path [list bterm [$decoder getBTerm]] }
+      default { error "[[$wire getNet] getName]: wire opcode $op is not copied" }
+    }
+  }
+  return $paths
+}
+
+proc encode_paths {encoder paths} {
+  foreach path $paths {
+    foreach item $path {
+      switch -- [lindex $item 0] {
+        path {
+          if {[lindex $item 3] ne ""} {
+            $encoder newPath [lindex $item 1] [lindex $item 2] [lindex $item 3]
+          } else {
+            $encoder newPath [lindex $item 1] [lindex $item 2]
+          }
+        }
+        point { $encoder addPoint [lindex $item 1] [lindex $item 2] }
+        point_ext { $encoder addPoint [lindex $item 1] [lindex $item 2] [lindex $item 3] }
+        via { $encoder addTechVia [lindex $item 1] }
+        block_via { $encoder addVia [lindex $item 1] }
+        rect { $encoder addRect {*}[lrange $item 1 4] }
+        iterm { $encoder addITerm [lindex $item 1] }
+        bterm { $encoder addBTerm [lindex $item 1] }
+      }
+    }
+  }
+}
+
+# the path that lands on a pin: one point inside a shape of the pin on the
+# path's layer, and a via up
+proc landing {path boxes} {
+  lassign $path head point via
+  expr {[llength $path] == 3 && [lindex $head 0] eq "path" && [lindex $point 0] eq "point"
+    && [lindex $via 0] eq "via"
+    && [inside [[lindex $head 1] getRoutingLevel] [lindex $point 1] [lindex $point 2] $boxes]}
+}
+
+# Writes the net's wire again without the paths that land on the pins in
+# BOXES, which the net lost. Returns how many paths were left out.
+proc trim_wire {net boxes} {
+  set old [$net getWire]
+  set kept {}
+  set dropped 0
+  foreach path [decode_paths $old] {
+    if {[landing $path $boxes]} {
+      incr dropped
+    } else {
+      lappend kept $path
+    }
+  }
+  odb::dbWire_destroy $old
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  encode_paths $encoder $kept
+  $encoder end
+  if {[overlaps [$net getWire] $boxes]} {
+    error "[$net getName]: wire still overlaps a pin that the net lost"
+  }
+  return $dropped
+}
+
+proc hold_shapes {net wire} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  set count 0
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set box [$via getBBox]
+      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+    incr count
+  }
+  return [list $swire $count]
+}
+
 set touched [lsort -unique $touched]
 set released [lsort -unique $released]
 set rerouted [open $build/$stage.nets w]
+set joined {}
+set trimmed_nets {}
+set routed {}
+set saved {}
 foreach net $touched {
-  set how [expr {[dict exists $new_nets [$net getName]] ? "new" : "branch"}]
-  if {$net in $released} {
-    set how "again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  set name [$net getName]
+  set lost_pins {}
+  if {[dict exists $lost $name]} {
+    foreach iterm [lsort -unique [dict get $lost $name]] {
+      if {[$iterm getNet] ne $net} {
+        lappend lost_pins $iterm
+      }
     }
   }
-  puts $rerouted "[$net getName] $how"
+  set gained_pins {}
+  if {[dict exists $gained $name]} {
+    foreach iterm [lsort -unique [dict get $gained $name]] {
+      if {$iterm ni $lost_pins && !([dict exists $lost $name] && $iterm in [dict get $lost $name])} {
+        lappend gained_pins $iterm
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {[dict exists $new_nets $name]} {
+    set how new
+  } elseif {$wire ne "NULL" && [wire_above $wire $top_level]} {
+    set how kept
+    if {[llength $lost_pins]} {
+      set boxes {}
+      foreach iterm $lost_pins {
+        lappend boxes {*}[pin_boxes $iterm]
+      }
+      set count [trim_wire $net $boxes]
+      if {$count != [llength $lost_pins]} {
+        error "$name lost [llength $lost_pins] pins but $count landings were found on them"
+      }
+      set how trimmed
+      lappend trimmed_nets $net
+    }
+    if {[llength $gained_pins]} {
+      append how "+joined"
+      lappend joined [list $net $gained_pins]
+    }
+    dict set saved $name [decode_paths [$net getWire]]
+  } elseif {$net in $released} {
+    set how again
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  } else {
+    set how branch
+  }
+  if {$how ne "kept" && $how ne "trimmed"} {
+    dict set routed $name 1
+  }
+  puts $rerouted "$name $how"
 }
 close $rerouted
-puts "nets to route: [llength $touched], [llength $released] of them again"
+puts "nets to route: [llength $touched], [llength $released] of them losing a pin, [llength $trimmed_nets] trimmed, [llength $joined] joined"
 global_route -end_incremental
-detailed_route -output_drc $build/$stage.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer $top_routing_layer -verbose 1
+
+# The incremental global route takes wire off the nets whose pins changed:
+# the nets that keep their wires get them back as they were before it.
+dict for {name paths} $saved {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  encode_paths $encoder $paths
+  $encoder end
+}
+
+# A net with wire above M4 that gains a pin is routed between its new pins
+# and the old pin nearest to them; its old wire stands meanwhile as special
+# wiring of the net itself.
+set joins {}
+foreach item $joined {
+  lassign $item net gained_pins
+  set x 0
+  set y 0
+  foreach iterm $gained_pins {
+    lassign [centre [$iterm getInst]] px py
+    incr x $px
+    incr y $py
+  }
+  set target [list [expr {$x / [llength $gained_pins]}] [expr {$y / [llength $gained_pins]}]]
+  set anchor ""
+  foreach iterm [$net getITerms] {
+    if {$iterm in $gained_pins} {
+      continue
+    }
+    if {$anchor eq "" || [distance [centre [$iterm getInst]] $target] < [distance [centre [$anchor getInst]] $target]} {
+      set anchor $iterm
+    }
+  }
+  if {$anchor eq ""} {
+    error "[$net getName] has no old pin to join its new pins to"
+  }
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ni $gained_pins && $iterm ne $anchor} {
+      lappend others $iterm
+      $iterm disconnect
+    }
+  }
+  set bterms [$net getBTerms]
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  set wire [$net getWire]
+  set paths [decode_paths $wire]
+  lassign [hold_shapes $net $wire] swire count
+  odb::dbWire_destroy $wire
+  lappend joins [list $net $paths $swire $others $bterms]
+  puts "[$net getName]: [llength $gained_pins] new pins joined to [[$anchor getInst] getName]/[[$anchor getMTerm] getName]"
+}
+
+# every other net keeps its wire as special wiring during the route
+set kept {}
+set boxes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  lassign [hold_shapes $net $wire] swire count
+  incr boxes $count
+  $wire detach
+  $net setSpecial
+  lappend kept [list $net $wire $swire]
+}
+puts "[llength $kept] nets held as $boxes special shapes"
+
+# The router's last check sees the joined nets' other pins off their nets,
+# so its report keeps false shorts there; the check below, on the layout as
+# written, is the one that counts.
+detailed_route -output_drc $build/$stage.route_drc.rpt -bottom_routing_layer [lindex [split $eco_layers -] 0] \
+  -top_routing_layer $eco_top_layer -verbose 1
+
+foreach item $kept {
+  lassign $item net wire swire
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
+}
+foreach item $joins {
+  lassign $item net paths swire others bterms
+  set branch [$net getWire]
+  if {$branch eq "NULL"} {
+    error "[$net getName]: the router joined none of its new pins"
+  }
+  lappend paths {*}[decode_paths $branch]
+  odb::dbWire_destroy $branch
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  encode_paths $encoder $paths
+  $encoder end
+  odb::dbSWire_destroy $swire
+  foreach iterm $others {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+}
+puts "[llength $kept] held nets and [llength $joins] joined nets given back their wires"
+
+# the router's design rules on the whole layout as written
+drt::check_drc -output_file $build/$stage.drc.rpt
+set report [open $build/$stage.drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {$violations} {
+  error "$violations design rule violations in the layout, listed in $build/$stage.drc.rpt"
+}
+puts "no design rule violation in the layout"
 
 global_connect
 check_placement -verbose

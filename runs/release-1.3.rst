@@ -11,12 +11,16 @@ byte for byte (partition DEF ``748078db…``, GDS ``d71484cd…``; top DEF
 wires the cells of ``eco/status_dropped.cells`` from the top's spares.
 
 The release run of this record's commit, ``make signoff`` with ``--release``
-from a clean clone, had not been made when it was written. The figures
-below come from the ECO's sign-off run (``signoff run`` without
-``--release``: SIGNOFF PASS, 30 checks, setup +24.4 ps at SS, hold +5.5 ps
-at FF) and the own checks in the working checkout, whose final DEF and GDS
-have the checksums that ``make eco-repeat`` gives (DEF ``c51df170…``, GDS
-``61eb42b3…``).
+from a clean clone, had not been made when it was written. Setup, hold,
+``[frozen]``, equivalence, the bench, the stage's own figures and the layer
+check come from the ECO's sign-off run (``signoff run`` without
+``--release``: setup +24.4 ps at SS, hold +5.5 ps at FF; it failed only
+power, IR, levels and record, which read the partition's sign-off report,
+not run in that checkout) and ``make eco-layers`` in the working checkout,
+on the layout routed on M2 to M4 whose final DEF and GDS have the checksums
+that ``make eco-repeat`` gives twice (DEF ``88356abb…``, GDS ``83ab7c5b…``).
+The figures of flat timing, interface spread, cell mix and IR split in the
+table of checks come from the ECO's earlier layout, routed on M2 to M7.
 
 The change in spare cells
 -------------------------
@@ -62,42 +66,76 @@ ECO's own timing on extracted wires (``make`` ``paths_SS.rpt``,
 ===================================== ========== ======== ========== ========
 endpoint                              setup SS   hold SS  setup FF   hold FF
 ===================================== ========== ======== ========== ========
-``u_phase_control.dropped``           +191.4 ps  +109.7   +501.2     +46.1
-``u_phase_control.status_word[6]``    +343.8 ps  +101.8   +536.0     +42.7
-``u_ring_node.core_status[6]``        +482.4 ps  +202.3   +624.9     +91.1
-``u_ring_node.ring_out_data[10]``     +1612.8 ps +221.8   +2191.4    +96.2
+``u_phase_control.dropped``           +150.8 ps  +110.5   +482.4     +46.4
+``u_phase_control.status_word[6]``    +334.7 ps  +102.0   +532.7     +42.8
+``u_ring_node.core_status[6]``        +483.1 ps  +201.3   +625.2     +90.9
+``u_ring_node.ring_out_data[10]``     +1573.1 ps +196.6   +2176.2    +86.7
 ===================================== ========== ======== ========== ========
+
+On M2 to M4 the lanes' OR reaches ``dropped`` 40.6 ps later at SS than it did
+when the router could take M5 to M7.
 
 Routing and masks
 -----------------
 
-The stage routes only the nets whose pins changed: nets that only gain a
-pin keep their wires and get a branch, and nets that lose one are routed
-again. It touched 94 nets, 35 of them new and 18 routed again (the spares'
-tie nets, ``clknet_leaf_26_clk``, which lost the spare register, and the old
-D net of ``ring_out_data[10]``). The router changed 4 more nets beside them
-(``_09728_``, ``_26613_``, ``_27790_``, ``net12279``), so 99 of the top's
-61,889 nets differ from the base (``nets_rerouted.tsv`` of ``make
-eco-layers``). The stage takes 4 s.
+The stage routes the change on M2 to M4 alone, so that no mask above M4 is
+cut again. Before the detailed route it holds every net that the change does
+not route: the net's wire stands as special wiring, which the router keeps as
+it is and routes round, and the net gets its wire back, unchanged, once the
+route ends. The 94 nets that the change touched fall into four kinds (the
+stage's ``final.nets``):
+
+- 35 new nets, routed on M2 to M4;
+- 26 nets with no wire above M4 that only gain a pin: they keep their wires
+  and get a branch;
+- the 16 spare tie nets that lose the spares' inputs, with no wire above M4:
+  routed again whole;
+- 17 nets with wire above M4. Two of them lose a pin: ``clknet_leaf_26_clk``
+  loses the spare register's clock pin, and ``_28440_``, the old D net of
+  ``ring_out_data[10]``, loses that register's D pin. Their wires are written again
+  without the one path that lands on the lost pin, a via and its enclosure,
+  so the rest stays as it was, open at that end. The 15 others gain a pin,
+  as ``_28440_`` does too: each keeps its whole wire, and the router joins
+  the new pin to the old pin nearest to it, while the net's old wire stands
+  as its own special wiring.
+
+No wire above M4 is added or taken off. The incremental global route takes
+wire off the nets whose pins changed, and the stage gives the nets that keep
+their wires those wires back as they were before it. While the joined nets'
+other pins are off their nets, the router's last check reports false shorts
+at them (``final.route_drc.rpt``). The stage then checks the router's design
+rules on the whole layout as written (``drt::check_drc``) and stops on any
+violation: it found none. On a copy with a box of another net laid across a
+wire of ``_28440_`` the same check found 7 violations.
+
+95 of the top's 61,889 nets differ from the base in the DEF: the 94 that the
+stage touched and ``clknet_leaf_21_clk``, whose pin list names the two
+registers by their new names (``nets_rerouted.tsv`` of ``make eco-layers``).
+The stage takes about a minute, 7 s of it in the detailed route.
 
 The GDS of the ECO against release 1.2.1's, cell by cell and layer by layer
 (``make eco-layers``):
 
-======= =========== ========== =====================
+======= =========== ========== =============================
 layer   base only   ECO only   via cells placed, base / ECO
-======= =========== ========== =====================
-M2      195         263        VIA12 121 / 157
-M3      92          218        VIA23 82 / 211
-M4      36          150        VIA34 47 / 162
-M5      13          121        VIA45 23 / 129
-M6      2           43         VIA56 8 / 44
-M7      4           27         VIA67 2 / 44
-======= =========== ========== =====================
+======= =========== ========== =============================
+M2      184         283        VIA12 114 / 165
+M3      69          323        VIA23 65 / 259
+M4      13          156        VIA34 17 / 301
+======= =========== ========== =============================
 
 No shape differs on the base layers (well, fin, gate, active, select, LIG,
-LISD), on V0 or M1, on M8, M9 or their vias, or in the partition's cell. The
-masks to be cut again are M2 to M7 and V1 to V6. The aim was M2 to M4.
-Three attempts missed it:
+LISD), on V0 or M1, on M5 to M9 or their vias, or in the partition's cell.
+The via cells VIA12 hold an M1 enclosure, so the check also flattens M1 and
+V0 of both files in a window round each via placement that one file alone
+holds (297 windows round 921 placements, ``scripts/gds_mask_xor.py``): they
+do not differ, since every enclosure lies inside the pin's own M1. Asked to
+hold M2 there too, the same comparison fails with 1.08 um2 of difference.
+The masks to be cut again are V1, M2, V2, M3, V3 and M4.
+
+Earlier versions of the stage routed with the base's layers and changed M2
+to M7 and V1 to V6 (121 M5, 43 M6 and 27 M7 shapes added). Three attempts to
+keep the change on M2 to M4 missed:
 
 - the incremental global route with M2 to M4 as its layers: the detailed
   router still took M5 to M7 for the new nets over about 30 um;
@@ -106,12 +144,15 @@ Three attempts missed it:
   as a fault (185,789 violations) and routed the whole top again, 13,897
   nets changed.
 
-The upper layers move because the change spans the west band (the lanes'
-drop registers at x = 10 to 21 um) and the ring node (x = 67 to 87 um), and
-the ring's input ports come from the south edge on nets that already run on
-M5 to M7. The layer check was first written for M1 to M4 and failed on this
-layout as it should ("changes outside M1 M2 M3 M4 V0 V1 V2 V3: M5 M6 M7").
-It now allows M1 to M7 and V0 to V6.
+A fourth held every untouched wire as special wiring: with M4 as the top
+layer the new nets stayed on M2 to M4 and no neighbour changed, but the
+router routed the 17 touched nets with wire above M4 anew and took their
+upper wire off; with M7 as the top layer the new branches climbed to M7
+again. The stage as released adds the trimming and joining above to that
+fourth attempt. The layer check allows M1 to M4 and V1 to V3 (M1 for the
+via cells' enclosures), and the mask comparison requires M1 and V0 to be
+the same; with the earlier layout, a check of M1 to M4 alone failed as it
+should ("changes outside M1 M2 M3 M4 V0 V1 V2 V3: M5 M6 M7").
 
 Checks
 ------

@@ -30,9 +30,12 @@ databases byte for byte. Make applies the patch to a copy under
 3 registers from the top's spare cells and routes only the nets it touched.
 The partition does not change. The run record is "Release 1.3 sign-off".
 Its release run, `make signoff` with `--release` from a clean clone, had
-not been made when these figures were written: they come from the ECO's
-sign-off run and own checks in the working checkout, on the same layout
-(the same final DEF and GDS checksums).
+not been made when these figures were written. Setup, hold, `[frozen]`,
+equivalence, the bench and the layer check come from the ECO's sign-off run
+and `make eco-layers` in the working checkout on this layout, routed on M2
+to M4; the figures of flat timing, interface spread and IR split come from
+the ECO's earlier layout, routed on M2 to M7, and the release run measures
+them again.
 
 Earlier releases stay buildable from their commits: release 1.2.1, commit
 31c463c, the frozen base of release 1.3 (run record "Release 1.2.1
@@ -55,15 +58,17 @@ Targets of release 1.3, at the same clock, outline, pin plan and limits:
 | setup at SS at least +15 ps, top sign-off and flat | +24.5 ps, +21.9 ps | +24.4 ps, +21.8 ps | met | ECO sign-off; `make eco-flat-timing` |
 | hold met at SS and FF, top and flat | +5.7 ps top at FF; flat +8.7 ps at FF, +18.1 ps at SS | +5.5 ps top at FF; flat +8.6 ps at FF, +17.8 ps at SS | met | the same |
 | spare check counts used and free spares, reach on the free ones | | 35 used, 2,777 free; whole groups 33.6 and 61.9 um; by kind: register 49.6 um, NOR2 79.8 um, AND4 80.6 um | open, listed | `make eco-check-spares` |
-| changes on the lower metals only | | M2 to M7 and V1 to V6 changed; base layers, M1, V0, M8, M9 kept | missed, three attempts | `make eco-layers`; run record |
+| changes on the lower metals only | | M2 to M4 and V1 to V3 changed; the M1 and V0 masks, the base layers and M5 and above kept | met | `make eco-layers`; run record |
 | two ECO builds give the same DEF and GDS | | identical | met | `make eco-repeat` |
 | new registers off scan, coverage loss recorded | | 3 of 10,005 registers unscanned; chains unchanged | met | run record |
 | own checks on the ECO's layout | | scan shift, reset from X, interface spread 17.4 ps, cell mix, IR split 1.33% pass | met | `make signoff` |
 | CI applies the patch and runs the ECO's lock, design and bench checks | | `make eco-ci` in `make ci` | met | `.ci/run` |
 
-The masks to cut again are M2 to M7 and V1 to V6. The change spans the west
-band and the ring node, and the detailed router took M5 to M7 for its longer
-nets; held to M4, it routed the whole top again.
+The masks to cut again are V1, M2, V2, M3, V3 and M4. The ECO holds every
+wire that it does not route as special wiring while it routes on M2 to M4; a
+net with wire above M4 that loses a pin loses only the via that lands on it,
+and one that gains a pin keeps its wire and is joined to the new pin from its
+nearest old pin (run record, "Routing and masks").
 
 The requirements' targets, for the layout of release 1.2.1, which release 1.3
 changes only in the top's metal (its figures are in the table above and its
@@ -121,12 +126,6 @@ configuration (`signoff/frontier_builder_eco.toml`), the patched testbench
 with directed cases, equivalence with the resynthesized patched RTL, and the
 own checks on its layout; the review of the change is W1 to W5 in
 `doc/design_review.rst`.
-
-Open:
-
-- Release 1.3's change moved metal on M2 to M7 and vias V1 to V6, against
-  the aim of the lower metals only; three attempts to hold it to M4 are in
-  the run record "Release 1.3 sign-off".
 
 Open, and listed in `signoff/pending`:
 
