@@ -182,6 +182,14 @@ eco-layers: $(ECO_FINAL)/final.gds
 	  --top frontier_builder $(foreach layer,$(ECO_MASKS_KEPT),--layer $(layer)) \
 	  --same $(foreach layer,$(ECO_MASKS_KEPT),$(firstword $(subst =, ,$(layer))))
 
+# the change drawn over the ECO's layout, for the run record: green where the
+# top cell's metal or vias were added, red where they were taken off
+.PHONY: picture-eco
+picture-eco: $(ECO_FINAL)/final.gds $(TOP_FINAL)/final.gds scripts/eco_picture.py
+	mkdir -p doc/pictures
+	BASE=$(TOP_FINAL)/final.gds INPUT=$(ECO_FINAL)/final.gds OUTPUT=doc/pictures/frontier_builder_eco.png WIDTH=1400 \
+	  LAYER_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyp klayout -zz -r scripts/eco_picture.py
+
 # a second ECO from the same base must give the same DEF and GDS
 ECO_REPEAT := $(ECO)/repeat
 eco-repeat: $(ECO_FINAL)/final.gds
@@ -207,6 +215,6 @@ handoff:
 # check runs in the sign-off, where its listed misses are read.
 .PHONY: eco-ci
 eco-ci: eco-top eco-design eco-equiv
-	python3 scripts/flow_gate.py frontier_builder eco --hold --electrical --drc $(ECO_FINAL)/final.log \
+	python3 scripts/flow_gate.py frontier_builder eco --hold --electrical --drc $(ECO_FINAL)/final.drc.log \
 	  $(ECO_FINAL)/timing_SS.rpt $(ECO_FINAL)/timing_FF.rpt
 	signoff run signoff/frontier_builder_eco.toml --only lock,design,bench --out $(BUILD)/signoff/frontier_builder_eco.ci

@@ -714,6 +714,10 @@ drt::check_drc -output_file $build/$stage.drc.rpt
 set report [open $build/$stage.drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $report]]
 close $report
+# its count, in the router's words, for the flow's gate
+set count [open $build/$stage.drc.log w]
+puts $count "design rules of the layout as written: Number of violations = $violations"
+close $count
 if {$violations} {
   error "$violations design rule violations in the layout, listed in $build/$stage.drc.rpt"
 }

@@ -19,8 +19,9 @@ power, IR, levels and record, which read the partition's sign-off report,
 not run in that checkout) and ``make eco-layers`` in the working checkout,
 on the layout routed on M2 to M4 whose final DEF and GDS have the checksums
 that ``make eco-repeat`` gives twice (DEF ``88356abb…``, GDS ``83ab7c5b…``).
-The figures of flat timing, interface spread, cell mix and IR split in the
-table of checks come from the ECO's earlier layout, routed on M2 to M7.
+Flat timing, scan shift, reset from X, interface spread and cell mix ran in
+that checkout on this layout; the IR split figure in the table of checks
+comes from the ECO's earlier layout, routed on M2 to M7.
 
 The change in spare cells
 -------------------------
@@ -104,14 +105,23 @@ wire off the nets whose pins changed, and the stage gives the nets that keep
 their wires those wires back as they were before it. While the joined nets'
 other pins are off their nets, the router's last check reports false shorts
 at them (``final.route_drc.rpt``). The stage then checks the router's design
-rules on the whole layout as written (``drt::check_drc``) and stops on any
-violation: it found none. On a copy with a box of another net laid across a
+rules on the whole layout as written (``drt::check_drc``), writes its count
+to ``final.drc.log`` for the flow's gate, and stops on any violation: it
+found none. On a copy with a box of another net laid across a
 wire of ``_28440_`` the same check found 7 violations.
 
 95 of the top's 61,889 nets differ from the base in the DEF: the 94 that the
 stage touched and ``clknet_leaf_21_clk``, whose pin list names the two
 registers by their new names (``nets_rerouted.tsv`` of ``make eco-layers``).
 The stage takes about a minute, 7 s of it in the detailed route.
+
+.. figure:: ../doc/pictures/frontier_builder_eco.png
+   :width: 100%
+
+   The change in the top cell's metal over the ECO's layout (``make
+   picture-eco``): green where M2 to M4 or their vias were added, red where
+   they were taken off, in the 122 x 116 um box round every change. The
+   lanes' drop registers stand in the west column, at x = 10 to 21 um.
 
 The GDS of the ECO against release 1.2.1's, cell by cell and layer by layer
 (``make eco-layers``):
@@ -173,10 +183,10 @@ coverage, mutants                      100% lines and branches; 30/30 and 20/20 
 directed cases on the unpatched RTL    7 of 8 fail, as they should                      bench run
 two ECO builds                         the same DEF and GDS                             ``make eco-repeat``
 flat timing                            setup +21.8 ps at SS, hold +8.6 ps at FF and     ``make eco-flat-timing``
-                                       +17.8 ps at SS
+                                       +17.9 ps at SS
 scan shift, reset from X               pass                                             ``make eco-scan-shift``,
                                                                                         ``make eco-reset-x``
-interface spread                       17.4 ps worst (ring, FF), limit 30               ``make eco-interface-spread``
+interface spread                       17.5 ps worst (ring, FF), limit 30               ``make eco-interface-spread``
 cell mix                               hold cells 2.70%, SLVT 0.43%                     ``make eco-cell-mix``
 IR split                               0.336% + 0.996% = 1.33%, limit 2%                ``make eco-ir-split``
 spares                                 35 used, 2,777 free; misses by kind, listed      ``make eco-check-spares``

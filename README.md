@@ -33,9 +33,9 @@ Its release run, `make signoff` with `--release` from a clean clone, had
 not been made when these figures were written. Setup, hold, `[frozen]`,
 equivalence, the bench and the layer check come from the ECO's sign-off run
 and `make eco-layers` in the working checkout on this layout, routed on M2
-to M4; the figures of flat timing, interface spread and IR split come from
-the ECO's earlier layout, routed on M2 to M7, and the release run measures
-them again.
+to M4, as do flat timing, scan shift, reset from X, interface spread and cell
+mix, run there on it; IR split comes from the ECO's earlier layout, routed
+on M2 to M7, and the release run measures everything again.
 
 Earlier releases stay buildable from their commits: release 1.2.1, commit
 31c463c, the frozen base of release 1.3 (run record "Release 1.2.1
@@ -56,12 +56,12 @@ Targets of release 1.3, at the same clock, outline, pin plan and limits:
 | ECO netlist equal to the resynthesized patched RTL, and to the RTL | | proved | met | ECO sign-off `equiv`, `rtl`; `make eco-equiv` |
 | SIGNOFF PASS of the ECO's configuration with `--release` | | SIGNOFF PASS, 30 checks, without `--release`; release run not yet made | open | `make signoff` |
 | setup at SS at least +15 ps, top sign-off and flat | +24.5 ps, +21.9 ps | +24.4 ps, +21.8 ps | met | ECO sign-off; `make eco-flat-timing` |
-| hold met at SS and FF, top and flat | +5.7 ps top at FF; flat +8.7 ps at FF, +18.1 ps at SS | +5.5 ps top at FF; flat +8.6 ps at FF, +17.8 ps at SS | met | the same |
+| hold met at SS and FF, top and flat | +5.7 ps top at FF; flat +8.7 ps at FF, +18.1 ps at SS | +5.5 ps top at FF; flat +8.6 ps at FF, +17.9 ps at SS | met | the same |
 | spare check counts used and free spares, reach on the free ones | | 35 used, 2,777 free; whole groups 33.6 and 61.9 um; by kind: register 49.6 um, NOR2 79.8 um, AND4 80.6 um | open, listed | `make eco-check-spares` |
 | changes on the lower metals only | | M2 to M4 and V1 to V3 changed; the M1 and V0 masks, the base layers and M5 and above kept | met | `make eco-layers`; run record |
 | two ECO builds give the same DEF and GDS | | identical | met | `make eco-repeat` |
 | new registers off scan, coverage loss recorded | | 3 of 10,005 registers unscanned; chains unchanged | met | run record |
-| own checks on the ECO's layout | | scan shift, reset from X, interface spread 17.4 ps, cell mix, IR split 1.33% pass | met | `make signoff` |
+| own checks on the ECO's layout | | scan shift, reset from X, interface spread 17.5 ps, cell mix pass; IR split 1.33% on the earlier layout | met | `make signoff` |
 | CI applies the patch and runs the ECO's lock, design and bench checks | | `make eco-ci` in `make ci` | met | `.ci/run` |
 
 The masks to cut again are V1, M2, V2, M3, V3 and M4. The ECO holds every
@@ -203,6 +203,7 @@ ECO configuration's lock, design and bench checks.
 | `make check-spares-partition`, `make check-spares-top` | the spare groups of each routed level: count, mix, share, reach, second reach and wiring |
 | `make scan-shift-partition`, `make scan-shift-top`, `make reset-x`, `make egress-packing`, `make clock-targets-partition`, `make interface-spread`, `make cell-mix-partition`, `make cell-mix-top`, `make eco-touch-up`, `make ir-split` | the project's own checks of the sign-off run, each alone: scan shift, reset from X, egress packing, partition clock targets, each interface's port registers about their mean, hold cells and SLVT share, setup before the top's ECO, IR split |
 | `make spare-inventory`, `make picture-spares` | `doc/generated/spares.rst` and the routed pictures of both levels with the spare groups marked, from the final DEFs and GDS |
+| `make picture-eco` | `doc/pictures/frontier_builder_eco.png`, the ECO's change in the top cell's metal over its layout |
 | `make eco-source`, `make eco-synth`, `make eco-top`, `make eco-build` | release 1.3: the patched copy, its synthesis, the ECO on the top's final database with GDS and timing, and all that its sign-off reads |
 | `make eco-equiv`, `make eco-bench-check`, `make eco-check-spares`, `make eco-layers`, `make eco-repeat` | the ECO's equivalence proof, its bench, coverage and mutants, spares used and free, nets and GDS layers changed, and a second build compared |
 | `make eco-scan-shift`, `make eco-reset-x`, `make eco-flat-timing`, `make eco-interface-spread`, `make eco-cell-mix`, `make eco-ir-split` | the top's own checks on the ECO's layout |
