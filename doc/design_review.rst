@@ -11,9 +11,11 @@ and the registers clocked ahead of the mean, which at review covered the
 stations' registers behind the partitions' outputs as well. V1 to V7 come
 from the review of release 1.2's changes, the spare cells of both levels and
 the west interface led as one, which at review hung the spare registers on
-the nearest ``clk`` leaf at any distance. W1 to W5 come from the review of
+the nearest ``clk`` leaf at any distance. W1 to W8 come from the review of
 release 1.3's change, ``STATUS.dropped`` in the top's spare cells, its
-mapping and its timing and crossing plan, on the routed ECO. U6's fix is
+mapping and its timing and crossing plan, on the routed ECO; W6 to W8 come
+from a second review of the stage's route on M2 to M4, which traced every
+touched net's wire to its pins in the ECO's database. U6's fix is
 replaced by the
 specification's rule that the ``in_ready`` registers are led with their
 interface. Every fix is part of "Tucana-FBB specification" and "Tucana-FBB
@@ -193,6 +195,21 @@ interface".
      - low
      - None in the layout, which is frozen. The spare check now measures the reach of the free spares by kind and lists the misses that the change leaves, and the limit of the group's mix for wide AND and NOR terms goes to the next change of the plan.
      - ``make eco-check-spares`` (listed in ``signoff/pending``)
+   * - W6
+     - The ECO's route on M2 to M4 held the clock trunks as plain special wiring, so new wire kept only the layer's spacing from them: ``dropped_all_kept`` ran 24 nm from ``clk`` on M4 where the trunk's non-default rule asks 48, and four more places alike.
+     - medium
+     - A held net with a non-default rule stands wider by the rule's extra spacing during the route, and the stage measures every new wire against those nets afterwards and stops on a breach. Without the widening the measure finds 4 breaches.
+     - the ECO stage's ``final.ndr.rpt``; run record "Release 1.3 sign-off"
+   * - W7
+     - Trimming ``_28440_`` at the pin that it lost leaves its whole old route, 26 um with 19.9 um on M6, as dead wire on the driver's side, while its new branch runs 60.5 um from the driver.
+     - low
+     - None: taking the old route off would cut the M5 and M6 masks again, and the dead wire hangs on a driver, not a gate, so it carries no antenna risk. Its capacitance is in the extraction and the ECO's timing.
+     - the ECO's sign-off ``slack``; ``make eco-flat-timing``
+   * - W8
+     - The stage's copy of a wire carries no mask colours, and the joined nets' other pins are taken off and put back without lifting dont_touch from their cells.
+     - low
+     - None for this layout, which has no coloured wire, and whose joined pins sit on cells that may be edited. On another design the copy would drop colours without a warning, and a dont_touch cell would stop the stage with an error.
+     - not covered; listed here
 
 Also checked and found sound: the address map both ways, the 7-cycle ingress
 and 5-cycle egress latencies, the read-modify-write on the single-port SRAM,

@@ -515,6 +515,34 @@ proc trim_wire {net boxes} {
   return $dropped
 }
 
+proc wire_rects {net} {
+  set rects {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      lappend rects [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $rects
+}
+
+# A held net with a non-default rule stands wider by the rule's extra
+# spacing on each routing layer, so that new wire keeps the rule's spacing
+# from it, not the layer's.
+proc extra_spacing {net layer} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$layer getRoutingLevel] == 0} {
+    return 0
+  }
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    return 0
+  }
+  expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}
+}
+
 proc hold_shapes {net wire} {
   set swire [odb::dbSWire_create $net ROUTED]
   set shapes [odb::dbWireShapeItr]
@@ -527,7 +555,10 @@ proc hold_shapes {net wire} {
       set box [$via getBBox]
       odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
     } else {
-      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      set layer [$shape getTechLayer]
+      set grow [extra_spacing $net $layer]
+      odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+        [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
     }
     incr count
   }
@@ -541,6 +572,7 @@ set joined {}
 set trimmed_nets {}
 set routed {}
 set saved {}
+set base_rects {}
 foreach net $touched {
   set name [$net getName]
   set lost_pins {}
@@ -591,6 +623,12 @@ foreach net $touched {
   }
   if {$how ne "kept" && $how ne "trimmed"} {
     dict set routed $name 1
+    if {[$net getWire] ne "NULL"} {
+      foreach rect [wire_rects $net] {
+        lassign $rect layer x0 y0 x1 y1
+        dict set base_rects "$name [$layer getName] $x0 $y0 $x1 $y1" 1
+      }
+    }
   }
   puts $rerouted "$name $how"
 }
@@ -708,6 +746,71 @@ foreach item $joins {
   }
 }
 puts "[llength $kept] held nets and [llength $joins] joined nets given back their wires"
+
+# The router's check holds every net to the layer's spacing. The wires of
+# the nets routed here must also keep each non-default rule's spacing from
+# the nets that have one. Wire that the nets had before the change is left
+# out.
+set bucket 2000
+set routed_rects {}
+dict for {name flag} $routed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    foreach rect [wire_rects $net] {
+      lassign $rect layer x0 y0 x1 y1
+      if {![dict exists $base_rects "$name [$layer getName] $x0 $y0 $x1 $y1"]} {
+        lappend routed_rects [list $name {*}$rect]
+      }
+    }
+  }
+}
+set ruled {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach rect [wire_rects $net] {
+    lassign $rect layer x0 y0 x1 y1
+    set spacing [expr {[$layer getSpacing] + [extra_spacing $net $layer]}]
+    for {set i [expr {($x0 - $spacing) / $bucket}]} {$i <= ($x1 + $spacing) / $bucket} {incr i} {
+      for {set j [expr {($y0 - $spacing) / $bucket}]} {$j <= ($y1 + $spacing) / $bucket} {incr j} {
+        dict lappend ruled "[$layer getName] $i $j" [list [$net getName] $spacing $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+}
+set breaches {}
+foreach item $routed_rects {
+  lassign $item name layer x0 y0 x1 y1
+  for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+    for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+      if {![dict exists $ruled "[$layer getName] $i $j"]} {
+        continue
+      }
+      foreach other [dict get $ruled "[$layer getName] $i $j"] {
+        lassign $other other_name spacing a0 b0 a1 b1
+        if {$other_name eq $name} {
+          continue
+        }
+        set dx [expr {max(0, max($a0 - $x1, $x0 - $a1))}]
+        set dy [expr {max(0, max($b0 - $y1, $y0 - $b1))}]
+        if {$dx * $dx + $dy * $dy < $spacing * $spacing} {
+          dict set breaches "$name $other_name [$layer getName] [expr {min($x0, $a0)}] [expr {min($y0, $b0)}]" 1
+        }
+      }
+    }
+  }
+}
+set breaches [dict keys $breaches]
+set report [open $build/$stage.ndr.rpt w]
+foreach breach $breaches {
+  puts $report $breach
+}
+close $report
+if {[llength $breaches]} {
+  error "[llength $breaches] places where new wire lies inside a non-default rule's spacing, such as [lindex $breaches 0]; listed in $build/$stage.ndr.rpt"
+}
+puts "new wire keeps every non-default rule's spacing"
 
 # the router's design rules on the whole layout as written
 drt::check_drc -output_file $build/$stage.drc.rpt

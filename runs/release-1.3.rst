@@ -11,17 +11,16 @@ byte for byte (partition DEF ``748078db…``, GDS ``d71484cd…``; top DEF
 wires the cells of ``eco/status_dropped.cells`` from the top's spares.
 
 The release run of this record's commit, ``make signoff`` with ``--release``
-from a clean clone, had not been made when it was written. Setup, hold,
-``[frozen]``, equivalence, the bench, the stage's own figures and the layer
-check come from the ECO's sign-off run (``signoff run`` without
-``--release``: setup +24.4 ps at SS, hold +5.5 ps at FF; it failed only
-power, IR, levels and record, which read the partition's sign-off report,
-not run in that checkout) and ``make eco-layers`` in the working checkout,
-on the layout routed on M2 to M4 whose final DEF and GDS have the checksums
-that ``make eco-repeat`` gives twice (DEF ``88356abb…``, GDS ``83ab7c5b…``).
-Flat timing, scan shift, reset from X, interface spread and cell mix ran in
-that checkout on this layout; the IR split figure in the table of checks
-comes from the ECO's earlier layout, routed on M2 to M7.
+from a clean clone, had not been made when it was written. The stage's own
+figures, the paths below and the layer check come from the working checkout
+on this layout (DEF ``75433588…``, GDS ``306a9f08…``). The ECO's sign-off run
+there (``signoff run`` without ``--release``: setup +24.4 ps at SS, hold
++5.5 ps at FF; it failed only power, IR, levels and record, which read the
+partition's sign-off report, not yet made in that checkout) and the own
+checks in the table below ran on the layout just before the held clock
+trunks stood wider, which differs from this one in the new wire of 11 nets.
+The IR split figure comes from the ECO's earlier layout, routed on M2 to
+M7.
 
 The change in spare cells
 -------------------------
@@ -67,13 +66,13 @@ ECO's own timing on extracted wires (``make`` ``paths_SS.rpt``,
 ===================================== ========== ======== ========== ========
 endpoint                              setup SS   hold SS  setup FF   hold FF
 ===================================== ========== ======== ========== ========
-``u_phase_control.dropped``           +150.8 ps  +110.5   +482.4     +46.4
-``u_phase_control.status_word[6]``    +334.7 ps  +102.0   +532.7     +42.8
-``u_ring_node.core_status[6]``        +483.1 ps  +201.3   +625.2     +90.9
-``u_ring_node.ring_out_data[10]``     +1573.1 ps +196.6   +2176.2    +86.7
+``u_phase_control.dropped``           +150.6 ps  +110.5   +482.2     +46.3
+``u_phase_control.status_word[6]``    +335.9 ps  +102.0   +533.2     +42.8
+``u_ring_node.core_status[6]``        +482.8 ps  +201.7   +625.1     +91.1
+``u_ring_node.ring_out_data[10]``     +1572.5 ps +196.5   +2175.8    +86.7
 ===================================== ========== ======== ========== ========
 
-On M2 to M4 the lanes' OR reaches ``dropped`` 40.6 ps later at SS than it did
+On M2 to M4 the lanes' OR reaches ``dropped`` 40.8 ps later at SS than it did
 when the router could take M5 to M7.
 
 Routing and masks
@@ -88,23 +87,35 @@ stage's ``final.nets``):
 
 - 35 new nets, routed on M2 to M4;
 - 26 nets with no wire above M4 that only gain a pin: they keep their wires
-  and get a branch;
+  and get a branch, except for the pieces that the incremental global route
+  takes off 8 of them, which the router routes again on M2 to M4;
 - the 16 spare tie nets that lose the spares' inputs, with no wire above M4:
   routed again whole;
 - 17 nets with wire above M4. Two of them lose a pin: ``clknet_leaf_26_clk``
   loses the spare register's clock pin, and ``_28440_``, the old D net of
   ``ring_out_data[10]``, loses that register's D pin. Their wires are written again
   without the one path that lands on the lost pin, a via and its enclosure,
-  so the rest stays as it was, open at that end. The 15 others gain a pin,
+  so the rest stays as it was, open at that end. For ``_28440_`` that rest
+  is its whole old route, 26 um of dead wire on the driver's side (19.9 um
+  of it on M6), which the extraction and the timing below include; taking
+  it off would cut the M5 and M6 masks again. The 15 others gain a pin,
   as ``_28440_`` does too: each keeps its whole wire, and the router joins
   the new pin to the old pin nearest to it, while the net's old wire stands
   as its own special wiring.
 
+A held net with a non-default rule (the clock trees' trunks) stands wider
+by the rule's extra spacing while the router works, so that new wire keeps
+the rule's spacing from it, not only the layer's. After the route the stage
+measures the new wire against every such net and stops on any breach
+(``final.ndr.rpt``). Without the widening the measure found 4 breaches, such
+as ``dropped_all_kept`` 24 nm from ``clk`` on M4 where the rule asks 48, and
+the router warned of 5; with it there is none.
+
 No wire above M4 is added or taken off. The incremental global route takes
 wire off the nets whose pins changed, and the stage gives the nets that keep
 their wires those wires back as they were before it. While the joined nets'
-other pins are off their nets, the router's last check reports false shorts
-at them (``final.route_drc.rpt``). The stage then checks the router's design
+other pins are off their nets and the held trunks stand wider, the router's
+last check reports false violations at them (``final.route_drc.rpt``). The stage then checks the router's design
 rules on the whole layout as written (``drt::check_drc``), writes its count
 to ``final.drc.log`` for the flow's gate, and stops on any violation: it
 found none. On a copy with a box of another net laid across a
@@ -113,7 +124,7 @@ wire of ``_28440_`` the same check found 7 violations.
 95 of the top's 61,889 nets differ from the base in the DEF: the 94 that the
 stage touched and ``clknet_leaf_21_clk``, whose pin list names the two
 registers by their new names (``nets_rerouted.tsv`` of ``make eco-layers``).
-The stage takes about a minute, 7 s of it in the detailed route.
+The stage takes about a minute, 16 s of it in the detailed route.
 
 .. figure:: ../doc/pictures/frontier_builder_eco.png
    :width: 100%
@@ -129,18 +140,18 @@ The GDS of the ECO against release 1.2.1's, cell by cell and layer by layer
 ======= =========== ========== =============================
 layer   base only   ECO only   via cells placed, base / ECO
 ======= =========== ========== =============================
-M2      184         283        VIA12 114 / 165
-M3      69          323        VIA23 65 / 259
-M4      13          156        VIA34 17 / 301
+M2      184         283        VIA12 113 / 164
+M3      69          321        VIA23 65 / 259
+M4      13          156        VIA34 17 / 299
 ======= =========== ========== =============================
 
 No shape differs on the base layers (well, fin, gate, active, select, LIG,
 LISD), on V0 or M1, on M5 to M9 or their vias, or in the partition's cell.
 The via cells VIA12 hold an M1 enclosure, so the check also flattens M1 and
 V0 of both files in a window round each via placement that one file alone
-holds (297 windows round 921 placements, ``scripts/gds_mask_xor.py``): they
+holds (296 windows round 917 placements, ``scripts/gds_mask_xor.py``): they
 do not differ, since every enclosure lies inside the pin's own M1. Asked to
-hold M2 there too, the same comparison fails with 1.08 um2 of difference.
+hold M2 there too, the same comparison fails with 1.09 um2 of difference.
 The masks to be cut again are V1, M2, V2, M3, V3 and M4.
 
 Earlier versions of the stage routed with the base's layers and changed M2
@@ -207,8 +218,13 @@ Review
 The change, its mapping and its timing and crossing plan were reviewed
 against the patched RTL by working the netlist's next-state functions and
 the read path through every input combination (doc/design_review.rst, W1 to
-W5). The review found the upper-layer change (W1), the dont_touch flags that
-the stage lifted and did not set again (W2, fixed), an incomplete list of
-rerouted nets (W3, fixed), a gap in the directed cases for the read select
-(W4, fixed with five broken copies of the select each failing), and the
-spare mix (W5, listed).
+W5). The review found the upper-layer change (W1, fixed by the route on M2
+to M4), the dont_touch flags that the stage lifted and did not set again
+(W2, fixed), an incomplete list of rerouted nets (W3, fixed), a gap in the
+directed cases for the read select (W4, fixed with five broken copies of the
+select each failing), and the spare mix (W5, listed). A second review of the
+route on M2 to M4 traced every touched net's wire to its pins in the ECO's
+database and found every pin joined and no wire on another net's pin. It
+found new wire inside the clock trunks' non-default spacing (W6, fixed), the
+dead old route of ``_28440_`` (W7, kept), and two limits of the wire copy
+that this layout does not meet (W8).

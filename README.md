@@ -30,12 +30,11 @@ databases byte for byte. Make applies the patch to a copy under
 3 registers from the top's spare cells and routes only the nets it touched.
 The partition does not change. The run record is "Release 1.3 sign-off".
 Its release run, `make signoff` with `--release` from a clean clone, had
-not been made when these figures were written. Setup, hold, `[frozen]`,
-equivalence, the bench and the layer check come from the ECO's sign-off run
-and `make eco-layers` in the working checkout on this layout, routed on M2
-to M4, as do flat timing, scan shift, reset from X, interface spread and cell
-mix, run there on it; IR split comes from the ECO's earlier layout, routed
-on M2 to M7, and the release run measures everything again.
+not been made when these figures were written. They come from the ECO's
+sign-off run and own checks in the working checkout, on this layout or on
+the one just before it, which differs in the new wire of 11 nets (run
+record), and IR split from the ECO's earlier layout, routed on M2 to M7.
+The release run measures everything again.
 
 Earlier releases stay buildable from their commits: release 1.2.1, commit
 31c463c, the frozen base of release 1.3 (run record "Release 1.2.1
@@ -124,7 +123,7 @@ stay as they are, so that make rebuilds the frozen database of the next ECO. Rel
 `STATUS.dropped` by a metal-only ECO on that database, with its own sign-off
 configuration (`signoff/frontier_builder_eco.toml`), the patched testbench
 with directed cases, equivalence with the resynthesized patched RTL, and the
-own checks on its layout; the review of the change is W1 to W5 in
+own checks on its layout; the reviews of the change and its route are W1 to W8 in
 `doc/design_review.rst`.
 
 Open, and listed in `signoff/pending`:
