@@ -224,15 +224,15 @@ given.
      - 0
      - 5,896.0 partition, 9,272.3 top
    * - `Release 1.3 sign-off`_
-     - 201301a
+     - c58743f
      - top ECO
-     - ECO sign-off
+     - make signoff
      - +24.4 top
      - 0.0
      - +5.5 FF
      - not run
      - 0
-     - 9,272.3 top plus 35 spares used
+     - 9,272.3 top, 35 spares used
 
 .. _Sizing: sizing.rst
 .. _Partition placement: partition-placement-1.rst

@@ -10,17 +10,41 @@ byte for byte (partition DEF ``748078db…``, GDS ``d71484cd…``; top DEF
 ``build/eco/src``, and the stage script ``eco/status_dropped.tcl``, which
 wires the cells of ``eco/status_dropped.cells`` from the top's spares.
 
-The release run of this record's commit, ``make signoff`` with ``--release``
-from a clean clone, had not been made when it was written. The stage's own
-figures, the paths below and the layer check come from the working checkout
-on this layout (DEF ``75433588…``, GDS ``306a9f08…``). The ECO's sign-off run
-there (``signoff run`` without ``--release``: setup +24.4 ps at SS, hold
-+5.5 ps at FF; it failed only power, IR, levels and record, which read the
-partition's sign-off report, not yet made in that checkout) and the own
-checks in the table below ran on the layout just before the held clock
-trunks stood wider, which differs from this one in the new wire of 11 nets.
-The IR split figure comes from the ECO's earlier layout, routed on M2 to
-M7.
+The release is commit ``c58743f``. ``.ci/run`` passed on a clean clone of it
+with an empty HOME, and ``make signoff`` with ``--release`` ran from another
+clean clone. The figures below come from that release run unless a line
+names another source. The end of its summary (``build/signoff/summary.txt``):
+
+.. code-block:: text
+
+   sign-off bank_partition        SIGNOFF PASS bank_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   sign-off frontier_builder      SIGNOFF PASS frontier_builder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   sign-off frontier_builder_eco  SIGNOFF PASS frontier_builder_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   eco-touch-up                   OPEN  (listed: setup at SS before the top's ECO is -44.5 ps ...)
+   eco-check-spares               OPEN  (listed: release 1.3's change took the registers, NOR2 and AND4 cells ...)
+   eco-layers                     PASS
+   eco-repeat                     PASS
+   SIGNOFF SUMMARY OPEN: 2 of 31 steps failed and are listed as open
+
+Every other step, the ECO's scan shift, reset from X, flat timing,
+interface spread, cell mix and IR split among them, passed. The ECO's
+sign-off gave setup +24.4 ps at SS and hold +5.5 ps at FF (+17.3 ps at SS),
+against +24.5 and +5.7 ps for the base top in the same run. Its wire on M5
+to M7 is the base's to the micrometre (110,708.8, 171,509.3 and 101,382.2
+um). Its DRC ran, as for the base, on 423 of the die's 2,112 windows; the
+stage's own check of the router's rules covers the whole layout.
+
+Two builds of the ECO, in the CI clone and in the release clone, gave the
+same final DEF (``75433588…``) and GDS (``306a9f08…``), which ``make
+eco-repeat`` also gave in each, and both rebuilt release 1.2.1's databases
+with the checksums above.
+
+``make handoff`` in the release clone then wrote the hand-off views with the
+ECO's top under ``build/eco/handoff`` (exit 0; its MANIFEST ties each file to
+a SIGNOFF PASS run and the stand-alone SDC checks pass). Its clock table is
+the one committed at ``c58743f``; ``doc/generated/clock_arrivals.rst`` is
+written again from the release's flat timing of the ECO in the commit that
+records this run, with the partitions' arrivals 1 to 2 ps later at SS.
 
 The change in spare cells
 -------------------------

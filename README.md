@@ -19,9 +19,9 @@ which show dark where only their pins and straps are drawn.
 
 ## Targets and results
 
-Release 1.3 adds bit 10 of `STATUS`,
-`dropped`, which tells the level controller whether the window dropped an ID
-since the core last entered expand, as a metal-only ECO on the routed top of
+Release 1.3 is commit c58743f. It adds bit 10 of `STATUS`, `dropped`,
+which tells the level controller whether the window dropped an ID since the
+core last entered expand, as a metal-only ECO on the routed top of
 release 1.2.1 (interface, "Register ring", and specification, both as the
 patch `eco/status_dropped.patch` gives them). The frozen RTL, model,
 testbench and flow of release 1.2.1 stay as they are, and make rebuilds its
@@ -29,12 +29,14 @@ databases byte for byte. Make applies the patch to a copy under
 `build/eco/src`, and `eco/status_dropped.tcl` wires the change's 32 gates and
 3 registers from the top's spare cells and routes only the nets it touched.
 The partition does not change. The run record is "Release 1.3 sign-off".
-Its release run, `make signoff` with `--release` from a clean clone, had
-not been made when these figures were written. They come from the ECO's
-sign-off run and own checks in the working checkout, on this layout or on
-the one just before it, which differs in the new wire of 11 nets (run
-record), and IR split from the ECO's earlier layout, routed on M2 to M7.
-The release run measures everything again.
+`.ci/run` passed on a clean clone of c58743f with an empty HOME, and its
+`make signoff` run from a clean clone, with `--release` at every level, gave
+SIGNOFF PASS at `bank_partition` (29 checks), `frontier_builder` (30) and
+the ECO's configuration `frontier_builder_eco` (31). Every own check passed
+but two that `signoff/pending` lists, the ECO touch-up of release 1.2.1 and
+the ECO's spare reach by kind. The CI clone's build and the release build
+gave the same final DEF and GDS of the ECO (`75433588…`, `306a9f08…`),
+and both rebuilt release 1.2.1's databases byte for byte.
 
 Earlier releases stay buildable from their commits: release 1.2.1, commit
 31c463c, the frozen base of release 1.3 (run record "Release 1.2.1
@@ -53,14 +55,14 @@ Targets of release 1.3, at the same clock, outline, pin plan and limits:
 | metal-only: `[frozen]` keeps ports, base layers, placement, pins, pin order and outline | | passes, with the three renamed spare registers as exceptions | met | ECO sign-off `frozen` |
 | the partition's final DEF and GDS unchanged | | byte-identical to release 1.2.1 | met | run record |
 | ECO netlist equal to the resynthesized patched RTL, and to the RTL | | proved | met | ECO sign-off `equiv`, `rtl`; `make eco-equiv` |
-| SIGNOFF PASS of the ECO's configuration with `--release` | | SIGNOFF PASS, 30 checks, without `--release`; release run not yet made | open | `make signoff` |
+| SIGNOFF PASS of the ECO's configuration with `--release` | | SIGNOFF PASS, 31 checks | met | `make signoff` |
 | setup at SS at least +15 ps, top sign-off and flat | +24.5 ps, +21.9 ps | +24.4 ps, +21.8 ps | met | ECO sign-off; `make eco-flat-timing` |
-| hold met at SS and FF, top and flat | +5.7 ps top at FF; flat +8.7 ps at FF, +18.1 ps at SS | +5.5 ps top at FF; flat +8.6 ps at FF, +17.9 ps at SS | met | the same |
+| hold met at SS and FF, top and flat | +5.7 ps top at FF; flat +8.7 ps at FF, +18.1 ps at SS | +5.5 ps top at FF (+17.3 ps at SS); flat +8.6 ps at FF, +17.9 ps at SS | met | the same |
 | spare check counts used and free spares, reach on the free ones | | 35 used, 2,777 free; whole groups 33.6 and 61.9 um; by kind: register 49.6 um, NOR2 79.8 um, AND4 80.6 um | open, listed | `make eco-check-spares` |
 | changes on the lower metals only | | M2 to M4 and V1 to V3 changed; the M1 and V0 masks, the base layers and M5 and above kept | met | `make eco-layers`; run record |
-| two ECO builds give the same DEF and GDS | | identical | met | `make eco-repeat` |
+| two ECO builds give the same DEF and GDS | | identical, in `make eco-repeat` and between the CI clone and the release build | met | `make eco-repeat`; run record |
 | new registers off scan, coverage loss recorded | | 3 of 10,005 registers unscanned; chains unchanged | met | run record |
-| own checks on the ECO's layout | | scan shift, reset from X, interface spread 17.5 ps, cell mix pass; IR split 1.33% on the earlier layout | met | `make signoff` |
+| own checks on the ECO's layout | | scan shift, reset from X, interface spread 17.5 ps, cell mix 2.70% hold cells, IR split 1.33% pass | met | `make signoff` |
 | CI applies the patch and runs the ECO's lock, design and bench checks | | `make eco-ci` in `make ci` | met | `.ci/run` |
 
 The masks to cut again are V1, M2, V2, M3, V3 and M4. The ECO holds every
