@@ -387,4 +387,3 @@ signoff-top: final-top
 include checks.mk
 include handoff.mk
 include signoff.mk
-include eco.mk

@@ -2,7 +2,7 @@
 
 EQUIV_LIBS = $(SLOW_LIB_FILES) $(SLVT_SLOW_LIB_FILES)
 
-.PHONY: equiv-partition equiv-top model-tests bench-check early-partition early-top flow-gate-partition \
+.PHONY: equiv-partition equiv-top model-tests cases-check bench-check early-partition early-top flow-gate-partition \
   flow-gate-top check-spares-partition check-spares-top ci
 
 # the partition's last layout netlist against its RTL
@@ -15,6 +15,19 @@ equiv-top: $(TOP_FINAL)/final.odb
 
 model-tests:
 	python3 -m pytest -q tests
+
+# the directed cases of STATUS.dropped are generated files: written again by
+# their generator, they must equal the committed ones
+CASES_AGAIN := $(BUILD)/cases
+cases-check:
+	rm -rf $(CASES_AGAIN)
+	mkdir -p $(CASES_AGAIN)
+	python3 model/gen_status_dropped.py --out $(CASES_AGAIN) > $(CASES_AGAIN)/gen.log
+	@status=0; for file in tests/cases/status_dropped_*.hex; do \
+	  cmp -s $$file $(CASES_AGAIN)/$$(basename $$file) || { echo "$$file differs from its generator's output"; status=1; }; done; \
+	  [ $$(ls $(CASES_AGAIN)/*.hex | wc -l) -eq $$(ls tests/cases/status_dropped_*.hex | wc -l) ] || \
+	  { echo "the generator writes $$(ls $(CASES_AGAIN)/*.hex | wc -l) cases, tests/cases holds $$(ls tests/cases/status_dropped_*.hex | wc -l)"; status=1; }; \
+	  [ $$status -eq 0 ] && echo "CASES PASS: $$(ls tests/cases/status_dropped_*.hex | wc -l) status_dropped cases equal their generator's output"
 
 # the locked limits, design description, testbench, coverage and mutants, at
 # both levels
@@ -46,8 +59,8 @@ check-spares-top: final-top
 	LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" \
 	  python3 scripts/check_floorplan.py frontier_builder $(TOP_FINAL)/final.def --spares
 
-ci: model-tests bench-check egress-packing flow-gate-partition check-floorplan-partition check-spares-partition \
-  early-partition equiv-partition flow-gate-top check-floorplan-top check-spares-top early-top equiv-top eco-ci
+ci: model-tests cases-check bench-check egress-packing flow-gate-partition check-floorplan-partition check-spares-partition \
+  early-partition equiv-partition flow-gate-top check-floorplan-top check-spares-top early-top equiv-top
 
 # own checks of the targets that sign-off does not measure; each ends its log
 # with NAME PASS or NAME FAIL
@@ -63,7 +76,7 @@ SIGNOFF_PART := $(BUILD)/signoff/bank_partition.full
 SIGNOFF_TOP := $(BUILD)/signoff/frontier_builder.full
 
 # each level's last layout netlist and DEF, the routed ones once they exist;
-# the top's own checks run on the ECO's layout with LAYOUT_TOP set to it
+# LAYOUT_TOP names another routed top for the top's own checks
 LAYOUT_TOP ?= $(TOP_FINAL)
 PART_NETLIST := $(firstword $(wildcard $(PART_FINAL)/final.v) $(PART)/7_detail_place.v)
 TOP_NETLIST := $(firstword $(wildcard $(LAYOUT_TOP)/final.v) $(TOP)/7_detail_place.v)

@@ -12,7 +12,9 @@ HANDOFF_MODES := func shift
 HANDOFF_SDC := $(foreach level,bank_partition frontier_builder,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(level).$(mode).sdc))
 HANDOFF_SDC_CHECKS := $(CHECKS)/handoff_sdc
 
-.PHONY: handoff-views clock-arrival-table
+.PHONY: handoff handoff-views clock-arrival-table
+
+handoff: handoff-views
 
 handoff-views: final-partition views-partition $(HANDOFF_TOP)/final.gds \
   $(HANDOFF)/frontier_builder.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frontier_builder_$(corner).lib) \
@@ -43,8 +45,7 @@ clock-arrival-table:
 .PHONY: spare-inventory
 spare-inventory:
 	LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" python3 scripts/spare_inventory.py doc/generated/spares.rst \
-	  bank_partition=$(PART_FINAL)/final.def frontier_builder=$(HANDOFF_TOP)/final.def \
-	  $(if $(wildcard $(HANDOFF_TOP)/final.spares.tsv),--used frontier_builder=$(HANDOFF_TOP)/final.spares.tsv)
+	  bank_partition=$(PART_FINAL)/final.def frontier_builder=$(HANDOFF_TOP)/final.def
 
 # the top's own views, one corner a session, with the partition by its view of
 # the same corner

@@ -1,6 +1,5 @@
 # the whole sign-off from an empty build/: both levels to GDS, the sign-off
-# command on each level, then the project's own checks, then release 1.3's ECO
-# on the top with its own sign-off and checks, and a summary
+# command on each level, then the project's own checks, and a summary
 
 .PHONY: signoff signoff-summary
 
@@ -13,10 +12,6 @@ SIGNOFF_LEVELS := bank_partition frontier_builder
 SIGNOFF_OWN_CHECKS := scan-shift-partition scan-shift-top egress-packing reset-x flat-timing interface-spread clock-targets-partition \
   cell-mix-partition cell-mix-top eco-touch-up check-floorplan-partition check-floorplan-top check-spares-partition \
   check-spares-top ir-split
-SIGNOFF_ECO_BUILDS := eco-build
-SIGNOFF_ECO_LEVELS := frontier_builder_eco
-SIGNOFF_ECO_CHECKS := eco-scan-shift eco-reset-x eco-flat-timing eco-interface-spread eco-cell-mix eco-ir-split \
-  eco-check-spares eco-layers eco-repeat
 
 # Each step runs in a make of its own, so that the checks' file lists are read
 # after the build. A failed step leaves its exit status and log behind and the
@@ -43,31 +38,13 @@ signoff:
 	  echo "$$target: exit $$(cat $(SIGNOFF_STEPS)/$$target.exit)"; \
 	done
 
-	for target in $(SIGNOFF_ECO_BUILDS); do \
-	  $(MAKE) --no-print-directory $$target > $(SIGNOFF_STEPS)/$$target.log 2>&1; \
-	  echo $$? > $(SIGNOFF_STEPS)/$$target.exit; \
-	  echo "$$target: exit $$(cat $(SIGNOFF_STEPS)/$$target.exit)"; \
-	done
-
-	for level in $(SIGNOFF_ECO_LEVELS); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level.full > $(SIGNOFF_STEPS)/$$level.log 2>&1; \
-	  echo $$? > $(SIGNOFF_STEPS)/$$level.exit; \
-	  echo "$$level: $$(tail -n 1 $(SIGNOFF_STEPS)/$$level.log)"; \
-	done
-
-	for target in $(SIGNOFF_ECO_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target > $(SIGNOFF_STEPS)/$$target.log 2>&1; \
-	  echo $$? > $(SIGNOFF_STEPS)/$$target.exit; \
-	  echo "$$target: exit $$(cat $(SIGNOFF_STEPS)/$$target.exit)"; \
-	done
-
 	$(MAKE) --no-print-directory signoff-summary
 
 # the summary alone, from the steps' statuses and the checks' logs that are there
 signoff-summary:
 	python3 scripts/signoff_summary.py $(SIGNOFF_STEPS) $(BUILD)/signoff/summary.txt --pending signoff/pending \
-	  $(foreach target,$(SIGNOFF_BUILDS) $(SIGNOFF_ECO_BUILDS),--build $(target)) \
-	  $(foreach level,$(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS),--level $(level)) \
+	  $(foreach target,$(SIGNOFF_BUILDS),--build $(target)) \
+	  $(foreach level,$(SIGNOFF_LEVELS),--level $(level)) \
 	  --check scan-shift-partition "SCAN SHIFT" $(CHECKS)/bank_partition/scan_shift.log \
 	  --check scan-shift-top "SCAN SHIFT" $(CHECKS)/frontier_builder/scan_shift.log \
 	  --check egress-packing "EGRESS PACKING" $(CHECKS)/egress_packing/run.log \
@@ -83,13 +60,4 @@ signoff-summary:
 	  --check check-floorplan-top "check_floorplan frontier_builder:" \
 	  --check check-spares-partition "check_spares bank_partition:" \
 	  --check check-spares-top "check_spares frontier_builder:" \
-	  --check ir-split "IR SPLIT" $(CHECKS)/ir_split.log \
-	  --check eco-scan-shift "SCAN SHIFT" $(ECO_CHECKS)/frontier_builder/scan_shift.log \
-	  --check eco-reset-x "RESET X" $(ECO_CHECKS)/reset_x/rtl.log \
-	  --check eco-flat-timing "FLAT TIMING" $(ECO_CHECKS)/flat/flat_timing_SS.log $(ECO_CHECKS)/flat/flat_timing_FF.log \
-	  --check eco-interface-spread "INTERFACE SPREAD" $(ECO_CHECKS)/interface_spread.log \
-	  --check eco-cell-mix "CELL MIX" $(ECO_CHECKS)/frontier_builder/cell_mix.log \
-	  --check eco-ir-split "IR SPLIT" $(ECO_CHECKS)/ir_split.log \
-	  --check eco-check-spares "check_spares frontier_builder:" \
-	  --check eco-layers "GDS LAYERS" $(ECO_CHECKS)/gds_layers.log $(ECO_CHECKS)/gds_masks.log \
-	  --check eco-repeat "ECO REPEAT" $(ECO_CHECKS)/repeat.log
+	  --check ir-split "IR SPLIT" $(CHECKS)/ir_split.log

@@ -63,7 +63,9 @@
       "rtl/top/top_ring_node.sv",
       "tb/frontier_builder_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -73,7 +75,7 @@
       "+test=workload",
       "+test=coalesce",
       "+test=backpressure +seed=3",
-      "+test=commands",
+      "+test=commands +status_dropped +dropped_cases=tests/cases +watchdog_ns=200000",
       "+test=reset",
       "+test=ring_reset",
       "+test=r1",

@@ -259,7 +259,8 @@ bits  name              source reset  meaning
 7     ``core_reset``    core   1      the core is in reset
 8     ``done``          core   1      the core is idle and holds no command
 9     ``snap_busy``     ring   0      a snapshot is in progress
-31:10 zero
+10    ``dropped``       core   0      the window dropped an ID since the core last entered expand
+31:11 zero
 ===== ================= ====== ====== ============================================================
 
 The reset column gives the core fields during a core reset and the ring
@@ -270,6 +271,17 @@ from the time ``core_reset`` is set. ``done`` is therefore 1 after a core
 reset and from the end of a clear or sweep until the next clear, start or
 sweep is taken, and a nop leaves it set. During a core reset ``busy`` and
 ``snap_busy`` may read 1, and they clear after it.
+
+``dropped`` is present from release 1.3, and bit 10 reads 0 in earlier
+releases. An ID that the window drops on any west lane sets it, including an
+ID taken in the first cycle of drain. The core clears it when it enters
+expand, from a start taken in idle or from a held start, and no other command
+or phase changes it. A dropped ID that does not wait behind earlier IDs of its
+lane sets the bit at the second ``clk`` edge after the edge at which the lane
+takes it. Every drop of a level has set it before the core enters sweep.
+``dropped`` and ``phase`` travel in one status word, so a read that shows
+expand never shows a drop of an earlier level, and a read that shows the
+level's sweep, or ``done`` after it, shows every drop of the level.
 
 Partition node registers (hop 1 + p for ``u_bank_<p>``) are all read-only and
 reset to 0 by the ring reset. Register ``4s + c`` holds counter c of

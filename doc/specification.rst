@@ -426,9 +426,9 @@ Status crossing
 ~~~~~~~~~~~~~~~
 
 A continuous request and acknowledge handshake copies the core's status word
-(phase, held, discarded, done) into the ring domain. The word is stable while
-a request is open, so this is a qualified crossing. The core reset flag has
-its own synchronizer.
+(phase, held, discarded, done and, from release 1.3, dropped) into the ring
+domain. The word is stable while a request is open, so this is a qualified
+crossing. The core reset flag has its own synchronizer.
 
 Command crossing and held command
 ---------------------------------

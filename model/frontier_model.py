@@ -32,6 +32,7 @@ REG_IDS_EMITTED = 6
 COUNTER_TAKEN, COUNTER_HITS, COUNTER_EVICTIONS, COUNTER_EMITTED = range(4)
 
 STATUS_REFUSED_BIT = 6
+STATUS_DROPPED_BIT = 10
 
 
 class ModelError(Exception):
@@ -162,6 +163,7 @@ class FrontierModel:
         self.held = None
         self.core_base = 0
         self.discarded = False
+        self.dropped = False
         self.done = True
         self.counters = Counters()
         self.level_rows = {}
@@ -220,6 +222,7 @@ class FrontierModel:
             self.phase = CLEAR
         elif code == CMD_START:
             self.phase = EXPAND
+            self.dropped = False
         elif code == CMD_SWEEP:
             self.phase = DRAIN
 
@@ -265,6 +268,7 @@ class FrontierModel:
         offset = offset_of(vertex, self.core_base)
         if not in_window(offset):
             self.counters.dropped = (self.counters.dropped + 1) & MASK32
+            self.dropped = True
             return None
         bank, sub_bank, row, _ = split_offset(offset)
         counter = self.counters.sub_banks[bank][sub_bank]
@@ -324,6 +328,11 @@ class FrontierModel:
     # status and ring
 
     def status(self):
+        """STATUS once the core fields have crossed, 6 ring cycles after the core's last change.
+
+        An ID taken in the first cycle of drain belongs to the level, so it is
+        offered before the sweep command here and sets dropped like any other.
+        """
         value = self.phase
         value |= int(self.held is not None) << 3
         value |= int(self.discarded) << 4
@@ -331,6 +340,7 @@ class FrontierModel:
         value |= int(self.refused) << STATUS_REFUSED_BIT
         value |= int(self.in_reset) << 7
         value |= int(self.done and self.phase == IDLE and self.held is None) << 8
+        value |= int(self.dropped) << STATUS_DROPPED_BIT
         return value
 
     def snapshot(self):

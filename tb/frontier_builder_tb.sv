@@ -2293,6 +2293,8 @@ module frontier_builder_tb;
     fail("watchdog: the run did not finish");
   end
 
+  `include "status_dropped_cases.sv"
+
   // main
 
   initial begin
@@ -2326,8 +2328,10 @@ module frontier_builder_tb;
       "bound": test_bound();
       "drain": test_drain();
       "random": test_random();
-      default: fail({"unknown test ", test_name});
+      default: test_status_dropped(test_name);
     endcase
+    if ($test$plusargs("status_dropped"))
+      test_status_dropped_all();
 
     // a failure ends the run at the end of its time step, so the main process may still get here
     if (!finished) begin

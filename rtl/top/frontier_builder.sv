@@ -50,6 +50,7 @@ module frontier_builder
   logic                  ctl_sweep;
   logic                  ctl_snapshot;
   logic                  ingress_idle;
+  logic                  ingress_dropped;
   logic                  egress_idle;
   logic [1:0][31:0]      counts;
   logic                  count_capture;
@@ -66,7 +67,7 @@ module frontier_builder
   logic                  snapshot_acknowledge;
   logic [2:0][31:0]      snapshot_counts;
   logic                  status_toggle;
-  logic [5:0]            status_word;
+  logic [6:0]            status_word;
   logic                  status_acknowledge;
 
   // west band to the stations and back
@@ -163,6 +164,7 @@ module frontier_builder
     .counts(counts),
     .count_capture(count_capture),
     .ingress_idle(ingress_idle),
+    .ingress_dropped(ingress_dropped),
     .egress_idle(egress_idle),
     .column_drained(column_drained),
     .column_walk_idle(column_walk_idle),
@@ -189,6 +191,7 @@ module frontier_builder
     .credit_return(slot_credit),
     .ids_accepted(counts[0]),
     .ids_dropped(counts[1]),
+    .any_dropped(ingress_dropped),
     .idle(ingress_idle)
   );
 

@@ -16,6 +16,7 @@ module ingress
 
   output logic [31:0]                             ids_accepted,
   output logic [31:0]                             ids_dropped,
+  output logic                                    any_dropped,
   output logic                                    idle
 );
 
@@ -135,6 +136,8 @@ module ingress
     .events(dropped),
     .count(ids_dropped)
   );
+
+  assign any_dropped = |dropped;
 
   // IDs past the grant hold a credit until the partition frees its FIFO entry
   always_ff @(posedge clk) begin

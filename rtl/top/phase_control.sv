@@ -14,13 +14,14 @@ module phase_control
   output logic                  snapshot_acknowledge,
   output logic [1:0][31:0]      snapshot_counts,
   output logic                  status_toggle,
-  output logic [5:0]            status_word,
+  output logic [6:0]            status_word,
   input  logic                  status_acknowledge,
 
   // counters and status of the data path
   input  logic [1:0][31:0]      counts,
   output logic                  count_capture,
   input  logic                  ingress_idle,
+  input  logic                  ingress_dropped,
   input  logic                  egress_idle,
   input  logic [3:0]            column_drained,
   input  logic [3:0]            column_walk_idle,
@@ -55,6 +56,7 @@ module phase_control
   command_t              hold_code;
   logic [ID_BITS-1:0]    hold_base;
   logic                  discarded;
+  logic                  dropped;
   logic                  all_walk_idle;
   logic                  all_drained;
   logic                  egress_empty;
@@ -64,6 +66,7 @@ module phase_control
   logic                  command_new;
   logic                  take;
   logic                  start_clear;
+  logic                  start_expand;
   logic                  start_drain;
   logic                  start_sweep;
   logic                  snapshot_new;
@@ -110,6 +113,7 @@ module phase_control
   always_comb begin
     phase_next = phase;
     start_clear = 1'b0;
+    start_expand = 1'b0;
     start_drain = 1'b0;
     start_sweep = 1'b0;
     case (phase)
@@ -122,6 +126,7 @@ module phase_control
             end
             CMD_START: begin
               phase_next = PHASE_EXPAND;
+              start_expand = 1'b1;
             end
             default: begin
               phase_next = PHASE_DRAIN;
@@ -162,6 +167,7 @@ module phase_control
       settle <= '0;
       hold_valid <= 1'b0;
       discarded <= 1'b0;
+      dropped <= 1'b0;
       pass_base <= '0;
       east_pass_base <= '0;
       ingress_open <= 1'b0;
@@ -182,6 +188,11 @@ module phase_control
       end
       if (take) begin
         discarded <= (phase == PHASE_EXPAND) & (hold_code != CMD_SWEEP);
+      end
+      if (start_expand) begin
+        dropped <= 1'b0;
+      end else if (ingress_dropped) begin
+        dropped <= 1'b1;
       end
       // the east band gets a copy of its own, so neither band's wire branches to the other
       if (start_clear) begin
@@ -269,7 +280,7 @@ module phase_control
 
   always_ff @(posedge clk) begin
     if (reset_n & (status_toggle == status_returned)) begin
-      status_word <= {(phase == PHASE_IDLE) & ~hold_valid, discarded, hold_valid, phase};
+      status_word <= {dropped, (phase == PHASE_IDLE) & ~hold_valid, discarded, hold_valid, phase};
     end
   end
 

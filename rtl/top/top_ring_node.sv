@@ -31,7 +31,7 @@ module top_ring_node
   input  logic [2:0][31:0]          snapshot_counts,
 
   input  logic                      status_toggle,
-  input  logic [5:0]                status_word,
+  input  logic [6:0]                status_word,
   output logic                      status_acknowledge
 );
 
@@ -44,7 +44,7 @@ module top_ring_node
   localparam logic [3:0] REG_IDS_EMITTED = 4'd6;
 
   // done set, everything else clear
-  localparam logic [5:0] STATUS_RESET = 6'b100000;
+  localparam logic [6:0] STATUS_RESET = 7'b0100000;
 
   logic synced_n;
   logic node_reset;
@@ -57,7 +57,7 @@ module top_ring_node
   logic [1:0]            command;
   logic                  refused;
   logic [2:0][31:0]      counts;
-  logic [5:0]            core_status;
+  logic [6:0]            core_status;
   logic                  snapshot_seen;
   logic                  status_seen;
 
@@ -128,7 +128,7 @@ module top_ring_node
   assign snapshot_refused = snapshot_write & (snapshot_busy | core_reset);
   assign performed = access & ~command_refused & ~snapshot_refused;
 
-  assign status = {22'd0, snapshot_busy, core_status[5], core_reset, refused, busy, core_status[4:0]};
+  assign status = {21'd0, core_status[6], snapshot_busy, core_status[5], core_reset, refused, busy, core_status[4:0]};
 
   always_comb begin
     case (ring_in_reg)

@@ -19,6 +19,18 @@ which show dark where only their pins and straps are drawn.
 
 ## Targets and results
 
+Release 2.0, a full-layer spin, is in progress on main. Its first change puts
+release 1.3's function into the sources: `STATUS.dropped` is now ordinary
+RTL in the phase control and the top's ring node (three registers, scanned,
+reset and clocked as their neighbours), the reference model and the
+specification carry it, and the locked testbench runs the eight directed
+`status_dropped` cases after the `commands` run, at both levels. This is an
+RTL change after the freeze, for release 1.3's change. Release 1.3's ECO
+files, its sign-off configuration and its make targets have left main, since
+its patch no longer applies; release 1.3 builds from its commit, c58743f.
+The figures below are those of release 1.3 and 1.2.1 until release 2.0's
+run is recorded.
+
 Release 1.3 is commit c58743f. It adds bit 10 of `STATUS`, `dropped`,
 which tells the level controller whether the window dropped an ID since the
 core last entered expand, as a metal-only ECO on the routed top of
@@ -136,10 +148,10 @@ Open, and listed in `signoff/pending`:
   "Egress packing and led register groups"; the limit is the hold buffers
   that those inputs' hold check needs at FF. The rise from release 1.2 was
   not traced.
-- `eco-check-spares`: release 1.3 took the registers, NOR2 and AND4 cells
-  of groups 12, 14 and 16, so the free spares' reach by kind misses 40 um
-  there (register 49.6 um, NOR2 79.8 um, AND4 80.6 um) and the second NOR2
-  and AND4 lie 99.4 um away. The reach over whole groups stays 33.6 um.
+- Release 1.3's ECO used the registers, NOR2 and AND4 cells of groups 12,
+  14 and 16 of its layout, so its free spares' reach by kind missed 40 um
+  there (register 49.6 um, NOR2 79.8 um, AND4 80.6 um). A new spin places
+  fresh spares, so that row is not carried on main.
 
 Margins that stay thin, and findings left as they are:
 
@@ -187,10 +199,9 @@ tests, the sign-off command's lock, design, bench, coverage and mutation checks 
 the flow of both levels at full size through routing, the floorplan, scan
 and spare check on each placed level, the spare check on each routed level,
 the early sign-off run of each placed level,
-the equivalence proof of each level's last netlist against its RTL, and
-`make eco-ci`: the patch applied to a copy, the ECO on the top's final
-database with its flow gate, its equivalence with the patched RTL, and the
-ECO configuration's lock, design and bench checks.
+the equivalence proof of each level's last netlist against its RTL, and a
+check that the directed `status_dropped` cases equal their generator's
+output (`make cases-check`).
 
 | command | what it does |
 |---|---|
@@ -204,12 +215,9 @@ ECO configuration's lock, design and bench checks.
 | `make check-spares-partition`, `make check-spares-top` | the spare groups of each routed level: count, mix, share, reach, second reach and wiring |
 | `make scan-shift-partition`, `make scan-shift-top`, `make reset-x`, `make egress-packing`, `make clock-targets-partition`, `make interface-spread`, `make cell-mix-partition`, `make cell-mix-top`, `make eco-touch-up`, `make ir-split` | the project's own checks of the sign-off run, each alone: scan shift, reset from X, egress packing, partition clock targets, each interface's port registers about their mean, hold cells and SLVT share, setup before the top's ECO, IR split |
 | `make spare-inventory`, `make picture-spares` | `doc/generated/spares.rst` and the routed pictures of both levels with the spare groups marked, from the final DEFs and GDS |
-| `make picture-eco` | `doc/pictures/frontier_builder_eco.png`, the ECO's change in the top cell's metal over its layout |
-| `make eco-source`, `make eco-synth`, `make eco-top`, `make eco-build` | release 1.3: the patched copy, its synthesis, the ECO on the top's final database with GDS and timing, and all that its sign-off reads |
-| `make eco-equiv`, `make eco-bench-check`, `make eco-check-spares`, `make eco-layers`, `make eco-repeat` | the ECO's equivalence proof, its bench, coverage and mutants, spares used and free, nets and GDS layers changed, and a second build compared |
-| `make eco-scan-shift`, `make eco-reset-x`, `make eco-flat-timing`, `make eco-interface-spread`, `make eco-cell-mix`, `make eco-ir-split` | the top's own checks on the ECO's layout |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of both levels with the ECO in the top, with a manifest, under `build/eco/handoff/`; `make handoff-views` gives those of release 1.2.1 under `build/handoff/` |
-| `make signoff` | both levels from an empty `build/`, the sign-off command on each, every own check, then the ECO with its sign-off and own checks, and a summary; `SIGNOFF_FLAGS=--release` bars any open item |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of both levels, with a manifest, under `build/handoff/` |
+| `make signoff` | both levels from an empty `build/`, the sign-off command on each, every own check, and a summary; `SIGNOFF_FLAGS=--release` bars any open item |
+| `make cases-check` | the directed `status_dropped` cases written again by `model/gen_status_dropped.py` and compared with `tests/cases` |
 | `make ci` | everything that CI runs |
 
 The project needs the machine's `signoff` command, which is the project's
@@ -226,7 +234,6 @@ the step each one runs. `build/` holds every result and is never committed.
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages by level |
 | `scripts/` | floorplan, cell-mix, clock, IR and flat timing checks, pictures and netlist tools |
-| `eco/` | release 1.3's patch, its change in spare cells and the ECO stage script |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and records of the runs that decided something |
