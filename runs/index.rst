@@ -234,6 +234,17 @@ given.
      - 0
      - 9,272.3 top, 35 spares used
 
+   * - `Power at release 1.2.1`_
+     - c58743f
+     - both
+     - power at TT
+     -
+     -
+     -
+     -
+     -
+     - 47.82 mW partition, 402.74 mW all levels
+
 .. _Sizing: sizing.rst
 .. _Partition placement: partition-placement-1.rst
 .. _Partition route: partition-route-1.rst
@@ -253,3 +264,4 @@ given.
 .. _Traces of the release 1.2 losses: traces-1.2.rst
 .. _Release 1.2.1 sign-off: release-1.2.1.rst
 .. _Release 1.3 sign-off: release-1.3.rst
+.. _Power at release 1.2.1: power-1.2.1.rst
