@@ -2,7 +2,7 @@
 
 EQUIV_LIBS = $(SLOW_LIB_FILES) $(SLVT_SLOW_LIB_FILES)
 
-.PHONY: equiv-partition equiv-top model-tests cases-check bench-check early-partition early-top flow-gate-partition \
+.PHONY: equiv-partition equiv-top model-tests cases-check sram-gate-check bench-check early-partition early-top flow-gate-partition \
   flow-gate-top check-spares-partition check-spares-top ci
 
 # the partition's last layout netlist against its RTL
@@ -59,7 +59,7 @@ check-spares-top: final-top
 	LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" \
 	  python3 scripts/check_floorplan.py frontier_builder $(TOP_FINAL)/final.def --spares
 
-ci: model-tests cases-check bench-check egress-packing flow-gate-partition check-floorplan-partition check-spares-partition \
+ci: model-tests cases-check sram-gate-check bench-check egress-packing flow-gate-partition check-floorplan-partition check-spares-partition \
   early-partition equiv-partition flow-gate-top check-floorplan-top check-spares-top early-top equiv-top
 
 # own checks of the targets that sign-off does not measure; each ends its log
@@ -185,3 +185,53 @@ flat-timing:
 	  BLOCK_SPEF=$(if $(FLAT_ROUTED),$(SIGNOFF_PART)/parasitics/$(corner).spef) \
 	  TABLE=$(CHECKS)/flat/clock_arrivals_$(corner).csv \
 	  sta -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl || status=1;) exit $$status
+
+SRAM_GATE = $(CHECKS)/sram_gate
+SRAM_GATE_WRAPPER ?= rtl/common/sram_256x64.sv
+SRAM_GATE_FILES = rtl/common/clock_gate.sv $(SRAM_GATE_WRAPPER) sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_R.v \
+  tb/sram_gate_tb.sv
+SRAM_GATE_MUTANTS := opens_late closes_early opens_early closes_late
+
+# the SRAM wrapper's clock gate in a unit bench: the wrapper's own enable
+# passes, and each mutant of the gate's enable fails on a mismatch. The bench
+# forces the gate's latch for a mutant, so "same", the force with the enable
+# unchanged, must pass as well; a mutant caught by the force alone proves
+# nothing.
+sram-gate-check:
+	$(RUN_CHECK) "SRAM GATE" 900 $(SRAM_GATE)/run.log sh -c 'status=0; \
+	  for run in good same $(SRAM_GATE_MUTANTS); do \
+	    log=$(SRAM_GATE)/$$run.log; \
+	    if [ $$run = good ]; then plusarg=; else plusarg=+mutant=$$run; fi; \
+	    timeout 300 $(call simulate,sram_gate_tb,$(SRAM_GATE_FILES),$(SIM_CACHE)/sram_gate) $$plusarg > $$log 2>&1; \
+	    code=$$?; \
+	    first=$$(grep -m 1 -o "cycle [0-9]*: [a-z_]* mismatch.*" $$log); \
+	    case $$run in \
+	      good|same) \
+	        if [ $$code -eq 0 ] && grep -qx "SRAM GATE PASS" $$log; then \
+	          echo "$$run: passed, $$(grep -m 1 "^cycles " $$log)"; \
+	        else \
+	          echo "$$run: failed (exit $$code, log $$log)"; status=1; \
+	        fi ;; \
+	      *) \
+	        if [ $$code -eq 124 ]; then \
+	          echo "$$run: no result after 300 s (log $$log)"; status=1; \
+	        elif [ $$code -ne 0 ] && [ -n "$$first" ]; then \
+	          echo "$$run: caught, $$first"; \
+	        else \
+	          echo "$$run: not caught (exit $$code, log $$log)"; status=1; \
+	        fi ;; \
+	    esac; \
+	  done; \
+	  if [ $$status -eq 0 ]; then echo "SRAM GATE PASS"; else echo "SRAM GATE FAIL"; exit 1; fi'
+
+# where each level's power goes, by kind, unit, clock gate and SRAM, from its
+# sign-off run
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(CHECKS)
+	python3 scripts/power_breakdown.py bank_partition $(SIGNOFF_PART) $(PART_FINAL)/final.v \
+	  --limits signoff/bank_partition.limits.toml --out doc/generated/power_bank_partition.rst \
+	  --json $(CHECKS)/power_bank_partition.json
+	python3 scripts/power_breakdown.py frontier_builder $(SIGNOFF_TOP) $(TOP_FINAL)/final.v \
+	  --limits signoff/bank_partition.limits.toml --partition-run $(SIGNOFF_PART) \
+	  --out doc/generated/power_frontier_builder.rst --json $(CHECKS)/power_frontier_builder.json

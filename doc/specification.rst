@@ -1203,6 +1203,56 @@ Added per rail across the two levels, the drop is 1.42% on VDD and 1.20% on
 VSS against 2%. The grid that reaches these figures is the one of the run
 record "Top grid closed for static IR".
 
+Power
+-----
+
+Power is judged at TT on the bench's workload run, with the clock at its
+signed-off period. Each SRAM is allowed a fixed 1.5 mW for its array, which
+is 12 mW a partition and 96 mW for the design. Everything else is the
+design's own power, and the SRAM's view adds to it the energy of its pins.
+
+The view charges 1.345 pJ to every edge of the SRAM's clock pin, whether the
+chip enable is high or not, which is 2 x 1.345 pJ x 1.35 GHz = 3.63 mW for
+an SRAM clocked in every cycle. That was 29.1 of the partition's 35.8 mW
+outside the allowance in release 1.2.1. An edge with the chip enable low
+does nothing in the SRAM, so each SRAM stands behind a clock gate of its own
+(``u_clock_gate`` in ``sram_256x64``) whose enable is the chip enable. The
+gate passes the edge of every cycle that reads or writes and no other, and
+its test enable is ``scan_en``, as for every other gate. Contents and read
+data are the same as with the free-running clock.
+
+The workload enables a next SRAM in 38% of its cycles, for the write-backs
+of the pending buffers and the steps of the clear and sweep walks, and a
+visited SRAM in 20%, for the walks' steps. The clock pins then draw
+4 x (0.38 + 0.20) x 3.63 = 8.4 mW a partition instead of 29.1 mW.
+
+================================= ============ =============== =================
+partition, mW at TT                release 1.2.1 gated SRAM clocks  source
+================================= ============ =============== =================
+SRAMs' pins and leakage            30.15        9.63            power breakdown
+clock tree                         2.19         1.94            power breakdown
+clock gates                        0.05         0.06            power breakdown
+registers                          2.89         2.87            power breakdown
+hold buffers and other logic       0.53         0.53            power breakdown
+total, allowance included          47.82        27.04           sign-off power
+================================= ============ =============== =================
+
+No other item of the breakdown reaches the 3.6 mW (10% of the partition's
+own power) that a second change would have to recover. The registers behind
+the existing gates already open in 0.6 to 9% of the cycles, the clock tree
+and the hold buffers draw 2.2 mW together, and the top's own cells, 20.2 mW
+over its 10,000 registers and their tree, are shared by eight partitions'
+worth of saving.
+
+The gate's output drives an SRAM clock pin of 25 fF too slowly (about
+290 ps of slew at SS from ICGx1), so the gate feeds the SRAM's clock buffer
+and stands beside it. The gate is hung on the tree where the buffer was, at
+the node that brings the SRAM's clock pin closest to 24 ps ahead of the mean
+of its driving flops. The gate's enable has the setup of an ICG against a
+clock that arrives one buffer earlier than the SRAM's. The chip enable comes
+straight from a register of the sub-bank's controller, so that path is a
+register and a wire.
+
 Budgets
 -------
 

@@ -2,14 +2,33 @@ source flow/load.tcl
 
 # The tree builder would put the SRAM clock pins on a macro tree of their own,
 # clocked well apart from the flops that drive them. They leave the clock net
-# here and are hung on the register tree once it is built.
+# here and are hung on the register tree once it is built. An SRAM behind a
+# clock gate of its own (its pin's net holds the gate's output and the pin
+# alone) keeps its gate: the gate's clock pin leaves the net instead, and the
+# gate is hung on the tree with the SRAM's clock buffer behind it.
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    set clock [get_property [get_pins "[$inst getName]/$sram_clock_pin"] clocks]
-    lappend srams $inst [get_name [lindex $clock 0]]
-    [$inst findITerm $sram_clock_pin] disconnect
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set pin_term [$inst findITerm $sram_clock_pin]
+  set clock [get_property [get_pins "[$inst getName]/$sram_clock_pin"] clocks]
+  set gate ""
+  set pin_net [$pin_term getNet]
+  if {$pin_net ne "NULL"} {
+    foreach term [$pin_net getITerms] {
+      if {[$term isOutputSignal] && [get_property [get_cells [[$term getInst] getName]] is_clock_gate]} {
+        set gate [$term getInst]
+      }
+    }
   }
+  if {$gate ne ""} {
+    if {[llength [$pin_net getITerms]] != 2} {
+      error "the clock gate [$gate getName] of [$inst getName] drives [expr {[llength [$pin_net getITerms]] - 1}] pins"
+    }
+    [$gate findITerm $sram_gate_clock_pin] disconnect
+  } else {
+    $pin_term disconnect
+  }
+  lappend srams $inst [get_name [lindex $clock 0]] $gate
 }
 
 set_dont_use $dont_use_cells
@@ -39,12 +58,12 @@ foreach inst [$block getInsts] {
 }
 
 # Each SRAM clock pin gets a buffer of its own beside the pin, which keeps the
-# pin's wire off the leaf nets and their registers. The buffer is fed from the
+# pin's wire off the leaf nets and their registers; a gated SRAM's own clock
+# gate moves beside the buffer and feeds it. The buffer or gate is fed from the
 # nearby tree node that brings the pin closest to the planned lead over the
 # mean of the flops that drive the SRAM's inputs, each node timed in turn.
-set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set index 0
-foreach {inst clock} $srams {
+foreach {inst clock gate} $srams {
   set cell [get_cells [$inst getName]]
   set inputs [get_pins -of_objects $cell -filter "direction == input && name != $sram_clock_pin"]
   set driving {}
@@ -59,6 +78,7 @@ foreach {inst clock} $srams {
   set pin_box [$pin_term getBBox]
   set sram_box [$inst getBBox]
   set halo [expr {round($sram_halo * $dbu)}]
+  set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
   if {[$pin_box xCenter] < [$sram_box xCenter]} {
     set buffer_x [expr {[$sram_box xMin] - $halo - [$buffer_master getWidth]}]
   } else {
@@ -70,8 +90,24 @@ foreach {inst clock} $srams {
   set buffer_net [odb::dbNet_create $block "sram_clock_$index"]
   $buffer_net setSigType CLOCK
   [$buffer getFirstOutput] connect $buffer_net
-  $pin_term connect $buffer_net
   set buffer_input [$buffer findITerm A]
+
+  # A gate's own output drives the SRAM pin far too slowly (about 290 ps of
+  # slew at SS from ICGx1), so the gate drives the buffer and stands beside it.
+  if {$gate ne ""} {
+    set gated_net [$pin_term getNet]
+    $pin_term disconnect
+    $buffer_input connect $gated_net
+    set gate_width [[$gate getMaster] getWidth]
+    if {[$pin_box xCenter] < [$sram_box xCenter]} {
+      $gate setLocation [expr {$buffer_x - $gate_width}] [$pin_box yCenter]
+    } else {
+      $gate setLocation [expr {$buffer_x + [$buffer_master getWidth]}] [$pin_box yCenter]
+    }
+    $gate setPlacementStatus PLACED
+    set buffer_input [$gate findITerm $sram_gate_clock_pin]
+  }
+  $pin_term connect $buffer_net
   set sram_pin [get_pins "[$inst getName]/$sram_clock_pin"]
 
   # Where every node within reach arrives after the aim, the reach is

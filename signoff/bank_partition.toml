@@ -6,6 +6,12 @@ synth = "build/bank_partition/synth.v"
 def = "build/bank_partition/final/final.def"
 gds = "build/bank_partition/final/final.gds"
 
+# release 2.0: power at TT on the workload run at least 10% below release
+# 1.2.1 outside the SRAMs' allowance, 47.82 - 0.1 x (47.82 - 8 x 1.5)
+[[goal]]
+figure = "power_mw"
+max = 44.24
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bank_partition.func.sdc"]

@@ -13,6 +13,12 @@ gds = "build/frontier_builder/final/final.gds"
 figure = "setup_slack_ns"
 min = 0.015
 
+# release 2.0: power over all levels at TT on the workload run at least 10%
+# below release 1.2.1 outside the SRAMs' allowance, 402.74 - 0.1 x (402.74 - 64 x 1.5)
+[[goal]]
+figure = "power_mw"
+max = 372.07
+
 [[mode]]
 name = "func"
 sdc = ["constraints/frontier_builder.func.sdc"]

@@ -72,6 +72,8 @@ set clock_tree_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 35
 set sram_clock_pin clk
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+# the clock input of the SRAMs' own clock gates
+set sram_gate_clock_pin CLK
 set sram_clock_lead 24
 set sram_clock_reach 60.0
 set sram_clock_window 80

@@ -113,6 +113,7 @@ module sub_bank (
 
   sram_256x64 u_next_ram (
     .clk(clk),
+    .test_enable(scan_en),
     .chip_enable(next_enable),
     .write_enable(next_write),
     .address(address),
@@ -122,6 +123,7 @@ module sub_bank (
 
   sram_256x64 u_visited_ram (
     .clk(clk),
+    .test_enable(scan_en),
     .chip_enable(visited_enable),
     .write_enable(visited_write),
     .address(address),
