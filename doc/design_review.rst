@@ -15,7 +15,7 @@ the nearest ``clk`` leaf at any distance. W1 to W8 come from the review of
 release 1.3's change, ``STATUS.dropped`` in the top's spare cells, its
 mapping and its timing and crossing plan, on the routed ECO; W6 to W8 come
 from a second review of the stage's route on M2 to M4, which traced every
-touched net's wire to its pins in the ECO's database. U6's fix is
+touched net's wire to its pins in the ECO's database. X1 to X5 come from the review of release 2.0's power plan, the SRAMs' clock gates and their place on the clock tree. U6's fix is
 replaced by the
 specification's rule that the ``in_ready`` registers are led with their
 interface. Every fix is part of "Tucana-FBB specification" and "Tucana-FBB
@@ -210,6 +210,31 @@ interface".
      - low
      - None for this layout, which has no coloured wire, and whose joined pins sit on cells that may be edited. On another design the copy would drop colours without a warning, and a dont_touch cell would stop the stage with an error.
      - not covered; listed here
+   * - X1
+     - With each SRAM behind its gate and buffer (about 90 ps at SS), the tree stage tried only nodes 80 ps or less ahead of the pin's aim, so every SRAM clock pin landed 19 to 37 ps after it and the leads fell from +5.6 to +24.4 ps to -12.6 to +4.9 ps; the worst SRAM read path lost 14 ps of setup, and no check held the lead.
+     - medium
+     - A gated SRAM looks 100 ps further up the tree, and the tree stage stops when a pin misses its aim by more than 20 ps. The rebuilt partition misses by 0.7 to 12.3 ps, with leads of 7.6 to 34.7 ps at SS.
+     - the tree stage's log; partition sign-off slack at SS and FF
+   * - X2
+     - The saving rests on the kit's abstract SRAM view, which charges a flat 1.345 pJ to each clock edge at one typical corner, while the power figures were given as sign-off power without saying so.
+     - medium
+     - The specification's section "Power" and the run records mark the SRAM figures, the totals and the 10% claim as estimates from that view, to be judged again with a real macro's Liberty, and give the saving outside the SRAMs apart.
+     - review of the documents; a power run with a real macro view, when one exists (not run)
+   * - X3
+     - The section "Power" gave the gated registers' open share as 0.6 to 9% (the counters' holding registers open in 0.013%), argued the top's target against the partition's bar, and understated the gate's slew and the enable's path.
+     - low
+     - Corrected to 0.01 to 9%, the top argued against its own 30.7 mW, about 330 ps of slew, and the enable's inverters and slack.
+     - review of the documents
+   * - X4
+     - The SRAM wrapper opened with a header comment that cited the specification.
+     - low
+     - One short comment at the gate.
+     - none
+   * - X5
+     - The power targets stand in the sign-off configurations, not in the locked limits, so the lock check does not guard them.
+     - low
+     - None: the limits are locked and cannot be changed by the project, and release 2.0's targets are set as goals in each level's configuration. A change of either goal shows in the configuration's history.
+     - sign-off goals at both levels
 
 Also checked and found sound: the address map both ways, the 7-cycle ingress
 and 5-cycle egress latencies, the read-modify-write on the single-port SRAM,

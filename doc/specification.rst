@@ -1226,6 +1226,13 @@ of the pending buffers and the steps of the clear and sweep walks, and a
 visited SRAM in 20%, for the walks' steps. The clock pins then draw
 4 x (0.38 + 0.20) x 3.63 = 8.4 mW a partition instead of 29.1 mW.
 
+The view is the kit's abstract SRAM, with one typical corner and one flat
+energy for each clock edge whatever the enable, so every figure of this
+section is an estimate from that view. The saving is as large as the energy
+that a real macro spends on an edge with its enable low, and must be judged
+again with the real macro's Liberty. Outside the SRAMs the change saves
+about 0.25 mW a partition, in the clock tree.
+
 ================================= ============ =============== =================
 partition, mW at TT                release 1.2.1 gated SRAM clocks  source
 ================================= ============ =============== =================
@@ -1237,21 +1244,22 @@ hold buffers and other logic       0.53         0.53            power breakdown
 total, allowance included          47.82        27.04           sign-off power
 ================================= ============ =============== =================
 
-No other item of the breakdown reaches the 3.6 mW (10% of the partition's
-own power) that a second change would have to recover. The registers behind
-the existing gates already open in 0.6 to 9% of the cycles, the clock tree
-and the hold buffers draw 2.2 mW together, and the top's own cells, 20.2 mW
-over its 10,000 registers and their tree, are shared by eight partitions'
-worth of saving.
+In the partition no other item of the breakdown reaches the 3.6 mW (10% of
+the partition's own power) that a second change would have to recover. The
+registers behind the existing gates open in 0.01 to 9% of the cycles, and the
+clock tree and the hold buffers draw 2.2 mW together. At the top, 10% of the
+design's own power is 30.7 mW, more than the 20.2 mW that the top's own
+cells draw in all, so the top's target rests on the partitions.
 
 The gate's output drives an SRAM clock pin of 25 fF too slowly (about
-290 ps of slew at SS from ICGx1), so the gate feeds the SRAM's clock buffer
-and stands beside it. The gate is hung on the tree where the buffer was, at
-the node that brings the SRAM's clock pin closest to 24 ps ahead of the mean
-of its driving flops. The gate's enable has the setup of an ICG against a
-clock that arrives one buffer earlier than the SRAM's. The chip enable comes
-straight from a register of the sub-bank's controller, so that path is a
-register and a wire.
+330 ps of slew at SS from ICGx1), so the gate feeds the SRAM's clock buffer
+and stands beside it. Gate and buffer take about 90 ps at SS, so the gate is
+hung on a tree node up to 180 ps ahead of the pin's aim, the one that brings
+the SRAM's clock pin closest to 24 ps ahead of the mean of its driving flops.
+The tree stage stops if that misses by more than 20 ps. The gate's enable
+has the setup of an ICG against a clock that arrives about 90 ps before the
+SRAM's, and comes from a register of the sub-bank's controller through two
+or three inverters, so it has some 290 ps of slack at SS.
 
 Budgets
 -------
@@ -1497,7 +1505,7 @@ Known risks
      - Point-to-point buses from the west crossbar, one station per column on M6 and M7, and the same stage count for every partition.
      - sign-off timing of the top, flat extracted timing
    * - SRAM clock pins and flops differ in insertion.
-     - SRAM clock pins hang on the register tree about 30 ps ahead of their driving flops.
+     - SRAM clock pins hang on the register tree 24 ps ahead of their driving flops, each behind a buffer of its own and, from release 2.0, behind its clock gate; the tree stage stops if a pin misses its aim by more than 20 ps.
      - sign-off hold, per-instance clock arrival table
    * - Spine stations and partition port registers fight hold at FF.
      - The top's tree is balanced to the partitions' internal latency, and hold is fixed on the top's side.

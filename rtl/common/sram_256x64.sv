@@ -1,10 +1,3 @@
-// One 256 x 64 SRAM behind a clock gate of its own. The macro draws its clock
-// pin's energy on every edge, enabled or not, so the gate passes only the
-// edges of cycles in which the SRAM reads or writes (specification, section
-// "Power"). The gate's enable is the chip enable itself: an edge with the chip
-// enable low does nothing in the macro, so the gated SRAM holds its read data
-// and contents exactly as the free-running one did. In scan shift the test
-// enable opens the gate, as it opens every other gate.
 module sram_256x64 (
   input  logic        clk,
   input  logic        test_enable,
@@ -17,6 +10,8 @@ module sram_256x64 (
 
   logic ram_clk;
 
+  // The SRAM is charged for every edge at its clock pin, enabled or not, so
+  // only the edges of cycles that read or write reach it.
   clock_gate u_clock_gate (
     .clk(clk),
     .enable(chip_enable),
