@@ -213,8 +213,8 @@ interface".
    * - X1
      - With each SRAM behind its gate and buffer (about 90 ps at SS), the tree stage tried only nodes 80 ps or less ahead of the pin's aim, so every SRAM clock pin landed 19 to 37 ps after it and the leads fell from +5.6 to +24.4 ps to -12.6 to +4.9 ps; the worst SRAM read path lost 14 ps of setup, and no check held the lead.
      - medium
-     - A gated SRAM looks 100 ps further up the tree, and the tree stage stops when a pin misses its aim by more than 20 ps. The rebuilt partition misses by 0.7 to 12.3 ps, with leads of 7.6 to 34.7 ps at SS.
-     - the tree stage's log; partition sign-off slack at SS and FF
+     - Open. A gated SRAM looking 100 ps further up the tree, with a stop at a miss over 20 ps, brought the pins within 0.7 to 12.3 ps of their aim (leads of 7.6 to 34.7 ps) and the partition passed sign-off, but the top rebuilt on that partition's views read -48.5 ps before its ECO and -2.0 ps after every swap, on the east inputs' skid registers (run record "Release 2.0 sign-off"). The fix is taken back; the partition keeps leads of -12.6 to +4.9 ps, with 29 ps of setup and 8.1 ps of hold at FF left on its worst paths.
+     - the tree stage's log; partition sign-off slack at SS and FF; the run record
    * - X2
      - The saving rests on the kit's abstract SRAM view, which charges a flat 1.345 pJ to each clock edge at one typical corner, while the power figures were given as sign-off power without saying so.
      - medium

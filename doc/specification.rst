@@ -1253,11 +1253,16 @@ cells draw in all, so the top's target rests on the partitions.
 
 The gate's output drives an SRAM clock pin of 25 fF too slowly (about
 330 ps of slew at SS from ICGx1), so the gate feeds the SRAM's clock buffer
-and stands beside it. Gate and buffer take about 90 ps at SS, so the gate is
-hung on a tree node up to 180 ps ahead of the pin's aim, the one that brings
-the SRAM's clock pin closest to 24 ps ahead of the mean of its driving flops.
-The tree stage stops if that misses by more than 20 ps. The gate's enable
-has the setup of an ICG against a clock that arrives about 90 ps before the
+and stands beside it. The gate is hung on the tree where the buffer was, at
+the node within 80 ps ahead of the pin's aim that brings the SRAM's clock
+pin closest to 24 ps ahead of the mean of its driving flops. Gate and buffer
+take about 90 ps at SS, so no such node reaches the aim, and the pins land 19
+to 37 ps after it, with leads of -12.6 to +4.9 ps. Nothing fails by it: the
+worst path from SRAM read data keeps 36.7 ps of setup at SS and the SRAMs'
+inputs at least 13.5 ps of hold at FF. A search further up the tree
+reached the lead, but the top rebuilt on that partition missed setup on its
+east inputs, so it was taken back (design review X1). The gate's enable has
+the setup of an ICG against a clock that arrives about 90 ps before the
 SRAM's, and comes from a register of the sub-bank's controller through two
 or three inverters, so it has some 290 ps of slack at SS.
 
@@ -1505,7 +1510,7 @@ Known risks
      - Point-to-point buses from the west crossbar, one station per column on M6 and M7, and the same stage count for every partition.
      - sign-off timing of the top, flat extracted timing
    * - SRAM clock pins and flops differ in insertion.
-     - SRAM clock pins hang on the register tree 24 ps ahead of their driving flops, each behind a buffer of its own and, from release 2.0, behind its clock gate; the tree stage stops if a pin misses its aim by more than 20 ps.
+     - SRAM clock pins hang on the register tree 24 ps ahead of their driving flops, each behind a buffer of its own. From release 2.0 each is also behind its clock gate, and lands up to 37 ps after its aim (design review X1).
      - sign-off hold, per-instance clock arrival table
    * - Spine stations and partition port registers fight hold at FF.
      - The top's tree is balanced to the partitions' internal latency, and hold is fixed on the top's side.

@@ -111,13 +111,7 @@ foreach {inst clock gate} $srams {
   set sram_pin [get_pins "[$inst getName]/$sram_clock_pin"]
 
   # Where every node within reach arrives after the aim, the reach is
-  # doubled once, so that a node nearer the root can feed the buffer. A gate
-  # and its buffer take about 90 ps at SS, so a gated SRAM looks that much
-  # further up the tree.
-  set window $sram_clock_window
-  if {$gate ne ""} {
-    set window [expr {$window + $sram_gate_window}]
-  }
+  # doubled once, so that a node nearer the root can feed the buffer.
   set best ""
   foreach reach [list $sram_clock_reach [expr {2 * $sram_clock_reach}]] {
     foreach {node output} $nodes {
@@ -126,7 +120,7 @@ foreach {inst clock gate} $srams {
       if {$distance > $reach} continue
       if {[get_name [lindex [get_property $output clocks] 0]] ne $clock} continue
       set node_arrival [get_property $output arrival_max_rise]
-      if {$node_arrival > $target || $node_arrival < $target - $window} continue
+      if {$node_arrival > $target || $node_arrival < $target - $sram_clock_window} continue
       $buffer_input connect [[$node getFirstOutput] getNet]
       estimate_parasitics -placement
       set miss [expr {abs([get_property $sram_pin arrival_max_rise] - $target)}]
@@ -140,10 +134,6 @@ foreach {inst clock gate} $srams {
   }
   if {$best eq ""} {
     error "no tree node of $clock within [expr {2 * $sram_clock_reach}] um of [$inst getName] arrives in time"
-  }
-  if {$best_miss > $sram_clock_miss} {
-    error [format "no tree node of %s brings the clock pin of %s within %.1f ps of its aim (best %.1f ps)" \
-      $clock [$inst getName] $sram_clock_miss $best_miss]
   }
   set node_net [[$best getFirstOutput] getNet]
   $buffer_input connect $node_net

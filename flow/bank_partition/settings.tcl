@@ -77,9 +77,6 @@ set sram_gate_clock_pin CLK
 set sram_clock_lead 24
 set sram_clock_reach 60.0
 set sram_clock_window 80
-set sram_gate_window 100
-# release 1.2.1 missed the aim by 13.4 ps at most
-set sram_clock_miss 20
 
 # repair after the tree; flat timing across the levels reads hold inside a
 # partition up to 6 ps worse than the partition alone
