@@ -97,11 +97,11 @@ if {[info exists ::env(ECO_SWAPS)]} {
   # Where hold already stands under it, the floor is the hold of that moment,
   # so that a thin hold path elsewhere does not bar every swap. The ECO works
   # first to its margin at the level's hold floor, and then, where the level
-  # sets a setup floor, on the endpoints still under that floor at 3 ps, so
-  # that hold gives way only where setup would miss its target.
+  # sets a setup floor, on the endpoints still under that floor at a lower
+  # hold floor, so that hold gives way only where setup would miss its target.
   set stages [list [list [expr {[info exists eco_hold_floor] ? $eco_hold_floor : 3.0}] $eco_margin]]
   if {[info exists eco_setup_floor]} {
-    lappend stages [list 3.0 $eco_setup_floor]
+    lappend stages [list [expr {[info exists eco_setup_hold_floor] ? $eco_setup_hold_floor : 3.0}] $eco_setup_floor]
   }
 
   # Each pass takes the endpoints under the aim, worst first, and swaps the

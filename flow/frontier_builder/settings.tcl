@@ -132,10 +132,13 @@ set eco_setup_margin 30
 # 3 ps the swaps took the top's hold at FF from 8.3 to 4.0 ps.
 set eco_hold_floor 8
 # Endpoints still under this setup slack once that floor has stopped the
-# swaps are worked again at a floor of 3 ps, so that hold gives way only
+# swaps are worked again at a lower floor, so that hold gives way only
 # where setup would otherwise miss the +15 ps target, less 5 ps for
-# sign-off's own choice of the reference register.
+# sign-off's own choice of the reference register. At 3 ps the trunk of
+# out_ready[3] kept an RVT hold buffer and sign-off read +14.9 ps of setup
+# with +6.9 ps of hold at FF in the first build of release 2.0.
 set eco_setup_floor 20
+set eco_setup_hold_floor 2
 # Sign-off read hold 8 ps under the flow on paths that cross between the led
 # groups' trees and the top's, so the margin stays at 10 ps.
 set hold_margin 10
