@@ -245,6 +245,17 @@ given.
      -
      - 47.82 mW partition, 402.74 mW all levels
 
+   * - `Release 2.0 sign-off`_
+     - 4a6aaf7
+     - both
+     - make signoff
+     - +20.0 top
+     - 0.0
+     - +5.1 FF
+     - not run
+     - 0
+     - 27.04 mW partition, 236.79 mW all levels
+
 .. _Sizing: sizing.rst
 .. _Partition placement: partition-placement-1.rst
 .. _Partition route: partition-route-1.rst
@@ -265,3 +276,4 @@ given.
 .. _Release 1.2.1 sign-off: release-1.2.1.rst
 .. _Release 1.3 sign-off: release-1.3.rst
 .. _Power at release 1.2.1: power-1.2.1.rst
+.. _Release 2.0 sign-off: release-2.0.rst

@@ -19,17 +19,48 @@ which show dark where only their pins and straps are drawn.
 
 ## Targets and results
 
-Release 2.0, a full-layer spin, is in progress on main. Its first change puts
-release 1.3's function into the sources: `STATUS.dropped` is now ordinary
-RTL in the phase control and the top's ring node (three registers, scanned,
-reset and clocked as their neighbours), the reference model and the
-specification carry it, and the locked testbench runs the eight directed
-`status_dropped` cases after the `commands` run, at both levels. This is an
-RTL change after the freeze, for release 1.3's change. Release 1.3's ECO
-files, its sign-off configuration and its make targets have left main, since
-its patch no longer applies; release 1.3 builds from its commit, c58743f.
-The figures below are those of release 1.3 and 1.2.1 until release 2.0's
-run is recorded.
+Release 2.0 is commit 4a6aaf7, a full-layer spin at the same clock,
+outline, pin plan and limits as release 1.2.1 (run records "Power at release
+1.2.1" and "Release 2.0 sign-off"). It puts release 1.3's `STATUS.dropped`
+into the sources as ordinary RTL (three registers, scanned, reset and
+clocked as their neighbours), and gates each SRAM's clock with its chip
+enable, since the SRAM's view charges every edge of its clock pin whether
+the SRAM is enabled or not (specification, section "Power"). `.ci/run`
+passed on a clean clone of 4a6aaf7 with an empty HOME, and `make signoff`
+with `--release` from another clean clone gave SIGNOFF PASS at
+`bank_partition` (29 checks) and `frontier_builder` (30). Every own check
+passed but the ECO touch-up, which `signoff/pending` lists. The CI build and
+the release build gave the same final DEF and GDS (partition `61bd69a4…`,
+`81b57d36…`; top `c3f36053…`, `cb178a1a…`).
+
+| release 2.0 target | limit | release 1.2.1 | release 2.0 | source |
+|---|---|---|---|---|
+| power, `bank_partition` (estimate from the SRAMs' abstract view) | at most 44.24 mW | 47.82 mW | 27.04 mW | partition sign-off `power`, goal |
+| power, all levels (estimate, as above) | at most 372.07 mW | 402.74 mW | 236.79 mW | top sign-off `power`, goal |
+| setup at SS, top sign-off and flat | +15 ps | +24.5 ps, +21.9 ps | +20.0 ps, +23.4 ps | sign-off; `make flat-timing` |
+| setup at SS, partition | met | +37.6 ps | +30.3 ps | partition sign-off |
+| hold at FF, partition, top, flat | met | +8.8, +5.7, +8.7 ps | +8.1, +5.1, +7.7 ps | sign-off; flat timing |
+| hold at SS, partition, top, flat | met | +27.1, +17.5, +18.1 ps | +27.0, +19.3, +15.3 ps | the same |
+| insertion, flat at SS | 646 ps | 622.9 ps | 603.7 ps | flat timing |
+| skew across levels; in the partition | 120 ps; 60 ps | 57.5 ps FF; 47.0 ps | 57.2 ps FF; 39.0 ps | flat timing; `make clock-targets-partition` |
+| port register skew, top | 37 ps | 27.3 ps FF | 24.6 ps FF | top sign-off `clocks` |
+| interface spread | 30 ps | 17.5 ps | 15.7 ps | `make interface-spread` |
+| hold buffers, partition and top | under 7% | 3.13%, 2.70% | 3.05%, 2.26% | `make cell-mix-*` |
+| SLVT share, partition and top | 32% | 0%, 0.43% | 0%, 0.74% | the same |
+| static IR, partition and top; summed | 0.6%, 1.4%; 2% | 0.34%, 1.00%; 1.33% | 0.34%, 0.79%; 1.12% | sign-off `ir`; `make ir-split` |
+| scan chains | 1,000 flops | at most 888 | at most 888, the three new registers in | floorplan check |
+| IDs a cycle, latencies | 16; 7 and 5 cycles | 16.00; 7, 5 | 16.00; 7, 5 | bench; specification |
+| mutants, partition and top | 26/30 14/20 | 29/30 19/20, 30/30 20/20 | the same | sign-off `mutants` |
+| spare reach, top and partition | 40 and 25 um | 33.6 um top | 33.6 um, 21.3 um | `make check-spares-*` |
+| same DEF and GDS from two builds | required | met | met | CI clone and release clone |
+
+The power figures rest on the kit's abstract SRAM view, which charges a flat
+energy to each clock edge, so they are estimates and must be judged again
+with a real macro's Liberty. Open in release 2.0: the ECO touch-up
+(`signoff/pending`: -28.7 ps before the top's ECO, traced in the run record)
+and design review X1 (the gated SRAMs' clock pins land 19 to 37 ps after
+their planned 24 ps lead; nothing fails by it). The tables further down
+keep releases 1.3 and 1.2.1's figures.
 
 Release 1.3 is commit c58743f. It adds bit 10 of `STATUS`, `dropped`,
 which tells the level controller whether the window dropped an ID since the
