@@ -48,7 +48,7 @@ the release build gave the same final DEF and GDS (partition `61bd69a4…`,
 | hold buffers, partition and top | under 7% | 3.13%, 2.70% | 3.05%, 2.26% | `make cell-mix-*` |
 | SLVT share, partition and top | 32% | 0%, 0.43% | 0%, 0.74% | the same |
 | static IR, partition and top; summed | 0.6%, 1.4%; 2% | 0.34%, 1.00%; 1.33% | 0.34%, 0.79%; 1.12% | sign-off `ir`; `make ir-split` |
-| scan chains | 1,000 flops | at most 888 | at most 888, the three new registers in | floorplan check |
+| scan chains | 1,000 flops | release 1.1's chains | at most 888 flops, the three new registers in | floorplan check |
 | IDs a cycle, latencies | 16; 7 and 5 cycles | 16.00; 7, 5 | 16.00; 7, 5 | bench; specification |
 | mutants, partition and top | 26/30 14/20 | 29/30 19/20, 30/30 20/20 | the same | sign-off `mutants` |
 | spare reach, top and partition | 40 and 25 um | 33.6 um top | 33.6 um, 21.3 um | `make check-spares-*` |
