@@ -37,8 +37,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.7407,
-      "target_ns": 0.7407
+      "period_ns": 0.6667,
+      "target_ns": 0.6667
     },
     {
       "port": "ring_clk",

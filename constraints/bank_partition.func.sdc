@@ -1,7 +1,7 @@
 # times in ps, capacitances in fF
 
 # clocks
-create_clock -name clk -period 740.7 [get_ports clk]
+create_clock -name clk -period 666.7 [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -45,9 +45,9 @@ set ring_scan_outputs [get_ports "scan_out\[$last_chain\]"]
 set core [at_mean_arrival clk]
 set core_inputs [concat [get_ports {rst_n ing_valid* ing_offset* egr_credit* ctl_*}] $core_scan_inputs]
 set core_outputs [concat [get_ports {ing_credit* egr_valid* egr_offset* sts_*}] $core_scan_outputs]
-set_input_delay {*}$core -max 444 $core_inputs
+set_input_delay {*}$core -max 400 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set_output_delay {*}$core -max 444 $core_outputs
+set_output_delay {*}$core -max 400 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # ring ports, 60% of the ring period outside
@@ -62,6 +62,6 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # core to ring crossing: the snapshot toggle enters a synchronizer and the
 # counter holding registers stay stable until the ring copies load them two ring
 # cycles later, so one core period bounds the skew between the bits
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 666.7 -from [get_clocks clk] -to [get_clocks ring_clk]
 # the clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -59,6 +59,6 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # core to ring crossing: no chain crosses the clocks, and the functional
 # crossing keeps the bound that it has in functional mode
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 666.7 -from [get_clocks clk] -to [get_clocks ring_clk]
 # the clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

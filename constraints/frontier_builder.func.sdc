@@ -1,7 +1,7 @@
 # times in ps, capacitances in fF
 
 # clocks
-create_clock -name clk -period 740.7 [get_ports clk]
+create_clock -name clk -period 666.7 [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -54,17 +54,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set core [at_mean_arrival clk]
 set west_inputs [get_ports {in_valid* in_id*}]
 set west_outputs [get_ports {in_ready*}]
-set_input_delay {*}$core -max 300 $west_inputs
+set_input_delay {*}$core -max 270 $west_inputs
 set_input_delay {*}$core -min 0 $west_inputs
-set_output_delay {*}$core -max 300 $west_outputs
+set_output_delay {*}$core -max 270 $west_outputs
 set_output_delay {*}$core -min 0 $west_outputs
 
 # east egress lanes
 set east_inputs [get_ports {out_ready*}]
 set east_outputs [get_ports {out_valid* out_id*}]
-set_input_delay {*}$core -max 370 $east_inputs
+set_input_delay {*}$core -max 333 $east_inputs
 set_input_delay {*}$core -min 0 $east_inputs
-set_output_delay {*}$core -max 370 $east_outputs
+set_output_delay {*}$core -max 333 $east_outputs
 set_output_delay {*}$core -min 0 $east_outputs
 
 # core scan chain ends on the south edge carry no data in this mode, and
@@ -90,7 +90,7 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # clock. The input delay only gives the pin an arrival for the bound.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency 740.7 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 666.7 -from [get_ports rst_n]
 # no hold relation exists to an asynchronous pin
 set_false_path -hold -from [get_ports rst_n]
 # the ring reset is synchronized at the top node in the same way
@@ -101,10 +101,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # core and ring crossings: command, status and snapshot words are held stable
 # by their handshakes until the receiving side has synchronized the toggle that
 # goes with them, so one core period bounds the skew between the bits
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 666.7 -from [get_clocks clk] -to [get_clocks ring_clk]
 # the clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same bound applies to the words that go from the ring to the core
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 666.7 -from [get_clocks ring_clk] -to [get_clocks clk]
 # the clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -89,7 +89,7 @@ set_output_delay {*}$ring -min 0 $ring_scan_outputs
 # clock. The input delay only gives the pin an arrival for the bound.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency 740.7 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 666.7 -from [get_ports rst_n]
 # no hold relation exists to an asynchronous pin
 set_false_path -hold -from [get_ports rst_n]
 # the ring reset is synchronized at the top node in the same way
@@ -99,10 +99,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # core and ring crossings: no chain crosses the clocks, and the functional
 # crossings keep the bound that they have in functional mode
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 666.7 -from [get_clocks clk] -to [get_clocks ring_clk]
 # the clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same bound applies to the words that go from the ring to the core
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 666.7 -from [get_clocks ring_clk] -to [get_clocks clk]
 # the clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -7,7 +7,8 @@ end of the level it sweeps the bitmap, drops the vertices already visited, and
 emits the IDs of the new frontier. IDs arrive on 16 west lanes and leave on 8
 east lanes. The bitmap covers one pass of 524,288 vertices and is held in 64
 SRAMs of 256 x 64 bits. The design is built in ASAP7 for a core clock of
-1.35 GHz and is controlled over a register ring on its own 200 MHz clock.
+1.5 GHz (release 3.0; releases up to 2.0 are the 1.35 GHz part) and is
+controlled over a register ring on its own 200 MHz clock.
 
 The ports, the ring registers, the commands and their outcomes are specified
 in "Tucana-FBB interface" and are not repeated here.
@@ -462,7 +463,7 @@ Clocks, resets and modes
 =============== =========================== ========== ========================================
 clock           pin                         period     use
 =============== =========================== ========== ========================================
-``clk``         west edge, at the spine     740.7 ps   core, 1.35 GHz
+``clk``         west edge, at the spine     666.7 ps   core, 1.5 GHz  
 ``ring_clk``    south edge                  5 ns       register ring, asynchronous to ``clk``
 =============== =========================== ========== ========================================
 
@@ -1276,10 +1277,10 @@ ingress latency             7 cycles                                            
 egress latency              5 cycles                                                      egress edge table
 setup                       SS, 0.63 V, 100 C, 5% OCV, 22 ps uncertainty
 hold                        SS and FF, 5% OCV, 8 ps uncertainty
-west ports                  300 ps outside the block, ``in_ready`` included               mean clock arrival at the level's registers
-east ports                  370 ps outside the block, ``out_ready`` included              mean clock arrival at the level's registers
+west ports                  270 ps outside the block, ``in_ready`` included               mean clock arrival at the level's registers
+east ports                  333 ps outside the block, ``out_ready`` included              mean clock arrival at the level's registers
 ring ports                  2.25 ns                                                       mean clock arrival at the level's registers
-partition core ports        444 ps outside and 296 ps inside                              60% top and 40% partition of 740.7 ps
+partition core ports        400 ps outside and 267 ps inside                              60% top and 40% partition of 666.7 ps
 partition ring ports        3.0 ns outside and 2.0 ns inside                              60% top and 40% partition of 5 ns
 inter-partition hold        fixed on the top's side                                       flat extracted timing at SS and FF
 static IR drop              0.6% in the partition and 1.4% in the top, of 2% per rail     1.5 mW per SRAM
@@ -1290,20 +1291,20 @@ threshold voltage           SLVT at most 32% of cells, LVT free
 Every port delay, at both levels, counts from the mean clock arrival over
 all rising-edge registers of its clock at that level, SRAMs, partitions and
 clock gates left out, as if the neighbor shared that insertion. Read from the
-clock pin instead, a 370 ps east output delay would leave
-740.7 - 370 - 22 = 349 ps after the pin's edge, while the port registers are
+clock pin instead, a 333 ps east output delay would leave
+666.7 - 333 - 22 = 312 ps after the pin's edge, while the port registers are
 clocked about 570 ps after it, and every east output would fail. Counted from
-the mean arrival, the east output register has 349 ps for its clock-to-output
+the mean arrival, the east output register has 312 ps for its clock-to-output
 delay and its wire to the pin, less its own distance from the mean, and a west
-input has 740.7 - 300 - 22 = 419 ps from the pin to its register, less setup.
+input has 666.7 - 270 - 22 = 375 ps from the pin to its register, less setup.
 The port registers of each interface are clocked within 30 ps of their own
 mean at every corner. The hand-off constraints name one register whose
 arrival stands for the mean at every corner.
 
 The partition's ports are registered on both sides. The cycle between a spine
 station and a partition port register is split 60% to the top and 40% to the
-partition, so the partition is constrained with 0.6 x 740.7 = 444 ps of input
-and output delay on its core ports and keeps 296 ps for the path between its
+partition, so the partition is constrained with 0.6 x 666.7 = 400 ps of input
+and output delay on its core ports and keeps 267 ps for the path between its
 pin and its port register. One set of budgets holds for all eight placements,
 and flat timing across both levels checks it. Flat timing reads the top's
 hand-off constraints, so its port budgets count from the same reference

@@ -15,11 +15,11 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeram_256x64 = 1.5
 
-# core clock
+# core clock, the 1.5 GHz speed grade (1.35 GHz up to release 2.0)
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.7407
+period_ns = 0.6667
 uncertainty_ns = [0.008, 0.022]
 
 # register ring, asynchronous to the core
@@ -40,3 +40,10 @@ uncertainty_ns = [0.008, 0.022]
 [[goal]]
 figure = "die_area_um2"
 max = 18400
+
+# power at TT on the workload run: release 2.0's energy per cycle outside the
+# SRAMs' allowance (15.04 mW at 1.35 GHz) scaled to 1.5 GHz with 10% for
+# faster cells, plus the allowance of 8 x 1.5 mW
+[[goal]]
+figure = "power_mw"
+max = 30.4

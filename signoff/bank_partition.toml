@@ -6,12 +6,6 @@ synth = "build/bank_partition/synth.v"
 def = "build/bank_partition/final/final.def"
 gds = "build/bank_partition/final/final.gds"
 
-# release 2.0: power at TT on the workload run at least 10% below release
-# 1.2.1 outside the SRAMs' allowance, 47.82 - 0.1 x (47.82 - 8 x 1.5)
-[[goal]]
-figure = "power_mw"
-max = 44.24
-
 [[mode]]
 name = "func"
 sdc = ["constraints/bank_partition.func.sdc"]
@@ -43,8 +37,8 @@ load_ff = 4
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.444]
-output_ns = [0.0, 0.444]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

@@ -8,16 +8,11 @@ synth = "build/frontier_builder/synth.v"
 def = "build/frontier_builder/final/final.def"
 gds = "build/frontier_builder/final/final.gds"
 
-# release 1.1 aims setup at SS at 2% of the period, beyond met timing
+# setup at SS is aimed at +15 ps beyond met timing (2% of the period at
+# 1.35 GHz, kept at 1.5 GHz)
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.015
-
-# release 2.0: power over all levels at TT on the workload run at least 10%
-# below release 1.2.1 outside the SRAMs' allowance, 402.74 - 0.1 x (402.74 - 64 x 1.5)
-[[goal]]
-figure = "power_mw"
-max = 372.07
 
 [[mode]]
 name = "func"

@@ -4,7 +4,7 @@ module egress_packing_tb;
 
   import fbb_pkg::*;
 
-  localparam real PERIOD_NS = 0.7407;
+  localparam real PERIOD_NS = 0.6667;
   localparam real DRIVE_DELAY_NS = PERIOD_NS / 4.0;
   localparam int RESET_CYCLES = 4;
   localparam int SETTLE_CYCLES = 12;

@@ -2,7 +2,7 @@
 
 module sram_gate_tb;
 
-  localparam real PERIOD_NS = 0.7407;
+  localparam real PERIOD_NS = 0.6667;
   localparam int CYCLES = 4000;
   localparam int WORDS = 256;
   localparam int TEST_START = 2400;
