@@ -59,7 +59,7 @@ check-spares-top: final-top
 	LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" \
 	  python3 scripts/check_floorplan.py frontier_builder $(TOP_FINAL)/final.def --spares
 
-ci: model-tests cases-check sram-gate-check bench-check egress-packing flow-gate-partition check-floorplan-partition check-spares-partition \
+ci: model-tests cases-check sram-gate-check sweep-walk bench-check egress-packing flow-gate-partition check-floorplan-partition check-spares-partition \
   early-partition equiv-partition flow-gate-top check-floorplan-top check-spares-top early-top equiv-top
 
 # own checks of the targets that sign-off does not measure; each ends its log
@@ -235,3 +235,25 @@ power-breakdown:
 	python3 scripts/power_breakdown.py frontier_builder $(SIGNOFF_TOP) $(TOP_FINAL)/final.v \
 	  --limits signoff/bank_partition.limits.toml --partition-run $(SIGNOFF_PART) \
 	  --out doc/generated/power_frontier_builder.rst --json $(CHECKS)/power_frontier_builder.json
+
+# every sweep of the commands run at the core's period, from the phase
+# controller's entry to done and over the partitions' walk, held to the
+# 512-cycle walk; the monitor also times the STATUS reads that show it
+SWEEP_WALK = $(CHECKS)/sweep_walk
+SWEEP_WALK_PERIOD ?= $(shell python3 -c 'import json; print([c for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"][0]["period_ns"])')
+SWEEP_WALK_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+  sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_R.v tb/frontier_builder_tb.sv tb/sweep_walk_monitor.sv +incdir+tb
+
+.PHONY: sweep-walk
+sweep-walk:
+	$(RUN_CHECK) "SWEEP WALK" 300 $(SWEEP_WALK)/run.log sh -c '\
+	  $(call simulate,frontier_builder_tb,$(SWEEP_WALK_FILES),$(SIM_CACHE)/sweep_walk) \
+	    +test=commands +status_dropped +dropped_cases=tests/cases +watchdog_ns=200000 \
+	    +period_ns=$(SWEEP_WALK_PERIOD) $(SWEEP_WALK_ARGS) > $(SWEEP_WALK)/sim.log 2>&1; \
+	  code=$$?; \
+	  grep -E "^(sweep|  |BENCH|SWEEP WALK)" $(SWEEP_WALK)/sim.log; \
+	  if [ $$code -eq 0 ] && grep -q "^SWEEP WALK PASS:" $(SWEEP_WALK)/sim.log; then \
+	    echo "SWEEP WALK PASS"; \
+	  else \
+	    echo "simulator exit $$code, log $(SWEEP_WALK)/sim.log"; echo "SWEEP WALK FAIL"; exit 1; \
+	  fi'
