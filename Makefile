@@ -319,7 +319,9 @@ TOP_SLVT_ENV = SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(SLVT_SLOW_LIB_FILES) $(VIEWS)
 cts-top: $(TOP)/10_cts_repair.odb
 route-top: $(TOP)/12_detail_route.odb
 eco-top: $(TOP)/13_eco.odb
-final-top: $(TOP_FINAL)/final.gds $(TOP_FINAL)/timing_SS.rpt $(TOP_FINAL)/timing_FF.rpt
+# the top's sign-off reads the partition's views at every corner, the typical
+# one for power, though the layout reads only the slow and fast ones
+final-top: $(TOP_FINAL)/final.gds $(TOP_FINAL)/timing_SS.rpt $(TOP_FINAL)/timing_FF.rpt views-partition
 
 $(TOP)/9_cts.sha: flow/frontier_builder/cts.tcl flow/frontier_builder/partition_clocks.tcl flow/clock_report.tcl \
   $(TOP_FLOW) FORCE
