@@ -34,11 +34,13 @@ def main():
     listed = pending_keys()
     failures = []
 
+    # a key is missed when any report misses it, and judged once at the end
+    misses = {}
+
     def judge(key, missed, what):
-        if missed and key not in listed:
-            failures.append(f"{what}, and signoff/pending has no row {key}")
-        if not missed and key in listed:
-            failures.append(f"{key} is met, so its row must leave signoff/pending")
+        misses.setdefault(key, [])
+        if missed:
+            misses[key].append(what)
 
     checks = [("max", "setup")] + ([("min", "hold")] if options.hold else [])
     for report in options.reports:
@@ -65,6 +67,12 @@ def main():
         count = int(counts[-1])
         print(f"{options.level} {options.stage}: {count} router violations")
         judge(f"{options.level}_{options.stage}_drc", count > 0, f"{count} router violations")
+
+    for key, missed in misses.items():
+        if missed and key not in listed:
+            failures.extend(f"{what}, and signoff/pending has no row {key}" for what in missed)
+        if not missed and key in listed:
+            failures.append(f"{key} is met, so its row must leave signoff/pending")
 
     for failure in failures:
         print(f"FAIL {failure}")
