@@ -1,8 +1,11 @@
 source flow/load_corners.tcl
 
-# SLVT twins of the cells, of the same outline and pins
-foreach lef $::env(SLVT_LEF_FILES) {
-  read_lef -library $lef
+# SLVT twins of the cells, of the same outline and pins, where the level
+# swaps to SLVT
+if {[info exists ::env(SLVT_LEF_FILES)]} {
+  foreach lef $::env(SLVT_LEF_FILES) {
+    read_lef -library $lef
+  }
 }
 set db [ord::get_db]
 
@@ -55,15 +58,15 @@ if {[info exists ::env(ECO_SWAPS)]} {
   set hold_before [worst_slack -min -corner fast]
   puts [format "before: setup %.1f ps at SS, hold %.1f ps at FF" $setup_before $hold_before]
 
-  # each flavor's next faster twin
-  set faster {R L L SL}
+  # each flavor's next faster twin; a level may stop short of SLVT
+  set faster [expr {[info exists eco_faster] ? $eco_faster : {R L L SL}}]
 
   # The data cells of a path that have a faster twin, from the startpoint on,
   # so that no clock buffer changes. Hold buffers come in only when asked,
   # since the fast corner needs their delay. Cells under dont_touch, the
   # spares among them, keep their masters.
   proc swap_candidates {path_end with_hold_buffers} {
-    global faster
+    global faster eco_clock_gates
     set candidates {}
     set pins [[$path_end path] pins]
     set names [lmap pin $pins {get_full_name $pin}]
@@ -78,8 +81,23 @@ if {[info exists ::env(ECO_SWAPS)]} {
       if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} continue
       if {!$with_hold_buffers && [regexp {^hold\d+$} [$inst getName]]} continue
       if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> base flavor]} continue
+      if {![dict exists $faster $flavor]} continue
       # a full adder can put both of its outputs on one path
       dict set candidates $inst $base[dict get $faster $flavor]
+    }
+
+    # Where a level allows it, a clock gate whose enable ends the path takes
+    # its faster twin last, for its shorter enable setup. Its registers are
+    # then clocked a few ps earlier, which the hold floor judges.
+    if {[info exists eco_clock_gates] && $eco_clock_gates} {
+      set cell [get_property [get_property $path_end endpoint] instance]
+      if {$cell ne "" && [get_property $cell is_clock_gate]} {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base flavor]
+            && [dict exists $faster $flavor]} {
+          dict set candidates $inst $base[dict get $faster $flavor]
+        }
+      }
     }
     return $candidates
   }
@@ -156,7 +174,8 @@ if {[info exists ::env(ECO_SWAPS)]} {
   set setup_after [worst_slack -max -corner slow]
   set hold_after [worst_slack -min -corner fast]
   puts [format "after: setup %.1f ps at SS, hold %.1f ps at FF" $setup_after $hold_after]
-  if {$setup_after < $setup_margin} {
+  set least [expr {[info exists eco_least_setup] ? $eco_least_setup : $setup_margin}]
+  if {$setup_after < $least} {
     error [format "setup is %.1f ps at SS once every cell on the failing paths has its fastest twin" $setup_after]
   }
   if {$setup_after < $eco_margin} {
