@@ -223,8 +223,8 @@ entry is freed at the same edge.
 The controller reads the next SRAM at the edge after the eviction register
 loads, and writes it with the read data ORed with the mask at the edge after
 that. The write data comes combinationally from the SRAM's read data. At the
-slow corner this path has 740.7 - 22 - 218 - 50 = 450.7 ps for the OR and its
-wires, from a cycle of 740.7 ps less 22 ps of uncertainty, 218 ps of access
+slow corner this path has 666.7 - 22 - 218 - 50 = 376.7 ps for the OR and its
+wires, from a cycle of 666.7 ps less 22 ps of uncertainty, 218 ps of access
 time and 50 ps of setup. The access and setup times come from the kit's
 typical-only SRAM model, so this figure is an estimate.
 
@@ -1214,7 +1214,7 @@ design's own power, and the SRAM's view adds to it the energy of its pins.
 
 The view charges 1.345 pJ to every edge of the SRAM's clock pin, whether the
 chip enable is high or not, which is 2 x 1.345 pJ x 1.35 GHz = 3.63 mW for
-an SRAM clocked in every cycle. That was 29.1 of the partition's 35.8 mW
+an SRAM clocked in every cycle at 1.35 GHz and 4.04 mW at 1.5 GHz. That was 29.1 of the partition's 35.8 mW
 outside the allowance in release 1.2.1. An edge with the chip enable low
 does nothing in the SRAM, so each SRAM stands behind a clock gate of its own
 (``u_clock_gate`` in ``sram_256x64``) whose enable is the chip enable. The
@@ -1380,6 +1380,138 @@ above 3 ps. In release 1.2.1 it made 559 swaps and left the top at +21.8 ps
 in its own timing, with the skid register of lane 7 at +3.2 ps of hold.
 Release 1.2 read +23.7 ps at the top's sign-off after 385 swaps from -23.9
 ps (run record "Release 1.2 sign-off").
+
+Speed grade
+-----------
+
+Release 3.0 is the 1.5 GHz grade of the block, with ``clk`` at 666.7 ps.
+Function, outline, partition master and placements, SRAMs, pins, layers,
+latencies in cycles, throughput and scan are those of release 2.0, which
+stays the 1.35 GHz part. Every port budget keeps its share of the period
+(west 270 ps, east 333 ps, partition core ports 400 ps outside and 267 ps
+inside), and the ring clock, its ports and scan shift are unchanged.
+
+Release 2.0's routed design, timed at 666.7 ps with nothing else changed
+(run record "Timing at 1.5 GHz"), misses setup at SS by 44.0 ps flat over
+2,863 endpoints and meets hold at both corners. The classes fall in three
+kinds.
+
+=========================================== ========= ===================================== =======================================
+class, flat at SS                           slack     what sets it                          fix
+=========================================== ========= ===================================== =======================================
+window filter, crossbar and arbiters        -43.8 ps  14 to 16 cells, over 90% cell delay   layout repair at the new period
+egress queues and merge                     -44.0 ps  14 cells, a queue's pick across the    layout repair, then the top's ECO
+                                                      band
+scanner compaction, FIFO steering           -33.9 ps  12 to 15 cells                        layout repair
+partition ports, both sides                 -43.5 ps  67 to 98 ps of OCV on separate trees  layout repair
+SRAM read data into the scanner             -37.2 ps  SRAM access 240 ps, wire 151 ps,       layout repair; SRAM clock lead
+                                                      SRAM clock late
+pending-buffer and word-queue gate enables  -3.8 ps   gate clocked 148 ps before its         layout repair
+                                                      launching register
+east inputs (``out_ready``)                 -13.6 ps  75 ps between the reference and the    below
+                                                      skid registers, hold delay
+west inputs and skid registers              -23.0 ps  hold delay, 194 ps of 605 ps           layout repair
+=========================================== ========= ===================================== =======================================
+
+The logic classes were sized for 740.7 ps and need no new structure: the
+layout flow run at the new period repairs them by sizing and buffering, and
+the partition came out of its flow at -0.6 ps, on an SRAM read into a word
+queue's gate enable. No register stage was added or moved, since the
+latencies of 7 and 5 cycles, the drain bound and the 512-cycle walk are
+counted by the level controller and the testbench.
+
+East inputs
+~~~~~~~~~~~
+
+An east input's budget counts from the reference register, the top's
+register nearest the mean arrival, and its skid registers are captured on
+their own branch. No part of the reference's clock path is common with the
+skid register's for the analysis, so the 5% derates act on the whole
+insertion. In the top rebuilt at 666.7 ps, with the worst lanes' paths:
+
+=============================================== ========= =========
+gap between reference and skid register         SS, setup FF, hold
+=============================================== ========= =========
+reference, launch                               590.1 ps  320.7 ps
+skid register, capture                          507.0 ps  373.7 ps
+OCV on the tree both share, to its last node    54.0 ps   33.7 ps
+the branches from that node                     29.1 ps   19.3 ps
+=============================================== ========= =========
+
+At SS the skid register is captured 83.1 ps before the reference launches,
+and at FF 53.0 ps after it. The branches differ as the release 2.0 record
+found (the skid branch is early at SS and late at FF), but two thirds of
+the gap at both corners is the derate on the shared tree, which no branch
+can remove. The path is left 666.7 - 333 - 22 - 23.4 - 83.1 = 205.2 ps at
+SS, and its logic takes 177 ps. At FF it needs 53.0 + 8 + 6.7 = 67.7 ps of
+delay for sign-off and 15 ps more for the flow's margins, while its logic
+gives 57.7 ps, so 10 to 25 ps of hold delay must stand on paths that have
+28 ps to spare at SS.
+
+The repair puts that delay in buffers whose delay grows from FF to SS by a
+factor that depends on their threshold voltage (the derates counted):
+
+================= ========= ========= ======
+hold cell         SS, late  FF, early ratio
+================= ========= ========= ======
+``BUFx2``, RVT    30.4 ps   10.5 ps   2.9
+``HB1xp67``, LVT  20.7 ps   10.8 ps   1.9
+``BUFx3``, SLVT   14.3 ps   8.8 ps    1.6
+================= ========= ========= ======
+
+With RVT buffers on the lane's trunk (two of them, and an LVT one before the
+fanout buffer) the path carried 81.6 ps of hold cells at SS for 22.1 ps at
+FF, and read -55.3 ps before the ECO. The same 22 ps at FF cost 35 ps at SS
+in SLVT cells. The ECO then swaps the path's logic to faster twins as far as
+hold at FF allows.
+
+Three ways to take this delay out of the setup path were built and routed,
+and none is in the release:
+
+- Each east lane's port registers (36 a lane) led as a group of their own
+  at a lead of 0, so that each lane's branch is a tap and delay buffers from
+  a node of the top's tree, as the west interface's is. At the tree stage
+  every lane landed within 10 ps of its aim, but once routed the reference
+  register fell inside one of the led lanes, and the top read -87.0 ps
+  before the ECO and -14.1 ps after it (on the partition of the SRAM gate
+  change below). Led as one group, the east band's registers had an own
+  tree of 276 ps and no node of the tree reached them.
+- Hold delay in SLVT cells alone at the top. The tree's repair placed 2,020
+  SLVT delay cells, but the repair at global route still put RVT buffers on
+  the east trunks, and the top read -103.2 ps before the ECO, worst on the
+  spine's egress valid into the queues' gate enables, and -25.6 ps after it.
+- Release 2.0's lead of the east skid registers as one group at 25 ps,
+  which no node of the tree reached.
+
+The east inputs therefore stay on the ECO, which swaps the threshold voltage
+of their logic as far as hold at FF allows (``eco-touch-up`` stays open).
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The SRAM read path depends on the SRAM's clock, which lands 19 to 37 ps
+after its planned lead of 24 ps over the mean of its driving flops, since
+the ICGx1 gate and the buffer behind it take about 90 ps at SS. An ICGx4
+drives the 25 fF pin alone, with one stage less. Built so (the gate swapped
+to ``ICGx4_ASAP7_75t_L`` once the tree is built, beside the pin), the
+partition's SRAM pins came within 12.6 ps of the aim at the tree stage and
+the partition met setup, but the top rebuilt on its views read -98.9 ps
+before the ECO and -8.1 ps after it, and with LVT gates throughout -81.5 ps
+and -15.2 ps. The top's worst paths moved into the egress queues' pick
+logic, whose slack changes by tens of ps from one build of the top to the
+next. The change was not taken, so the lead stays as in release 2.0 and
+design review X1 stays open.
+
+Partition ECO
+~~~~~~~~~~~~~
+
+The partition's flow ends with an ECO on its routed database, as the top's
+does. It keeps to LVT and RVT and aims at 3 ps, so that its swaps stay on
+the paths inside the partition that miss and leave the timing views' arcs
+as they were. A clock gate whose enable ends a missing path takes the LVT
+gate, whose enable setup is 41 to 70 ps at SS against 57 to 84 ps in RVT.
+The one path that missed at 666.7 ps, SRAM read data through the scanner's
+OR tree into a word queue entry's gate enable, is of that kind.
 
 Throughput
 ----------
