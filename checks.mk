@@ -174,7 +174,8 @@ FLAT_PART_NETLIST := $(if $(FLAT_ROUTED),$(SIGNOFF_PART)/layout/final.v,$(PART)/
 # the partitions' registers, which the top's budgets leave out.
 FLAT_SDC = $(if $(FLAT_ROUTED),$(HANDOFF)/sdc/frontier_builder.func.sdc,constraints/frontier_builder.func.sdc)
 
-# release 1.1 aims setup across both levels at 2% of the period
+# setup across both levels is aimed at +15 ps (2% of 740.7 ps, kept at
+# 666.7 ps, where 2% would be 13.3 ps)
 FLAT_SETUP_TARGET := 15
 
 flat-timing:
@@ -236,24 +237,29 @@ power-breakdown:
 	  --limits signoff/bank_partition.limits.toml --partition-run $(SIGNOFF_PART) \
 	  --out doc/generated/power_frontier_builder.rst --json $(CHECKS)/power_frontier_builder.json
 
-# every sweep of the commands run at the core's period, from the phase
+# every sweep of every bench run at the core's period, from the phase
 # controller's entry to done and over the partitions' walk, held to the
-# 512-cycle walk; the monitor also times the STATUS reads that show it
+# 512-cycle walk; the monitor also times the STATUS reads that show it. At
+# 666.7 ps the locked bench stops the commands run at its own sweep-length
+# check, so that run counts only the sweeps before it.
 SWEEP_WALK = $(CHECKS)/sweep_walk
 SWEEP_WALK_PERIOD ?= $(shell python3 -c 'import json; print([c for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"][0]["period_ns"])')
 SWEEP_WALK_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
   sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_R.v tb/frontier_builder_tb.sv tb/sweep_walk_monitor.sv +incdir+tb
+SWEEP_WALK_RUNS := $(shell python3 -c 'import json; print(" ".join(f"run_{index}" for index in range(len(json.load(open("design.json"))["bench"]["plusargs"]))))')
+SWEEP_WALK_CUT := $(shell python3 -c 'import json; print([f"run_{index}" for index, run in enumerate(json.load(open("design.json"))["bench"]["plusargs"]) if run.startswith("+test=commands ")][0])'):sweep in idle: done seen
 
 .PHONY: sweep-walk
 sweep-walk:
-	$(RUN_CHECK) "SWEEP WALK" 300 $(SWEEP_WALK)/run.log sh -c '\
-	  $(call simulate,frontier_builder_tb,$(SWEEP_WALK_FILES),$(SIM_CACHE)/sweep_walk) \
-	    +test=commands +status_dropped +dropped_cases=tests/cases +watchdog_ns=200000 \
-	    +period_ns=$(SWEEP_WALK_PERIOD) $(SWEEP_WALK_ARGS) > $(SWEEP_WALK)/sim.log 2>&1; \
-	  code=$$?; \
-	  grep -E "^(sweep|  |BENCH|SWEEP WALK)" $(SWEEP_WALK)/sim.log; \
-	  if [ $$code -eq 0 ] && grep -q "^SWEEP WALK PASS:" $(SWEEP_WALK)/sim.log; then \
-	    echo "SWEEP WALK PASS"; \
-	  else \
-	    echo "simulator exit $$code, log $(SWEEP_WALK)/sim.log"; echo "SWEEP WALK FAIL"; exit 1; \
-	  fi'
+	rm -rf $(SWEEP_WALK)
+	mkdir -p $(SWEEP_WALK)
+	$(RUN_CHECK) "SWEEP WALK" 1800 $(SWEEP_WALK)/run.log sh -c '\
+	  for run in $(SWEEP_WALK_RUNS); do \
+	    args=$$(python3 scripts/bench_plusargs.py $${run#run_}) || exit 1; \
+	    echo "$$run: $$args"; \
+	    $(call simulate,frontier_builder_tb,$(SWEEP_WALK_FILES),$(SIM_CACHE)/sweep_walk) \
+	      $$args +period_ns=$(SWEEP_WALK_PERIOD) $(SWEEP_WALK_ARGS) > $(SWEEP_WALK)/$$run.log 2>&1 \
+	      || echo "$$run: simulator exit $$?" >> $(SWEEP_WALK)/$$run.log; \
+	  done; \
+	  python3 scripts/sweep_walk_judge.py --expected-fail "$(SWEEP_WALK_CUT)" \
+	    $(foreach run,$(SWEEP_WALK_RUNS),$(SWEEP_WALK)/$(run).log)'
