@@ -159,8 +159,6 @@ $(PART)/11_global_route.sha: flow/global_route.tcl flow/cell_report.tcl $(PART_C
 	$(hash_inputs)
 $(PART)/12_detail_route.sha: flow/detail_route.tcl $(PART_FLOW) FORCE
 	$(hash_inputs)
-$(PART)/13_eco.sha: flow/eco.tcl $(PART_CORNERS_FLOW) FORCE
-	$(hash_inputs)
 $(PART_FINAL)/final.sha: flow/final.tcl $(PART_FLOW) FORCE
 	$(hash_inputs)
 $(PART_FINAL)/gds.sha: scripts/def_to_gds.py Makefile FORCE
@@ -180,17 +178,8 @@ $(PART)/11_global_route.odb: $(PART)/11_global_route.sha $(PART)/10_cts_repair.o
 $(PART)/12_detail_route.odb: $(PART)/12_detail_route.sha $(PART)/11_global_route.odb
 	LEVEL=bank_partition STAGE=12_detail_route INPUT=$(PART)/11_global_route.odb \
 	  $(call run_stage,flow/detail_route.tcl,$(PART)/12_detail_route.log)
-# the ECO chooses its swaps on extracted wires in one session, and applies
-# them to the routed database in a second
-$(PART)/12_detail_route.spef: $(PART)/12_detail_route.odb scripts/extract.tcl
-	$(call extract,$(PART)/12_detail_route.def,$(LEF_FILES),$@)
-$(PART)/13_eco.odb: $(PART)/13_eco.sha $(PART)/12_detail_route.odb $(PART)/12_detail_route.spef
-	LEVEL=bank_partition STAGE=13_eco INPUT=$(PART)/12_detail_route.odb PARASITICS=$(PART)/12_detail_route.spef \
-	  FAST_LIB_FILES="$(FAST_LIB_FILES)" $(call run_stage,flow/eco.tcl,$(PART)/13_eco.log)
-	LEVEL=bank_partition STAGE=13_eco INPUT=$(PART)/12_detail_route.odb ECO_SWAPS=$(PART)/13_eco.swaps \
-	  FAST_LIB_FILES="$(FAST_LIB_FILES)" $(call run_stage,flow/eco.tcl,$(PART)/13_eco_apply.log)
-$(PART_FINAL)/final.odb: $(PART_FINAL)/final.sha $(PART)/13_eco.odb
-	LEVEL=bank_partition STAGE=final INPUT=$(PART)/13_eco.odb \
+$(PART_FINAL)/final.odb: $(PART_FINAL)/final.sha $(PART)/12_detail_route.odb
+	LEVEL=bank_partition STAGE=final INPUT=$(PART)/12_detail_route.odb \
 	  $(call run_stage,flow/final.tcl,$(PART_FINAL)/final.log)
 
 # the cells keep their own layout, the SRAMs stay abstract

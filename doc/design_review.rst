@@ -15,7 +15,7 @@ the nearest ``clk`` leaf at any distance. W1 to W8 come from the review of
 release 1.3's change, ``STATUS.dropped`` in the top's spare cells, its
 mapping and its timing and crossing plan, on the routed ECO; W6 to W8 come
 from a second review of the stage's route on M2 to M4, which traced every
-touched net's wire to its pins in the ECO's database. X1 to X5 come from the review of release 2.0's power plan, the SRAMs' clock gates and their place on the clock tree. U6's fix is
+touched net's wire to its pins in the ECO's database. X1 to X5 come from the review of release 2.0's power plan, the SRAMs' clock gates and their place on the clock tree. Y1 to Y8 come from the review of release 3.0's timing plan at 666.7 ps, the partition's ECO and the stand-in for the locked testbench's sweep-length check. In release 3.0 the power goals stand in the locked limits, which closes X5. U6's fix is
 replaced by the
 specification's rule that the ``in_ready`` registers are led with their
 interface. Every fix is part of "Tucana-FBB specification" and "Tucana-FBB
@@ -213,7 +213,7 @@ interface".
    * - X1
      - With each SRAM behind its gate and buffer (about 90 ps at SS), the tree stage tried only nodes 80 ps or less ahead of the pin's aim, so every SRAM clock pin landed 19 to 37 ps after it and the leads fell from +5.6 to +24.4 ps to -12.6 to +4.9 ps; the worst SRAM read path lost 14 ps of setup, and no check held the lead.
      - medium
-     - Open. A gated SRAM looking 100 ps further up the tree, with a stop at a miss over 20 ps, brought the pins within 0.7 to 12.3 ps of their aim (leads of 7.6 to 34.7 ps) and the partition passed sign-off, but the top rebuilt on that partition's views read -48.5 ps before its ECO and -2.0 ps after every swap, on the east inputs' skid registers (run record "Release 2.0 sign-off"). The fix is taken back; the partition keeps leads of -12.6 to +4.9 ps, with 29 ps of setup and 8.1 ps of hold at FF left on its worst paths.
+     - Open. A gated SRAM looking 100 ps further up the tree, with a stop at a miss over 20 ps, brought the pins within 0.7 to 12.3 ps of their aim (leads of 7.6 to 34.7 ps) and the partition passed sign-off, but the top rebuilt on that partition's views read -48.5 ps before its ECO and -2.0 ps after every swap, on the east inputs' skid registers (run record "Release 2.0 sign-off"). The fix is taken back; the partition keeps leads of -12.6 to +4.9 ps, with 29 ps of setup and 8.1 ps of hold at FF left on its worst paths. In release 3.0 an ICGx4 gate driving the pin alone brought the pins within 12.6 ps of their aim at the tree stage, and the tops rebuilt on that partition read -8.1 and -15.2 ps after their ECOs (run record "Closing at 1.5 GHz"), so it was taken back too.
      - the tree stage's log; partition sign-off slack at SS and FF; the run record
    * - X2
      - The saving rests on the kit's abstract SRAM view, which charges a flat 1.345 pJ to each clock edge at one typical corner, while the power figures were given as sign-off power without saying so.
@@ -235,6 +235,46 @@ interface".
      - low
      - None: the limits are locked and cannot be changed by the project, and release 2.0's targets are set as goals in each level's configuration. A change of either goal shows in the configuration's history.
      - sign-off goals at both levels
+   * - Y1
+     - ``make sweep-walk`` judged only the commands run, which the locked testbench stops at 666.7 ps at its sweep-length check, so it saw 5 of the run's 46 sweeps and passed on the monitor's line while the bench had failed.
+     - high
+     - The check runs the monitor beside all twelve bench runs and passes only where every sweep lasts the walk, every run ends in BENCH PASS and the commands run stops on that one listed check (89 sweeps). The commands run's later steps stay unchecked at 666.7 ps, as signoff/pending says.
+     - ``make sweep-walk``, which fails without the listed stop and on a missing log
+   * - Y2
+     - Gate-level simulation fails on the same sweep-length check at both netlists, and no row listed it.
+     - medium
+     - Listed in signoff/pending with the cause; the stand-in simulates the RTL only, which the row says.
+     - sign-off ``gatesim`` at both levels, open
+   * - Y3
+     - After the partition ECO met setup, its listed setup miss failed the flow gate.
+     - medium
+     - The partition ECO was taken back for the top that it rebuilt, so the partition's -0.6 ps and its row stand again.
+     - ``make flow-gate-partition``
+   * - Y4
+     - The partition ECO aimed at 3 ps, while flat timing must keep +15 ps, and paths inside the partition count in flat timing.
+     - medium
+     - Open. The partition's own setup is under +15 ps in every build of this release (-0.6 ps in the release's), so flat timing misses its target, which signoff/pending lists with its figure. The 15 ps target is 2% of 740.7 ps and is kept at 666.7 ps, as the comment now says.
+     - ``make flat-timing``
+   * - Y5
+     - The ECO'd partition had not been signed off, and the checks that read the partition's sign-off folder timed the netlist without its swapped gates.
+     - medium
+     - The partition ECO was taken back. Every figure of the release comes from one ``make signoff`` of a clean clone, which builds and signs off both levels before the checks that read their folders.
+     - the release run
+   * - Y6
+     - The top's ECO report came from an earlier run than its log, since a failing ECO stopped before it wrote the report; the report's hold at SS read -8.1 ps after the ECO.
+     - medium
+     - The ECO now writes its report and swap list before it stops on a shortfall. Hold at SS is judged by sign-off at every level, and the release record gives it.
+     - top sign-off hold at SS; the ECO's report against its log
+   * - Y7
+     - The east trunk's hold cells in "Speed grade" (81.6 ps at SS for 22.1 ps at FF) mixed two lanes' paths and did not follow from the cells named.
+     - low
+     - Restated as lane 2's setup path and lane 1's hold path, each with its own cells.
+     - review of the path reports
+   * - Y8
+     - The read-modify-write budget used the SRAM's access time without its 10% late derate.
+     - low
+     - Restated as 666.7 - 22 - 239.8 - 50 = 354.9 ps.
+     - review of the documents
 
 Also checked and found sound: the address map both ways, the 7-cycle ingress
 and 5-cycle egress latencies, the read-modify-write on the single-port SRAM,

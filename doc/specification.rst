@@ -223,9 +223,9 @@ entry is freed at the same edge.
 The controller reads the next SRAM at the edge after the eviction register
 loads, and writes it with the read data ORed with the mask at the edge after
 that. The write data comes combinationally from the SRAM's read data. At the
-slow corner this path has 666.7 - 22 - 218 - 50 = 376.7 ps for the OR and its
-wires, from a cycle of 666.7 ps less 22 ps of uncertainty, 218 ps of access
-time and 50 ps of setup. The access and setup times come from the kit's
+slow corner this path has 666.7 - 22 - 239.8 - 50 = 354.9 ps for the OR and
+its wires, from a cycle of 666.7 ps less 22 ps of uncertainty, 239.8 ps of
+access time (218 ps with the SRAM's 10% late derate) and 50 ps of setup. The access and setup times come from the kit's
 typical-only SRAM model, so this figure is an estimate.
 
 The SRAM alternates read and write, so one eviction retires every two cycles,
@@ -1459,10 +1459,11 @@ hold cell         SS, late  FF, early ratio
 ``BUFx3``, SLVT   14.3 ps   8.8 ps    1.6
 ================= ========= ========= ======
 
-With RVT buffers on the lane's trunk (two of them, and an LVT one before the
-fanout buffer) the path carried 81.6 ps of hold cells at SS for 22.1 ps at
-FF, and read -55.3 ps before the ECO. The same 22 ps at FF cost 35 ps at SS
-in SLVT cells. The ECO then swaps the path's logic to faster twins as far as
+Lane 2's setup path at SS carried 81.6 ps of hold cells (two RVT
+``BUFx2`` on the trunk and an LVT ``BUFx3`` before the fanout buffer), and
+lane 1's hold path at FF 22.1 ps (two RVT ``BUFx2``, one on the trunk), and
+the top read -55.3 ps before the ECO. In SLVT buffers, 22 ps at FF would
+cost about 35 ps at SS. The ECO then swaps the path's logic to faster twins as far as
 hold at FF allows.
 
 Three ways to take this delay out of the setup path were built and routed,
@@ -1505,13 +1506,22 @@ design review X1 stays open.
 Partition ECO
 ~~~~~~~~~~~~~
 
-The partition's flow ends with an ECO on its routed database, as the top's
-does. It keeps to LVT and RVT and aims at 3 ps, so that its swaps stay on
-the paths inside the partition that miss and leave the timing views' arcs
-as they were. A clock gate whose enable ends a missing path takes the LVT
-gate, whose enable setup is 41 to 70 ps at SS against 57 to 84 ps in RVT.
-The one path that missed at 666.7 ps, SRAM read data through the scanner's
-OR tree into a word queue entry's gate enable, is of that kind.
+The partition leaves its flow at -0.6 ps on one path, SRAM read data through
+the scanner's OR tree into a word queue entry's gate enable, whose cells are
+all LVT already. An ECO on the routed partition, kept to LVT and RVT and
+allowed to give a gate at a missing enable its LVT twin (enable setup 41 to
+70 ps at SS against 57 to 84 ps in RVT), swapped two word queue gates and
+brought the partition to +0.8 ps. Its views moved by up to 1.4 ps, and the
+top rebuilt on them read -58.2 ps before its ECO and -1.3 ps after it, where
+the ECO stopped on the east inputs' hold floor. The partition ECO was
+therefore taken back, and the partition's -0.6 ps stays open.
+
+Every change to the partition rebuilds the top from its placement, and the
+top's egress and east classes move by 20 to 40 ps from one build to the next
+at about the same cell count (run record "Closing at 1.5 GHz"). Of the
+eight tops built on different partitions or settings in this release, one
+met setup after its ECO: the top on the partition of release 2.0's flow at
+666.7 ps, at +12.9 ps in the ECO's timing.
 
 Throughput
 ----------

@@ -174,10 +174,6 @@ if {[info exists ::env(ECO_SWAPS)]} {
   set setup_after [worst_slack -max -corner slow]
   set hold_after [worst_slack -min -corner fast]
   puts [format "after: setup %.1f ps at SS, hold %.1f ps at FF" $setup_after $hold_after]
-  set least [expr {[info exists eco_least_setup] ? $eco_least_setup : $setup_margin}]
-  if {$setup_after < $least} {
-    error [format "setup is %.1f ps at SS once every cell on the failing paths has its fastest twin" $setup_after]
-  }
   if {$setup_after < $eco_margin} {
     puts [format "setup is %.1f ps at SS, short of the ECO's margin of %.1f ps, once every cell on the failing paths has its fastest twin" $setup_after $eco_margin]
   }
@@ -209,4 +205,10 @@ if {[info exists ::env(ECO_SWAPS)]} {
     }
   }
   close $report
+
+  # the report stands for this run even where the ECO falls short
+  set least [expr {[info exists eco_least_setup] ? $eco_least_setup : $setup_margin}]
+  if {$setup_after < $least} {
+    error [format "setup is %.1f ps at SS once every cell on the failing paths has its fastest twin" $setup_after]
+  }
 }

@@ -80,22 +80,12 @@ set sram_clock_window 80
 
 # repair after the tree; flat timing across the levels reads hold inside a
 # partition up to 6 ps worse than the partition alone
-# The partition's routed setup at SS reads about 5 ps better than at global
-# route, so a repair to 5 ps left its paths near
+# The partition has no ECO, and its routed setup at SS reads about 5 ps
+# better than at global route, so a repair to 5 ps left its paths near
 # +10 ps against the +15 ps that flat timing must keep. Hold buffers on the
 # paths under this margin are also bypassed where hold allows.
 set setup_margin 15
 set hold_margin 10
-
-# ECO on the routed partition. Its cells stay LVT and RVT, and a clock gate
-# whose enable misses takes the LVT gate, whose enable setup at SS is about
-# 15 ps shorter. The aim is small, so that the swaps stay on the few paths
-# inside the partition that miss and its timing views keep their arcs.
-set eco_faster {R L}
-set eco_clock_gates 1
-set eco_setup_margin 3
-set eco_least_setup 0
-set eco_hold_floor 8
 
 # global route
 set routing_adjustment 0.25
