@@ -12,6 +12,7 @@ is shown as OPEN with the list's reason, and the summary is then OPEN, not
 PASS. A listed check that passes fails the summary, since its row must go.
 """
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -65,6 +66,9 @@ def judge_check(steps, target, name, logs):
     return target, "FAIL" if problems else "PASS", "; ".join(problems) or None
 
 
+FLOW_GATE_KEY = re.compile(r"^\w+_(setup|hold|electrical|drc)$")
+
+
 def read_pending(path):
     """The project's own rows of the pending list: a key without a colon and
     its reason. The sign-off command's rows (NAME:CHECK...) are its own."""
@@ -75,6 +79,9 @@ def read_pending(path):
             continue
         key, _, reason = line.partition(" ")
         if ":" in key:
+            continue
+        # the flow gate's rows (LEVEL_STAGE_CHECK), which make ci judges
+        if FLOW_GATE_KEY.match(key):
             continue
         if not reason.strip():
             raise SystemExit(f"{path}:{number}: the row for {key} gives no reason")
