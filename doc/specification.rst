@@ -1234,16 +1234,16 @@ that a real macro spends on an edge with its enable low, and must be judged
 again with the real macro's Liberty. Outside the SRAMs the change saves
 about 0.25 mW a partition, in the clock tree.
 
-================================= ============ =============== =================
-partition, mW at TT                release 1.2.1 gated SRAM clocks  source
-================================= ============ =============== =================
-SRAMs' pins and leakage            30.15        9.63            power breakdown
-clock tree                         2.19         1.94            power breakdown
-clock gates                        0.05         0.06            power breakdown
-registers                          2.89         2.87            power breakdown
-hold buffers and other logic       0.53         0.53            power breakdown
-total, allowance included          47.82        27.04           sign-off power
-================================= ============ =============== =================
+============================ ============= ================= ===============
+partition, mW at TT          release 1.2.1 gated SRAM clocks source
+============================ ============= ================= ===============
+SRAMs' pins and leakage      30.15         9.63              power breakdown
+clock tree                   2.19          1.94              power breakdown
+clock gates                  0.05          0.06              power breakdown
+registers                    2.89          2.87              power breakdown
+hold buffers and other logic 0.53          0.53              power breakdown
+total, allowance included    47.82         27.04             sign-off power
+============================ ============= ================= ===============
 
 In the partition no other item of the breakdown reaches the 3.6 mW (10% of
 the partition's own power) that a second change would have to recover. The
@@ -1348,38 +1348,34 @@ In release 1.0 it was 6.37% (7,901 cells), before the ingress was led.
 Sign-off results
 ~~~~~~~~~~~~~~~~
 
-Both levels pass sign-off in the release run of commit 31c463c (release
-1.2.1), the partition on 29 checks and the top on 30. The flat column comes
-from flat timing of the same run.
+The release run of commit 86a785c (release 3.0, 666.7 ps) signs off
+neither level: the partition misses setup by 0.6 ps on one path, the top
+misses its +15 ps setup goal, and the locked testbench's sweep-length check
+fails at both, as the README and ``signoff/pending`` list. The flat column
+comes from flat timing of the same run.
 
 =========================== ==================== ==================== ==================
 figure                      ``bank_partition``   ``frontier_builder`` flat, both levels
 =========================== ==================== ==================== ==================
-setup at SS                 +37.6 ps             +24.5 ps             +21.9 ps
-hold at FF                  +8.8 ps              +5.7 ps              +8.7 ps
-hold at SS                  +27.1 ps             +17.5 ps             +18.1 ps
-SLVT, share of cells        0%                   0.43%
-hold cells, share of area   3.13%                2.70%
-cell area, spares included  5,896.0 um2          9,272.3 um2
-power                       47.82 mW at TT       402.74 mW
+setup at SS                 -0.6 ps              +8.2 ps              -0.6 ps
+hold at FF                  +8.4 ps              +4.2 ps              +8.4 ps
+hold at SS                  +30.0 ps             +13.4 ps             +7.4 ps
+SLVT, share of cells        0%            2.86%
+hold cells, share of area   3.25%            2.73%
+cell area, spares included  5,930.3 um2          9,495.8 um2
+power                       28.43 mW at TT       249.91 mW
 =========================== ==================== ==================== ==================
 
-The partition's worst setup path runs from ``egr_credit[3]`` into its
-credit return register, and its worst hold path at FF between two word
-queue registers. The top's worst setup path runs from ``out_ready[6]`` into
-that lane's skid data registers, and its worst hold paths from
-``out_ready[7]`` into that lane's skid at FF and from ``in_id[501]`` into a
-led skid register at SS.
+The partition's worst setup path runs from SRAM read data through the
+scanner's OR tree into a word queue entry's gate enable. The top's worst
+setup paths are the east inputs ``out_ready`` into their skid registers,
+whose hold check at FF sets the hold delay on them (section "Speed grade").
 
-Setup at the top rests on the ECO for the last 44.5 ps: before it, the east
-skid registers behind ``out_ready`` read down to -44.5 ps in the flow's
-timing, since their paths carry the hold buffers of the inputs' hold check.
-The ECO swaps threshold voltages to its 30 ps aim while hold at FF stays
-above 8 ps, and then, on the endpoints still under 20 ps, while it stays
-above 3 ps. In release 1.2.1 it made 559 swaps and left the top at +21.8 ps
-in its own timing, with the skid register of lane 7 at +3.2 ps of hold.
-Release 1.2 read +23.7 ps at the top's sign-off after 385 swaps from -23.9
-ps (run record "Release 1.2 sign-off").
+Setup at the top rests on the ECO for 68.2 ps: before it the east skid
+registers read -55.3 ps in the flow's timing. The ECO swaps threshold
+voltages to its 30 ps aim while hold at FF stays above 8 ps, which reached
++0.5 ps, and then, on the endpoints still under 20 ps, while it stays above
+2 ps, which reached +12.9 ps with 2,357 swaps. Sign-off read +8.2 ps.
 
 Speed grade
 -----------

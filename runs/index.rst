@@ -255,6 +255,46 @@ given.
      - not run
      - 0
      - 27.04 mW partition, 236.79 mW all levels
+   * - `Timing at 1.5 GHz`_, release 2.0's routed design at 666.7 ps
+     - 0b8d07e
+     - flat
+     - timing only
+     - -44.0
+     - -32,574.9
+     - +7.7 FF
+     - not run
+     - not run
+     - not read
+   * - `Closing at 1.5 GHz`_, release 2.0's flow at 666.7 ps
+     - 1b5f33b
+     - both
+     - top ECO
+     - -55.3 before, +12.9 after, top; -0.6 partition
+     - not read
+     - +2.2 FF top
+     - not read
+     - 0
+     - not read
+   * - `Closing at 1.5 GHz`_, ten changes, each its own layout
+     - none committed
+     - both
+     - global route to top ECO
+     - -1.3 to -153.4 after the top's ECO
+     - not read
+     - +2.0 to +7.6 FF top
+     - not read
+     - not read
+     - not read
+   * - `Release 3.0 sign-off`_
+     - 86a785c
+     - both
+     - make signoff
+     - +8.2 top, -0.6 partition
+     - -0.6 partition
+     - +4.2 FF top
+     - not run
+     - 0
+     - 28.43 mW partition, 249.91 mW all levels
 
 .. _Sizing: sizing.rst
 .. _Partition placement: partition-placement-1.rst
@@ -277,3 +317,6 @@ given.
 .. _Release 1.3 sign-off: release-1.3.rst
 .. _Power at release 1.2.1: power-1.2.1.rst
 .. _Release 2.0 sign-off: release-2.0.rst
+.. _Timing at 1.5 GHz: timing-1.5ghz.rst
+.. _Closing at 1.5 GHz: closing-1.5ghz.rst
+.. _Release 3.0 sign-off: release-3.0.rst
