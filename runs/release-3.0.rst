@@ -37,12 +37,12 @@ was written again from the same steps.
 
 The CI clone's build and the release build gave the same final DEF and GDS:
 
-================ ==================== ====================
-level            DEF (sha256)         GDS (sha256)
-================ ==================== ====================
+================ ===================== =====================
+level            DEF (sha256)          GDS (sha256)
+================ ===================== =====================
 bank_partition   ``edc0ce97bce2c03f…`` ``7b274bb2d8e94bae…``
 frontier_builder ``351b344a684e1516…`` ``9077b35d59a789aa…``
-================ ==================== ====================
+================ ===================== =====================
 
 ``make handoff`` in the release clone wrote the hand-off views with the SDC
 at 666.7 ps (``create_clock -name clk -period 666.7000``), exit 0; its
@@ -90,6 +90,42 @@ port margin counted, and +13.4 ps in sign-off.
 
 The synthesized cell count fell by 13,021 from release 2.0, and a
 partition's by 1,703, in synthesis against the shorter period.
+
+Path classes before and after
+-----------------------------
+
+The path classes of the run record "Timing at 1.5 GHz" were timed again on
+the release build, flat at SS and FF with hand-off SDCs written from it, by
+the same scripts (``scripts/path_classes.tcl``, ``scripts/path_class_table.py``).
+"Before" is release 2.0's routed design at 666.7 ps, "after" the release's.
+Skew, cell and wire are those of each class's worst path, in ps.
+
+======================================== ===================== ===================== ============ ======================= ============
+class                                    SS setup, release 2.0 SS setup, release 3.0 failing, 3.0 skew / cell / wire, 3.0 FF hold, 3.0
+======================================== ===================== ===================== ============ ======================= ============
+west inputs and skid registers           -23.0 ps              30.1 ps               0            -76.2 / 242.5 / 4.1     19.4 ps
+window filter                            -43.8 ps              30.2 ps               0            -16.8 / 570.4 / 11.5    35.0 ps
+crossbar and arbiters                    -33.8 ps              32.6 ps               0            -13.7 / 557.0 / 4.2     26.2 ps
+spine stations                           6.8 ps                31.3 ps               0            -41.2 / 452.0 / 87.2    38.1 ps
+partition port registers, top side       -36.3 ps              30.3 ps               0            -4.3 / 580.1 / 8.5      36.7 ps
+partition port registers, partition side -43.5 ps              30.7 ps               0            -92.6 / 420.0 / 74.4    38.4 ps
+pending-buffer hit and merge             -3.8 ps               12.5 ps               0            -57.0 / 558.1 / 2.4     18.1 ps
+sub-bank read-modify-write               34.0 ps               58.3 ps               0            -34.2 / 507.1 / 16.6    35.3 ps
+SRAM inputs                              50.4 ps               89.8 ps               0            -17.3 / 465.0 / 22.6    14.9 ps
+SRAM read data into the scanner          -37.2 ps              -0.6 ps               8            -105.9 / 466.9 / 17.6   21.3 ps
+scanner compaction                       -32.9 ps              28.6 ps               0            -24.4 / 567.9 / 3.1     25.1 ps
+egress queues and merge                  -44.0 ps              21.8 ps               0            -84.4 / 361.6 / 107.4   11.1 ps
+east inputs and outputs                  -13.6 ps              12.9 ps               0            -83.1 / 187.9 / 3.2     9.8 ps
+ring and crossings                       47.1 ps               110.1 ps              0            516.5 / 419.7 / 116.8   23.5 ps
+other                                    -33.9 ps              14.3 ps               0            -11.6 / 587.2 / 3.2     8.4 ps
+======================================== ===================== ===================== ============ ======================= ============
+
+The only class that still misses flat is the SRAM read into the scanner
+(8 endpoints, one path in each partition), which is the partition's -0.6 ps.
+The east inputs and the egress queues are the top's thinnest classes flat
+(+12.9 and +21.8 ps, with -83.1 and -84.4 ps of skew); the top's own
+sign-off, with its own reference register, reads the east inputs at +8.2 ps.
+The partition and top scopes were timed as well and are not copied here.
 
 Power
 -----
