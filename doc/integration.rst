@@ -149,7 +149,7 @@ Clocks and resets
 =============== ===== ===== =========== ============ ========================================================
 pin             edge  layer func        shift        note
 =============== ===== ===== =========== ============ ========================================================
-``clk``         west  M4    740.7 ps    10 ns        core clock, 1.35 GHz in mode ``func``
+``clk``         west  M4    666.7 ps    10 ns        core clock, 1.5 GHz in mode ``func``
 ``rst_n``       west  M4    none        none         core reset, active low, sampled on ``clk``
 ``ring_clk``    south M5    5 ns        10 ns        register ring, asynchronous to ``clk``
 ``ring_rst_n``  south M5    none        none         ring reset, active low, sampled on ``ring_clk``
@@ -226,8 +226,8 @@ that level, as defined under "Clocks and resets", and not from the clock's
 edge at the pin. The mean covers every rising-edge register of the clock,
 not only those on the port's paths. A neighbor that keeps to its side of a budget must be clocked at the
 reference, or the difference is charged to the neighbor's side. Read from
-the clock pin instead, a 370 ps east output delay would leave
-740.7 - 370 - 22 = 349 ps after the pin's edge, while the top's registers
+the clock pin instead, a 333 ps east output delay would leave
+666.7 - 333 - 22 = 312 ps after the pin's edge, while the top's registers
 are clocked 569.65 ps after it on average at SS.
 
 The constraints find the reference with ``at_mean_arrival``, a procedure
@@ -266,7 +266,7 @@ derate, SRAM cells              0.90 early, 1.10 late, from the typical-only mod
 input driver                    ``BUFx4_ASAP7_75t_R`` at every input
 output load                     4 fF at every output
 minimum input and output delay  0 ps at every port
-clock crossings                 at most 740.7 ps without clock latency and no hold check, from ``clk`` to ``ring_clk`` and, at the top, also back
+clock crossings                 at most 666.7 ps without clock latency and no hold check, from ``clk`` to ``ring_clk`` and, at the top, also back
 =============================== =================================================
 
 Top
@@ -279,15 +279,15 @@ constant by case analysis.
 ================================================= ===== ============== ====================== ======================
 ports                                             dir   clock          ``func``               ``shift``
 ================================================= ===== ============== ====================== ======================
-``in_valid``, ``in_id``                           in    ``clk``        300                    300
-``in_ready``                                      out   ``clk``        300                    300
-``out_ready``                                     in    ``clk``        370                    370
-``out_valid``, ``out_id``                         out   ``clk``        370                    370
+``in_valid``, ``in_id``                           in    ``clk``        270                    300
+``in_ready``                                      out   ``clk``        270                    300
+``out_ready``                                     in    ``clk``        333                    370
+``out_valid``, ``out_id``                         out   ``clk``        333                    370
 ``ring_in_*``                                     in    ``ring_clk``   2,250                  2,250
 ``ring_out_*``                                    out   ``ring_clk``   2,250                  2,250
 ``scan_in``, ``scan_out`` of the ``clk`` chains   both  ``clk``        100                    3,000
 ``scan_in``, ``scan_out`` of the ring chains      both  ``ring_clk``   2,250                  3,000
-``rst_n``                                         in    ``clk``        0, at most 740.7 ps    0, at most 740.7 ps
+``rst_n``                                         in    ``clk``        0, at most 666.7 ps    0, at most 666.7 ps
                                                                        to the synchronizer    to the synchronizer
 ``ring_rst_n``                                    in    ``ring_clk``   0, at most 5,000 ps    0, at most 5,000 ps
                                                                        to the synchronizer    to the synchronizer
@@ -300,8 +300,8 @@ carry no data, and those of the north row cross a partition to reach the
 edge, so they take 100 ps only to stay timed. Mode ``shift`` gives them 30%
 of the 10 ns period.
 
-In the release run of commit 31c463c the top's own sign-off met setup at SS
-with +24.5 ps, from ``out_ready[6]`` into its skid register. The minimum input delay
+In the release run of commit 86a785c the top's worst setup paths at SS ran
+from ``out_ready`` into the skid registers. The minimum input delay
 of 0 counts from the reference register's early arrival, while the register
 behind an input is taken at its late one, so hold repair puts delay behind
 the inputs. The ingress is clocked 25 ps at SS ahead of the top's other
@@ -316,7 +316,7 @@ Partition
 
 One set of budgets holds for all eight placements. The cycle between a
 spine station and a partition port register is split 60% to the top and 40%
-to the partition, so the partition has 296 ps of the 740.7 ps cycle between
+to the partition, so the partition has 267 ps of the 666.7 ps cycle between
 its pin and its port register, and 2.0 ns of the 5 ns ring cycle. Mode
 ``shift`` leaves 60% of the 10 ns period outside. Delays are maximum delays
 in ps outside the partition, against the reference of the port's clock
@@ -325,9 +325,9 @@ inside the partition.
 ================================================================== ===== ============== ========== ===========
 ports                                                              dir   clock          ``func``   ``shift``
 ================================================================== ===== ============== ========== ===========
-``rst_n``, ``ing_valid``, ``ing_offset``, ``egr_credit``,          in    ``clk``        444        6,000
+``rst_n``, ``ing_valid``, ``ing_offset``, ``egr_credit``,          in    ``clk``        400        6,000
 ``ctl_*``, ``scan_in[9:0]``
-``ing_credit``, ``egr_valid``, ``egr_offset``, ``sts_*``,          out   ``clk``        444        6,000
+``ing_credit``, ``egr_valid``, ``egr_offset``, ``sts_*``,          out   ``clk``        400        6,000
 ``scan_out[9:0]``
 ``ring_rst_n``, ``ring_in_*``, ``scan_in[10]``                     in    ``ring_clk``   3,000      6,000
 ``ring_out_*``, ``scan_out[10]``                                   out   ``ring_clk``   3,000      6,000
@@ -430,7 +430,7 @@ Scan
 ======== ============= ===================================================
 mode     ``scan_en``   clocks
 ======== ============= ===================================================
-func     low           ``clk`` at 740.7 ps, ``ring_clk`` at 5 ns
+func     low           ``clk`` at 666.7 ps, ``ring_clk`` at 5 ns
 shift    high          both at 10 ns (100 MHz)
 ======== ============= ===================================================
 

@@ -46,7 +46,7 @@ and "none" means the port is not reset.
 ======================= ===== ====== ============ ====== =====================================================
 port                    dir   width  clock        reset  description
 ======================= ===== ====== ============ ====== =====================================================
-``clk``                 in    1                          core clock, 740.7 ps
+``clk``                 in    1                          core clock, 666.7 ps
 ``rst_n``               in    1      async               core reset, active low
 ``in_valid``            in    16     ``clk``             lane i offers ``in_id[32i+31:32i]``
 ``in_ready``            out   16     ``clk``      0      lane i takes its ID at an edge where valid and ready are high
@@ -72,6 +72,9 @@ port                    dir   width  clock        reset  description
 ``scan_in``             in    100    both                scan chain inputs
 ``scan_out``            out   100    both         none   scan chain outputs
 ======================= ===== ====== ============ ====== =====================================================
+
+The rules that count cycles of both clocks hold for ``clk`` periods from
+666.7 ps to 740.7 ps with ``ring_clk`` at 5 ns.
 
 ``in_ready``, ``out_valid``, ``out_id`` and every ``ring_out_*`` port come
 straight from registers. Bits 0 to 11 of ``scan_in`` and ``scan_out`` are the
@@ -270,7 +273,9 @@ the core's state of at most 6 ring cycles earlier, and read as idle and done
 from the time ``core_reset`` is set. ``done`` is therefore 1 after a core
 reset and from the end of a clear or sweep until the next clear, start or
 sweep is taken, and a nop leaves it set. During a core reset ``busy`` and
-``snap_busy`` may read 1, and they clear after it.
+``snap_busy`` may read 1, and both read 0 from the time ``core_reset``
+clears. A field that changes within N ring cycles is loaded by the N-th ring
+edge, so a read sees the change from the next edge.
 
 ``dropped`` is present from release 1.3, and bit 10 reads 0 in earlier
 releases. An ID that the window drops on any west lane sets it, including an
@@ -301,6 +306,13 @@ snapshot taken after a drain has ended, ``IDS_ACCEPTED`` - ``IDS_DROPPED``
 equals the sum of counter 0 over all sub-banks, and in one taken after a
 sweep has ended, ``IDS_EMITTED`` equals the sum of counter 3. While IDs are moving the sums lag behind, since the partitions
 count later than the west lanes and earlier than the east lanes.
+
+The top counts a take on the west or east lanes at the second ``clk`` edge
+after it, and a drop at the second edge after the window decides it. A
+partition counts an event at the edge after it happens: the ID's entry into
+the pending-word buffer for counters 0 and 1, the eviction for counter 2 and
+the partition output register for counter 3. With uncontended IDs counter 0
+of a snapshot therefore lags ``IDS_ACCEPTED`` by six cycles of takes.
 
 The ring reads a copy made by the last snapshot. A write to ``SNAPSHOT`` makes
 the copies of every node from one core cycle. The copies are readable when
@@ -393,7 +405,7 @@ Ordering and contention
    * - Order of IDs on the east lanes, and the lane of an ID.
      - Free.
    * - One east lane is held with ``out_ready`` low.
-     - Only that lane's skid buffer stalls. The merge places IDs only on lanes with room, so the other lanes go on, and the sweep waits for the held lane.
+     - Only that lane stalls, with up to 4 IDs in its merge register, east output register and skid buffer. The merge places IDs only on lanes with room, so the other lanes go on, and the sweep waits for the held lane.
    * - A command write arrives while an earlier one is outstanding (``STATUS.busy``).
      - Refused with ack 0, and ``refused`` is set. Of two command writes in consecutive ring cycles the second is refused.
    * - A command reaches the core in a phase.
@@ -422,9 +434,10 @@ Ingress takes 16 IDs a cycle when the IDs are spread over the 32 sub-banks in
 distinct words, as in the schedule where lane i carries, at cycle k, an ID of
 word 16k + i. Each sub-bank then writes back one entry every two cycles. IDs
 of random distinct words give less, since a partition takes at most two lane
-heads a cycle. The sweep walk takes 512 cycles, and the emitters and east
-lanes do not slow it while no partition emits more than about 2,048 IDs and
-no more than about 4,096 are emitted in all.
+heads a cycle. The sweep walk takes 512 cycles. With ``out_ready`` high, a
+sweep whose IDs are spread evenly over the rows, with at most 2,048 in a
+partition and 4,096 in all, ends within 700 cycles of the edge at which it
+is entered.
 
 Latency
 -------
@@ -432,7 +445,9 @@ Latency
 An uncontended ID is in its pending-word buffer at the seventh ``clk`` edge
 after the edge at which the west lane takes it. An emitted ID reaches the
 east output register 5 cycles after the emitter register, and ``out_valid``
-one cycle later, behind the lane's skid buffer.
+one cycle later, behind the lane's skid buffer. The first ID of a sweep can
+be taken on the east lanes no earlier than the 16th ``clk`` edge after the
+edge at which the core enters sweep.
 
 Partition ports
 ---------------

@@ -1658,7 +1658,7 @@ Known risks
      - The top's hold repair uses delay cells, freed for the hold repair calls only.
      - hold buffer share (``make cell-mix-top``), sign-off timing of the top
    * - The west inputs carry that hold delay in their setup paths, and one of them is the top's worst setup path at sign-off.
-     - Not addressed. Any rise of the 300 ps west budget comes out of that path's slack.
+     - Not addressed. Any rise of the 270 ps west budget comes out of that path's slack.
      - sign-off timing of the top, flat extracted timing
    * - The stations' packing logic (``egr_offset``) sets the top's setup before the ECO.
      - Threshold-voltage swaps of the ECO. The logic was not restructured.
