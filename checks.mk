@@ -239,15 +239,12 @@ power-breakdown:
 
 # every sweep of every bench run at the core's period, from the phase
 # controller's entry to done and over the partitions' walk, held to the
-# 512-cycle walk; the monitor also times the STATUS reads that show it. At
-# 666.7 ps the locked bench stops the commands run at its own sweep-length
-# check, so that run counts only the sweeps before it.
+# 512-cycle walk; the monitor also times the STATUS reads that show it
 SWEEP_WALK = $(CHECKS)/sweep_walk
 SWEEP_WALK_PERIOD ?= $(shell python3 -c 'import json; print([c for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"][0]["period_ns"])')
 SWEEP_WALK_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
   sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_R.v tb/frontier_builder_tb.sv tb/sweep_walk_monitor.sv +incdir+tb
 SWEEP_WALK_RUNS := $(shell python3 -c 'import json; print(" ".join(f"run_{index}" for index in range(len(json.load(open("design.json"))["bench"]["plusargs"]))))')
-SWEEP_WALK_CUT := $(shell python3 -c 'import json; print([f"run_{index}" for index, run in enumerate(json.load(open("design.json"))["bench"]["plusargs"]) if run.startswith("+test=commands ")][0])'):sweep in idle: done seen
 
 .PHONY: sweep-walk
 sweep-walk:
@@ -261,5 +258,5 @@ sweep-walk:
 	      $$args +period_ns=$(SWEEP_WALK_PERIOD) $(SWEEP_WALK_ARGS) > $(SWEEP_WALK)/$$run.log 2>&1 \
 	      || echo "$$run: simulator exit $$?" >> $(SWEEP_WALK)/$$run.log; \
 	  done; \
-	  python3 scripts/sweep_walk_judge.py --expected-fail "$(SWEEP_WALK_CUT)" \
+	  python3 scripts/sweep_walk_judge.py \
 	    $(foreach run,$(SWEEP_WALK_RUNS),$(SWEEP_WALK)/$(run).log)'

@@ -1111,13 +1111,17 @@ module frontier_builder_tb;
   // a second value that also ends a poll, unused while the mask is 0
   logic [31:0] poll_other_mask = '0;
   logic [31:0] poll_other_value = '0;
+  // the first read that returned in the poll matched, so no read saw the state before it
+  bit poll_matched_first = 1'b0;
 
   task automatic perform_poll(input logic [31:0] mask, input logic [31:0] value, input int limit,
                              input string what);
     int tags [$];
     int issued;
+    int returned;
     bit matched;
     issued = 0;
+    returned = 0;
     matched = 1'b0;
     while (!matched) begin
       if (issued < limit) begin
@@ -1130,6 +1134,7 @@ module frontier_builder_tb;
       while (!matched && tags.size() > 0 && ring_returned[tags[0]]) begin
         int tag;
         tag = tags.pop_front();
+        returned++;
         if (ring_lost[tag])
           fail("a STATUS read was lost");
         if (!ring_result[tag].ack)
@@ -1140,6 +1145,7 @@ module frontier_builder_tb;
         if ((poll_status_value & mask) == value
             || (poll_other_mask != 0 && (poll_status_value & poll_other_mask) == poll_other_value)) begin
           matched = 1'b1;
+          poll_matched_first = returned == 1;
           poll_seen_ns = ring_entry_ns[tag];
           // the top node reads STATUS within one ring cycle of the flit's entry
           if (sb_active && (value & ST_DONE) != 0)
@@ -1183,6 +1189,8 @@ module frontier_builder_tb;
     real drain_end_ns;
     real done_ns;
     real slack_ns;
+    real start_ns;
+    bit sweep_read_first;
     int limit;
     int bound;
     accepted_ns = command_accept_ns;
@@ -1195,6 +1203,7 @@ module frontier_builder_tb;
       fail($sformatf("%s: done was read before any read showed the sweep, which lasts at least %0d cycles", what,
                      WALK_CYCLES));
     drain_end_ns = poll_seen_ns;
+    sweep_read_first = poll_matched_first;
     // allowance: the command latency, the STATUS lag and the poll step
     slack_ns = 6 * period_ns + 3 * RING_PERIOD_NS + status_slack_ns();
     if (drain_end_ns - accepted_ns > DRAIN_BOUND * period_ns + slack_ns)
@@ -1210,9 +1219,16 @@ module frontier_builder_tb;
     // the interface bounds the sweep only while every east lane is ready
     if (!sb_stalled && done_ns - drain_end_ns > bound * period_ns + status_slack_ns())
       fail($sformatf("%s: sweep ran past its bound of %0d cycles", what, bound));
-    if (done_ns - drain_end_ns < WALK_CYCLES * period_ns - status_slack_ns())
-      fail($sformatf("%s: done seen %0.1f ns after the sweep was seen, shorter than the %0d-cycle walk", what,
-                     done_ns - drain_end_ns, WALK_CYCLES));
+    // The sweep began after the command was accepted, and no earlier than the
+    // STATUS lag and the poll step before the first read that showed it, but
+    // only where an earlier read of the poll still showed the phase before it.
+    // A sweep taken in idle may begin before the poll's first read.
+    start_ns = accepted_ns;
+    if (!sweep_read_first && drain_end_ns - status_slack_ns() > start_ns)
+      start_ns = drain_end_ns - status_slack_ns();
+    if (done_ns - start_ns < WALK_CYCLES * period_ns)
+      fail($sformatf("%s: done seen %0.1f ns after the sweep could have begun, shorter than the %0d-cycle walk", what,
+                     done_ns - start_ns, WALK_CYCLES));
   endtask
 
   // counters
