@@ -344,12 +344,15 @@ follow before the next level. After the reset the core is idle with every
 
 The ring nodes go on working through a core reset. ``STATUS.core_reset`` is
 set within 3 ``clk`` cycles and 3 ring cycles after ``rst_n`` is first sampled
-low, and cleared within 5 ``clk`` cycles and 3 ring cycles after it is first
-sampled high, by which time the core is out of reset. A command or snapshot
-that the core has not acted on when its reset takes effect is lost, although
-the top node acknowledged it. This covers every one that the top node
-performs after ``rst_n`` falls and before it sees ``core_reset``. No command
-is started by the reset or by its release, whatever the ring did
+low. It is cleared within 15 ``clk`` cycles and 3 ring cycles after ``rst_n``
+is first sampled high, or within 7 ``clk`` cycles and 6 ring cycles after it
+is first sampled low if that is later, by which time the core is out of
+reset. The core's flag stays up until the top node has shown it, so every
+core reset sets ``core_reset`` for at least two ring cycles. A command or
+snapshot that the core has not acted on when its reset takes effect is lost,
+although the top node acknowledged it. This covers every one that the top
+node performs after ``rst_n`` falls and before it sees ``core_reset``. No
+command is started by the reset or by its release, whatever the ring did
 meanwhile. The counter copies keep their values, although a core reset may
 load the copies of any node again with the values of the last snapshot that
 the core made, and never with values that no snapshot took.
@@ -364,12 +367,16 @@ that reaches it, and ``ring_out_valid`` is low while ``u_bank_7`` is in reset.
 
 After a ring reset ``PASS_BASE``, ``COMMAND``, ``refused``, ``busy``,
 ``snap_busy`` and every counter copy read 0. The core keeps its pass base,
-phase and held command, and a ring reset starts and repeats no command. A
-command write that the top node performs at the third of the edges that
-sample ``ring_rst_n`` low may be lost although it was acknowledged. Every
-earlier one is carried out. Because ``busy`` is cleared while a command may
-still be held in the core, a command written after the ring reset is accepted
-and waits in the top node until the holding register is free. A snapshot that
+phase and held command, and a ring reset starts and repeats no command. Every
+command and snapshot write that the top node performs is carried out,
+including those at the edges that sample ``ring_rst_n`` low. Because
+``busy`` is cleared while a command may still be held in the core, a command
+written after the ring reset is accepted and waits in the top node until the
+holding register is free, and ``busy`` reads 1 from its write until the core
+acknowledges it. A snapshot written while the last one is still in progress
+waits in the same way. If a further ring reset comes while a command or
+snapshot waits in the top node, it is still carried out, and writes of its
+kind are refused until it has gone to the core. A snapshot that
 overlaps a ring reset may load the copies of some nodes and not of others,
 and the top node's copies may then hold that snapshot or the previous one, so
 a new snapshot should be taken after the ring reset.

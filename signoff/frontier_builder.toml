@@ -47,12 +47,12 @@ reason = "outside reset pins, each synchronized before use"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reset_control.core_in_reset"]
-reason = "the core reset flag enters the ring node's two-stage synchronizer, which sets the status word to reset"
+reason = "the core reset flag enters the ring node's two-stage synchronizer, which sets the status word to reset and refuses commands"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.ring_reset_flag"]
-reason = "the ring reset flag enters the phase control's two-stage synchronizer, which holds the command handshake while the ring is in reset"
+from = ["u_ring_node.u_core_reset_sync.stage2"]
+reason = "the ring node's view of the core reset flag goes back into the reset control's two-stage synchronizer, which holds the flag and the core's command detectors until the ring node has shown the flag rise and fall"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -25,11 +25,18 @@ module partition_counters
 
   assign offset = egr_offset;
 
-  // events are registered before they are counted
+  // events are registered before they are counted, and an event of the reset
+  // cycle is dropped with the counts
   always_ff @(posedge clk) begin
-    taken_q <= id_taken;
-    hit_q <= id_hit;
-    evicted_q <= evicted;
+    if (reset) begin
+      taken_q <= '0;
+      hit_q <= '0;
+      evicted_q <= '0;
+    end else begin
+      taken_q <= id_taken;
+      hit_q <= id_hit;
+      evicted_q <= evicted;
+    end
   end
 
   for (genvar s = 0; s < SUB_BANKS; s++) begin : g_sub_bank

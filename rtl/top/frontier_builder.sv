@@ -38,8 +38,9 @@ module frontier_builder
   logic station_rst_n;
   logic block_rst_n;
   logic core_in_reset;
+  logic core_reset_echo;
+  logic core_reset_shown;
   logic ring_rst_n_tap;
-  logic ring_reset_flag;
 
   // core control
   logic                  ingress_open;
@@ -112,16 +113,17 @@ module frontier_builder
   reset_control u_reset_control (
     .clk(clk),
     .rst_n(rst_n),
+    .core_reset_echo(core_reset_echo),
     .station_rst_n(station_rst_n),
     .block_rst_n(block_rst_n),
-    .core_in_reset(core_in_reset)
+    .core_in_reset(core_in_reset),
+    .core_reset_shown(core_reset_shown)
   );
 
   top_ring_node u_ring_node (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .ring_rst_n_tap(ring_rst_n_tap),
-    .ring_reset_flag(ring_reset_flag),
     .ring_in_valid(ring_in_valid),
     .ring_in_write(ring_in_write),
     .ring_in_ack(ring_in_ack),
@@ -135,6 +137,7 @@ module frontier_builder
     .ring_out_reg(flit_reg[0]),
     .ring_out_data(flit_data[0]),
     .core_in_reset(core_in_reset),
+    .core_reset_echo(core_reset_echo),
     .command_toggle(command_toggle),
     .command_code(command_code),
     .command_base(command_base),
@@ -150,7 +153,8 @@ module frontier_builder
   phase_control u_phase_control (
     .clk(clk),
     .rst_n(block_rst_n),
-    .ring_reset_flag(ring_reset_flag),
+    .core_in_reset(core_in_reset),
+    .core_reset_shown(core_reset_shown),
     .command_toggle(command_toggle),
     .command_code(command_code),
     .command_base(command_base),

@@ -4,8 +4,9 @@ module phase_control
   input  logic                  clk,
   input  logic                  rst_n,
 
-  // from the ring node
-  input  logic                  ring_reset_flag,
+  // from the reset control and the ring node
+  input  logic                  core_in_reset,
+  input  logic                  core_reset_shown,
   input  logic                  command_toggle,
   input  logic [1:0]            command_code,
   input  logic [ID_BITS-1:0]    command_base,
@@ -42,7 +43,6 @@ module phase_control
 
   logic reset_n;
 
-  logic ring_in_reset;
   logic command_arrived;
   logic snapshot_arrived;
   logic status_returned;
@@ -77,12 +77,6 @@ module phase_control
   end
 
   // crossings from the ring
-  synchronizer u_ring_reset_sync (
-    .clk(clk),
-    .async_in(ring_reset_flag),
-    .sync_out(ring_in_reset)
-  );
-
   synchronizer u_command_sync (
     .clk(clk),
     .async_in(command_toggle),
@@ -101,8 +95,10 @@ module phase_control
     .sync_out(status_returned)
   );
 
-  // during either reset the detectors follow the toggles and act on nothing
-  assign quiet = ~reset_n | ring_in_reset;
+  // Until the ring node has shown the core reset flag rise and fall, the
+  // detectors follow the toggles and act on nothing, so no toggle that the
+  // ring flipped before it saw the flag starts anything after the reset.
+  assign quiet = ~reset_n | core_in_reset | core_reset_shown;
   assign command_new = (command_arrived != command_seen) & ~hold_valid & ~quiet;
   assign snapshot_busy = ctl_snapshot | (|snapshot_delay);
   assign snapshot_new = (snapshot_arrived != snapshot_seen) & ~snapshot_busy & ~quiet;
@@ -219,7 +215,7 @@ module phase_control
       command_seen <= command_arrived;
       command_acknowledge <= 1'b0;
     end else begin
-      if (ring_in_reset | command_new) begin
+      if (quiet | command_new) begin
         command_seen <= command_arrived;
       end
       if (~hold_valid) begin
@@ -249,7 +245,7 @@ module phase_control
       ctl_snapshot <= 1'b0;
       snapshot_delay <= '0;
     end else begin
-      if (ring_in_reset | snapshot_new) begin
+      if (quiet | snapshot_new) begin
         snapshot_seen <= snapshot_arrived;
       end
       if (~snapshot_busy) begin

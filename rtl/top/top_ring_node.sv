@@ -4,7 +4,6 @@ module top_ring_node
   input  logic                      ring_clk,
   input  logic                      ring_rst_n,
   output logic                      ring_rst_n_tap,
-  output logic                      ring_reset_flag,
 
   input  logic                      ring_in_valid,
   input  logic                      ring_in_write,
@@ -20,6 +19,7 @@ module top_ring_node
   output logic [RING_DATA_BITS-1:0] ring_out_data,
 
   input  logic                      core_in_reset,
+  output logic                      core_reset_echo,
 
   output logic                      command_toggle,
   output logic [1:0]                command_code,
@@ -61,6 +61,15 @@ module top_ring_node
   logic                  snapshot_seen;
   logic                  status_seen;
 
+  logic                      command_outstanding;
+  logic                      command_owned;
+  logic                      command_pending;
+  logic [1:0]                pending_code;
+  logic [ID_BITS-1:0]        pending_base;
+  logic                      snapshot_outstanding;
+  logic                      snapshot_owned;
+  logic                      snapshot_pending;
+
   logic                      hit;
   logic                      access;
   logic                      write;
@@ -81,11 +90,8 @@ module top_ring_node
     .sync_out(synced_n)
   );
 
-  // the flag to the core rises with the node reset and falls a cycle after it,
-  // so the core never sees the command toggle move outside it
   always_ff @(posedge ring_clk) begin
     node_reset <= ~synced_n;
-    ring_reset_flag <= ~synced_n | node_reset;
   end
 
   assign ring_rst_n_tap = synced_n;
@@ -96,6 +102,11 @@ module top_ring_node
     .async_in(core_in_reset),
     .sync_out(core_reset)
   );
+
+  // Sent back from the synchronizer itself: a command write can flip the
+  // toggle only at the edge after core_reset falls, so the core sees the
+  // fall first.
+  assign core_reset_echo = core_reset;
 
   synchronizer u_command_sync (
     .clk(ring_clk),
@@ -115,8 +126,13 @@ module top_ring_node
     .sync_out(status_arrived)
   );
 
-  assign busy = command_toggle ^ command_returned;
-  assign snapshot_busy = snapshot_toggle ^ snapshot_seen;
+  // Either reset leaves both handshakes running and clears only the ring's
+  // claim on them, so busy reads 0 while a command from before the reset may
+  // still wait for the core. A write taken then waits in a pending register.
+  assign command_outstanding = command_toggle ^ command_returned;
+  assign snapshot_outstanding = snapshot_toggle ^ snapshot_seen;
+  assign busy = command_owned & (command_pending | command_outstanding);
+  assign snapshot_busy = snapshot_owned & (snapshot_pending | snapshot_outstanding);
 
   // flit decode
   assign hit = ring_in_valid & (ring_in_hop == 4'd0);
@@ -124,11 +140,15 @@ module top_ring_node
   assign write = access & ring_in_write;
   assign command_write = write & (ring_in_reg == REG_COMMAND);
   assign snapshot_write = write & (ring_in_reg == REG_SNAPSHOT);
-  assign command_refused = command_write & (busy | core_reset);
-  assign snapshot_refused = snapshot_write & (snapshot_busy | core_reset);
+  assign command_refused = command_write & (busy | command_pending | core_reset);
+  assign snapshot_refused = snapshot_write & (snapshot_busy | snapshot_pending | core_reset);
   assign performed = access & ~command_refused & ~snapshot_refused;
 
-  assign status = {21'd0, core_status[6], snapshot_busy, core_status[5], core_reset, refused, busy, core_status[4:0]};
+  // the core fields read as idle and done from the read that shows core_reset
+  assign status = core_reset ? {21'd0, STATUS_RESET[6], snapshot_busy, STATUS_RESET[5], 1'b1, refused, busy,
+                                STATUS_RESET[4:0]}
+                             : {21'd0, core_status[6], snapshot_busy, core_status[5], 1'b0, refused, busy,
+                                core_status[4:0]};
 
   always_comb begin
     case (ring_in_reg)
@@ -187,26 +207,63 @@ module top_ring_node
     end
   end
 
-  // command request; during the reset it follows the acknowledge, so busy reads 0 after it
+  // Handshake requests. A core reset drops the pending writes and brings both
+  // toggles to 0 while the core follows them without acting, which also
+  // gives them their first value.
   always_ff @(posedge ring_clk) begin
-    if (node_reset) begin
-      command_toggle <= command_returned;
-      snapshot_toggle <= snapshot_returned;
+    if (core_reset) begin
+      command_toggle <= 1'b0;
+      command_pending <= 1'b0;
+      snapshot_toggle <= 1'b0;
+      snapshot_pending <= 1'b0;
     end else begin
-      if (command_write & ~command_refused) begin
+      if (command_write & ~command_refused & command_outstanding) begin
+        command_pending <= 1'b1;
+      end else if (command_pending & ~command_outstanding) begin
+        command_pending <= 1'b0;
+      end
+      if ((command_write & ~command_refused & ~command_outstanding)
+          | (command_pending & ~command_outstanding)) begin
         command_toggle <= ~command_toggle;
       end
-      if (snapshot_write & ~snapshot_refused) begin
+      if (snapshot_write & ~snapshot_refused & snapshot_outstanding) begin
+        snapshot_pending <= 1'b1;
+      end else if (snapshot_pending & ~snapshot_outstanding) begin
+        snapshot_pending <= 1'b0;
+      end
+      if ((snapshot_write & ~snapshot_refused & ~snapshot_outstanding)
+          | (snapshot_pending & ~snapshot_outstanding)) begin
         snapshot_toggle <= ~snapshot_toggle;
       end
     end
   end
 
-  // held stable until the core acknowledges, and kept through a ring reset
   always_ff @(posedge ring_clk) begin
-    if (command_write & ~command_refused) begin
+    if (node_reset | core_reset) begin
+      command_owned <= 1'b0;
+      snapshot_owned <= 1'b0;
+    end else begin
+      if (command_write & ~command_refused) begin
+        command_owned <= 1'b1;
+      end
+      if (snapshot_write & ~snapshot_refused) begin
+        snapshot_owned <= 1'b1;
+      end
+    end
+  end
+
+  // held stable from the toggle until the core acknowledges, and kept through a ring reset
+  always_ff @(posedge ring_clk) begin
+    if (command_write & ~command_refused & command_outstanding) begin
+      pending_code <= ring_in_data[1:0];
+      pending_base <= pass_base;
+    end
+    if (command_write & ~command_refused & ~command_outstanding) begin
       command_code <= ring_in_data[1:0];
       command_base <= pass_base;
+    end else if (command_pending & ~command_outstanding) begin
+      command_code <= pending_code;
+      command_base <= pending_base;
     end
   end
 
