@@ -59,7 +59,7 @@ check-spares-top: final-top
 	LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" \
 	  python3 scripts/check_floorplan.py frontier_builder $(TOP_FINAL)/final.def --spares
 
-ci: model-tests cases-check sram-gate-check sweep-walk bench-check egress-packing flow-gate-partition check-floorplan-partition check-spares-partition \
+ci: model-tests cases-check sram-gate-check sweep-walk reset-cases bench-check egress-packing flow-gate-partition check-floorplan-partition check-spares-partition \
   early-partition equiv-partition flow-gate-top check-floorplan-top check-spares-top early-top equiv-top
 
 # own checks of the targets that sign-off does not measure; each ends its log
@@ -260,3 +260,39 @@ sweep-walk:
 	  done; \
 	  python3 scripts/sweep_walk_judge.py \
 	    $(foreach run,$(SWEEP_WALK_RUNS),$(SWEEP_WALK)/$(run).log)'
+
+# the reset and handshake cases of the top's ports, each at both ends of the
+# clk period range; RESET_CASES_RTL names another copy of the RTL to run them on
+RESET_CASES ?= $(CHECKS)/reset_cases
+RESET_CASES_RTL ?= rtl
+RESET_CASES_NAMES := ring_reset lost_command short_core_reset core_fields counter_reset
+RESET_CASES_PERIODS := 0.6667 0.7407
+RESET_CASES_FILES = $(shell python3 -c 'import json; print(" ".join(f.replace("rtl/", "$(RESET_CASES_RTL)/", 1) for f in json.load(open("design.json"))["files"]))') \
+  sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_R.v tb/reset_cases_tb.sv
+
+.PHONY: reset-cases
+reset-cases:
+	rm -rf $(RESET_CASES)
+	mkdir -p $(RESET_CASES)
+	$(RUN_CHECK) "RESET CASES" 3600 $(RESET_CASES)/run.log sh -c 'status=0; \
+	  for period in $(RESET_CASES_PERIODS); do \
+	    for name in $(RESET_CASES_NAMES); do \
+	      log=$(RESET_CASES)/$$name.$$period.log; \
+	      start=$$(date +%s); \
+	      timeout 900 $(call simulate,reset_cases_tb,$(RESET_CASES_FILES),$(RESET_CASES)/cache) \
+	        +test=$$name +period_ns=$$period > $$log 2>&1; \
+	      code=$$?; \
+	      seconds=$$(( $$(date +%s) - start )); \
+	      verdict=$$(grep -m 1 "^RESET CASE $$name " $$log); \
+	      if [ $$code -eq 0 ] && [ "$$verdict" = "RESET CASE $$name PASS" ]; then \
+	        echo "$$name at $$period ns: passed in $$seconds s, $$(grep -c ": pass" $$log) scenarios"; \
+	      elif [ $$code -eq 124 ]; then \
+	        echo "$$name at $$period ns: no result after 900 s (log $$log)"; status=1; \
+	      elif [ -n "$$verdict" ]; then \
+	        echo "$$name at $$period ns: $$verdict"; status=1; \
+	      else \
+	        echo "$$name at $$period ns: no verdict (exit $$code, log $$log)"; status=1; \
+	      fi; \
+	    done; \
+	  done; \
+	  if [ $$status -eq 0 ]; then echo "RESET CASES PASS"; else echo "RESET CASES FAIL"; exit 1; fi'
