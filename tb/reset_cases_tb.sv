@@ -40,8 +40,13 @@ module reset_cases_tb;
   // STATUS.core_reset bounds, counted from L and from H
   localparam int SET_CLK_CYCLES = 3;
   localparam int SET_RING_CYCLES = 3;
-  localparam int CLEAR_CLK_CYCLES = 65;
+  localparam int CLEAR_CLK_CYCLES = 15;
   localparam int CLEAR_RING_CYCLES = 3;
+  // or counted from L after a short reset, whichever is later
+  localparam int CLEAR_LOW_CLK_CYCLES = 7;
+  localparam int CLEAR_LOW_RING_CYCLES = 6;
+  // reads in a row that show core_reset, at one read a ring edge
+  localparam int SHOWN_READS = 2;
   // clk edges after L from which every in_ready must read low
   localparam int QUIET_EDGES = 8;
   // the top node takes flits again at H1 + 3
@@ -1552,10 +1557,12 @@ module reset_cases_tb;
     real clear_ns;
     int first_set;
     int release_index;
+    int shown;
     bit after_set_bound;
     set_ns = low_ns + SET_CLK_CYCLES * period_ns + SET_RING_CYCLES * RING_PERIOD_NS;
-    clear_ns = high_ns + CLEAR_CLK_CYCLES * period_ns + CLEAR_RING_CYCLES * RING_PERIOD_NS;
+    clear_ns = clear_bound_ns();
     first_set = -1;
+    shown = 0;
     after_set_bound = 1'b0;
     release_index = window_release();
     foreach (window_tags[n]) begin
@@ -1565,6 +1572,8 @@ module reset_cases_tb;
       status = flit_result[tag].data;
       if (status[7] === 1'b1 && first_set < 0)
         first_set = n;
+      if (status[7] === 1'b1)
+        shown++;
       if (flit_ns[tag] < fall_ns && status[7] !== 1'b0)
         note_fault(flit_ns[tag], $sformatf("STATUS read at %s, before rst_n fell, shows %s", read_label(tag),
                                            status_text(status)));
@@ -1584,7 +1593,19 @@ module reset_cases_tb;
     end
     if (!after_set_bound || flit_ns[window_tags[$]] <= clear_ns)
       bench_error("the read window does not reach past both bounds");
+    if (first_set >= 0 && shown < SHOWN_READS)
+      note_fault(flit_ns[window_tags[first_set]], $sformatf("only %0d STATUS read shows core_reset, where every reset shows it for %0d ring cycles",
+                                                          shown, SHOWN_READS));
   endtask
+
+  // the later of the bound from H and the bound from L
+  function automatic real clear_bound_ns();
+    real from_high;
+    real from_low;
+    from_high = high_ns + CLEAR_CLK_CYCLES * period_ns + CLEAR_RING_CYCLES * RING_PERIOD_NS;
+    from_low = low_ns + CLEAR_LOW_CLK_CYCLES * period_ns + CLEAR_LOW_RING_CYCLES * RING_PERIOD_NS;
+    return from_high > from_low ? from_high : from_low;
+  endfunction
 
   function automatic bit flag_shown();
     foreach (window_tags[n])
@@ -1597,7 +1618,7 @@ module reset_cases_tb;
   task automatic check_after_release(input string what);
     int from;
     real clear_ns;
-    clear_ns = high_ns + CLEAR_CLK_CYCLES * period_ns + CLEAR_RING_CYCLES * RING_PERIOD_NS;
+    clear_ns = clear_bound_ns();
     from = window_release();
     if (from < 0)
       foreach (window_tags[n])
