@@ -42,14 +42,14 @@ early-top: $(TOP)/7_detail_place.odb views-partition
 	signoff run signoff/frontier_builder.toml --early $(TOP)/7_detail_place.def --out $(BUILD)/signoff/frontier_builder.early
 
 # the flow of each level as far as it goes, held to its slack and router
-# violations unless signoff/pending lists them
+# violations but for the misses that signoff/pending waives
 flow-gate-partition: final-partition
 	python3 scripts/flow_gate.py bank_partition route --hold --electrical --drc $(PART)/12_detail_route.log \
-	  $(PART_FINAL)/timing_SS.rpt $(PART_FINAL)/timing_FF.rpt
+	  SS=$(PART_FINAL)/timing_SS.rpt FF=$(PART_FINAL)/timing_FF.rpt
 
 flow-gate-top: final-top
 	python3 scripts/flow_gate.py frontier_builder route --hold --electrical --drc $(TOP)/12_detail_route.log \
-	  $(TOP_FINAL)/timing_SS.rpt $(TOP_FINAL)/timing_FF.rpt
+	  SS=$(TOP_FINAL)/timing_SS.rpt FF=$(TOP_FINAL)/timing_FF.rpt
 
 # the spare groups of each routed level, their clock pins on the tree's leaves
 check-spares-partition: final-partition

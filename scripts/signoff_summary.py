@@ -7,14 +7,18 @@ when the last line of its sign-off log starts with SIGNOFF PASS, and a check
 only when each of its logs ends with "NAME PASS". A missing status, log or
 verdict fails.
 
-A failed own check whose target is a key without a colon in the pending list
-is shown as OPEN with the list's reason, and the summary is then OPEN, not
-PASS. A listed check that passes fails the summary, since its row must go.
+A failed own check that has a row in the pending list is shown as OPEN, and
+the summary is then OPEN, not PASS, only when each failure that its logs name
+is a figure that the row waives, no worse than the row's value. Any other
+failure fails the summary, and so does a listed check that passes, since its
+row must go.
 """
 import argparse
 import re
 import sys
 from pathlib import Path
+
+from pending import describe, own_rows, worse
 
 
 def last_line(path):
@@ -50,56 +54,93 @@ def judge_level(steps, level):
     return f"sign-off {level}", verdict, problem
 
 
-def judge_check(steps, target, name, logs):
+# failure lines of the own checks that give figures, by the name that their
+# logs end with: the lines' prefix, the line that gives the corner, and a
+# pattern for each figure
+FIGURE_LINES = {
+    "FLAT TIMING": ("flat_timing: ", r"^\S+ flat with .* at (\w+), parasitics", [
+        ("setup", r"setup slack (-?[\d.]+) ps(, under the target of \S+ ps)?"),
+        ("hold", r"hold slack (-?[\d.]+) ps"),
+        ("insertion", r"insertion on \S+ reaches (-?[\d.]+) ps"),
+        ("skew", r"sinks of \S+ lie (-?[\d.]+) ps apart"),
+    ]),
+    "ECO TOUCH-UP": ("eco_touch_up: ", r"^setup at (\w+) -?[\d.]+ ps before the ECO", [
+        ("setup", r"setup is (-?[\d.]+) ps before the ECO, which closes it"),
+    ]),
+}
+
+
+def waive(path, name, key, bounds):
+    """The failures of a failed log that the row waives, and the others."""
+    if name not in FIGURE_LINES:
+        return [], [f"{name} gives no figure that the row {key} can waive"]
+    prefix, corner_line, patterns = FIGURE_LINES[name]
+    text = path.read_text(errors="replace")
+    corner = re.search(corner_line, text, re.M)
+    failures = [line[len(prefix):] for line in text.splitlines() if line.startswith(prefix)]
+    if not failures:
+        return [], [f"{path} names no failure"]
+
+    waived, others = [], []
+    for failure in failures:
+        for figure, pattern in patterns:
+            match = re.fullmatch(pattern, failure)
+            if match:
+                break
+        else:
+            others.append(f"{path}: {failure}, which is no figure")
+            continue
+        if corner is None:
+            others.append(f"{path}: {failure}, at no corner that the log names")
+            continue
+        value = float(match.group(1))
+        bound = bounds.get((figure, corner.group(1)))
+        if bound is None:
+            others.append(f"{path}: {failure}, which the row {key} does not waive")
+        elif worse(figure, value, bound):
+            others.append(f"{path}: {failure}, worse than the row {key}, which waives "
+                          f"{describe(figure, corner.group(1), bound)}")
+        else:
+            waived.append(f"{failure} ({corner.group(1)})")
+    return waived, others
+
+
+def judge_check(steps, target, name, logs, row=None):
     problems = []
-    status = exit_problem(steps, target)
-    if status:
-        problems.append(status)
+    waived = []
+    failed = False
     for log in logs or [str(steps / f"{target}.log")]:
         path = Path(log)
         if not path.is_file():
             problems.append(f"no log ({path} missing)")
             continue
         line = last_line(path)
-        if line != f"{name} PASS":
+        if line == f"{name} PASS":
+            continue
+        failed = True
+        if row is None or line != f"{name} FAIL":
             problems.append(f"{path} ends with '{line}'")
-    return target, "FAIL" if problems else "PASS", "; ".join(problems) or None
+            continue
+        found, others = waive(path, name, target, row[0])
+        waived += found
+        problems += others
+
+    # a listed check that failed exits nonzero, which its logs explain
+    status = exit_problem(steps, target)
+    if status and not (failed and row and re.fullmatch(r"exit \d+", status)):
+        problems.insert(0, status)
+
+    if problems:
+        return target, "FAIL", "; ".join(problems)
+    if failed:
+        return target, "OPEN", f"listed: {row[1]}; waived: {'; '.join(waived)}"
+    if row:
+        return target, "FAIL", "listed in the pending list but passes: remove its row"
+    return target, "PASS", None
 
 
+# the flow gate's rows (LEVEL_STAGE_CHECK), which make ci judges
 FLOW_GATE_KEY = re.compile(r"^\w+_(setup|hold|electrical|drc)$")
-
-
-def read_pending(path):
-    """The project's own rows of the pending list: a key without a colon and
-    its reason. The sign-off command's rows (NAME:CHECK...) are its own."""
-    rows = {}
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        line = line.strip()
-        if not line or line.startswith("#"):
-            continue
-        key, _, reason = line.partition(" ")
-        if ":" in key:
-            continue
-        # the flow gate's rows (LEVEL_STAGE_CHECK), which make ci judges
-        if FLOW_GATE_KEY.match(key):
-            continue
-        if not reason.strip():
-            raise SystemExit(f"{path}:{number}: the row for {key} gives no reason")
-        rows[key] = reason.strip()
-    return rows
-
-
-def apply_pending(results, pending):
-    """Marks listed failures OPEN and listed passes as failures."""
-    judged = []
-    for label, verdict, problem in results:
-        if label in pending:
-            if verdict == "FAIL":
-                verdict, problem = "OPEN", f"listed: {pending[label]}; {problem}"
-            else:
-                verdict, problem = "FAIL", "listed in the pending list but passes: remove its row"
-        judged.append((label, verdict, problem))
-    return judged
 
 
 def main():
@@ -111,23 +152,24 @@ def main():
     parser.add_argument("--check", action="append", nargs="+", default=[], metavar="TARGET NAME [LOG]",
                         help="a check's target, the name its logs end with, and its logs "
                              "(the step's own log where none is given)")
-    parser.add_argument("--pending", type=Path, help="the pending list whose own rows mark a failed check open")
+    parser.add_argument("--pending", type=Path, help="the pending list whose own rows waive figures of a failed check")
     args = parser.parse_args()
+
+    pending = {}
+    if args.pending:
+        pending = {key: row for key, row in own_rows(args.pending).items() if not FLOW_GATE_KEY.match(key)}
+        unknown = sorted(set(pending) - {check[0] for check in args.check})
+        if unknown:
+            parser.error(f"{args.pending} lists {', '.join(unknown)}, which is no own check of this summary")
 
     results = [judge_build(args.steps, step) for step in args.build]
     results += [judge_level(args.steps, level) for level in args.level]
     for check in args.check:
         if len(check) < 2:
             parser.error(f"--check {' '.join(check)}: give a target and a name")
-        results.append(judge_check(args.steps, check[0], check[1], check[2:]))
+        results.append(judge_check(args.steps, check[0], check[1], check[2:], pending.get(check[0])))
     if not results:
         parser.error("nothing to judge")
-    if args.pending:
-        pending = read_pending(args.pending)
-        unknown = sorted(set(pending) - {label for label, _, _ in results})
-        if unknown:
-            parser.error(f"{args.pending} lists {', '.join(unknown)}, which this summary does not judge")
-        results = apply_pending(results, pending)
 
     width = max(len(label) for label, _, _ in results)
     lines = []

@@ -32,9 +32,11 @@ unmeasured and fails gate-level simulation), the partition's setup at
 a clean clone of 86a785c with an empty HOME. The CI build and the release
 build gave the same final DEF and GDS (partition `edc0ce97…`, `7b274bb2…`;
 top `351b344a…`, `9077b35d…`). Every figure of this README comes from the
-release run of 86a785c; the commits after it change only documents, the
-generated files and the sign-off summary script, which now leaves the flow
-gate's rows to `make ci`.
+release run of 86a785c. The commits after it change only documents, the
+generated files, and the flow gate and sign-off summary with the own rows of
+`signoff/pending` that they read. Each own row names the figures that it
+waives with their values, and the gates fail on a worse value or on any other
+failure of the check.
 
 | release 3.0 target | limit | release 2.0 (740.7 ps) | release 3.0 (666.7 ps) | status | source |
 |---|---|---|---|---|---|
