@@ -429,7 +429,10 @@ Status crossing
 A continuous request and acknowledge handshake copies the core's status word
 (phase, held, discarded, done and, from release 1.3, dropped) into the ring
 domain. The word is stable while a request is open, so this is a qualified
-crossing. The core reset flag has its own synchronizer.
+crossing. The core reset flag has its own synchronizer, and the ring node's
+synchronized view of it goes back to the core through another. The flag stays
+up after the reset until that view has risen, and for at least 10 cycles
+after the reset, so that the ring node sees every core reset, however short.
 
 Command crossing and held command
 ---------------------------------
@@ -440,18 +443,26 @@ toggle and sets busy. The register is held stable while busy, so a later
 write of ``PASS_BASE`` cannot change a command on its way.
 
 The core synchronizes the request toggle. Its edge detector follows the
-synchronized toggle without acting while the core is in reset and while the
-synchronized ring reset is asserted, so that leaving either reset raises no
-command. A detected command enters the core's one-entry holding register and
-starts, waits or is discarded by the command table.
+synchronized toggle without acting while the core is in reset and until the
+ring node has shown the core reset flag rise and fall, so that no toggle that
+the ring flipped before it saw the reset raises a command after it. While the
+ring node shows the flag it drops any pending write and holds the request
+toggle at 0. A ring reset leaves the handshake running. A detected command
+enters the core's one-entry holding register and starts, waits or is
+discarded by the command table.
 
 The core flips an acknowledge toggle when its holding register is free again,
-because the command has started, was discarded or was a nop. Busy is the
-request toggle differing from the synchronized acknowledge toggle. It is set
-by every accepted command write and cleared only when the holding register is
-free, so a second command cannot overwrite one that is held. The top node
-refuses a command write while busy, while the synchronized core reset flag is
-set and during its own ring reset.
+because the command has started, was discarded or was a nop. The handshake is
+open while the request toggle differs from the synchronized acknowledge
+toggle. Busy is an open handshake, or a pending write, that an accepted write
+has claimed: every accepted command write sets the claim, and a ring reset or
+a core reset clears it. A write accepted while a handshake from before such a
+reset is still open waits in a pending register and flips the toggle when the
+handshake closes. A second command therefore never overwrites one that is
+held. The top node refuses a command write while busy, while a pending write
+waits, while the synchronized core reset flag is set and during its own ring
+reset. The snapshot request works the same way, with the top node's copies
+loaded when its acknowledge returns.
 
 A node that sees a valid flit with hop 0 consumes it and forwards it with hop
 15 whether or not it performed the access. A refused write therefore leaves
