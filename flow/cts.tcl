@@ -31,6 +31,24 @@ foreach inst [$block getInsts] {
   lappend srams $inst [get_name [lindex $clock 0]] $gate
 }
 
+# A clock gate that drives its registers through a buffer tree of its own is
+# clocked well ahead of them, which its enable pays for. The gates listed get
+# a stronger twin before the tree is built, so that fewer levels stand behind
+# them.
+if {[info exists clock_gate_twins]} {
+  foreach {pattern twin} $clock_gate_twins {
+    set master [[ord::get_db] findMaster $twin]
+    set swapped 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $inst swapMaster $master
+        incr swapped
+      }
+    }
+    puts "clock gates matching $pattern given $twin: $swapped"
+  }
+}
+
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
@@ -110,10 +128,11 @@ foreach {inst clock gate} $srams {
   $pin_term connect $buffer_net
   set sram_pin [get_pins "[$inst getName]/$sram_clock_pin"]
 
-  # Where every node within reach arrives after the aim, the reach is
-  # doubled once, so that a node nearer the root can feed the buffer.
+  # Where no node within reach brings the pin within the tolerance of its
+  # aim, the reach is doubled, twice at most, so that a node nearer the root
+  # can feed the buffer.
   set best ""
-  foreach reach [list $sram_clock_reach [expr {2 * $sram_clock_reach}]] {
+  foreach reach [list $sram_clock_reach [expr {2 * $sram_clock_reach}] [expr {4 * $sram_clock_reach}]] {
     foreach {node output} $nodes {
       set box [$node getBBox]
       set distance [expr {(abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])) / double($dbu)}]
@@ -130,10 +149,10 @@ foreach {inst clock gate} $srams {
         set best_miss $miss
       }
     }
-    if {$best ne ""} break
+    if {$best ne "" && $best_miss <= $sram_clock_tolerance} break
   }
   if {$best eq ""} {
-    error "no tree node of $clock within [expr {2 * $sram_clock_reach}] um of [$inst getName] arrives in time"
+    error "no tree node of $clock within [expr {4 * $sram_clock_reach}] um of [$inst getName] arrives in time"
   }
   set node_net [[$best getFirstOutput] getNet]
   $buffer_input connect $node_net

@@ -77,6 +77,9 @@ set sram_gate_clock_pin CLK
 set sram_clock_lead 24
 set sram_clock_reach 60.0
 set sram_clock_window 80
+set sram_clock_tolerance 12
+# the word queue entries' gates enable on SRAM read data
+set clock_gate_twins {*u_word_queue.g_entry*.u_gate.u_icg ICGx4_ASAP7_75t_L}
 
 # repair after the tree; flat timing across the levels reads hold inside a
 # partition up to 6 ps worse than the partition alone
