@@ -140,6 +140,35 @@ foreach {line name} [regexp -all -inline -line {^(hold\d+)/Y\s} $violations] {
 }
 puts "delay cells given a buffer behind them for slew: $buffered"
 
+# A delay cell that drives several pins slows the gates behind it at SS by
+# more than its own delay: one at the top put 151 ps of slew into an AO33,
+# which then took 95 ps. A level that sets a fanout for delay cells gets a
+# buffer behind each one that drives more pins.
+if {[info exists delay_cell_fanout]} {
+  set fanned 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^hold\d+$} $name] || ![string match HB* [[$inst getMaster] getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    set pins 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr pins
+      }
+    }
+    if {$pins > $delay_cell_fanout} {
+      insert_buffer -buffer_cell $drive_buffer -net [get_nets [$net getName]] -buffer_name ${name}_drive
+      incr fanned
+    }
+  }
+  puts "delay cells given a buffer behind them for fanout: $fanned"
+
+  # the delay cells drive faster behind their buffers, so hold is repaired
+  # once more, with buffers alone
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+}
+
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -139,6 +139,10 @@ set eco_hold_floor 8
 # with +6.9 ps of hold at FF in the first build of release 2.0.
 set eco_setup_floor 20
 set eco_setup_hold_floor 2
+# The ECO stops the flow where setup at SS stays under this after it. The
+# top's setup miss of this layout is listed in the pending list with its
+# figure, which the flow gate holds it to.
+set eco_least_setup -20
 # Sign-off read hold 8 ps under the flow on paths that cross between the led
 # groups' trees and the top's, so the margin stays at 10 ps.
 set hold_margin 10
@@ -151,6 +155,7 @@ set port_hold_inputs {west_inputs east_inputs core_scan_inputs}
 # Delay cells give the hold delay of the ports and of the paths between led
 # and other registers in one or two cells where buffers took five.
 set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+set delay_cell_fanout 1
 set repair_config {-close_reachable 1}
 
 # the scan enable's tree spans the die, and its slew after routing is over

@@ -1,0 +1,92 @@
+Layout of the reset mends
+=========================
+
+The RTL of release 3.0 with the five reset mends (commit 98bf3d2) was laid
+out with release 3.0's flow, and then with one change at a time where the
+paths showed a cause. The RTL changes are small: three event registers of
+each sub-bank take a reset in the partition, and the top's ring node gains
+the pending command and snapshot registers and the reset control the flag's
+tail and echo synchronizer. Every run used 8 threads or fewer, each build
+repeats exactly, and each level took 2 to 4 minutes to GDS. The figures are
+the flow's own timing at SS: the partition's after routing, the top's at
+global route, and before and after the top's ECO as the ECO reads the
+routed top with its extracted wires.
+
+Partition
+---------
+
+=== ================================================ ============ ============ ============
+run change                                           tree repair  global route routed
+=== ================================================ ============ ============ ============
+1   none                                             not read     not read     -21.7 ps
+2   SRAM clock pins brought within 12 ps of their    -5.0 ps      -57.0 ps     -51.1 ps
+    aim where a node in four times the reach allows
+3   run 2, and wires split at 30 um                  -4.6 ps      -36.1 ps     -19.0 ps
+4   run 1, and wires split at 30 um                  -33.3 ps     -58.2 ps     -37.2 ps
+5   run 3, and the word queue gates in ICGx4         -19.2 ps     -33.6 ps     -27.5 ps
+6   run 2, and the word queue gates in ICGx4         -3.6 ps      -16.0 ps     +1.4 ps
+=== ================================================ ============ ============ ============
+
+Release 3.0's partition, rebuilt from its commit, gave the same DEF as its
+release run (``edc0ce97…``) and -0.6 ps. Run 1 missed by -21.7 ps on the
+same class as release 3.0, SRAM read data through the scanner's OR tree into
+a word queue entry's count or gate enable, because the visited SRAM of
+sub-bank 3 was clocked 49 ps after its aim: the tree builder's nodes within
+the 60 um reach all arrived late, and the search doubled the reach only
+where no node qualified at all.
+
+::
+
+  g_sub_bank\[3\].u_subbank.u_visited_ram.u_ram behind sram_clock_buffer_7 on clknet_7_7__f_clk, aim 282.8 ps, missed by 70.3
+  g_sub_bank\[3\].u_subbank.u_visited_ram.u_ram        clock  344.0  driving flops  11 mean  295.0  lead -49.0
+
+The search now doubles the reach, twice at most, until a node brings the
+pin within 12 ps of its aim (run 2). The SRAM clock pins then spread over
+22.9 ps in place of 60.1 ps, but the same class missed by -51.1 ps, now on a
+word queue gate whose enable ran 44 um from its AND gate (103 ps of slew at
+the gate's enable, whose setup then took 69.9 ps). A word queue entry's gate
+drives its 72 registers through a buffer tree of its own, so it is clocked
+about 145 ps ahead of them, and its enable pays for that. Splitting long
+wires (runs 3 to 5) moved the miss between -19 and -37 ps without a
+pattern. Run 6 gives the 16 word queue gates of each partition the twin
+``ICGx4_ASAP7_75t_L`` before the tree is built, so that fewer tree levels
+stand behind each gate: setup met at +1.4 ps after routing, with hold at FF
++9.7 ps and no router violation.
+
+Top
+---
+
+=== ================================================ ========== ============= =============== ========
+run change                                           top, GR    top, pre-ECO  top, after ECO  hold FF
+=== ================================================ ========== ============= =============== ========
+1   partition run 1, release 3.0's flow              not read   -100.2 ps     -59.4 ps        2.0 ps
+2   partition run 6                                  -128.3 ps  -111.0 ps     -34.3 ps        2.0 ps
+3   run 2, and a hold buffer's loads moved ahead of  -128.3 ps  -111.5 ps     -34.9 ps        2.1 ps
+    it one by one where each keeps its hold margin
+4   run 2, and a buffer behind every delay cell      -81.5 ps   -68.2 ps      -11.4 ps        2.0 ps
+    that drives more than one pin
+5   run 4, and hold repaired again after them        -81.5 ps   -69.3 ps      -10.9 ps        2.0 ps
+=== ================================================ ========== ============= =============== ========
+
+The top's worst paths in every run are the east inputs, ``out_ready`` into
+the skid registers of its lane, as in release 3.0. At SS the skid register
+is clocked 86 ps before the port's reference register's late arrival, and
+at FF 56 ps after its early one, so the path needs about 48 ps of hold delay
+at FF, which costs about 140 ps at SS in RVT. Run 2 at global route:
+
+::
+
+  -> 970.3 out_ready[6] (input external delay 333.0 after the reference, 637.3)
+     rebuffer6285/Y (BUFx6f_ASAP7_75t_L)       24.5  1064.3
+     hold26867/Y (HB1xp67_ASAP7_75t_R)  fanout 13  slew 151.4  100.9  1165.2
+     _62940_/Y (AO33x2_ASAP7_75t_L)            95.5  1260.6
+  capture u_egress.g_lane[6].u_lane.u_skid.main_data[2] at 551.5 + 666.7, slack -128.3 ps
+
+Hold repair had put one delay cell, the weakest driver of the library, in
+front of 13 pins, and its slew cost the gate behind it 65 ps more than its
+own delay at SS. Moving single loads ahead of a hold buffer (run 3) moved 2
+pins of the level. Run 4 puts a buffer behind each delay cell that drives
+more than one pin (347 cells at the top): global route went from -128.3 to
+-81.5 ps, but the delay cells then drove their loads faster and hold at SS
+fell to -6.2 ps. Run 5 repairs hold once more after the buffers, with
+buffers alone (180 of them), and is the layout that the release run uses.
