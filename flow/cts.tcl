@@ -52,7 +52,7 @@ if {[info exists clock_gate_twins]} {
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -25,6 +25,8 @@ run change                                           tree repair  global route r
 4   run 1, and wires split at 30 um                  -33.3 ps     -58.2 ps     -37.2 ps
 5   run 3, and the word queue gates in ICGx4         -19.2 ps     -33.6 ps     -27.5 ps
 6   run 2, and the word queue gates in ICGx4         -3.6 ps      -16.0 ps     +1.4 ps
+7   run 6, and the tree held to 75 ps of slew at     not read     not read     +9.2 ps
+    register clock pins
 === ================================================ ============ ============ ============
 
 Release 3.0's partition, rebuilt from its commit, gave the same DEF as its
@@ -53,6 +55,24 @@ pattern. Run 6 gives the 16 word queue gates of each partition the twin
 stand behind each gate: setup met at +1.4 ps after routing, with hold at FF
 +9.7 ps and no router violation.
 
+Sign-off of run 6 passed every check of the partition but two. The record
+check failed only because the figures had moved from release 3.0's, and
+the clock slew at TT failed on one pin:
+
+::
+
+  FAIL  clocks       14 of 16 items passed, 369 s
+          fail slew/func/TT: 79.614 ps (at most 60), g_sub_bank[0].u_subbank.u_word_queue.g_entry[3].word_q[6]$_DFF_P_/CLK; 1 of 8968 pins over
+
+The tree builder had put that register, placed 41 um from its 17 siblings
+beside the SRAM whose bit it stores, in their leaf cluster behind a
+``BUFx8``. Run 7 gives the tree builder sign-off's limit as a slew limit at
+register clock pins (``-max_sink_slew 75``, sign-off's 60 ps at TT being
+about 68 ps at SS on these wires): the worst register clock pin then read
+60.8 ps at SS in place of 90.1 ps, the mean insertion fell from 304.3 to
+284.6 ps, and setup after routing rose to +9.2 ps with hold at FF +8.2 ps.
+Run 7 is the partition of the release run.
+
 Top
 ---
 
@@ -66,6 +86,9 @@ run change                                           top, GR    top, pre-ECO  to
 4   run 2, and a buffer behind every delay cell      -81.5 ps   -68.2 ps      -11.4 ps        2.0 ps
     that drives more than one pin
 5   run 4, and hold repaired again after them        -81.5 ps   -69.3 ps      -10.9 ps        2.0 ps
+6   run 5 on partition run 7                         -152.2 ps  -117.9 ps     -38.9 ps        2.1 ps
+7   run 6, and the egress queues' 256 gates in       -57.6 ps   -51.3 ps      +2.2 ps         2.1 ps
+    ICGx4
 === ================================================ ========== ============= =============== ========
 
 The top's worst paths in every run are the east inputs, ``out_ready`` into
@@ -89,4 +112,25 @@ pins of the level. Run 4 puts a buffer behind each delay cell that drives
 more than one pin (347 cells at the top): global route went from -128.3 to
 -81.5 ps, but the delay cells then drove their loads faster and hold at SS
 fell to -6.2 ps. Run 5 repairs hold once more after the buffers, with
-buffers alone (180 of them), and is the layout that the release run uses.
+buffers alone (180 of them). Its final report read -19.9 ps at SS after the
+ECO, with hold at FF +4.6 ps.
+
+Built on partition run 7, whose views changed with its tree, the top's worst
+class at global route became the spine's egress valid into the egress
+queues' gate enables, a long wire into a gate clocked 148 ps ahead of the
+top's registers (run 6):
+
+::
+
+     g_column[0].u_station.egr_valid[2]$_DFF_P_/CLK                       613.1
+     ... ten repeaters across the die ...
+     _44454_/Y (NAND2x2_ASAP7_75t_L)                                         1226.4
+     u_egress.g_bank[0].u_queue.g_column[2].g_row[0].u_gate.u_icg/ENA       1227.8
+  capture clock at the gate 464.8 + 666.7, slack -152.2 ps
+
+These are the same gates as the partition's word queue gates in kind: run 7
+gives the 256 egress queue gates the twin ``ICGx4_ASAP7_75t_L`` before the
+top's tree is built. Global route rose to -57.6 ps, the ECO took setup from
+-51.3 to +2.2 ps, and the final report read -4.7 ps at SS on two east input
+endpoints (TNS -7.6 ps), with hold at FF +2.8 ps. Run 7 is the top of the
+release run.

@@ -70,6 +70,9 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_tree_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 35
+# Sign-off holds register clock pins to 60 ps of slew at TT, about 68 ps at
+# SS, where the tree is built; the tree builder aims at four fifths of this.
+set clock_sink_slew 75
 set sram_clock_pin clk
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 # the clock input of the SRAMs' own clock gates

@@ -41,6 +41,24 @@ foreach {group lead} $register_leads {
     $group [llength $pins] $lead]
 }
 
+# A clock gate that drives its registers through a buffer tree of its own is
+# clocked well ahead of them, which its enable pays for. The gates listed get
+# a stronger twin before the tree is built, so that fewer levels stand behind
+# them.
+if {[info exists clock_gate_twins]} {
+  foreach {pattern twin} $clock_gate_twins {
+    set master [[ord::get_db] findMaster $twin]
+    set swapped 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $inst swapMaster $master
+        incr swapped
+      }
+    }
+    puts "clock gates matching $pattern given $twin: $swapped"
+  }
+}
+
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \

@@ -105,6 +105,9 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_tree_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
+# the egress queue entries' gates enable on the spine's egress valid, which
+# crosses the die
+set clock_gate_twins {u_egress.g_bank*.u_queue.g_column*.g_row*.u_gate.u_icg ICGx4_ASAP7_75t_L}
 set partition_clock_pins {clk ring_clk}
 set partition_clock_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
