@@ -32,8 +32,8 @@ valid at all times. IDs outside the current pass are taken and dropped, so
 the west unit needs no window filter of its own.
 
 The east neighbor may hold ``out_ready`` low on any lane for any time. A held
-lane stalls only that lane's skid buffer and, through the egress queues, the
-sweep. The order of IDs and the lane of each ID are free. The sweep bound
+lane stalls only that lane, with up to 4 IDs in its merge register, east
+output register and skid buffer, and, through the egress queues, the sweep. The order of IDs and the lane of each ID are free. The sweep bound
 holds only with ``out_ready`` high, so time that the east neighbor holds a
 lane back adds to the sweep.
 

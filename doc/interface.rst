@@ -184,7 +184,8 @@ phase changes at the fourth. Each edge moves one later when a synchronizer
 stage resolves late.
 
 The top node refuses a command write, nop included, while ``STATUS.busy`` or
-``STATUS.core_reset`` is set. A refused write leaves the ring with ack 0 and
+``STATUS.core_reset`` is set, and while a command written before a ring reset
+still waits in the top node (see "Resets"). A refused write leaves the ring with ack 0 and
 sets ``STATUS.refused``, and the master is expected to write it again. Busy
 is set by every accepted command write and cleared within 3 ring cycles after
 the command has left the core's holding register, or has been seen by the

@@ -1668,8 +1668,8 @@ Known risks
    * - Every west input register needs 40 to 55 ps of hold delay at FF, and buffers alone take the top over 7% of cell area.
      - The top's hold repair uses delay cells, freed for the hold repair calls only.
      - hold buffer share (``make cell-mix-top``), sign-off timing of the top
-   * - The west inputs carry that hold delay in their setup paths, and one of them is the top's worst setup path at sign-off.
-     - Not addressed. Any rise of the 270 ps west budget comes out of that path's slack.
+   * - The west and east inputs carry that hold delay in their setup paths, and at 666.7 ps an east input is the top's worst setup path at sign-off.
+     - Not addressed. Any rise of the 270 ps west or 333 ps east budget comes out of those paths' slack.
      - sign-off timing of the top, flat extracted timing
    * - The stations' packing logic (``egr_offset``) sets the top's setup before the ECO.
      - Threshold-voltage swaps of the ECO. The logic was not restructured.

@@ -180,8 +180,9 @@ and spare check on each placed level, the spare check on each routed level,
 the early sign-off run of each placed level,
 the equivalence proof of each level's last netlist against its RTL, and a
 check that the directed `status_dropped` cases equal their generator's
-output (`make cases-check`), and the sweep monitor beside every bench run
-(`make sweep-walk`).
+output (`make cases-check`), the sweep monitor beside every bench run
+(`make sweep-walk`), and the directed reset and handshake cases at the top's
+ports (`make reset-cases`).
 
 | command | what it does |
 |---|---|
@@ -199,6 +200,7 @@ output (`make cases-check`), and the sweep monitor beside every bench run
 | `make signoff` | both levels from an empty `build/`, the sign-off command on each, every own check, and a summary; `SIGNOFF_FLAGS=--release` bars any open item |
 | `make cases-check` | the directed `status_dropped` cases written again by `model/gen_status_dropped.py` and compared with `tests/cases` |
 | `make sweep-walk` | every bench run at the core's period with a monitor that times each sweep inside the design against the 512-cycle walk |
+| `make reset-cases` | the directed cases of `tb/reset_cases_tb.sv` (ring reset and the command and snapshot handshakes, commands around a core reset, short core resets, the core fields while `core_reset` is set, counters after a one-edge reset) at 666.7 and 740.7 ps |
 | `make power-breakdown` | the power tables of both levels under `doc/generated/` from the sign-off runs |
 | `make ci` | everything that CI runs |
 
@@ -219,4 +221,5 @@ the step each one runs. `build/` holds every result and is never committed.
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and records of the runs that decided something |
+| `eco/` | ECO scripts and patches that the current layout does not use, each run at its own commit |
 | `tools/` | the tool include, synthesis script, equivalence job and tool notes |
