@@ -89,6 +89,8 @@ run change                                           top, GR    top, pre-ECO  to
 6   run 5 on partition run 7                         -152.2 ps  -117.9 ps     -38.9 ps        2.1 ps
 7   run 6, and the egress queues' 256 gates in       -57.6 ps   -51.3 ps      +2.2 ps         2.1 ps
     ICGx4
+8   run 7, and LVT delay buffers in the clock        -82.0 ps   -63.4 ps      -7.6 ps         2.1 ps
+9   run 7, and the west inputs led 10 ps             -75.2 ps   -65.5 ps      -10.7 ps        2.0 ps
 === ================================================ ========== ============= =============== ========
 
 The top's worst paths in every run are the east inputs, ``out_ready`` into
@@ -132,5 +134,34 @@ These are the same gates as the partition's word queue gates in kind: run 7
 gives the 256 egress queue gates the twin ``ICGx4_ASAP7_75t_L`` before the
 top's tree is built. Global route rose to -57.6 ps, the ECO took setup from
 -51.3 to +2.2 ps, and the final report read -4.7 ps at SS on two east input
-endpoints (TNS -7.6 ps), with hold at FF +2.8 ps. Run 7 is the top of the
-release run.
+endpoints (TNS -7.6 ps), with hold at FF +2.8 ps.
+
+Sign-off of partition run 7 passed (SIGNOFF PASS, 28 checks). Sign-off of
+top run 7 passed 26 checks and failed three: setup at SS by -4.65 ps on the
+same two endpoints, the +15 ps setup goal with it, and the port registers'
+clock skew at FF:
+
+::
+
+  FAIL  clocks       15 of 16 items passed, 1237 s
+          fail port_skew/func/FF/clk: 0.042294 ns (at most 0.033335), u_ingress.g_lane[5].u_lane.u_skid.main_data[5]$_DFFE_PP_/CLK at 0.2962, mean 0.3385; 1083 of 1392 port registers over
+
+The west inputs' registers are led 25 ps at SS on a tree of their own, fed
+from a tap of the top's tree through delay buffers. Sign-off's arrivals, by
+group:
+
+=============================== ========= =========
+registers                       SS        FF
+=============================== ========= =========
+west lanes' skid registers      535.3 ps  301.6 ps
+spine stations                  542.8 ps  348.3 ps
+east lanes' skid registers      552.3 ps  358.1 ps
+=============================== ========= =========
+
+The compact west branch shrinks more from SS to FF than the die-wide tree
+does, so a lead of 7 to 17 ps at SS is 47 to 57 ps at FF. Run 8 builds the
+clock's delay buffers in LVT, as the tree is, and run 9 leads the west
+inputs by 10 ps: run 8 read 37.2 ps of port skew in sign-off, with setup at
+-12.4 ps on 47 endpoints, and run 9 read -18.8 ps of setup in the flow, so
+neither was taken. Run 7 is the top of the release run, and its port skew
+and setup misses are listed in ``signoff/pending``.
