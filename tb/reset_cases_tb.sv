@@ -214,6 +214,8 @@ module reset_cases_tb;
   longint dropped_count = 0;
   longint emitted_count = 0;
   longint first_take_edge = -1;
+  bit emitted_on = 1'b0;
+  int emitted_ids [logic [31:0]];
 
   longint quiet_from = -1;
   longint quiet_edge = -1;
@@ -258,8 +260,11 @@ module reset_cases_tb;
 
     // east lanes, always ready
     for (int lane = 0; lane < LANES_OUT; lane++)
-      if (out_valid[lane] === 1'b1 && out_ready[lane])
+      if (out_valid[lane] === 1'b1 && out_ready[lane]) begin
         emitted_count++;
+        if (emitted_on)
+          emitted_ids[out_id[32*lane +: 32]]++;
+      end
 
     // expand is the only phase with in_ready high while the lanes are idle
     if ((|in_ready) && !ready_before)
@@ -1994,6 +1999,278 @@ module reset_cases_tb;
     verdict(6);
   endtask
 
+  // a clear written after a ring reset while the core holds a command
+
+  localparam int HOLD_SWEEP_IN_CLEAR = 0;
+  localparam int HOLD_CLEAR_IN_SWEEP = 1;
+
+  logic [31:0] inside_ids [$];
+  logic [31:0] mixed_ids [$];
+  int expected_ids [logic [31:0]];
+  logic [31:0] bases_used [$];
+
+  function automatic bit in_window(input logic [31:0] vertex, input logic [31:0] base);
+    return vertex - base < PASS;
+  endfunction
+
+  // IDs inside the window at base, then a mix over every window
+  task automatic level_ids(input logic [31:0] base, input logic [31:0] others [$]);
+    inside_ids.delete();
+    mixed_ids.delete();
+    expected_ids.delete();
+    inside_ids.push_back(base);
+    inside_ids.push_back(base + PASS - 1);
+    for (int n = 0; n < 62; n++)
+      inside_ids.push_back(base + random32() % PASS);
+    inside_ids.push_back(inside_ids[5]);
+
+    // a window may overlap the one at base, so each is drawn from until it
+    // has given eight IDs outside
+    foreach (others[o]) begin
+      int outside;
+      int draws;
+      outside = 0;
+      draws = 0;
+      while (outside < 8) begin
+        logic [31:0] vertex;
+        vertex = others[o] + random32() % PASS;
+        mixed_ids.push_back(vertex);
+        outside += !in_window(vertex, base);
+        if (++draws > 200)
+          bench_error($sformatf("the window at %h gives no IDs outside the one at %h", others[o], base));
+      end
+    end
+    mixed_ids.push_back(base - 1);
+    mixed_ids.push_back(base + PASS);
+    for (int n = 0; n < 24; n++)
+      mixed_ids.push_back(base + random32() % PASS);
+    for (int n = mixed_ids.size() - 1; n > 0; n--) begin
+      int other;
+      logic [31:0] kept;
+      other = random_below(n + 1);
+      kept = mixed_ids[n];
+      mixed_ids[n] = mixed_ids[other];
+      mixed_ids[other] = kept;
+    end
+
+    foreach (inside_ids[n])
+      expected_ids[inside_ids[n]] = 1;
+    foreach (mixed_ids[n])
+      if (in_window(mixed_ids[n], base))
+        expected_ids[mixed_ids[n]] = 1;
+  endtask
+
+  task automatic lanes_run(input string what);
+    longint limit;
+    int count;
+    count = 0;
+    for (int lane = 0; lane < LANES_IN; lane++)
+      count += lane_ids[lane].size();
+    lanes_on = 1'b1;
+    limit = clk_edge + 200 + 8 * count;
+    while (!lanes_empty() && clk_edge < limit)
+      @(clk_tick);
+    if (!lanes_empty())
+      note_fault($realtime, $sformatf("%s: the west lanes still hold IDs", what));
+    lanes_clear();
+  endtask
+
+  task automatic lanes_push(input logic [31:0] ids [$], input string what);
+    foreach (ids[n])
+      lane_ids[n % LANES_IN].push_back(ids[n]);
+    lanes_run(what);
+  endtask
+
+  function automatic int count_outside(input logic [31:0] ids [$], input logic [31:0] base);
+    int outside;
+    outside = 0;
+    foreach (ids[n])
+      outside += !in_window(ids[n], base);
+    return outside;
+  endfunction
+
+  // The ring reset comes while the core holds a sweep behind a clear, or a
+  // clear behind a sweep, so the clear written after it waits in the top
+  // node. The level after it must see the window at base alone.
+  task automatic pending_base_scenario(input int setup, input int edges, input logic [31:0] base, input bit decoy);
+    logic [31:0] previous;
+    logic [31:0] held_base;
+    logic [31:0] decoy_base;
+    logic [31:0] others [$];
+    logic [31:0] earlier [COPY_COUNT];
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit ack;
+    bit accepted;
+    bit matched;
+    longint first;
+    longint low;
+    longint high;
+    longint written;
+    int first_tag;
+    int held_tag;
+    int read_tag;
+    int base_tag;
+    int clear_tag;
+    int decoy_tag;
+    int waited_tag;
+    int drops;
+    int missing;
+    int extra;
+    string held_name;
+    string first_wrong;
+
+    previous = base + 32'h0240_0000;
+    held_base = setup == HOLD_CLEAR_IN_SWEEP ? base - 32'h0130_0000 : previous;
+    decoy_base = base + 32'h0510_0000;
+    held_name = setup == HOLD_CLEAR_IN_SWEEP ? "clear" : "sweep";
+    scenario_begin($sformatf("%s held behind a %s, ring reset of %0d edge%s, clear at base %h after it%s", held_name,
+                             setup == HOLD_CLEAR_IN_SWEEP ? "sweep" : "clear", edges, edges > 1 ? "s" : "", base,
+                             decoy ? $sformatf(", PASS_BASE %h behind the clear", decoy_base) : ""));
+    if (base == 0 || base inside {bases_used})
+      bench_error($sformatf("base %h is 0 or used before", base));
+    bases_used.push_back(base);
+    bases_used.push_back(previous);
+    bases_used.push_back(held_base);
+    bases_used.push_back(decoy_base);
+    others.push_back(32'h0);
+    others.push_back(previous);
+    if (held_base != previous)
+      others.push_back(held_base);
+    if (decoy)
+      others.push_back(decoy_base);
+    wait_idle(800, "setup");
+
+    // core phase with a command held
+    access(1'b1, 0, REG_PASS_BASE, previous, ack, unused);
+    if (setup == HOLD_CLEAR_IN_SWEEP) begin
+      command(CMD_CLEAR, accepted);
+      window_base = previous;
+      wait_idle(400, "setup clear");
+      command(CMD_START, accepted);
+      poll(ST_PHASE, 2, 40, status, matched);
+      lanes_load(480);
+      lanes_run("setup level");
+      access(1'b1, 0, REG_PASS_BASE, held_base, ack, unused);
+    end
+    @(ring_tick);
+    first = ring_edge + 2;
+    first_tag = plan_command(first, setup == HOLD_CLEAR_IN_SWEEP ? CMD_SWEEP : CMD_CLEAR);
+    held_tag = plan_command(first + 6, setup == HOLD_CLEAR_IN_SWEEP ? CMD_CLEAR : CMD_SWEEP);
+
+    // ring reset, PASS_BASE, the waiting clear
+    low = first + 8;
+    high = low + edges;
+    mark_low = low;
+    mark_high = high;
+    written = high + RING_RETURN + 2;
+    read_tag = plan_access(high + RING_RETURN, 1'b0, 0, REG_PASS_BASE, 32'hFFFF_FFFF);
+    base_tag = plan_access(written - 1, 1'b1, 0, REG_PASS_BASE, base);
+    clear_tag = plan_command(written, CMD_CLEAR);
+    decoy_tag = decoy ? plan_access(written + 1, 1'b1, 0, REG_PASS_BASE, decoy_base) : -1;
+    window_plan(written + 2, 8);
+    ring_reset_at(low, edges);
+    window_wait();
+
+    if (flit_result[first_tag].ack !== 1'b1 || flit_result[held_tag].ack !== 1'b1)
+      note_fault(flit_ns[held_tag], $sformatf("setup: commands written at %s and %s ack %b and %b, expected both accepted",
+                                              ring_label(first), ring_label(first + 6), flit_result[first_tag].ack,
+                                              flit_result[held_tag].ack));
+    if (flit_result[read_tag].ack !== 1'b1 || flit_result[read_tag].data !== 32'h0)
+      note_fault(flit_ns[read_tag], $sformatf("PASS_BASE read at %s: ack %b, %h, expected 0 after the ring reset",
+                                              ring_label(high + RING_RETURN), flit_result[read_tag].ack,
+                                              flit_result[read_tag].data));
+    if (flit_result[base_tag].ack !== 1'b1 || flit_result[clear_tag].ack !== 1'b1
+        || (decoy && flit_result[decoy_tag].ack !== 1'b1))
+      note_fault(flit_ns[clear_tag], $sformatf("PASS_BASE and clear written at %s and %s: ack %b and %b, expected both accepted",
+                                               ring_label(written - 1), ring_label(written),
+                                               flit_result[base_tag].ack, flit_result[clear_tag].ack));
+
+    // STATUS lags the core by up to 6 ring cycles, so only a read 6 edges
+    // after the clear that still shows the held command proves that the
+    // clear waited in the top node.
+    waited_tag = -1;
+    foreach (window_tags[n])
+      if (waited_tag < 0 && flit_edge[window_tags[n]] >= written + 6)
+        waited_tag = window_tags[n];
+    status = flit_result[waited_tag].data;
+    if (!status[3] || !status[5] || (setup == HOLD_SWEEP_IN_CLEAR ? status[2:0] != 1 : status[2:0] < 3))
+      note_fault(flit_ns[waited_tag], $sformatf("setup: STATUS read at %s shows %s, expected the %s still held and busy",
+                                                ring_label(flit_edge[waited_tag]), status_text(status), held_name));
+    wait_idle(600, "after the waiting clear");
+
+    // the level at the new base
+    level_ids(base, others);
+    window_base = base;
+    drops = count_outside(mixed_ids, base);
+    snapshot_copies("before the level", earlier);
+    command(CMD_START, accepted);
+    poll(ST_PHASE | ST_BUSY, 32'h2, 40, status, matched);
+    if (!matched)
+      note_fault($realtime, $sformatf("start: STATUS reads %s, expected expand", status_text(status)));
+    lanes_push(inside_ids, "IDs inside the window");
+    repeat (8) @(ring_tick);
+    read_status(status);
+    if ((status & (ST_PHASE | ST_DROPPED)) != 32'h2)
+      note_fault($realtime, $sformatf("STATUS reads %s after %0d IDs inside the window at %h, expected expand with dropped clear",
+                                      status_text(status), inside_ids.size(), base));
+    lanes_push(mixed_ids, "IDs of every window");
+    emitted_ids.delete();
+    emitted_on = 1'b1;
+    command(CMD_SWEEP, accepted);
+    wait_idle(800, "sweep");
+    emitted_on = 1'b0;
+    read_status(status);
+    if ((status & (ST_IDLE_MASK | ST_DROPPED)) != (ST_DONE | ST_DROPPED))
+      note_fault($realtime, $sformatf("STATUS reads %s after the sweep, expected done with dropped set by %0d IDs outside the window at %h",
+                                      status_text(status), drops, base));
+
+    // emitted IDs against the window at base
+    missing = 0;
+    extra = 0;
+    first_wrong = "";
+    foreach (expected_ids[vertex])
+      if (!emitted_ids.exists(vertex)) begin
+        if (missing++ == 0 && first_wrong == "")
+          first_wrong = $sformatf("ID %h, inside the window, was not emitted", vertex);
+      end
+    foreach (emitted_ids[vertex])
+      if (!expected_ids.exists(vertex) || emitted_ids[vertex] != 1) begin
+        if (extra++ == 0 && first_wrong == "")
+          first_wrong = $sformatf("ID %h was emitted %0d time%s%s", vertex, emitted_ids[vertex],
+                                  emitted_ids[vertex] > 1 ? "s" : "",
+                                  expected_ids.exists(vertex) ? "" : ", outside the window");
+      end
+    if (first_wrong != "")
+      note_fault($realtime, $sformatf("sweep at base %h: %s (%0d of %0d IDs missing, %0d emitted wrongly)", base,
+                                      first_wrong, missing, expected_ids.num(), extra));
+
+    // counters of the level
+    snapshot_copies("after the level", copies);
+    if (copies[0] - earlier[0] != inside_ids.size() + mixed_ids.size() || copies[1] - earlier[1] != drops
+        || copies[2] - earlier[2] != expected_ids.num())
+      note_fault($realtime, $sformatf("the level at base %h added %0d accepted %0d dropped %0d emitted, expected %0d %0d %0d",
+                                      base, copies[0] - earlier[0], copies[1] - earlier[1], copies[2] - earlier[2],
+                                      inside_ids.size() + mixed_ids.size(), drops, expected_ids.num()));
+    check_counts(copies, "after the level");
+
+    scenario_end($sformatf(", %0d IDs emitted, %0d of %0d dropped", expected_ids.num(), drops,
+                           inside_ids.size() + mixed_ids.size()));
+    if (faulty())
+      power_on();
+  endtask
+
+  task automatic test_pending_base();
+    int edges_list [4] = '{1, 2, 4, 6};
+    logic [31:0] bases [8] = '{32'h0123_4A00, 32'h0008_0000, 32'hFFFC_0040, 32'h3000_0001, 32'h7FFF_FFC0,
+                               32'h9876_5000, 32'h5555_0000, 32'hC0DE_0100};
+    power_on();
+    foreach (edges_list[e])
+      for (int setup = HOLD_SWEEP_IN_CLEAR; setup <= HOLD_CLEAR_IN_SWEEP; setup++)
+        pending_base_scenario(setup, edges_list[e], bases[2 * e + setup], (e + setup) % 2 == 1);
+    verdict(8);
+  endtask
+
   // watchdog
 
   initial begin
@@ -2021,6 +2298,7 @@ module reset_cases_tb;
       "short_core_reset": test_short_core_reset();
       "core_fields": test_core_fields();
       "counter_reset": test_counter_reset();
+      "pending_base": test_pending_base();
       default: begin
         $display("RESET CASE %s FAIL: no such case", test_name);
         $fatal(1, "no such case");

@@ -200,7 +200,7 @@ ports (`make reset-cases`).
 | `make signoff` | both levels from an empty `build/`, the sign-off command on each, every own check, and a summary; `SIGNOFF_FLAGS=--release` bars any open item |
 | `make cases-check` | the directed `status_dropped` cases written again by `model/gen_status_dropped.py` and compared with `tests/cases` |
 | `make sweep-walk` | every bench run at the core's period with a monitor that times each sweep inside the design against the 512-cycle walk |
-| `make reset-cases` | the directed cases of `tb/reset_cases_tb.sv` (ring reset and the command and snapshot handshakes, commands around a core reset, short core resets, the core fields while `core_reset` is set, counters after a one-edge reset) at 666.7 and 740.7 ps |
+| `make reset-cases` | the directed cases of `tb/reset_cases_tb.sv` (ring reset and the command and snapshot handshakes, commands around a core reset, short core resets, the core fields while `core_reset` is set, counters after a one-edge reset, the base of a command that waits in the top node after a ring reset) at 666.7 and 740.7 ps |
 | `make power-breakdown` | the power tables of both levels under `doc/generated/` from the sign-off runs |
 | `make ci` | everything that CI runs |
 
