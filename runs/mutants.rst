@@ -52,3 +52,23 @@ Top, survivor 24: reset of the egress capture register dropped
   and 0. Caught.
 
 Both top survivors are caught, so they can leave the README's open items.
+
+Top, survivor 102 of the reset mends: the top node's load of ``command_base`` from its pending register inverted
+  The sign-off run of the layout of the reset mends drew this mutant in
+  ``top_ring_node.sv``, in the select of ``command_base`` between the
+  pending register and its own value. The mutant loads ``pending_base``
+  in every cycle without an accepted write except the one in which a
+  pending command goes to the core. In that cycle ``command_base`` already
+  holds ``pending_base``, which was loaded with the write at least a cycle
+  before. In the cycle after an accepted write that goes to the core at
+  once, the mutant puts the stale pending base on ``command_base``, but the
+  core has loaded its holding register by then: a toggle that meets a free
+  holding register is taken within 3 ``clk`` cycles of the edge that flips
+  it, which is less than one ring cycle for every period of "Tucana-FBB
+  interface", so the old value is never read. No test at the ports can see
+  the mutant. ``make reset-cases`` runs ``pending_base``, which writes
+  ``PASS_BASE`` and a clear after a ring reset while a command is held in
+  the core, and checks the window of the level that follows at 8 bases: it
+  fails on a top node whose pending command keeps the old base or takes the
+  current ``PASS_BASE`` in place of the one of its write, and passes on
+  this mutant.
