@@ -172,22 +172,25 @@ the top's registers, on a tree of its own hung from a node of the top's tree
 
 The specification's limit on the insertion from the ``clk`` pin to any flop
 or SRAM clock pin is 646 ps at SS, and the limit on skew across both levels
-is 120 ps. Flat timing of the release run of commit 31c463c read these late
+is 120 ps. Flat timing of the release run of commit 496796a read these late
 arrivals over every sink of each clock, from the clock's edge at the top's
 pin:
 
 ============ ====== ======== ======== ======== ======== ========
 clock        corner sinks    min      mean     max      skew
 ============ ====== ======== ======== ======== ======== ========
-``clk``      SS     77,116   569.3 ps 604.5 ps 622.9 ps 53.6 ps
-``clk``      FF     77,116   334.3 ps 379.5 ps 391.8 ps 57.5 ps
-``ring_clk`` SS     4,710    517.4 ps 523.4 ps 544.6 ps 27.2 ps
-``ring_clk`` FF     4,710    322.7 ps 338.5 ps 349.1 ps 26.4 ps
+``clk``      SS     77,190   562.1 ps 580.7 ps 604.8 ps 42.7 ps
+``clk``      FF     77,190   314.9 ps 369.8 ps 392.3 ps 77.4 ps
+``ring_clk`` SS     4,748    454.9 ps 467.0 ps 495.2 ps 40.3 ps
+``ring_clk`` FF     4,748    292.3 ps 301.2 ps 313.5 ps 21.1 ps
 ============ ====== ======== ======== ======== ======== ========
 
-The latest ``clk`` sink at SS leaves 23.1 ps to the insertion limit. The
+The latest ``clk`` sink at SS leaves 41.2 ps to the insertion limit. The
 ``clk`` sinks include the spare registers that hang on the tree's leaves. The
-earliest ``clk`` sinks are the ingress registers, which are led. The
+earliest ``clk`` sinks are the ingress registers, which are led, and at FF
+they lie 47 to 57 ps ahead of the top's other port registers, more than the
+25 ps of their lead at SS (the top's sign-off reads 42.3 ps of port skew
+there, against 33.3 ps, which ``signoff/pending`` lists). The
 flat arrivals at each placement's port registers and SRAM clock pins are in
 the clock arrival table, under "Clock arrivals at the partitions".
 
@@ -197,15 +200,15 @@ pin. Each register's arrival is taken midway between its early and late
 arrival, as the constraints measure it. Macros and clock gates are left out
 at either level, so the SRAMs do not count in the partition, and at the top
 only the top's own registers count. The hand-off SDC step of ``make
-handoff`` measured these means on the release layouts of commit 31c463c:
+handoff`` measured these means on the release layouts of commit 496796a:
 
 =================================== ============ ========= ========= =========
 level                               clock        SS        TT        FF
 =================================== ============ ========= ========= =========
-top, the top's own registers        ``clk``      565.55 ps 423.46 ps 341.87 ps
-top, the top's own registers        ``ring_clk`` 508.72 ps 379.97 ps 305.71 ps
-partition, all its registers        ``clk``      279.96 ps 209.98 ps 170.91 ps
-partition, all its registers        ``ring_clk`` 184.59 ps 137.61 ps 111.06 ps
+top, the top's own registers        ``clk``      545.87 ps 414.07 ps 338.49 ps
+top, the top's own registers        ``ring_clk`` 447.63 ps 338.62 ps 276.01 ps
+partition, all its registers        ``clk``      263.19 ps 197.53 ps 160.97 ps
+partition, all its registers        ``ring_clk`` 136.97 ps 99.05 ps  77.56 ps
 =================================== ============ ========= ========= =========
 
 For the budgets to hold as written, the chip's tree must clock the west and
@@ -353,14 +356,14 @@ Read flat, the constraints' own mean helper would average in the 64,000
 registers of the partitions. That mean lay about 28 ps earlier than the
 mean of the top's own registers, which gave -9.4 ps of hold at FF on the
 ``out_ready`` paths (run record "Hold repair with delay cells, and the flat
-reference"). Flat timing of the release layouts of commit 31c463c, with
+reference"). Flat timing of the release layouts of commit 496796a, with
 sign-off's extracted parasitics at both levels, gave these slacks:
 
 ========== ============ ============
 check      SS           FF
 ========== ============ ============
-setup      +21.9 ps     +175.9 ps
-hold       +18.1 ps     +8.7 ps
+setup      +2.4 ps      +137.7 ps
+hold       +23.0 ps     +8.8 ps
 ========== ============ ============
 
 Power
@@ -406,22 +409,22 @@ generated arrays break the kit's spacing rules.
 The static IR drop from the top's supply pins to any cell is at most 2% per
 rail in total. The drops of the two levels add, so the specification's
 limits give the top 1.4% and each partition 0.6%. The release run of commit
-31c463c measured:
+496796a measured:
 
 ======================================== ======== ========================================
 case                                     limit    measured
 ======================================== ======== ========================================
-partition                                0.6%     0.32% on ``VDD``, 0.34% on ``VSS``
-top                                      1.4%     1.00% on ``VDD`` (6.97 mV at ``u_bank_6``),
-                                                  0.80% on ``VSS`` (5.63 mV at ``u_bank_1``)
-both levels, per rail                    2%       1.31% on ``VDD``, 1.14% on ``VSS``
+partition                                0.6%     0.28% on ``VDD``, 0.28% on ``VSS``
+top                                      1.4%     0.91% on ``VDD`` (6.34 mV at ``clock_delay_0``),
+                                                  0.78% on ``VSS`` (5.48 mV in the west inputs' tree)
+both levels, per rail                    2%       1.19% on ``VDD``, 1.06% on ``VSS``
 ======================================== ======== ========================================
 
-In the same run the sign-off command's power check gave 402.74 mW for the
-block, with each partition at 47.82 mW at TT from the partition's own run.
-The estimate uses 1.5 mW for each of the 64 SRAMs, which is 96 mW in all,
-and the activity of the testbench's workload run for the standard cells. The
-SRAM figure rests on the kit's typical-only SRAM model and is an estimate,
+In the same run the sign-off command's power check gave 253.51 mW for the
+block at TT on the testbench's workload run, 230.01 mW of it in the eight
+partitions at 28.75 mW each from the partition's own run, of which 22.36 mW
+is its eight SRAMs. The SRAM figure rests on the kit's typical-only SRAM
+model, which charges a flat energy to each clock edge, and is an estimate,
 so the drop and the power are estimates too.
 
 Scan
@@ -551,12 +554,13 @@ MANIFEST
   the result of their read-back check, and the clock arrival table the last
   lines of the flat timing logs.
 
-The release hand-off is made from the layouts of commit 31c463c (release
-1.2.1), on which both levels pass sign-off (run record "Release 1.2.1
-sign-off"). Release 1.2's hand-off came from commit b9e5382, release 1.1's
-from commit 713f4a6 and release 1.0's from commit 557bbaa. The layouts of
-release 1.2.1 are the frozen start of the next ECO and hold spare cells for a
-metal-only ECO, whose inputs are tied and outputs open ("Tucana-FBB
-specification", section "Spare cells").
+The hand-off of release 3.1 is made from the layouts of commit 496796a, on
+which the partition passes sign-off and the top fails on setup at SS
+(-4.65 ps on two endpoints), its +15 ps setup goal and the port registers'
+clock skew at FF, as ``signoff/pending`` lists (run record "Release 3.1
+sign-off"). The views of release 2.0, the 1.35 GHz part, whose two levels
+both pass sign-off, come from commit 4a6aaf7. The layouts of release 3.1 hold spare
+cells for a metal-only ECO, whose inputs are tied and outputs open
+("Tucana-FBB specification", section "Spare cells").
 
 .. include:: generated/clock_arrivals.rst

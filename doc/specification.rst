@@ -7,7 +7,7 @@ end of the level it sweeps the bitmap, drops the vertices already visited, and
 emits the IDs of the new frontier. IDs arrive on 16 west lanes and leave on 8
 east lanes. The bitmap covers one pass of 524,288 vertices and is held in 64
 SRAMs of 256 x 64 bits. The design is built in ASAP7 for a core clock of
-1.5 GHz (release 3.0; releases up to 2.0 are the 1.35 GHz part) and is
+1.5 GHz (release 3.1; releases up to 2.0 are the 1.35 GHz part) and is
 controlled over a register ring on its own 200 MHz clock.
 
 The ports, the ring registers, the commands and their outcomes are specified
@@ -546,16 +546,16 @@ average. At FF the latest sink of the release run's flat timing is at
 
 Sign-off and the hand-off constraints take each register midway between its
 early and late arrival. The hand-off SDC step of ``make handoff`` measured
-these means on the release layouts of commit 31c463c, each from the clock's edge at the
+these means on the release layouts of commit 496796a, each from the clock's edge at the
 level's own pin:
 
 ============================================= ============ ======== ======== ========
 mean arrival, ps                              clock        SS       TT       FF
 ============================================= ============ ======== ======== ========
-partition, all its registers                  ``clk``      279.96   209.98   170.91
-partition, all its registers                  ``ring_clk`` 184.59   137.61   111.06
-top, the top's own registers                  ``clk``      565.55   423.46   341.87
-top, the top's own registers                  ``ring_clk`` 508.72   379.97   305.71
+partition, all its registers                  ``clk``      263.19   197.53   160.97
+partition, all its registers                  ``ring_clk`` 136.97   99.05    77.56
+top, the top's own registers                  ``clk``      545.87   414.07   338.49
+top, the top's own registers                  ``ring_clk`` 447.63   338.62   276.01
 ============================================= ============ ======== ======== ========
 
 The cross-hierarchy skew of 120 ps is shared as 60 ps inside each partition
@@ -609,6 +609,20 @@ spread over every ``clk`` sink of the partition, SRAM pins included, reached
 60.3 ps at SS against the 60 ps limit. With 24 ps it is 57.3 ps at SS and
 36.6 ps at FF (``make clock-targets-partition`` on the partition's sign-off
 parasitics at commit bc53867).
+
+Where no tree node within 60 um brings an SRAM pin within 12 ps of its aim,
+the search widens to 120 and then 240 um, and the pin takes the best node
+found. The partition's tree builder holds register clock pins to 75 ps of
+slew at SS, which is sign-off's 60 ps at TT with room, since a register
+placed far from its siblings otherwise shares their leaf buffer.
+
+A clock gate that drives its registers through a tree of its own is
+clocked ahead of them by that tree, and its enable pays for it. The gates
+whose enables come late in the cycle take the twin ``ICGx4_ASAP7_75t_L``
+before the tree is built, so that fewer levels stand behind them: the 16
+word queue gates of each partition, whose enables come from SRAM read data,
+and the top's 256 egress queue gates, whose enables come from the spine
+stations across the die.
 
 Registers clocked ahead of the mean
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1359,34 +1373,35 @@ In release 1.0 it was 6.37% (7,901 cells), before the ingress was led.
 Sign-off results
 ~~~~~~~~~~~~~~~~
 
-The release run of commit 86a785c (release 3.0, 666.7 ps) signs off
-neither level: the partition misses setup by 0.6 ps on one path, the top
-misses its +15 ps setup goal, and the locked testbench's sweep-length check
-fails at both, as the README and ``signoff/pending`` list. The flat column
-comes from flat timing of the same run.
+The release run of commit 496796a (release 3.1, 666.7 ps) signs off the
+partition and not the top, which misses setup at SS on two endpoints, its
++15 ps setup goal and the port registers' clock skew at FF, as the README
+and ``signoff/pending`` list. The flat column comes from flat timing of the
+same run.
 
 =========================== ==================== ==================== ==================
 figure                      ``bank_partition``   ``frontier_builder`` flat, both levels
 =========================== ==================== ==================== ==================
-setup at SS                 -0.6 ps              +8.2 ps              -0.6 ps
-hold at FF                  +8.4 ps              +4.2 ps              +8.4 ps
-hold at SS                  +30.0 ps             +13.4 ps             +7.4 ps
-SLVT, share of cells        0%            2.86%
-hold cells, share of area   3.25%            2.73%
-cell area, spares included  5,930.3 um2          9,495.8 um2
-power                       28.43 mW at TT       249.91 mW
+setup at SS                 +9.1 ps              -4.65 ps             +2.4 ps
+hold at FF                  +8.0 ps              +4.5 ps              +8.8 ps
+hold at SS                  +23.2 ps             +23.0 ps             +23.0 ps
+port registers about mean   9.8 ps               42.3 ps at FF        16.2 ps (ring, FF)
+SLVT, share of cells        0%                   3.74%
+hold cells, share of area   2.73%                3.72%
+cell area, spares included  5,909.6 um2          9,840.7 um2
+power at TT, top all levels 28.75 mW             253.51 mW
 =========================== ==================== ==================== ==================
 
-The partition's worst setup path runs from SRAM read data through the
-scanner's OR tree into a word queue entry's gate enable. The top's worst
-setup paths are the east inputs ``out_ready`` into their skid registers,
-whose hold check at FF sets the hold delay on them (section "Speed grade").
-
-Setup at the top rests on the ECO for 68.2 ps: before it the east skid
-registers read -55.3 ps in the flow's timing. The ECO swaps threshold
-voltages to its 30 ps aim while hold at FF stays above 8 ps, which reached
-+0.5 ps, and then, on the endpoints still under 20 ps, while it stays above
-2 ps, which reached +12.9 ps with 2,357 swaps. Sign-off read +8.2 ps.
+The partition's worst setup paths still run from SRAM read data into the
+scanner's word queue entries. The top's worst setup paths are the east
+inputs ``out_ready`` into their skid registers, whose hold check at FF sets
+the hold delay on them (section "Speed grade"). Setup at the top rests on
+the ECO for 53.5 ps: before it the east skid registers read -51.3 ps in the
+flow's timing, and the ECO's threshold-voltage swaps reached +2.2 ps in its
+own timing while hold at FF stayed above 2 ps. The port registers of the
+west inputs, led 25 ps at SS on a branch of their own, arrive 47 to 57 ps
+ahead of the other port registers at FF, since that compact branch shrinks
+more from SS to FF than the die-wide tree.
 
 Speed grade
 -----------
@@ -1422,8 +1437,8 @@ west inputs and skid registers              -23.0 ps  hold delay, 194 ps of 605 
 
 The logic classes were sized for 740.7 ps and need no new structure: the
 layout flow run at the new period repairs them by sizing and buffering, and
-the partition came out of its flow at -0.6 ps, on an SRAM read into a word
-queue's gate enable. No register stage was added or moved, since the
+the partition meets setup once its word queue gates, whose enables come
+from SRAM read data, take their ``ICGx4`` twin (section "Clock tree"). No register stage was added or moved, since the
 latencies of 7 and 5 cycles, the drain bound and the 512-cycle walk are
 counted by the level controller and the testbench.
 
@@ -1497,9 +1512,11 @@ of their logic as far as hold at FF allows (``eco-touch-up`` stays open).
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
 
-The SRAM read path depends on the SRAM's clock, which lands 19 to 37 ps
-after its planned lead of 24 ps over the mean of its driving flops, since
-the ICGx1 gate and the buffer behind it take about 90 ps at SS. An ICGx4
+The SRAM read path depends on the SRAM's clock, which lands 20 to 46 ps
+after its planned lead of 24 ps over the mean of its driving flops in the
+layout of release 3.1, since the ICGx1 gate and the buffer behind it take
+about 90 ps at SS and no tree node within the widened reach arrives early
+enough. An ICGx4
 drives the 25 fF pin alone, with one stage less. Built so (the gate swapped
 to ``ICGx4_ASAP7_75t_L`` once the tree is built, beside the pin), the
 partition's SRAM pins came within 12.6 ps of the aim at the tree stage and
@@ -1507,28 +1524,28 @@ the partition met setup, but the top rebuilt on its views read -98.9 ps
 before the ECO and -8.1 ps after it, and with LVT gates throughout -81.5 ps
 and -15.2 ps. The top's worst paths moved into the egress queues' pick
 logic, whose slack changes by tens of ps from one build of the top to the
-next. The change was not taken, so the lead stays as in release 2.0 and
-design review X1 stays open.
+next. The change was not taken, and design review X1 stays open.
 
-Partition ECO
-~~~~~~~~~~~~~
+Clock gates on late enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition leaves its flow at -0.6 ps on one path, SRAM read data through
-the scanner's OR tree into a word queue entry's gate enable, whose cells are
-all LVT already. An ECO on the routed partition, kept to LVT and RVT and
-allowed to give a gate at a missing enable its LVT twin (enable setup 41 to
-70 ps at SS against 57 to 84 ps in RVT), swapped two word queue gates and
-brought the partition to +0.8 ps. Its views moved by up to 1.4 ps, and the
-top rebuilt on them read -58.2 ps before its ECO and -1.3 ps after it, where
-the ECO stopped on the east inputs' hold floor. The partition ECO was
-therefore taken back, and the partition's -0.6 ps stays open.
+In release 3.0 the partition left its flow at -0.6 ps on SRAM read data
+through the scanner's OR tree into a word queue entry's gate enable, and
+with the reset mends at -21.7 to -51.1 ps on the same class. Each entry's
+gate drives its 72 registers through a tree of its own and is clocked about
+145 ps ahead of them. With the 16 word queue gates in ``ICGx4_ASAP7_75t_L``
+the partition leaves its flow at +9.2 ps and signs off at +9.1 ps. The
+top's egress queue gates are the same case, with enables from the spine
+stations across the die, and the same twin took the top from -152.2 to
+-57.6 ps at global route (run record "Layout of the reset mends"). Release
+3.0's partition ECO, which gave two gates their LVT twin on the routed
+database, is not used, and its patch is kept in ``eco/``.
 
 Every change to the partition rebuilds the top from its placement, and the
 top's egress and east classes move by 20 to 40 ps from one build to the next
-at about the same cell count (run record "Closing at 1.5 GHz"). Of the
-eight tops built on different partitions or settings in this release, one
-met setup after its ECO: the top on the partition of release 2.0's flow at
-666.7 ps, at +12.9 ps in the ECO's timing.
+at about the same cell count. Of the nine tops built for release 3.1, the
+one in the release read +2.2 ps in the ECO's timing and -4.65 ps in
+sign-off, on two east input endpoints.
 
 Throughput
 ----------
@@ -1666,7 +1683,7 @@ Known risks
      - The top's tree is balanced to the partitions' internal latency, and hold is fixed on the top's side.
      - flat extracted timing at SS and FF, hold buffer share
    * - Every west input register needs 40 to 55 ps of hold delay at FF, and buffers alone take the top over 7% of cell area.
-     - The top's hold repair uses delay cells, freed for the hold repair calls only.
+     - The top's hold repair uses delay cells, freed for the hold repair calls only. A delay cell that drives more than one pin gets a buffer behind it, since its slew slows the gates behind it at SS by more than its own delay, and hold is then repaired once more with buffers alone.
      - hold buffer share (``make cell-mix-top``), sign-off timing of the top
    * - The west and east inputs carry that hold delay in their setup paths, and at 666.7 ps an east input is the top's worst setup path at sign-off.
      - Not addressed. Any rise of the 270 ps west or 333 ps east budget comes out of those paths' slack.

@@ -295,6 +295,36 @@ given.
      - not run
      - 0
      - 28.43 mW partition, 249.91 mW all levels
+   * - `Layout of the reset mends`_, partition runs 1 to 7
+     - 98bf3d2 to d12f2f6
+     - bank_partition
+     - route
+     - -51.1 to +9.2
+     - not read
+     - +8.2 FF (run 7)
+     - not read
+     - 0
+     - 5,909.6 (run 7)
+   * - `Layout of the reset mends`_, top runs 1 to 9
+     - 98bf3d2 to d12f2f6
+     - frontier_builder
+     - route and ECO
+     - -59.4 to +2.2 after the ECO
+     - -7.6 (run 7)
+     - +2.0 to +4.6 FF
+     - not read
+     - 0
+     - 9,840.7 (run 7)
+   * - `Release 3.1 sign-off`_
+     - 496796a
+     - both
+     - make signoff
+     - +9.1 partition, -4.65 top
+     - -7.8 top
+     - +4.5 FF top
+     - not run
+     - 0
+     - 28.75 mW partition, 253.51 mW all levels
 
 .. _Sizing: sizing.rst
 .. _Partition placement: partition-placement-1.rst
@@ -320,3 +350,5 @@ given.
 .. _Timing at 1.5 GHz: timing-1.5ghz.rst
 .. _Closing at 1.5 GHz: closing-1.5ghz.rst
 .. _Release 3.0 sign-off: release-3.0.rst
+.. _Layout of the reset mends: layout-3.1.rst
+.. _Release 3.1 sign-off: release-3.1.rst

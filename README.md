@@ -5,7 +5,7 @@ accelerator. It takes vertex IDs on 16 west lanes, sets their bits in a
 next-frontier bitmap held in 64 SRAMs, and at the end of a level sweeps the
 bitmap and emits the new frontier, less the vertices already visited, on 8 east
 lanes. A register ring on its own clock carries the pass base, the commands and
-the counters. It is built on ASAP7 at 1.5 GHz (release 3.0; release 2.0 is the
+the counters. It is built on ASAP7 at 1.5 GHz (release 3.1; release 2.0 is the
 1.35 GHz part) as a top level, `frontier_builder`, around eight placements
 of one hardened partition, `bank_partition`.
 
@@ -19,59 +19,66 @@ which show dark where only their pins and straps are drawn.
 
 ## Targets and results
 
-Release 3.0 is commit 86a785c, the 1.5 GHz grade (`clk` at 666.7 ps) of
-release 2.0, with the same function, outline, partition, SRAMs, pins,
-layers, latencies, throughput and scan, and the locked limits of the new
-grade (run records "Timing at 1.5 GHz", "Closing at 1.5 GHz" and "Release
-3.0 sign-off"; specification, section "Speed grade"). It is not signed off.
-`make signoff` with `--release` from a clean clone gave SIGNOFF FAIL at both
-levels, on the misses that `signoff/pending` lists: the locked testbench's
-sweep-length check at 666.7 ps (which also leaves coverage and mutants
-unmeasured and fails gate-level simulation), the partition's setup at
--0.6 ps on one path, and the top's setup goal of +15 ps. `.ci/run` passed on
-a clean clone of 86a785c with an empty HOME. The CI build and the release
-build gave the same final DEF and GDS (partition `edc0ce97…`, `7b274bb2…`;
-top `351b344a…`, `9077b35d…`). Every figure of this README comes from the
-release run of 86a785c. The commits after it change only documents, the
-generated files, and the flow gate and sign-off summary with the own rows of
-`signoff/pending` that they read. Each own row names the figures that it
-waives with their values, and the gates fail on a worse value or on any other
-failure of the check.
+Release 3.1 is commit 496796a: release 3.0's 1.5 GHz grade (`clk` at
+666.7 ps) with five reset faults of the RTL mended (ring reset against the
+command and snapshot handshakes, commands and `STATUS.core_reset` around
+short core resets, the core fields while `core_reset` is set, and the
+partitions' counters after a one-edge reset), the locked testbench copied
+in again, and both levels laid out anew (run records "Layout of the reset
+mends" and "Release 3.1 sign-off"). `make signoff` with `--release` from a
+clean clone gave SIGNOFF PASS at `bank_partition` (28 checks) and SIGNOFF
+FAIL at `frontier_builder`, on the three misses that `signoff/pending`
+lists: setup at SS (-4.65 ps on 2 endpoints), the +15 ps setup goal, and
+the port registers' clock skew at FF (42.3 ps against 33.3 ps). `.ci/run`
+passed on a clean clone of 496796a with an empty HOME, and the CI build and
+the release build gave the same final DEF and GDS (partition `cc38ba56…`,
+`259a3153…`; top `de5a24e1…`, `176d97b3…`). Every figure of this README comes from
+the release run of 496796a; the commits after it change documents,
+generated files and pictures only.
 
-| release 3.0 target | limit | release 2.0 (740.7 ps) | release 3.0 (666.7 ps) | status | source |
+| release 3.1 target | limit | release 3.0 | release 3.1 | status | source |
 |---|---|---|---|---|---|
-| SIGNOFF PASS with `--release`, both levels | required | PASS, PASS | FAIL, FAIL | open, listed | `make signoff` |
-| setup at SS, top sign-off and flat | +15 ps | +20.0 ps, +23.4 ps | +8.2 ps, -0.6 ps flat | open, listed | top sign-off; `make flat-timing` |
-| setup at SS, partition | met | +30.3 ps | -0.6 ps, 1 of 18,572 endpoints | open, listed | partition sign-off |
-| setup before the top's ECO | met | -28.7 ps | -55.3 ps | open, listed | `make eco-touch-up` |
-| hold at FF, partition, top, flat | met | +8.1, +5.1, +7.7 ps | +8.4, +4.2, +8.4 ps | met | sign-off; flat timing |
-| hold at SS, partition, top, flat | met | +27.0, +19.3, +15.3 ps | +30.0, +13.4, +7.4 ps | met | the same |
-| hold at FF without the ECO's setup-floor stage | met | no | no: the ECO's timing read 8.0 ps of hold for +0.5 ps of setup, and 2.2 ps for +12.9 ps | open | run record |
-| SRAM clock pins within 10 ps of their lead | 10 ps | 19 to 37 ps late | as release 2.0 | open | specification, "Speed grade" |
-| power, `bank_partition` (estimate from the SRAMs' abstract view) | 30.4 mW | 27.04 mW at 1.35 GHz | 28.43 mW | met | partition sign-off, goal |
-| power, all levels (estimate, as above) | 268.1 mW | 236.79 mW at 1.35 GHz | 249.91 mW | met | top sign-off, goal |
-| insertion, flat at SS | 646 ps | 603.7 ps | 622.3 ps | met | flat timing |
-| skew across levels; in the partition | 120 ps; 60 ps | 57.2 ps FF; 39.0 ps | 65.5 ps FF (46.2 SS); 41.2 ps | met | flat timing; `make clock-targets-partition` |
-| port register skew, top | 37 ps | 24.6 ps FF | 27.1 ps | met | top sign-off `clocks` |
-| interface spread | 30 ps | 15.7 ps | 18.5 ps (ring, FF) | met | `make interface-spread` |
-| hold buffers, partition and top | under 7% | 3.05%, 2.26% | 3.25%, 2.73% | met | `make cell-mix-*` |
-| SLVT share, partition and top | 32% | 0%, 0.74% | 0%, 2.86% | met | the same |
-| static IR, partition and top; summed | 0.6%, 1.4%; 2% | 0.34%, 0.79%; 1.12% | 0.32%, 0.67%; 0.99% | met | sign-off `ir`; `make ir-split` |
-| scan chains | 1,000 flops | at most 888 flops | the same chains | met | floorplan check |
+| SIGNOFF PASS with `--release`, both levels | required | FAIL, FAIL | PASS, FAIL | top open, listed | `make signoff` |
+| setup at SS, partition | met | -0.6 ps | +9.1 ps | met | partition sign-off |
+| setup at SS, top sign-off and flat | +15 ps | +8.2 ps, -0.6 ps | -4.65 ps (2 of 21,132 endpoints), +2.4 ps flat | open, listed | top sign-off; `make flat-timing` |
+| setup before the top's ECO | met | -55.3 ps | -51.3 ps | open, listed | `make eco-touch-up` |
+| hold at FF, partition, top, flat | met | +8.4, +4.2, +8.4 ps | +8.0, +4.5, +8.8 ps | met | sign-off; flat timing |
+| hold at SS, partition, top, flat | met | +30.0, +13.4, +7.4 ps | +23.2, +23.0, +23.0 ps | met | the same |
+| port register skew, top | 33.3 ps | 27.1 ps | 42.3 ps at FF | open, listed | top sign-off `clocks` |
+| clock slew at register pins, partition | 60 ps at TT | met | 53.0 ps | met | partition sign-off `clocks` |
+| power, `bank_partition` (estimate from the SRAMs' abstract view) | 30.4 mW | 28.43 mW | 28.75 mW | met | partition sign-off, goal |
+| power, all levels (estimate, as above) | 268.1 mW | 249.91 mW | 253.51 mW | met | top sign-off, goal |
+| insertion, flat at SS | 646 ps | 622.3 ps | 604.8 ps | met | flat timing |
+| skew across levels; in the partition | 120 ps; 60 ps | 65.5 ps FF; 41.2 ps | 77.4 ps FF (42.7 SS); 34.7 ps | met | flat timing; `make clock-targets-partition` |
+| interface spread | 30 ps | 18.5 ps | 16.2 ps (ring, FF) | met | `make interface-spread` |
+| hold buffers, partition and top | under 7% | 3.25%, 2.73% | 2.73%, 3.72% | met | `make cell-mix-*` |
+| SLVT share, partition and top | 32% | 0%, 2.86% | 0%, 3.74% | met | the same |
+| static IR, partition and top; summed | 0.6%, 1.4%; 2% | 0.32%, 0.67%; 0.99% | 0.28%, 0.91%; 1.19% | met | sign-off `ir`; `make ir-split` |
+| the locked testbench on the RTL and both netlists | passes | 11 of 12 runs | 12 of 12 runs, both netlists | met | sign-off `bench`, `gatesim`; `make sweep-walk` |
+| mutants, partition and top | 26/30 14/20 | not measured | 29/30 19/20, 30/30 19/20 | met | sign-off `mutants`; run record "Surviving mutants" |
+| coverage, lines and branches, partition and top | 90% | not measured | 100%, 100%; 98.4%, 97.9% | met | sign-off `coverage` |
+| reset and handshake cases | pass | 5 of 6 cases fail | 6 cases pass at 666.7 and 740.7 ps | met | `make reset-cases` |
+| spare reach, top and partition | 40 and 25 um | 33.6 um, 20.6 um | 33.5 um, 21.0 um (second reach 63.7, 42.6 um) | met | `make check-spares-*` |
+| scan chains | 1,000 flops | at most 888 flops | at most 889 flops (top), 838 (partition) | met | floorplan check |
 | IDs a cycle, latencies | 16; 7 and 5 cycles | 16.00; 7, 5 | 16.00; 7, 5 | met | bench; specification |
-| mutants and coverage | 26/30 14/20; 90% | 29/30 19/20, 30/30 20/20; 100% | not measured | open, listed | sign-off `mutants`, `coverage` |
-| the locked testbench on the RTL and both netlists | passes | passes | 11 of 12 runs; the commands run stops at its sweep-length check | open, listed | sign-off `bench`, `gatesim`; `make sweep-walk` |
-| spare reach, top and partition | 40 and 25 um | 33.6 um, 21.3 um | 33.6 um, 20.6 um (second reach 64.2, 41.3 um) | met | `make check-spares-*` |
-| cells, all levels | about 295,000 | 292,613 synthesized | 279,592 synthesized; 349,920 placed | | top sign-off `all_levels_cells` |
+| cells, all levels | about 295,000 | 279,592 synthesized | 264,926 synthesized; 337,216 placed | | top sign-off `all_levels_cells` |
 | same DEF and GDS from two builds | required | met | met | met | CI clone and release clone |
 
 The power figures rest on the kit's abstract SRAM view, which charges a flat
-energy to each clock edge, so they are estimates. The locked testbench fails
-at 666.7 ps because its first STATUS read after a sweep command comes 70 ns
-after the command, while the sweep starts 9.3 ns after it: the read lags the
-sweep by 60.7 ns against an allowance of 35 ns, and the sweep itself lasts
-520 cycles, over its 512-cycle walk (`make sweep-walk`, which stands in for
-the sweep length only).
+energy to each clock edge, so they are estimates. The partition's tree is
+held to sign-off's clock slew and its 16 word queue gates, like the top's
+256 egress queue gates, take `ICGx4_ASAP7_75t_L`, which clocks them nearer
+their registers (specification, section "Clock tree"; run record "Layout
+of the reset mends"). The top's setup miss is the east inputs' class of
+release 3.0, whose hold delay at FF costs two to three times as much at SS,
+and its port skew comes from the west inputs' led registers, whose compact
+branch of the tree shrinks more from SS to FF than the die-wide tree.
+
+Release 3.0 is commit 86a785c, the first layout at 666.7 ps, not signed
+off (run record "Release 3.0 sign-off"). ECO scripts and patches that the
+current layout does not use are kept in `eco/`: release 1.3's metal-only
+ECO of `STATUS.dropped` runs at commit c58743f, and the partition ECO stage
+of commit e06f3ab runs at that commit.
 
 Release 2.0 stays the 1.35 GHz part and builds from its commit:
 
@@ -136,40 +143,40 @@ reason from a report, a review or a failing test. The outlines are fixed:
 
 ## Status
 
-Release 3.0 moves the block to 1.5 GHz and is not signed off. Closed, as in
-release 2.0 and rebuilt at 666.7 ps: the interface and specification, the
-RTL of both levels, the reference model, both levels through routing, ECO
-and GDS, equivalence of both levels' final netlists with their RTL, the
-sign-off checks of layout, decks, power grid, IR drop, crossings, clocks and
-constraints, the power goals at 1.5 GHz, and the own checks listed in the
-release table. New in this release: the constraints and budgets at 666.7 ps
-with the new locked limits, the timing of release 2.0 at the new period by
-path class (run record "Timing at 1.5 GHz"), the specification's section
-"Speed grade", the closing runs (run record "Closing at 1.5 GHz"), the
-review Y1 to Y8 (`doc/design_review.rst`), `make sweep-walk`, which times
-every sweep inside the design beside the bench, and the flow gate's judgment
-of each key once over all of a level's reports.
+Release 3.1 is signed off at the partition and not at the top. Closed: the
+interface and specification with the reset rules of the mends, the RTL of
+both levels, the reference model, the locked testbench on the RTL and both
+netlists with coverage and mutants measured, the directed reset and
+handshake cases (`make reset-cases`: the five cases of the mended faults
+each fail on release 3.0's RTL, and the sixth, on the base of a command that
+waits in the top node after a ring reset, passes on both), both levels through routing, ECO and GDS, equivalence of both levels'
+final netlists with their RTL, the sign-off checks of layout, decks, power
+grid, IR drop, crossings and constraints, the partition's setup and clocks,
+the power goals, and every own check but two. Each pending row of the flow
+gate and of the sign-off summary now carries the figure it waives, and a
+worse figure or another failure under the same key fails the gate.
 
 Open, and listed in `signoff/pending` with their figures and causes:
 
-- The locked testbench's `commands` run fails its sweep-length check at
-  666.7 ps on a STATUS read that lags the sweep by 60.7 ns against an
-  allowance of 35 ns. The testbench is locked, so the limit stands as it is
-  and is listed. It stops the run, so the run's later steps are unchecked at
-  1.5 GHz, sign-off's coverage and mutants are not measured, and gate-level
-  simulation fails on the same check. `make sweep-walk` stands in for the
-  sweep length only: 89 sweeps of the twelve RTL runs, none under the walk.
-- The partition's setup at SS, -0.6 ps on one path (SRAM read data into a
-  word queue's gate enable), and with it flat timing's +15 ps target.
-- The ECO touch-up: setup before the top's ECO is -55.3 ps, on the east
-  inputs, whose hold delay at FF costs two to three times as much at SS.
-- Design review X1: the gated SRAM clock pins land 19 to 37 ps after their
-  planned lead.
+- The top's setup at SS, -4.65 ps on two east input endpoints, its +15 ps
+  setup goal, flat timing's +15 ps target (+2.4 ps), and setup before the
+  top's ECO (-51.3 ps): the east inputs' hold delay at FF costs two to three
+  times as much at SS, as in release 3.0.
+- The top's port register skew at FF, 42.3 ps against 33.3 ps: the west
+  inputs' registers, led 25 ps at SS on a branch of their own, arrive 47 to
+  57 ps ahead of the other port registers at FF. LVT delay buffers in the
+  clock and a 10 ps lead were built and missed (run record "Layout of the
+  reset mends").
+- Design review X1: the gated SRAM clock pins land 20 to 46 ps after their
+  planned 24 ps lead over their driving registers (release 3.0: 19 to 37
+  ps), although the tree search now widens its reach until a node brings a
+  pin within 12 ps of its aim: no node within four times the reach did, on
+  the tree held to sign-off's clock slew. Nothing fails by it.
 
-Three attempts were built for each of the last three (run record "Closing
-at 1.5 GHz"). Every change to the partition rebuilds the top from its
-placement, and of the eight tops of this release one met setup after its
-ECO, the one in the release.
+Every change to the partition rebuilds the top from its placement, and the
+top's worst class moved between the east inputs and the egress queues' gate
+enables from build to build; of the nine tops built for this release, the
+one in the release came closest.
 
 ## Building and testing
 
