@@ -120,7 +120,7 @@ module frontier_builder
     .core_reset_shown(core_reset_shown)
   );
 
-  top_ring_node u_ring_node (
+  top_ring_node #(.RESET_CHAIN_STAGES(2 * COLUMNS)) u_ring_node (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .ring_rst_n_tap(ring_rst_n_tap),

@@ -1,5 +1,10 @@
 module top_ring_node
   import fbb_pkg::*;
+#(
+  // registers that the ring reset passes from ring_rst_n_tap to the last
+  // partition's ring_rst_n
+  parameter int RESET_CHAIN_STAGES = 8
+)
 (
   input  logic                      ring_clk,
   input  logic                      ring_rst_n,
@@ -46,9 +51,19 @@ module top_ring_node
   // done set, everything else clear
   localparam logic [6:0] STATUS_RESET = 7'b0100000;
 
+  // The last partition's ring node leaves the reset RESET_CHAIN_STAGES edges
+  // after this node, and a snapshot performed at edge W loads the copies at
+  // edge W + 3 at the earliest: snapshots wait until W + 3 comes after it.
+  localparam int PASS_EDGES = RESET_CHAIN_STAGES - 3;
+
   logic synced_n;
   logic node_reset;
+  logic [PASS_EDGES-1:0] reset_passing;
+  logic ring_ready;
   logic core_reset;
+  logic core_settling;
+  logic acks_forced;
+  logic core_held;
   logic command_returned;
   logic snapshot_returned;
   logic status_arrived;
@@ -96,6 +111,17 @@ module top_ring_node
 
   assign ring_rst_n_tap = synced_n;
 
+  // every partition's copies can load from the edge at which this reads 1
+  always_ff @(posedge ring_clk) begin
+    if (node_reset) begin
+      reset_passing <= '0;
+    end else begin
+      reset_passing <= {reset_passing[PASS_EDGES-2:0], 1'b1};
+    end
+  end
+
+  assign ring_ready = reset_passing[PASS_EDGES-1];
+
   // crossings from the core
   synchronizer u_core_reset_sync (
     .clk(ring_clk),
@@ -126,6 +152,21 @@ module top_ring_node
     .sync_out(status_arrived)
   );
 
+  // A core reset forces both toggles to 0. The node shows the core reset,
+  // and refuses writes, until both acknowledges have come back to 0 as well,
+  // so that the first write after it finds no handshake open.
+  assign acks_forced = ~command_returned & ~snapshot_returned & ~snapshot_seen;
+
+  always_ff @(posedge ring_clk) begin
+    if (core_reset) begin
+      core_settling <= 1'b1;
+    end else if (acks_forced) begin
+      core_settling <= 1'b0;
+    end
+  end
+
+  assign core_held = core_reset | (core_settling & ~acks_forced);
+
   // Either reset leaves both handshakes running and clears only the ring's
   // claim on them, so busy reads 0 while a command from before the reset may
   // still wait for the core. A write taken then waits in a pending register.
@@ -140,12 +181,12 @@ module top_ring_node
   assign write = access & ring_in_write;
   assign command_write = write & (ring_in_reg == REG_COMMAND);
   assign snapshot_write = write & (ring_in_reg == REG_SNAPSHOT);
-  assign command_refused = command_write & (busy | command_pending | core_reset);
-  assign snapshot_refused = snapshot_write & (snapshot_busy | snapshot_pending | core_reset);
+  assign command_refused = command_write & (busy | command_pending | core_held);
+  assign snapshot_refused = snapshot_write & (snapshot_busy | snapshot_pending | core_held | ~ring_ready);
   assign performed = access & ~command_refused & ~snapshot_refused;
 
   // the core fields read as idle and done from the read that shows core_reset
-  assign status = core_reset ? {21'd0, STATUS_RESET[6], snapshot_busy, STATUS_RESET[5], 1'b1, refused, busy,
+  assign status = core_held ? {21'd0, STATUS_RESET[6], snapshot_busy, STATUS_RESET[5], 1'b1, refused, busy,
                                 STATUS_RESET[4:0]}
                              : {21'd0, core_status[6], snapshot_busy, core_status[5], 1'b0, refused, busy,
                                 core_status[4:0]};
@@ -209,9 +250,9 @@ module top_ring_node
 
   // Handshake requests. A core reset drops the pending writes and brings both
   // toggles to 0 while the core follows them without acting, which also
-  // gives them their first value.
+  // gives them their first value. A pending snapshot waits for ring_ready.
   always_ff @(posedge ring_clk) begin
-    if (core_reset) begin
+    if (core_held) begin
       command_toggle <= 1'b0;
       command_pending <= 1'b0;
       snapshot_toggle <= 1'b0;
@@ -228,18 +269,18 @@ module top_ring_node
       end
       if (snapshot_write & ~snapshot_refused & snapshot_outstanding) begin
         snapshot_pending <= 1'b1;
-      end else if (snapshot_pending & ~snapshot_outstanding) begin
+      end else if (snapshot_pending & ~snapshot_outstanding & ring_ready) begin
         snapshot_pending <= 1'b0;
       end
       if ((snapshot_write & ~snapshot_refused & ~snapshot_outstanding)
-          | (snapshot_pending & ~snapshot_outstanding)) begin
+          | (snapshot_pending & ~snapshot_outstanding & ring_ready)) begin
         snapshot_toggle <= ~snapshot_toggle;
       end
     end
   end
 
   always_ff @(posedge ring_clk) begin
-    if (node_reset | core_reset) begin
+    if (node_reset | core_held) begin
       command_owned <= 1'b0;
       snapshot_owned <= 1'b0;
     end else begin
