@@ -265,7 +265,7 @@ sweep-walk:
 # clk period range; RESET_CASES_RTL names another copy of the RTL to run them on
 RESET_CASES ?= $(CHECKS)/reset_cases
 RESET_CASES_RTL ?= rtl
-RESET_CASES_NAMES := ring_reset lost_command short_core_reset core_fields counter_reset pending_base
+RESET_CASES_NAMES := ring_reset lost_command short_core_reset core_fields counter_reset pending_base ring_reset_snapshot reset_first_command
 RESET_CASES_PERIODS := 0.6667 0.7407
 RESET_CASES_FILES = $(shell python3 -c 'import json; print(" ".join(f.replace("rtl/", "$(RESET_CASES_RTL)/", 1) for f in json.load(open("design.json"))["files"]))') \
   sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_R.v tb/reset_cases_tb.sv

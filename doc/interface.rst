@@ -318,7 +318,8 @@ of a snapshot therefore lags ``IDS_ACCEPTED`` by six cycles of takes.
 The ring reads a copy made by the last snapshot. A write to ``SNAPSHOT`` makes
 the copies of every node from one core cycle. The copies are readable when
 the flit that wrote ``SNAPSHOT`` leaves the ring with ack 1. A snapshot write
-is refused while ``snap_busy`` or ``core_reset`` is set, and ``snap_busy``
+is refused while ``snap_busy`` or ``core_reset`` is set, and after a ring
+reset until the ring reset has passed ``u_bank_7`` (see "Resets"). ``snap_busy``
 clears when the top node's copies are loaded. A read in the ring cycle in
 which its copy is loaded returns the old copy.
 
@@ -383,7 +384,14 @@ and the top node's copies may then hold that snapshot or the previous one, so
 a new snapshot should be taken after the ring reset.
 
 The top node takes flits again from the third ring edge after the edge that
-first samples ``ring_rst_n`` high. A flit that enters earlier is lost.
+first samples ``ring_rst_n`` high. A flit that enters earlier is lost. The
+reset is still passing through the partitions' nodes until ``u_bank_7``
+leaves it, ten ring edges after that edge, and a node in reset skips a
+copy. The top node therefore refuses a snapshot write until the eighth ring
+edge after that edge and performs one from that edge on, whose copies load
+three edges later at the earliest. A snapshot that waits in the top node
+goes to the core no earlier. Every snapshot that the top node performs after
+a ring reset loads the copies of every node.
 
 Ordering and contention
 -----------------------

@@ -49,8 +49,9 @@ module reset_cases_tb;
   localparam int SHOWN_READS = 2;
   // clk edges after L from which every in_ready must read low
   localparam int QUIET_EDGES = 8;
-  // the top node takes flits again at H1 + 3
+  // the top node takes flits again at H1 + 3, and snapshot writes at H1 + 8
   localparam int RING_RETURN = 3;
+  localparam int SNAPSHOT_RETURN = 8;
 
   // core state at the start of a ring reset scenario
   localparam int BASE_IDLE = 0;
@@ -225,6 +226,10 @@ module reset_cases_tb;
   real ready_rises [$];
   bit ready_before = 1'b0;
 
+  // first clk edge from full_from that samples every in_ready high
+  longint full_from = -1;
+  longint full_edge = -1;
+
   always @(posedge clk) begin
     clk_edge++;
     clk_edge_ns = $realtime;
@@ -276,6 +281,8 @@ module reset_cases_tb;
       quiet_ns = $realtime;
       quiet_value = in_ready;
     end
+    if (full_from >= 0 && clk_edge >= full_from && in_ready === '1 && full_edge < 0)
+      full_edge = clk_edge;
     -> clk_tick;
   end
 
@@ -1030,8 +1037,9 @@ module reset_cases_tb;
   // Checks the window in ring edge order. A write after the ring reset is
   // accepted while none of its kind has been accepted since the reset, and
   // refused in the ring cycle after an accepted one and while a command
-  // waits behind a long phase (waits). STATUS shows refused, busy and
-  // snap_busy clear until a write after the reset sets them.
+  // waits behind a long phase (waits). A snapshot write is refused before
+  // H1 + 8. STATUS shows refused, busy and snap_busy clear until a write
+  // after the reset sets them.
   task automatic window_check(input longint high, input bit waits);
     bit command_accepted;
     bit snapshot_accepted;
@@ -1063,7 +1071,10 @@ module reset_cases_tb;
           expected = item_ack[n];
           rule = "";
           if (after && expected == ACK_EITHER) begin
-            if (is_command ? edge_number == command_edge + 1 : edge_number == snapshot_edge + 1) begin
+            if (!is_command && edge_number < high + SNAPSHOT_RETURN) begin
+              expected = 0;
+              rule = "a snapshot write before H1 + 8";
+            end else if (is_command ? edge_number == command_edge + 1 : edge_number == snapshot_edge + 1) begin
               expected = 0;
               rule = is_command ? "a command write in the ring cycle after an accepted one"
                                 : "a snapshot write while snap_busy is set";
@@ -2231,15 +2242,17 @@ module reset_cases_tb;
     first_wrong = "";
     foreach (expected_ids[vertex])
       if (!emitted_ids.exists(vertex)) begin
-        if (missing++ == 0 && first_wrong == "")
+        if (missing == 0 && first_wrong == "")
           first_wrong = $sformatf("ID %h, inside the window, was not emitted", vertex);
+        missing++;
       end
     foreach (emitted_ids[vertex])
       if (!expected_ids.exists(vertex) || emitted_ids[vertex] != 1) begin
-        if (extra++ == 0 && first_wrong == "")
+        if (extra == 0 && first_wrong == "")
           first_wrong = $sformatf("ID %h was emitted %0d time%s%s", vertex, emitted_ids[vertex],
                                   emitted_ids[vertex] > 1 ? "s" : "",
                                   expected_ids.exists(vertex) ? "" : ", outside the window");
+        extra++;
       end
     if (first_wrong != "")
       note_fault($realtime, $sformatf("sweep at base %h: %s (%0d of %0d IDs missing, %0d emitted wrongly)", base,
@@ -2271,6 +2284,546 @@ module reset_cases_tb;
     verdict(8);
   endtask
 
+  // a snapshot written just after a ring reset
+
+  localparam int EARLY_SINGLE = 0;
+  localparam int EARLY_EVERY = 1;
+  localparam int EARLY_BEHIND = 2;
+
+  // a level with IDs in every sub-bank; four IDs of one word back to back
+  // on a lane give each sub-bank hits for counter 1
+  task automatic counted_level(input logic [31:0] base, input int ids);
+    bit accepted;
+    bit ack;
+    bit matched;
+    logic [31:0] unused;
+    logic [31:0] status;
+    counts_clear();
+    access(1'b1, 0, REG_PASS_BASE, base, ack, unused);
+    command(CMD_CLEAR, accepted);
+    window_base = base;
+    wait_idle(400, "level clear");
+    command(CMD_START, accepted);
+    poll(ST_PHASE, 2, 40, status, matched);
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int s = 0; s < SUB_BANKS; s++) begin
+        logic [31:0] word;
+        word = base + ((random32() % 256) << 11) + 32'(s << 9) + 32'(p << 6);
+        for (int n = 0; n < 4; n++)
+          lane_ids[(SUB_BANKS * p + s) % LANES_IN].push_back(word + 32'(random_below(64)));
+      end
+    lanes_load(ids);
+    lanes_run("level");
+    command(CMD_SWEEP, accepted);
+    wait_idle(800, "level sweep");
+  endtask
+
+  // every copy nonzero and no two partitions alike, so that a copy left at 0
+  // or taken from another node shows
+  function automatic void reference_check();
+    for (int index = 0; index < COPY_COUNT; index++)
+      if (reference[index] == 0)
+        bench_error($sformatf("%s reads 0 after the level", copy_name(index)));
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int q = p + 1; q < PARTITIONS; q++) begin
+        bit same;
+        same = 1'b1;
+        for (int r = 0; r < 16; r++)
+          same &= reference[3 + 16 * p + r] == reference[3 + 16 * q + r];
+        if (same)
+          bench_error($sformatf("u_bank_%0d and u_bank_%0d hold the same counts", p, q));
+      end
+  endfunction
+
+  task automatic reference_level();
+    counted_level(32'h0042_0000, 3000);
+    snapshot_copies("level", reference);
+    check_counts(reference, "level");
+    if (faulty())
+      bench_error({"the level before the scenarios failed: ", scenario_fault});
+    reference_check();
+  endtask
+
+  // Snapshot writes from H1 + 3 + offset: one alone (single), or one at every
+  // ring edge up to H1 + 8 (every), the latter also after snapshot writes at
+  // L1 - 1 to L1 + 2 (behind). A refused single write is written again once
+  // its refusal is seen. After the first write that leaves with ack 1 every
+  // copy must hold the counts of the level, which no longer move.
+  task automatic early_snapshot_scenario(input int edges, input int offset, input int style);
+    longint low;
+    longint high;
+    longint first;
+    longint last;
+    longint allowed;
+    int before_tags [$];
+    int write_tags [$];
+    int read_tag;
+    int after_tag;
+    int accepted_tag;
+    int before_accepted;
+    int differ;
+    int first_differ;
+    int last_differ;
+    bit refused;
+    bit matched;
+    logic [31:0] status;
+    string what;
+
+    what = $sformatf("ring reset of %0d edge%s, snapshot %s H1 + %0d%s", edges, edges > 1 ? "s" : "",
+                     style == EARLY_SINGLE ? "at" : "at every ring edge from", RING_RETURN + offset,
+                     style == EARLY_BEHIND ? ", after snapshots at L1 - 1 to L1 + 2" : "");
+    scenario_begin(what);
+    wait_idle(800, "setup");
+    @(ring_tick);
+    low = ring_edge + 6;
+    high = low + edges;
+    mark_low = low;
+    mark_high = high;
+    allowed = high + SNAPSHOT_RETURN;
+    first = high + RING_RETURN + offset;
+    last = style == EARLY_SINGLE || first >= allowed ? first : allowed;
+    if (style == EARLY_BEHIND)
+      for (longint edge_number = low - 1; edge_number <= low + 2; edge_number++)
+        before_tags.push_back(plan_snapshot(edge_number));
+    read_tag = offset > 0 ? plan_status(high + RING_RETURN) : -1;
+    for (longint edge_number = first; edge_number <= last; edge_number++)
+      write_tags.push_back(plan_snapshot(edge_number));
+    after_tag = plan_status(last + 1);
+    ring_reset_at(low, edges);
+    wait_back(after_tag);
+
+    // writes before the reset took effect
+    before_accepted = 0;
+    foreach (before_tags[n]) begin
+      before_accepted += flit_result[before_tags[n]].ack === 1'b1;
+      if (n < 2 && flit_result[before_tags[n]].ack !== 1'(n == 0))
+        note_fault(flit_ns[before_tags[n]], $sformatf("setup: snapshot written at %s: ack %b, expected %0d",
+                                                      ring_label(flit_edge[before_tags[n]]),
+                                                      flit_result[before_tags[n]].ack, n == 0));
+    end
+    if (read_tag >= 0 && (flit_result[read_tag].data & (ST_BUSY | ST_REFUSED | ST_SNAP_BUSY | ST_CORE_RESET)) != 0)
+      note_fault(flit_ns[read_tag], $sformatf("STATUS read at %s shows %s, expected busy, refused and snap_busy clear after the ring reset",
+                                              ring_label(flit_edge[read_tag]), status_text(flit_result[read_tag].data)));
+
+    // writes after it
+    refused = 1'b0;
+    accepted_tag = -1;
+    foreach (write_tags[n]) begin
+      int tag;
+      bit expected;
+      tag = write_tags[n];
+      expected = flit_edge[tag] >= allowed;
+      if (flit_result[tag].ack !== expected)
+        note_fault(flit_ns[tag], $sformatf("snapshot written at %s: ack %b, expected %0d (%s)",
+                                           ring_label(flit_edge[tag]), flit_result[tag].ack, expected,
+                                           expected ? "a write from H1 + 8 on is performed"
+                                                    : "a write before H1 + 8 is refused"));
+      if (flit_result[tag].ack === 1'b1) begin
+        if (accepted_tag < 0)
+          accepted_tag = tag;
+      end else begin
+        refused = 1'b1;
+      end
+    end
+    status = flit_result[after_tag].data;
+    if (status[6] !== refused || (flit_result[write_tags[$]].ack === 1'b1 && status[9] !== 1'b1))
+      note_fault(flit_ns[after_tag], $sformatf("STATUS read at %s shows %s, expected refused %0b%s",
+                                               ring_label(flit_edge[after_tag]), status_text(status), refused,
+                                               flit_result[write_tags[$]].ack === 1'b1 ? " and snap_busy set" : ""));
+
+    // written again until one is performed
+    for (int attempt = 0; accepted_tag < 0 && attempt < 20; attempt++) begin
+      int tag;
+      tag = plan_snapshot(next_free_edge());
+      wait_back(tag);
+      if (flit_result[tag].ack === 1'b1) begin
+        accepted_tag = tag;
+      end else begin
+        refused = 1'b1;
+        note_fault(flit_ns[tag], $sformatf("snapshot written again at %s: ack 0, expected 1 (a write from H1 + 8 on is performed)",
+                                           ring_label(flit_edge[tag])));
+      end
+    end
+
+    if (accepted_tag < 0) begin
+      note_fault($realtime, "no snapshot write was performed after the ring reset");
+    end else begin
+      read_copies(copies);
+      differ = 0;
+      first_differ = -1;
+      last_differ = -1;
+      for (int index = 0; index < COPY_COUNT; index++)
+        if (copies[index] !== reference[index]) begin
+          differ++;
+          if (first_differ < 0)
+            first_differ = index;
+          last_differ = index;
+        end
+      if (differ > 0)
+        note_fault($realtime, $sformatf("%s reads %0d after the snapshot written at %s left the ring with ack 1, the counters hold %0d (%0d of %0d copies differ, the last %s)",
+                                        copy_name(first_differ), copies[first_differ],
+                                        ring_label(flit_edge[accepted_tag]), reference[first_differ], differ,
+                                        COPY_COUNT, copy_name(last_differ)));
+    end
+
+    poll(ST_SNAP_BUSY | ST_BUSY | ST_CORE_RESET, 0, 40, status, matched);
+    if (!matched)
+      note_fault($realtime, $sformatf("STATUS still reads %s 40 reads after the copies", status_text(status)));
+    else if (status[6] !== refused)
+      note_fault($realtime, $sformatf("STATUS reads %s after the copies, expected refused %0b", status_text(status),
+                                      refused));
+    write_refused_clear();
+    scenario_end($sformatf(", performed at %s%s", accepted_tag >= 0 ? ring_label(flit_edge[accepted_tag]) : "none",
+                           style == EARLY_BEHIND ? $sformatf(", %0d of 4 before the reset performed", before_accepted) : ""));
+    if (faulty() && !matched) begin
+      power_on();
+      reference_level();
+    end
+  endtask
+
+  task automatic test_ring_reset_snapshot();
+    power_on();
+    reference_level();
+    for (int edges = 1; edges <= 3; edges++)
+      for (int offset = 0; offset <= 10; offset++) begin
+        early_snapshot_scenario(edges, offset, EARLY_SINGLE);
+        if (RING_RETURN + offset < SNAPSHOT_RETURN)
+          early_snapshot_scenario(edges, offset, EARLY_EVERY);
+        if (offset <= 6)
+          early_snapshot_scenario(edges, offset, EARLY_BEHIND);
+      end
+    verdict(69);
+  endtask
+
+  // the first command or snapshot after a short core reset
+
+  localparam int KIND_START = 0;
+  localparam int KIND_SNAPSHOT = 1;
+  // a write at every ring edge from the set bound, or STATUS reads until the release
+  localparam int AFTER_WRITES = 0;
+  localparam int AFTER_READS = 1;
+  // The start is held at the third clk edge after A, the phase changes at the
+  // fourth and in_ready is loaded at the fifth, so every lane reads high at
+  // the sixth and none earlier.
+  localparam int READY_EDGES = 6;
+
+  int commands_since_reset = 0;
+  int snapshots_since_reset = 0;
+  int first_in_scope [4] = '{0, 0, 0, 0};
+  int first_out_of_scope [4] = '{0, 0, 0, 0};
+  int ready_late = 0;
+  real release_slack_ns = 1.0e9;
+  // offset of the write from S, one for each kind, style and reset length
+  int guesses [16];
+
+  // the last clk edge at or before a time, counted from L
+  function automatic longint clk_edges_by(input real at_ns);
+    longint edge_number;
+    edge_number = low_edge;
+    while (low_ns + (edge_number + 1 - low_edge) * period_ns <= at_ns + 1e-6)
+      edge_number++;
+    return edge_number;
+  endfunction
+
+  // an odd number of commands and of snapshots since the last core reset
+  task automatic odd_counts();
+    bit ack;
+    logic [31:0] unused;
+    wait_idle(800, "setup");
+    if (commands_since_reset % 2 == 0) begin
+      command(CMD_NOP, ack);
+      commands_since_reset += ack;
+    end
+    if (snapshots_since_reset % 2 == 0) begin
+      access(1'b1, 0, REG_SNAPSHOT, 32'h1, ack, unused);
+      snapshots_since_reset += ack;
+    end
+    wait_idle(800, "setup");
+  endtask
+
+  // a level with IDs from idle or expand, then a snapshot, so that the next
+  // core reset has nonzero counters and copies to clear. A level from idle
+  // begins with a clear, since the bitmaps hold garbage after power-on.
+  task automatic counts_again();
+    bit ack;
+    bit matched;
+    logic [31:0] status;
+    logic [31:0] value;
+    read_status(status);
+    if (status[2:0] != 2) begin
+      wait_idle(800, "refill");
+      command(CMD_CLEAR, ack);
+      commands_since_reset += ack;
+      wait_idle(400, "refill clear");
+      command(CMD_START, ack);
+      commands_since_reset += ack;
+      poll(ST_PHASE, 2, 40, status, matched);
+    end
+    window_base = '0;
+    lanes_load(64);
+    lanes_run("refill");
+    command(CMD_SWEEP, ack);
+    commands_since_reset += ack;
+    wait_idle(800, "refill sweep");
+    write_refused_clear();
+    access(1'b1, 0, REG_SNAPSHOT, 32'h1, ack, value);
+    snapshots_since_reset += ack;
+    access(1'b0, 0, REG_IDS_ACCEPTED, 32'h0, ack, value);
+    if (!faulty() && value == 0)
+      bench_error("the refill level left IDS_ACCEPTED at 0");
+  endtask
+
+  // rst_n is low for edges clk edges. From the first ring edge after the set
+  // bound (S) the master writes at every ring edge up to S + guess, or reads
+  // STATUS from the fall and writes once at S + guess. The first write
+  // performed is at A. A scenario is out of scope when no write is performed,
+  // when a snapshot write other than the last is, or when the read at A - 1
+  // is not the first to show core_reset clear after two or more that show it.
+  // guess follows the last scenario of the same kind, style and length.
+  task automatic first_after_reset(input int kind, input int style, input int edges);
+    real fall_ns;
+    real l_ns;
+    real set_ns;
+    real a_ns;
+    longint set_edge;
+    longint write_edge;
+    longint a_clk;
+    longint rise_any;
+    longint rise_all;
+    int write_tags [$];
+    int read_tags [$];
+    int after_tags [$];
+    int copy_tags [$];
+    int accepted_tag;
+    int release_index;
+    int shown;
+    int slot;
+    int guess;
+    bit in_scope;
+    bit status_first;
+    string what;
+
+    slot = 2 * kind + style;
+    guess = guesses[8 * kind + 4 * style + edges - 1];
+    what = $sformatf("%s %s, rst_n low %0d clk edge%s", kind == KIND_START ? "start" : "snapshot",
+                     style == AFTER_WRITES ? "written at every ring edge" : "written after STATUS shows the release",
+                     edges, edges > 1 ? "s" : "");
+    scenario_begin(what);
+    odd_counts();
+
+    #(random_fraction(0.0, RING_PERIOD_NS));
+    @(ring_tick);
+    fall_ns = ring_edge_ns + 2.0 * RING_PERIOD_NS + random_fraction(0.01, RING_PERIOD_NS - 0.01);
+    l_ns = clk_edge_time(fall_ns, 1);
+    set_ns = l_ns + SET_CLK_CYCLES * period_ns + SET_RING_CYCLES * RING_PERIOD_NS;
+    set_edge = ring_edge + 1;
+    while (ring_edge_ns + (set_edge - ring_edge) * RING_PERIOD_NS <= set_ns + 1e-6)
+      set_edge++;
+    if (guess < 1)
+      guess = 1;
+
+    if (style == AFTER_WRITES) begin
+      write_edge = set_edge + guess + (kind == KIND_START ? 1 : 0);
+      for (longint edge_number = set_edge; edge_number <= write_edge; edge_number++)
+        write_tags.push_back(kind == KIND_START ? plan_command(edge_number, CMD_START) : plan_snapshot(edge_number));
+    end else begin
+      write_edge = set_edge + guess;
+      for (longint edge_number = ring_edge + 3; edge_number < write_edge; edge_number++)
+        read_tags.push_back(plan_status(edge_number));
+      write_tags.push_back(kind == KIND_START ? plan_command(write_edge, CMD_START) : plan_snapshot(write_edge));
+    end
+
+    // a snapshot's copies from the ring edge at which it leaves, or from the
+    // next one with a STATUS read at the leaving edge, in turn
+    status_first = (first_in_scope[slot] + first_out_of_scope[slot]) % 2 == 1;
+    if (kind == KIND_SNAPSHOT) begin
+      longint edge_number;
+      for (int n = 1; n < RING_NODES; n++)
+        after_tags.push_back(plan_status(write_edge + n));
+      edge_number = write_edge + RING_NODES;
+      if (status_first)
+        after_tags.push_back(plan_status(edge_number++));
+      for (int index = 0; index < COPY_COUNT; index++)
+        copy_tags.push_back(plan_access(edge_number++, 1'b0, copy_hop(index), copy_register(index), 32'h0));
+    end
+
+    quiet_from = -1;
+    quiet_edge = -1;
+    full_from = -1;
+    full_edge = -1;
+    fork
+      core_reset_pulse(fall_ns, edges);
+    join_none
+    @(clk_tick);
+    while (rst_n)
+      @(clk_tick);
+    commands_since_reset = 0;
+    snapshots_since_reset = 0;
+    if ((low_ns - l_ns) > 1e-3 || (l_ns - low_ns) > 1e-3)
+      bench_error($sformatf("rst_n first sampled low at %0.3f ns, placed at %0.3f ns", low_ns, l_ns));
+    quiet_from = low_edge + QUIET_EDGES;
+    full_from = low_edge + QUIET_EDGES;
+    foreach (write_tags[n])
+      wait_back(write_tags[n]);
+    foreach (after_tags[n])
+      wait_back(after_tags[n]);
+    foreach (copy_tags[n])
+      wait_back(copy_tags[n]);
+    repeat (4) @(clk_tick);
+    quiet_from = -1;
+    full_from = -1;
+
+    accepted_tag = -1;
+    release_index = -1;
+    foreach (write_tags[n])
+      if (flit_result[write_tags[n]].ack === 1'b1) begin
+        if (accepted_tag < 0)
+          accepted_tag = write_tags[n];
+        if (kind == KIND_START)
+          commands_since_reset++;
+        else
+          snapshots_since_reset++;
+      end
+
+    if (style == AFTER_WRITES) begin
+      if (flit_result[write_tags[0]].ack === 1'b1)
+        note_fault(flit_ns[write_tags[0]], $sformatf("%s written at %s, the first ring edge after L + %0d clk + %0d ring cycles, was performed",
+                                                     kind == KIND_START ? "start" : "snapshot",
+                                                     read_label(write_tags[0]), SET_CLK_CYCLES, SET_RING_CYCLES));
+      in_scope = accepted_tag >= 0 && (kind == KIND_START || accepted_tag == write_tags[$]);
+      if (accepted_tag >= 0)
+        guess = int'(flit_edge[accepted_tag] - set_edge);
+      else
+        guess++;
+    end else begin
+      shown = 0;
+      foreach (read_tags[n])
+        if (release_index < 0) begin
+          if (flit_result[read_tags[n]].data[7] === 1'b1)
+            shown++;
+          else if (shown > 0)
+            release_index = n;
+        end
+      in_scope = release_index == read_tags.size() - 1 && shown >= SHOWN_READS;
+      if (release_index >= 0) begin
+        real slack;
+        guess = int'(flit_edge[read_tags[release_index]] + 1 - set_edge);
+        slack = clear_bound_ns() - flit_ns[read_tags[release_index - 1]];
+        if (slack < release_slack_ns)
+          release_slack_ns = slack;
+      end else begin
+        guess++;
+      end
+      if (in_scope && accepted_tag < 0)
+        note_fault(flit_ns[write_tags[0]], $sformatf("%s written at %s, after STATUS read at %s showed core_reset clear: ack 0",
+                                                     kind == KIND_START ? "start" : "snapshot",
+                                                     read_label(write_tags[0]), read_label(read_tags[release_index])));
+    end
+    if (guess > 30)
+      guess = 30;
+    guesses[8 * kind + 4 * style + edges - 1] = guess;
+
+    if (!in_scope && !faulty()) begin
+      first_out_of_scope[slot]++;
+      $display("%s: out of scope, %s%s", what,
+               style == AFTER_READS && release_index >= 0
+                 ? $sformatf("core_reset read clear from %s, ", read_label(read_tags[release_index])) : "",
+               accepted_tag >= 0 ? $sformatf("first performed at %s, planned at ring edge %0d", read_label(accepted_tag), write_edge)
+                                 : "none performed");
+    end else begin
+      if (in_scope)
+        first_in_scope[slot]++;
+      // a refused write in scope is already a fault, and nothing follows from it
+      in_scope &= accepted_tag >= 0;
+      if (in_scope) begin
+        a_ns = flit_ns[accepted_tag];
+        a_clk = clk_edges_by(a_ns);
+      end
+
+      // in_ready against A, as sampled at each clk edge
+      if (in_scope && kind == KIND_START) begin
+        rise_any = quiet_edge - a_clk;
+        rise_all = full_edge - a_clk;
+        if (quiet_edge < 0 || full_edge < 0)
+          note_fault(a_ns, $sformatf("in_ready reads %h after the start performed at %s", in_ready, read_label(accepted_tag)));
+        else if (rise_any < READY_EDGES)
+          note_fault(quiet_ns, $sformatf("in_ready reads %h at %s, clk edge A + %0d, after the start performed at A = %s",
+                                         quiet_value, clk_label(quiet_edge), rise_any, read_label(accepted_tag)));
+        else if (rise_all > READY_EDGES)
+          note_fault(a_ns + rise_all * period_ns,
+                     $sformatf("every in_ready reads high only from %s, clk edge A + %0d, after the start performed at A = %s, expected from A + %0d",
+                               clk_label(full_edge), rise_all, read_label(accepted_tag), READY_EDGES));
+        if (full_edge >= 0 && rise_all > READY_EDGES)
+          ready_late++;
+      end
+      if (kind == KIND_SNAPSHOT)
+        check_quiet(what);
+
+      // copies and snap_busy of the first snapshot
+      if (in_scope && kind == KIND_SNAPSHOT) begin
+        foreach (after_tags[n]) begin
+          int tag;
+          logic [31:0] status;
+          tag = after_tags[n];
+          status = flit_result[tag].data;
+          if (status[7] !== 1'b0 || (n == 0 && status[9] !== 1'b1) || (n == RING_NODES - 1 && status[9] !== 1'b0)) begin
+            note_fault(flit_ns[tag], $sformatf("STATUS read at %s, A + %0d, shows %s after the snapshot performed at A = ring edge %0d",
+                                               read_label(tag), n + 1, status_text(status), flit_edge[accepted_tag]));
+            break;
+          end
+        end
+        foreach (copy_tags[index])
+          if (flit_result[copy_tags[index]].ack !== 1'b1 || flit_result[copy_tags[index]].data !== 32'h0) begin
+            note_fault(flit_ns[copy_tags[index]], $sformatf("%s reads %0d (ack %b) at %s, A + %0d, after the snapshot performed at A = ring edge %0d, expected 0 after the core reset",
+                                                            copy_name(index), flit_result[copy_tags[index]].data,
+                                                            flit_result[copy_tags[index]].ack,
+                                                            read_label(copy_tags[index]),
+                                                            flit_edge[copy_tags[index]] - flit_edge[accepted_tag],
+                                                            flit_edge[accepted_tag]));
+            break;
+          end
+      end
+      scenario_end(in_scope ? $sformatf(", A = ring edge %0d, %0.2f clk cycles after L%s", flit_edge[accepted_tag],
+                                        (a_ns - low_ns) / period_ns,
+                                        kind == KIND_START ? $sformatf(", in_ready from clk edge A + %0d",
+                                                                       full_edge - a_clk) : "")
+                            : "");
+    end
+
+    if (faulty()) begin
+      core_recover();
+      commands_since_reset = 0;
+      snapshots_since_reset = 0;
+    end
+    counts_again();
+  endtask
+
+  task automatic test_reset_first_command();
+    int targets [2] = '{96, 48};
+    power_on();
+    foreach (guesses[n])
+      guesses[n] = 3;
+    commands_since_reset = 0;
+    snapshots_since_reset = 0;
+    counts_again();
+    for (int kind = KIND_START; kind <= KIND_SNAPSHOT; kind++)
+      for (int style = AFTER_WRITES; style <= AFTER_READS; style++)
+        for (int edges = 1; edges <= 4; edges++) begin
+          int slot;
+          int goal;
+          slot = 2 * kind + style;
+          goal = first_in_scope[slot] + targets[kind] / 4;
+          for (int attempt = 0; attempt < 4 * targets[kind] && first_in_scope[slot] < goal; attempt++)
+            first_after_reset(kind, style, edges);
+        end
+    $display("in scope: %0d starts after writes, %0d after reads, %0d snapshots after writes, %0d after reads; out of scope: %0d %0d %0d %0d",
+             first_in_scope[0], first_in_scope[1], first_in_scope[2], first_in_scope[3], first_out_of_scope[0],
+             first_out_of_scope[1], first_out_of_scope[2], first_out_of_scope[3]);
+    $display("starts with in_ready late: %0d; smallest slack of the last read showing core_reset to the clear bound: %0.3f ns",
+             ready_late, release_slack_ns);
+    verdict(2 * targets[KIND_START] + 2 * targets[KIND_SNAPSHOT]);
+  endtask
+
   // watchdog
 
   initial begin
@@ -2299,6 +2852,8 @@ module reset_cases_tb;
       "core_fields": test_core_fields();
       "counter_reset": test_counter_reset();
       "pending_base": test_pending_base();
+      "ring_reset_snapshot": test_ring_reset_snapshot();
+      "reset_first_command": test_reset_first_command();
       default: begin
         $display("RESET CASE %s FAIL: no such case", test_name);
         $fatal(1, "no such case");
