@@ -350,7 +350,10 @@ low. It is cleared within 15 ``clk`` cycles and 3 ring cycles after ``rst_n``
 is first sampled high, or within 7 ``clk`` cycles and 6 ring cycles after it
 is first sampled low if that is later, by which time the core is out of
 reset. The core's flag stays up until the top node has shown it, so every
-core reset sets ``core_reset`` for at least two ring cycles. A command or
+core reset sets ``core_reset`` for at least two ring cycles. The top node
+keeps it set until the command and snapshot handshakes have both come back
+to their reset state, so the first command or snapshot written after it
+clears reaches the core with the timing that "Commands" gives. A command or
 snapshot that the core has not acted on when its reset takes effect is lost,
 although the top node acknowledged it. This covers every one that the top
 node performs after ``rst_n`` falls and before it sees ``core_reset``. No
