@@ -79,7 +79,9 @@ set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_gate_clock_pin CLK
 set sram_clock_lead 24
 set sram_clock_reach 60.0
-set sram_clock_window 80
+# A gated SRAM's gate and buffer take about 90 ps at SS, so the nodes tried
+# reach 160 ps ahead of the pin's aim.
+set sram_clock_window 160
 set sram_clock_tolerance 12
 # the word queue entries' gates enable on SRAM read data
 set clock_gate_twins {*u_word_queue.g_entry*.u_gate.u_icg ICGx4_ASAP7_75t_L}
