@@ -66,7 +66,7 @@ if {[info exists ::env(ECO_SWAPS)]} {
   # since the fast corner needs their delay. Cells under dont_touch, the
   # spares among them, keep their masters.
   proc swap_candidates {path_end with_hold_buffers} {
-    global faster eco_clock_gates
+    global faster eco_clock_gates eco_end_registers
     set candidates {}
     set pins [[$path_end path] pins]
     set names [lmap pin $pins {get_full_name $pin}]
@@ -94,6 +94,21 @@ if {[info exists ::env(ECO_SWAPS)]} {
       if {$cell ne "" && [get_property $cell is_clock_gate]} {
         set inst [sta::sta_to_db_inst $cell]
         if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base flavor]
+            && [dict exists $faster $flavor]} {
+          dict set candidates $inst $base[dict get $faster $flavor]
+        }
+      }
+    }
+
+    # Where a level allows it, the register that ends the path takes its
+    # faster twin after the logic, for its shorter setup time. Its output
+    # paths then start a few ps earlier, which the hold floor judges.
+    if {[info exists eco_end_registers] && $eco_end_registers} {
+      set cell [get_property [get_property $path_end endpoint] instance]
+      if {$cell ne "" && ![get_property $cell is_clock_gate]} {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![$inst isDoNotTouch]
+            && [regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base flavor]
             && [dict exists $faster $flavor]} {
           dict set candidates $inst $base[dict get $faster $flavor]
         }
@@ -167,6 +182,58 @@ if {[info exists ::env(ECO_SWAPS)]} {
       if {!$swapped} {
         if {$with_hold_buffers} break
         set with_hold_buffers 1
+      }
+    }
+  }
+
+  # A hold miss left on a path without data cells, a scan hop between two
+  # clock trees, is mended at the clock: the capturing register's clock
+  # driver takes its faster twin, or the launching register's its slower
+  # one, where that clears the miss without taking setup under its figure
+  # of the moment or another hold check under zero.
+  if {[info exists eco_hold_clock_swaps] && $eco_hold_clock_swaps} {
+    set slower {SL L L R}
+    foreach corner {slow fast} {
+      foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+                          -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+        set endpoint [get_property $path_end endpoint]
+        set endpoint_name [get_full_name $endpoint]
+        set options {}
+        set start [get_property $path_end startpoint]
+        foreach {pin table} [list $endpoint $faster $start $slower] {
+          if {[catch {get_property $pin instance} cell] || $cell eq ""} continue
+          set inst [sta::sta_to_db_inst $cell]
+          if {$inst eq "NULL"} continue
+          set clock_pin [$inst findITerm CLK]
+          if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+          set driver [[$clock_pin getNet] getFirstOutput]
+          if {$driver eq "NULL"} continue
+          set buffer [$driver getInst]
+          if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$buffer getMaster] getName] -> base flavor] && [dict exists $table $flavor]} {
+            lappend options $buffer $base$flavor $base[dict get $table $flavor]
+          }
+        }
+        foreach {buffer from twin} $options {
+          if {[get_property $endpoint slack_min] >= 0} break
+          set setup_floor [worst_slack -max -corner slow]
+          set hold_fast [worst_slack -min -corner fast]
+          set hold_slow [worst_slack -min -corner slow]
+          $buffer swapMaster [$db findMaster $twin]
+          if {[get_property $endpoint slack_min] < 0 || [worst_slack -max -corner slow] < $setup_floor
+              || [worst_slack -min -corner fast] < min(0.0, $hold_fast)
+              || [worst_slack -min -corner slow] < min(0.0, $hold_slow)} {
+            if {[get_property $endpoint slack_min] < 0} {
+              puts [format "hold at %s: %s stays %s, which leaves %s under zero" $corner [$buffer getName] $from $endpoint_name]
+            } else {
+              puts [format "hold at %s: %s stays %s, which takes another check under its figure" $corner [$buffer getName] $from]
+            }
+            $buffer swapMaster [$db findMaster $from]
+            continue
+          }
+          lappend changes [list [$buffer getName] $from $twin $endpoint_name hold]
+          puts [format "hold at %s: %s %s -> %s for %s, now %.1f ps" $corner [$buffer getName] $from $twin \
+            $endpoint_name [get_property $endpoint slack_min]]
+        }
       }
     }
   }

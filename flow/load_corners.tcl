@@ -21,11 +21,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Sign-off picks the reference register of the port budgets in a session of
-# its own, and with the led register groups its choice lay 8.5 ps earlier at
-# FF than the flow's, which the inputs' hold lost at sign-off. Where a level
-# sets a port hold margin, the repair stages move the inputs' minimum delay
-# that much earlier.
+# Sign-off times each corner in a session of its own and takes the register
+# nearest that corner's mean as the reference of the port budgets, while the
+# constraints here, with both corners loaded, take the one whose larger
+# offset is least, about 3.5 ps off at each corner. Where a level sets a port
+# hold margin, the repair stages count the inputs' minimum delay from the
+# register nearest the mean at the fast corner, as sign-off's hold check
+# does, and that margin earlier.
 # The inputs are named by the constraints' own lists of them, which the
 # constraints leave behind as Tcl variables.
 proc port_hold_margin {} {
@@ -39,5 +41,14 @@ proc port_hold_margin {} {
     }
     lappend inputs {*}[set $name]
   }
-  set_input_delay {*}[at_mean_arrival $pin_clock] -min [expr {-$port_hold_margin}] $inputs
+  set pins [dict get [::clock_arrival::sinks $pin_clock] fast]
+  set mean [::clock_arrival::mean $pins]
+  set nearest ""
+  dict for {pin time} $pins {
+    if {$nearest eq "" || abs($time - $mean) < $offset} {
+      set nearest $pin
+      set offset [expr {abs($time - $mean)}]
+    }
+  }
+  set_input_delay -clock $pin_clock -reference_pin $nearest -min [expr {-$port_hold_margin}] $inputs
 }

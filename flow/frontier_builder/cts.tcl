@@ -93,6 +93,7 @@ dict for {clock pins} $feeds {
 }
 # each group's tree starts from a buffer at the middle of its registers
 set group_buffers {}
+set group_nets {}
 set clock_port [$block findBTerm $pin_clock]
 dict for {group pins} $lead_pins {
   set x 0
@@ -107,16 +108,39 @@ dict for {group pins} $lead_pins {
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "${group}_clk"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [$clock_port getNet]
+  # Every group after the first hangs from the nearest node of the top's tree
+  # until its feed is chosen: on the clock pin's own net its wire across the
+  # die slowed every register of the top while the feeds were timed.
+  if {![llength $group_nets]} {
+    [$buffer findITerm A] connect [$clock_port getNet]
+  } else {
+    set nearest ""
+    foreach node [tree_buffers [[dict get $tree_roots $pin_clock] getInst]] {
+      set box [$node getBBox]
+      set distance [expr {abs([$box xCenter] - $x / [llength $pins]) + abs([$box yCenter] - $y / [llength $pins])}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set nearest_node $node
+      }
+    }
+    [$buffer findITerm A] connect [[$nearest_node getFirstOutput] getNet]
+  }
   [$buffer getFirstOutput] connect $net
   foreach pin $pins {
     $pin connect $net
   }
-  lappend feed_nets "${group}_clk"
+  lappend group_nets "${group}_clk"
   dict set group_buffers $group $buffer
 }
-clock_tree_synthesis -clk_nets $feed_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -tree_buf $clock_tree_buffer -max_skew $clock_max_skew
+# The first group's tree is built with the partitions' feeds, and every
+# further group gets a tree of its own, so that a small group's tree is not
+# stretched toward a large one's.
+clock_tree_synthesis -clk_nets [concat $feed_nets [lrange $group_nets 0 0]] -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer -max_skew $clock_max_skew
+foreach net [lrange $group_nets 1 end] {
+  clock_tree_synthesis -clk_nets $net -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -tree_buf $clock_tree_buffer -max_skew $clock_max_skew
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -150,14 +174,17 @@ proc remove_delay {iterm buffer} {
 # that brings it nearest, and the last one stays out if it brings it no
 # nearer. Returns the difference left and the number of buffers.
 set delay_index 0
-proc delay_to_aim {ahead measure} {
+proc delay_to_aim {ahead measure {masters ""}} {
   global clock_delay_buffers delay_index
+  if {$masters eq ""} {
+    set masters $clock_delay_buffers
+  }
   set difference [uplevel 1 $measure]
   set count 0
   while {$count < 60} {
-    set buffer [delay_ahead $ahead [[ord::get_db] findMaster [lindex $clock_delay_buffers 0]] "clock_delay_$delay_index"]
+    set buffer [delay_ahead $ahead [[ord::get_db] findMaster [lindex $masters 0]] "clock_delay_$delay_index"]
     set best ""
-    foreach master $clock_delay_buffers {
+    foreach master $masters {
       $buffer swapMaster [[ord::get_db] findMaster $master]
       estimate_parasitics -placement
       set trial [uplevel 1 $measure]
@@ -269,6 +296,7 @@ dict for {group pins} $lead_pins {
   # one that leaves the group nearest its lead on the early side is kept. The
   # reach doubles until some node serves.
   set best ""
+  set late ""
   set tried {}
   foreach reach [list $lead_group_reach [expr {2 * $lead_group_reach}] [expr {4 * $lead_group_reach}]] {
     foreach node $nodes {
@@ -286,9 +314,19 @@ dict for {group pins} $lead_pins {
           set best [list $node $tapped]
           set best_difference $trial
         }
+        if {$trial > 0 && ($late eq "" || $trial < $late_difference)} {
+          set late [list $node $tapped]
+          set late_difference $trial
+        }
       }
     }
     if {$best ne ""} break
+  }
+
+  # A group far from the clock pin takes the node that passes its lead by
+  # least, within the tolerance, where no node reaches the lead.
+  if {$best eq "" && $late ne "" && $late_difference <= $lead_late_tolerance} {
+    set best $late
   }
 
   # Where no node of the tree brings the group to its lead, its buffer is fed
@@ -305,7 +343,7 @@ dict for {group pins} $lead_pins {
     [$tap findITerm A] connect [$clock_port getNet]
     $input connect $tap_net
     estimate_parasitics -placement
-    lassign [delay_to_aim $input $measure] difference count
+    lassign [delay_to_aim $input $measure $lead_delay_buffers] difference count
     puts [format "%s: fed from the clock pin, %.1f ps from its lead of %.1f ps, after %d delay buffers" \
       $group $difference $lead $count]
     continue
@@ -317,7 +355,7 @@ dict for {group pins} $lead_pins {
     odb::dbNet_destroy [$block findNet "${group}_clk_tap_net"]
   }
 
-  lassign [delay_to_aim $input $measure] difference count
+  lassign [delay_to_aim $input $measure $lead_delay_buffers] difference count
   puts [format "%s: fed from %s%s, %.1f ps from its lead of %.1f ps, after %d delay buffers" \
     $group [$node getName] [expr {$tapped ? " through a tap" : ""}] $difference $lead $count]
 }

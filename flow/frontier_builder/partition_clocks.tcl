@@ -84,9 +84,9 @@ proc top_flop {cell} {
 
 # The clock pins, as database pins, of a group of the top's registers that is
 # clocked ahead of the others: the registers behind the west inputs, with the
-# rest of the ingress. Only registers on the clock
-# pin's own net are taken, so registers behind a clock gate stay on the
-# gate's branch.
+# rest of the ingress, or those behind one east lane's out_ready. Only
+# registers on the clock pin's own net are taken, so registers behind a clock
+# gate stay on the gate's branch.
 proc lead_group_pins {group} {
   global pin_clock
   set block [ord::get_db_block]
@@ -97,7 +97,11 @@ proc lead_group_pins {group} {
       set interface in_*
     }
     default {
-      error "no query gives the register group $group"
+      if {![regexp {^east_lane_(\d+)$} $group -> lane]} {
+        error "no query gives the register group $group"
+      }
+      set sources [get_ports "out_ready\\\[$lane\\\]"]
+      set interface out_*
     }
   }
   # Registers that drive another interface's outputs stay on the top's tree,

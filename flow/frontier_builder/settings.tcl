@@ -113,14 +113,24 @@ set partition_clock_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set partition_clock_lead 15
 # Registers clocked ahead of the mean of the top's other registers, by group,
-# in ps at SS (the specification's clock plan derives the lead): those behind
+# in ps at SS (the specification's clock plan derives the leads): those behind
 # the west inputs, whose hold counts from the mean, with the rest of the
-# ingress.
-set register_leads {west_inputs 25}
+# ingress, and those behind each east lane's out_ready, as a group of its own
+# hung from a node of the top's tree near the lane.
+set register_leads {west_inputs 20}
+foreach lane {0 1 2 3 4 5 6 7} {
+  lappend register_leads east_lane_$lane 16
+}
 set west_ingress_cells {^u_ingress\.}
 set lead_group_reach 150
 set lead_direct_reach 40
-set lead_tap_buffer BUFx4_ASAP7_75t_L
+set lead_late_tolerance 8
+# The tap and the delay buffers are LVT and the tap drives its wire hard, so
+# that the west group's path keeps less cell delay against the tree's wire,
+# which set its lead at FF 40 ps ahead of the mean with a BUFx4 tap and RVT
+# delay buffers.
+set lead_tap_buffer BUFx16f_ASAP7_75t_L
+set lead_delay_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 # repair after the tree; setup repair goes on to the ends within reach once
 # the worst is held
@@ -142,18 +152,25 @@ set eco_hold_floor 8
 # with +6.9 ps of hold at FF in the first build of release 2.0.
 set eco_setup_floor 20
 set eco_setup_hold_floor 2
-# The ECO stops the flow where setup at SS stays under this after it. The
-# top's setup miss of this layout is listed in the pending list with its
-# figure, which the flow gate holds it to.
+# The ECO stops the flow where setup at SS stays under this after it.
 set eco_least_setup -20
+# hold misses on scan hops between the trees are mended at their clock
+# drivers once the swaps for setup are made
+set eco_hold_clock_swaps 1
+# the east lanes' skid registers end the east inputs' paths, and an RVT
+# register's setup time is about 8 ps longer than its LVT twin's
+set eco_end_registers 1
 # Sign-off read hold 8 ps under the flow on paths that cross between the led
-# groups' trees and the top's, so the margin stays at 10 ps.
-set hold_margin 10
-# The inputs' hold is repaired to 5 ps more, for sign-off's own choice of
-# the reference register (see the port hold margin in the corner loading).
-# With the 10 ps margin above, 10 ps more cost the east inputs about 30 ps of
-# setup at SS, which the ECO could not win back.
-set port_hold_margin 5
+# groups' trees and the top's, and scan hops from the top's tree into the
+# west group read 1.7 ps at FF and -1.4 ps at SS after a repair to 10 ps.
+# With 14 ps one such hop still read -0.1 ps at SS, which the ECO mends at
+# the clock.
+set hold_margin 14
+# The inputs' hold counts from sign-off's own reference register at FF (see
+# the port hold margin in the corner loading) and is repaired to 11.5 ps, as
+# sign-off read it behind the old 10 ps margin and 5 ps for the reference.
+# Each ps more costs the east inputs about 3 ps of setup at SS.
+set port_hold_margin -2.5
 set port_hold_inputs {west_inputs east_inputs core_scan_inputs}
 # Delay cells give the hold delay of the ports and of the paths between led
 # and other registers in one or two cells where buffers took five.
