@@ -414,7 +414,16 @@ clears ``snap_busy`` when its copies are loaded.
 
 The ring copies read 0 after a ring reset. During a ring reset the ring side's
 record of the toggle follows the synchronized toggle instead of being reset,
-so that a reset never causes a copy.
+so that a reset never causes a copy. A node therefore skips a snapshot whose
+toggle changes while it is in reset. The reset leaves ``u_bank_7`` 2 x 4 = 8
+ring edges after the top node, through the spine stations' chain, and a
+snapshot performed at edge W loads the partitions' copies at W + 3 at the
+earliest (the core's synchronizer and control stations within one ring
+cycle, then the ring side's two synchronizer stages). The top node counts
+2 x 4 - 3 = 5 ring edges after its own reset and refuses snapshot writes
+until then, so the first one is performed at the eighth edge after the edge
+that first samples ``ring_rst_n`` high. A snapshot that waits in the top
+node behind one from before the reset goes out no earlier.
 
 The copies must be readable when the ``SNAPSHOT`` flit leaves the ring, which
 is 8 ring cycles (40 ns) after the top node performs the write. The planned
@@ -447,7 +456,10 @@ synchronized toggle without acting while the core is in reset and until the
 ring node has shown the core reset flag rise and fall, so that no toggle that
 the ring flipped before it saw the reset raises a command after it. While the
 ring node shows the flag it drops any pending write and holds the request
-toggle at 0. A ring reset leaves the handshake running. A detected command
+toggle at 0, and it shows the flag until the command and snapshot
+acknowledges have both come back to 0 through the two synchronizers. A
+write accepted after the flag clears then finds no open handshake and flips
+the toggle at once. A ring reset leaves the handshake running. A detected command
 enters the core's one-entry holding register and starts, waits or is
 discarded by the command table.
 
