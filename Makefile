@@ -20,6 +20,16 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 export PLATFORM_DIR SLOW_LIB_FILES LEF_FILES
 
+# SLVT cells come in only by the top's ECO and the partition's clock slew
+# stage, so the stages ahead of them keep to LVT and RVT
+SLVT_SLOW_LIB_FILES := $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
+SLVT_LEF_FILES := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SLVT_GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
 include tools/tools.mk
 
 BUILD := build
@@ -178,21 +188,38 @@ $(PART)/11_global_route.odb: $(PART)/11_global_route.sha $(PART)/10_cts_repair.o
 $(PART)/12_detail_route.odb: $(PART)/12_detail_route.sha $(PART)/11_global_route.odb
 	LEVEL=bank_partition STAGE=12_detail_route INPUT=$(PART)/11_global_route.odb \
 	  $(call run_stage,flow/detail_route.tcl,$(PART)/12_detail_route.log)
-$(PART_FINAL)/final.odb: $(PART_FINAL)/final.sha $(PART)/12_detail_route.odb
-	LEVEL=bank_partition STAGE=final INPUT=$(PART)/12_detail_route.odb \
+# register clock pins over the slew limit on the routed wires get their clock
+# drivers' faster twins, chosen on extracted wires and applied to the
+# database as routed
+$(PART)/13_clock_slew.sha: flow/clock_slew.tcl $(PART_FLOW) FORCE
+	$(hash_inputs)
+$(PART)/12_detail_route.spef: $(PART)/12_detail_route.odb scripts/extract.tcl
+	$(call extract,$(PART)/12_detail_route.def,$(LEF_FILES),$@)
+$(PART)/13_clock_slew.odb: $(PART)/13_clock_slew.sha $(PART)/12_detail_route.odb $(PART)/12_detail_route.spef
+	LEVEL=bank_partition STAGE=13_clock_slew INPUT=$(PART)/12_detail_route.odb PARASITICS=$(PART)/12_detail_route.spef \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(SLVT_SLOW_LIB_FILES)" SLVT_LEF_FILES="$(SLVT_LEF_FILES)" \
+	  $(call run_stage,flow/clock_slew.tcl,$(PART)/13_clock_slew.log)
+	LEVEL=bank_partition STAGE=13_clock_slew INPUT=$(PART)/12_detail_route.odb SWAPS=$(PART)/13_clock_slew.swaps \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(SLVT_SLOW_LIB_FILES)" SLVT_LEF_FILES="$(SLVT_LEF_FILES)" \
+	  $(call run_stage,flow/clock_slew.tcl,$(PART)/13_clock_slew_apply.log)
+
+$(PART_FINAL)/final.odb: $(PART_FINAL)/final.sha $(PART)/13_clock_slew.odb
+	LEVEL=bank_partition STAGE=final INPUT=$(PART)/13_clock_slew.odb \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(SLVT_SLOW_LIB_FILES)" \
 	  $(call run_stage,flow/final.tcl,$(PART_FINAL)/final.log)
 
 # the cells keep their own layout, the SRAMs stay abstract
 $(PART_FINAL)/final.gds: $(PART_FINAL)/gds.sha $(PART_FINAL)/final.odb
-	DEF=$(PART_FINAL)/final.def OUTPUT=$@ GDS_FILES="$(PART_GDS_FILES)" ABSTRACT_CELLS=fakeram_256x64 \
+	DEF=$(PART_FINAL)/final.def OUTPUT=$@ GDS_FILES="$(PART_GDS_FILES) $(SLVT_GDS_FILES)" \
+	  LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES)" ABSTRACT_CELLS=fakeram_256x64 \
 	  klayout -zz -r scripts/def_to_gds.py > $(PART_FINAL)/gds.log 2>&1
 
 $(PART_FINAL)/final.spef: $(PART_FINAL)/final.odb scripts/extract.tcl
-	$(call extract,$(PART_FINAL)/final.def,$(LEF_FILES),$@)
+	$(call extract,$(PART_FINAL)/final.def,$(LEF_FILES) $(SLVT_LEF_FILES),$@)
 
 $(PART_FINAL)/timing_%.rpt: $(PART_FINAL)/timing.sha $(PART_FINAL)/final.odb $(PART_FINAL)/final.spef
 	LEVEL=bank_partition STAGE=timing_$* INPUT=$(PART_FINAL)/final.odb PARASITICS=$(PART_FINAL)/final.spef \
-	  CORNER_LIB_FILES="$(subst _SS_,_$*_,$(SLOW_LIB_FILES))" \
+	  CORNER_LIB_FILES="$(subst _SS_,_$*_,$(SLOW_LIB_FILES) $(SLVT_SLOW_LIB_FILES))" \
 	  $(call run_stage,flow/route_timing.tcl,$(PART_FINAL)/timing_$*.log)
 
 signoff-partition: final-partition
@@ -217,7 +244,8 @@ $(VIEWS)/timing_model.sha: flow/timing_model.tcl flow/clock_report.tcl $(PART_FL
 $(VIEWS)/bank_partition.lef: $(VIEWS)/abstract.sha $(VIEW_SOURCE)
 	INPUT=$(VIEW_SOURCE) OUTPUT=$@ $(call run_stage,flow/abstract.tcl,$(VIEWS)/abstract.log)
 $(VIEWS)/bank_partition_%.lib: $(VIEWS)/timing_model.sha $(VIEW_SOURCE) $(PART_FINAL)/final.spef
-	LEVEL=bank_partition CORNER=$* CORNER_LIB_FILES="$(CORNER_LIB_FILES_$*)" INPUT=$(VIEW_SOURCE) OUTPUT=$@ \
+	LEVEL=bank_partition CORNER=$* CORNER_LIB_FILES="$(CORNER_LIB_FILES_$*) $(subst _SS_,_$*_,$(SLVT_SLOW_LIB_FILES))" \
+	  INPUT=$(VIEW_SOURCE) OUTPUT=$@ \
 	  PARASITICS=$(PART_FINAL)/final.spef \
 	  $(call run_stage,flow/timing_model.tcl,$(VIEWS)/timing_model_$*.log)
 
@@ -303,15 +331,6 @@ TOP_FAST_ENV = FAST_LIB_FILES="$(FAST_LIB_FILES) $(VIEWS)/bank_partition_FF.lib"
 TOP_CORNERS_FLOW := flow/load_corners.tcl $(TOP_FLOW) $(VIEWS)/bank_partition_FF.lib
 TOP_FINAL := $(TOP)/final
 
-# SLVT cells come in only by the top's ECO, so the partition and the top's
-# stages ahead of it keep to LVT and RVT
-SLVT_SLOW_LIB_FILES := $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
-SLVT_LEF_FILES := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-SLVT_GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 TOP_SLVT_ENV = SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(SLVT_SLOW_LIB_FILES) $(VIEWS)/bank_partition_SS.lib" \
   FAST_LIB_FILES="$(FAST_LIB_FILES) $(subst _SS_,_FF_,$(SLVT_SLOW_LIB_FILES)) $(VIEWS)/bank_partition_FF.lib" \
   LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" SLVT_LEF_FILES="$(SLVT_LEF_FILES)"

@@ -53,7 +53,7 @@ flow-gate-top: final-top
 
 # the spare groups of each routed level, their clock pins on the tree's leaves
 check-spares-partition: final-partition
-	python3 scripts/check_floorplan.py bank_partition $(PART_FINAL)/final.def --spares
+	LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES)" python3 scripts/check_floorplan.py bank_partition $(PART_FINAL)/final.def --spares
 
 check-spares-top: final-top
 	LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" \
@@ -127,7 +127,7 @@ PART_CLOCK_DEF := $(if $(PART_SIGNED),$(SIGNOFF_PART)/layout/final.def,$(PART_LA
 
 clock-targets-partition:
 	status=0; $(foreach corner,SS FF,$(RUN_CHECK) "CLOCK TARGETS" 900 $(CHECKS)/bank_partition/clock_targets_$(corner).log \
-	  env CORNER=$(corner) SKEW_LIMIT=60 LIB_FILES="$(CORNER_LIB_FILES_$(corner))" DEF=$(PART_CLOCK_DEF) \
+	  env CORNER=$(corner) SKEW_LIMIT=60 LIB_FILES="$(CORNER_LIB_FILES_$(corner)) $(subst _SS_,_$(corner)_,$(SLVT_SLOW_LIB_FILES))" DEF=$(PART_CLOCK_DEF) \
 	  SDC=constraints/bank_partition.func.sdc SPEF=$(if $(PART_SIGNED),$(SIGNOFF_PART)/parasitics/$(corner).spef) \
 	  SETTINGS=flow/bank_partition/settings.tcl REPORT=$(CHECKS)/bank_partition/clock_targets_$(corner).rpt \
 	  openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/clock_targets.tcl || status=1;) exit $$status
@@ -135,7 +135,7 @@ clock-targets-partition:
 # hold buffer area and SLVT share of each level's last DEF
 cell-mix-partition:
 	$(RUN_CHECK) "CELL MIX" 300 $(CHECKS)/bank_partition/cell_mix.log \
-	  python3 scripts/cell_mix.py $(PART_LAST_DEF) --lef $(LEF_FILES) --log $(wildcard $(PART)/*.log $(PART_FINAL)/*.log)
+	  python3 scripts/cell_mix.py $(PART_LAST_DEF) --lef $(LEF_FILES) $(SLVT_LEF_FILES) --log $(wildcard $(PART)/*.log $(PART_FINAL)/*.log)
 
 # setup met by the flow's own timing on the routed top, ahead of its ECO
 eco-touch-up:

@@ -67,8 +67,8 @@ $(HANDOFF)/frontier_builder_%.lib: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final
 # written out with that register named. A fresh session then reads the written
 # file alone and must give the same slack at every port and corner.
 HANDOFF_SDC_RUN := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/handoff_sdc.tcl
-PART_SDC_ENV := LEVEL=bank_partition CORNERS="$(HANDOFF_CORNERS)" DEF=$(PART_FINAL)/final.def LEF_FILES="$(LEF_FILES)" \
-  $(foreach corner,$(HANDOFF_CORNERS),LIB_FILES_$(corner)="$(CORNER_LIB_FILES_$(corner))" \
+PART_SDC_ENV := LEVEL=bank_partition CORNERS="$(HANDOFF_CORNERS)" DEF=$(PART_FINAL)/final.def LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES)" \
+  $(foreach corner,$(HANDOFF_CORNERS),LIB_FILES_$(corner)="$(CORNER_LIB_FILES_$(corner)) $(subst _SS_,_$(corner)_,$(SLVT_SLOW_LIB_FILES))" \
   SPEF_$(corner)=$(VIEWS)/bank_partition.$(corner).spef)
 TOP_SDC_ENV := LEVEL=frontier_builder CORNERS="$(HANDOFF_CORNERS)" DEF=$(HANDOFF_TOP)/final.def \
   LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" \

@@ -73,6 +73,10 @@ set clock_max_skew 35
 # Sign-off holds register clock pins to 60 ps of slew at TT, about 68 ps at
 # SS, where the tree is built; the tree builder aims at four fifths of this.
 set clock_sink_slew 75
+# Register clock pins over this slew at SS once routed get their clock
+# drivers' faster twins. Sign-off read 60.3 ps at TT where the flow read
+# 65.6 ps at SS, so 64 ps is about 58.8 ps at TT against its limit of 60.
+set clock_pin_slew 64
 set sram_clock_pin clk
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 # the clock input of the SRAMs' own clock gates
