@@ -46,10 +46,12 @@ if {[info exists ::env(ECO_SWAPS)]} {
 
   # the constraints set the output loads once the parasitics are in, so the
   # parasitics are read once more behind them
+  # The inputs' hold is timed as sign-off times it, with no margin, so that
+  # the hold floors below bound sign-off's figure.
   set ::clock_tree_built 1
   read_sdc constraints/$level.func.sdc
   set_propagated_clock [all_clocks]
-  port_hold_margin
+  port_hold_margin 0
   foreach corner {slow fast} {
     read_spef -corner $corner $build/$stage.spef
   }
@@ -186,8 +188,8 @@ if {[info exists ::env(ECO_SWAPS)]} {
     }
   }
 
-  # A hold miss left on a path without data cells, a scan hop between two
-  # clock trees, is mended at the clock: the capturing register's clock
+  # A hold miss left on a scan hop between two clock trees, a path without
+  # data cells, is mended at the clock: the capturing register's clock
   # driver takes its faster twin, or the launching register's its slower
   # one, where that clears the miss without taking setup under its figure
   # of the moment or another hold check under zero.
@@ -198,6 +200,7 @@ if {[info exists ::env(ECO_SWAPS)]} {
                           -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
         set endpoint [get_property $path_end endpoint]
         set endpoint_name [get_full_name $endpoint]
+        if {![string match */SI $endpoint_name]} continue
         set options {}
         set start [get_property $path_end startpoint]
         foreach {pin table} [list $endpoint $faster $start $slower] {
@@ -257,7 +260,7 @@ if {[info exists ::env(ECO_SWAPS)]} {
   puts $report [format "hold at FF %.1f ps before, %.1f ps after" $hold_before $hold_after]
   puts $report [format "hold at SS %.1f ps after" [worst_slack -min -corner slow]]
   if {[info exists port_hold_margin]} {
-    puts $report [format "hold figures count the inputs' port hold margin of %.1f ps" $port_hold_margin]
+    puts $report "hold figures count the inputs' hold from the register nearest the mean at FF, with no margin"
   }
   puts $report "cells swapped: [llength $changes]"
   set by_endpoint {}

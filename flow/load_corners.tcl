@@ -30,9 +30,12 @@ set dbu [$block getDbUnitsPerMicron]
 # does, and that margin earlier.
 # The inputs are named by the constraints' own lists of them, which the
 # constraints leave behind as Tcl variables.
-proc port_hold_margin {} {
+proc port_hold_margin {{margin ""}} {
   global port_hold_margin port_hold_inputs pin_clock
   if {![info exists port_hold_margin]} return
+  if {$margin eq ""} {
+    set margin $port_hold_margin
+  }
   set inputs {}
   foreach name $port_hold_inputs {
     global $name
@@ -50,5 +53,5 @@ proc port_hold_margin {} {
       set offset [expr {abs($time - $mean)}]
     }
   }
-  set_input_delay -clock $pin_clock -reference_pin $nearest -min [expr {-$port_hold_margin}] $inputs
+  set_input_delay -clock $pin_clock -reference_pin $nearest -min [expr {-$margin}] $inputs
 }
