@@ -15,7 +15,7 @@ the nearest ``clk`` leaf at any distance. W1 to W8 come from the review of
 release 1.3's change, ``STATUS.dropped`` in the top's spare cells, its
 mapping and its timing and crossing plan, on the routed ECO; W6 to W8 come
 from a second review of the stage's route on M2 to M4, which traced every
-touched net's wire to its pins in the ECO's database. X1 to X5 come from the review of release 2.0's power plan, the SRAMs' clock gates and their place on the clock tree. Y1 to Y8 come from the review of release 3.0's timing plan at 666.7 ps, the partition's ECO and the stand-in for the locked testbench's sweep-length check. In release 3.0 the power goals stand in the locked limits, which closes X5. U6's fix is
+touched net's wire to its pins in the ECO's database. X1 to X5 come from the review of release 2.0's power plan, the SRAMs' clock gates and their place on the clock tree. Y1 to Y8 come from the review of release 3.0's timing plan at 666.7 ps, the partition's ECO and the stand-in for the locked testbench's sweep-length check. Z1 to Z5 come from the review of the clock plan of release 3.2, the east lanes led on trees of their own, the west group's LVT feed, the inputs' hold counted from the fast corner's reference, and the ECO's register and clock-driver swaps. In release 3.0 the power goals stand in the locked limits, which closes X5. U6's fix is
 replaced by the
 specification's rule that the ``in_ready`` registers are led with their
 interface. Every fix is part of "Tucana-FBB specification" and "Tucana-FBB
@@ -213,7 +213,7 @@ interface".
    * - X1
      - With each SRAM behind its gate and buffer (about 90 ps at SS), the tree stage tried only nodes 80 ps or less ahead of the pin's aim, so every SRAM clock pin landed 19 to 37 ps after it and the leads fell from +5.6 to +24.4 ps to -12.6 to +4.9 ps; the worst SRAM read path lost 14 ps of setup, and no check held the lead.
      - medium
-     - Open. A gated SRAM looking 100 ps further up the tree, with a stop at a miss over 20 ps, brought the pins within 0.7 to 12.3 ps of their aim (leads of 7.6 to 34.7 ps) and the partition passed sign-off, but the top rebuilt on that partition's views read -48.5 ps before its ECO and -2.0 ps after every swap, on the east inputs' skid registers (run record "Release 2.0 sign-off"). The fix is taken back; the partition keeps leads of -12.6 to +4.9 ps, with 29 ps of setup and 8.1 ps of hold at FF left on its worst paths. In release 3.0 an ICGx4 gate driving the pin alone brought the pins within 12.6 ps of their aim at the tree stage, and the tops rebuilt on that partition read -8.1 and -15.2 ps after their ECOs (run record "Closing at 1.5 GHz"), so it was taken back too.
+     - Fixed. The search tries nodes up to 160 ps ahead of the pin's aim, which covers the gate and buffer, and the tree stage brings every pin within 6.6 ps of its aim. The routed partition's pins lead their flops by 15.9 to 29.3 ps at SS, between 5.3 ps ahead of and 8.1 ps after the planned 24 ps (run record "Layout of the snapshot and command mends"). The top built on that partition's views signs off with the east lanes led on trees of their own.
      - the tree stage's log; partition sign-off slack at SS and FF; the run record
    * - X2
      - The saving rests on the kit's abstract SRAM view, which charges a flat 1.345 pJ to each clock edge at one typical corner, while the power figures were given as sign-off power without saying so.
@@ -275,6 +275,31 @@ interface".
      - low
      - Restated as 666.7 - 22 - 239.8 - 50 = 354.9 ps.
      - review of the documents
+   * - Z1
+     - With the SRAM clock search widened, one word queue register of the partition, 41 um from the rest of its leaf's cluster, read 60.291 ps of clock slew at TT against 60 ps, while the tree builder's estimate gave the leaf 36 ps.
+     - high
+     - After routing, a flop clock pin over 64 ps at SS gets its clock driver's faster twin (the partition's clock slew stage). The leaf buffer took its SLVT twin and the pin reads 63.3 ps at SS.
+     - partition sign-off ``clocks``; the stage stops on a pin still over
+   * - Z2
+     - The list of tree nodes from which a lane group hangs until it is fed, and from which it is then fed, holds the other groups' buffers too. Lane 7 hung from lane 6's buffer while lane 6's tree was built, so lane 6's tree took 72 sinks and three levels (an own tree of 132.4 ps against 87.7 to 106.3 ps for the other lanes).
+     - medium
+     - Open. Collecting the top tree's nodes before the group buffers exist changes the tree and rebuilds the top, and the top of this layout meets its limits. Lane 6's registers spread over 4.3 ps at SS, against 0.4 to 1.5 ps for lanes 0 to 5.
+     - not covered; a check that each lane's tree run reports 36 sinks would catch it
+   * - Z3
+     - The ECO's clock-driver swaps for hold took any endpoint under zero, and four of five served west input paths whose hold the flow reads pessimistically at SS (sign-off read them at +10.4 to +25.3 ps).
+     - medium
+     - The step takes scan inputs alone. In the release layout it makes one swap.
+     - the ECO's log; top sign-off ``slack``
+   * - Z4
+     - The ECO read the inputs' hold with the repair's port margin of -2.5 ps, so its hold floors let an input fall 2.5 ps under them in sign-off.
+     - low
+     - The ECO times the inputs' hold from the register nearest the mean at FF with no margin.
+     - top sign-off ``slack`` at FF
+   * - Z5
+     - A lane fed from an early node takes delay buffers that may leave it later than its lead by more than the 8 ps allowed to a late node (lane 4 at 9.8 ps after one buffer).
+     - low
+     - Open. Lane 4 lies 3.2 ps ahead of the mean at SS, and its inputs' hold at FF is +7.2 ps in sign-off.
+     - not covered
 
 Also checked and found sound: the address map both ways, the 7-cycle ingress
 and 5-cycle egress latencies, the read-modify-write on the single-port SRAM,

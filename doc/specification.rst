@@ -625,8 +625,12 @@ parasitics at commit bc53867).
 Where no tree node within 60 um brings an SRAM pin within 12 ps of its aim,
 the search widens to 120 and then 240 um, and the pin takes the best node
 found. The partition's tree builder holds register clock pins to 75 ps of
-slew at SS, which is sign-off's 60 ps at TT with room, since a register
-placed far from its siblings otherwise shares their leaf buffer.
+slew at SS by its own estimate. A register placed far from its siblings can
+still share their leaf buffer and see more once routed, so after routing a
+flop clock pin over 64 ps at SS (about 58.8 ps at TT, against sign-off's
+60 ps) gets its driver's faster twin, which changes no outline or wire. In
+the release layout one leaf buffer took its SLVT twin, and its far register
+reads 63.3 ps at SS.
 
 A clock gate that drives its registers through a tree of its own is
 clocked ahead of them by that tree, and its enable pays for it. The gates
@@ -639,51 +643,53 @@ stations across the die.
 Registers clocked ahead of the mean
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The registers behind the west inputs, with the rest of the ingress, are
-clocked 25 ps at SS ahead of the mean of the top's other registers. The tree
-script finds them by a query on the netlist (every register that
-``in_valid`` or ``in_id`` reaches, and every other register of
-``u_ingress``), takes their clock pins off the top's tree, builds a tree for
-them behind a buffer at the middle of the group, and feeds that buffer from
-the node of the top's tree that brings the group nearest its lead without
-passing it. A tap buffer beside the node drives the wire to the group's
-buffer where the node is farther than 40 um from it, so that the node's own
-branch sees one pin more. Delay buffers ahead of the group's buffer close
-the rest. Where no node reaches the lead, a tap beside the clock pin feeds
-the group. The partitions are aimed first, at the facing registers outside
-the group.
+Two kinds of register group are clocked ahead of the mean of the top's
+other registers, each on a tree of its own:
+
+============================= ========= =========== ===============================================
+group                         registers lead at SS  registers
+============================= ========= =========== ===============================================
+``west_inputs``               3,137     20 ps       every register that ``in_valid`` or ``in_id`` reaches, and every other register of ``u_ingress``
+``east_lane_0`` to ``_7``     36 each   16 ps       the registers that the lane's ``out_ready`` reaches: skid buffer valid, ready and main data, and the emitted flag
+============================= ========= =========== ===============================================
+
+The tree script finds each group by a query on the netlist, takes its clock
+pins off the top's tree, and builds a tree for it behind a buffer at the
+middle of the group. The west group's tree is built with the partitions'
+feeds, and each lane's in a run of the tree builder of its own, so that a
+36-register tree is not stretched toward the west group's (in one run the
+lane trees read 230 to 290 ps). Until its feed is chosen, the west group
+hangs on the clock pin and every lane from the nearest node of the top's
+tree, since a lane's wire across the die on the pin's own net slowed every
+register of the top while the feeds were timed. Each group's buffer is then
+fed from the node of the top's tree that brings the group nearest its lead
+without passing it, or, where none does, from the node that passes it by
+least within 8 ps. A tap buffer (``BUFx16f``) beside the node drives the
+wire to the group's buffer where the node is farther than 40 um from it, so
+that the node's own branch sees one pin more, and LVT delay buffers ahead of
+the group's buffer close the rest. Where no node serves, a tap beside the
+clock pin feeds the group. The partitions are aimed first, at the facing
+registers outside the groups.
 
 Registers that drive the outputs of another interface stay on the top's
-tree, since their output hold counts from the mean. The 16 ``ready``
-registers behind ``in_ready`` belong to the west interface and are led with
-it, so that every port register of the interface shares one feed and the
-interface keeps together at every corner (below). Their output hold loses
-the lead at FF, which hold repair makes up on those 16 outputs. The scan
-chains' last flops stay in the group, which holds 3,137 registers.
+tree, since their output hold counts from the mean. Those behind a group's
+own outputs (``in_ready``, and each lane's ``out_valid`` and ``out_id``) are
+led with it, so that every port register of the interface shares its feed.
 
-A west input's hold check counts its minimum input delay of 0 from the
-reference register's early arrival, and takes the west register at its late
-arrival. None of the two clock paths is common beyond the pin, so with the
-5% derates and a mean insertion M the check loses 0.1 M. For a register
-clocked a lead L ahead of the reference, with a path delay d from the pin, a
-hold time t and the 8 ps hold uncertainty, the slack is
+A west or east input's hold check counts its minimum input delay of 0 from
+the reference register's early arrival, and takes the captured register at
+its late arrival. None of the two clock paths is common beyond the pin, so
+with the 5% derates and a mean insertion M the check loses 0.1 M. For a
+register clocked a lead L ahead of the reference, with a path delay d from
+the pin, a hold time t and the 8 ps hold uncertainty, the slack is
 
     slack = 1.05 L - 0.1 M + d - t - 8
 
-In release 1.0 the worst west input, ``in_id[66]`` into a skid register,
-had d = 45 ps, t = 6 ps and M = 364 ps at FF, and its register lay 22 ps
-after the reference, which gives -28 ps before repair, as the layout read.
-Each picosecond of lead at FF is worth 1.05 ps of that slack, and the tree's
-delays at FF are 0.64 of those at SS, so closing the -28 ps and a 10 ps hold
-margin needs the west registers about 60 ps earlier at SS than in release
-1.0. That is more than the port registers allow. Sign-off takes all 1,392
-port registers of the top about one mean, with a limit of 37 ps (5% of the
-period), and the east port registers stay on the top's tree. A lead of L
-moves the west registers' 78% share of that mean by 0.78 L, so the east
-registers end about 0.78 L plus their own spread from it. With 25 ps at SS
-that is about 28 ps, and hold repair takes the rest of the west inputs'
-hold. The lead costs each west input's setup the same 25 ps, against the 90
-to 120 ps of hold cells that its path carried in release 1.0.
+With M = 353 ps at FF, each input needs about 47 - 1.05 L ps of path delay.
+The lead at FF is what pays: a picosecond of hold delay at FF costs 1.6 to
+2.9 ps at SS, by threshold voltage, on paths that have 333 ps (east) or
+270 ps (west) of budget outside. A lead at SS costs the inputs' setup the
+same amount.
 
 The rest of the ingress follows the west registers. Led alone, the skid
 registers fed the lanes' filter registers across the two trees, whose short
@@ -691,90 +697,64 @@ paths then lost the common path's credit and took over 1,900 hold buffers,
 and the arbiters' grants into the lanes lost the lead from their setup
 (-46 ps at global route). With the whole ingress led, the paths that cross
 are the ingress to the spine stations and the controllers' inputs to the
-ingress, which are long. The ingress hangs from a node of the top's tree's
-first level, so those paths keep the common credit of the root and that
-level alone.
+ingress, which are long.
 
-The flow repairs hold to a 10 ps margin, and the inputs' to 5 ps more, since
-sign-off picks the reference register of the port budgets in a session of
-its own, and its pick lay up to 8.5 ps away from the flow's at FF.
-
-The lead is set at SS against the mean of all the top's other registers,
-many of which lie deeper in the egress and the controllers, and it does not
-keep its size across corners. Each part of a clock path speeds up from SS to
-FF by its own factor k. The top's tree from the node that feeds the group
-runs on long wires, whose delay the one set of extraction rules keeps equal
-at both corners, while the group's path (the tap, the four delay buffers,
-the group's buffer and its short tree) is mostly cell delay. With D_i the
-parts of the group's path at SS and k_tree the factor of the tree's path,
-the lead at FF is
+A lead does not keep its size across corners. Each part of a clock path
+speeds up from SS to FF by its own factor k: the top's tree runs on long
+wires, whose delay the one set of extraction rules keeps equal at both
+corners, while a group's feed (tap, delay buffers, the group's buffer and
+its short tree) is mostly cell delay. With D_i the parts of the group's path
+at SS and k_tree the factor of the tree's path, the lead at FF is
 
     L_FF = k_tree L_SS + sum over i of (k_tree - k_i) D_i
 
-The routed top built at commit 4d0f5cc, read at each corner with its own
-extracted wires, gives these parts, the lead taken against the mean of the
-east port registers:
+In release 3.1 the west group's feed was a ``BUFx4`` tap and RVT delay
+buffers, and the group ran 36.9 ps ahead of the mean at FF against 10.5 ps
+at SS. Its third of the top's registers pulled the mean early at FF, so the
+east skid registers lay 19.6 ps after it and their inputs carried about
+48 ps of hold delay at FF. The tap and delay buffers are now LVT and the tap
+drives its wire hard, and the east lanes are led from nodes near them. The
+arrivals of the release layout, without derates, about the mean of the
+top's registers:
 
-=============================================== ======== ======== ======
-part of the clock path, from the feeding node   SS       FF       k
-=============================================== ======== ======== ======
-top's tree to the east port registers' mean     366.6 ps 244.1 ps 0.666
-tap and its wire to the group's buffer (LVT)    46.8 ps  22.6 ps  0.483
-four delay buffers (BUFx4, RVT)                 167.1 ps 92.1 ps  0.551
-group's buffer and its tree to the west mean    156.4 ps 93.6 ps  0.598
-lead of the west interface                      -3.7 ps  35.8 ps
-=============================================== ======== ======== ======
+=============================== ================ ================
+registers                       SS               FF
+=============================== ================ ================
+west skid registers             -1.7 ps          -13.6 ps
+east lanes' registers           -4.5 to -19.2 ps -3.6 to +2.6 ps
+egress queues                   +5.7 ps          +9.7 ps
+spine stations                  -13.3 ps         -2.4 ps
+=============================== ================ ================
 
-The sum gives 0.666 x (-3.7) + 0.183 x 46.8 + 0.115 x 167.1 + 0.068 x 156.4
-= 35.9 ps at FF, as read. The LVT tap scales further than the RVT delay
-buffers, so delay buffers of the tree's own LVT kind would not bring the lead
-at FF down: the cause is the share of cell delay in the group's path against
-the share of wire in the tree's. The lead at FF is what the west inputs'
-hold check uses, and a lead at SS would cost their setup, so this split is
-kept. Its bound is sign-off's check of the port registers at FF, which takes
-all of the top's port registers about one mean with a limit of 37 ps. The
-west interface holds 1,088 of the 1,392 registers, the ``ready`` registers
-among them, so the mean lies 0.22 x 35.8 = 7.9 ps after the west registers
-and 0.78 x 35.8 = 27.9 ps before the east registers, which add their own
-spread of about 5 ps.
+Sign-off takes all 1,392 port registers of the top about one mean, with a
+limit of 33.3 ps (5% of the period), and reads 18.7 ps at SS and 17.1 ps at
+FF. The plan's budget of 30 ps is per interface, each interface's port
+registers about their own mean, which ``make interface-spread`` holds from
+flat timing.
 
-The plan's budget of 30 ps is per interface, each interface's port
-registers about their own mean. In release 1.1 the 16 ``ready`` registers
-stayed on the top's tree while the rest of the west interface was led, and
-the interface spread to 42.7 ps about its mean at FF. With the ``ready``
-registers in the group, every interface keeps within the budget at both
-corners, which ``make interface-spread`` holds from flat timing:
+The flow repairs hold to a 14 ps margin. The inputs' hold counts from the
+register nearest the mean at FF, which is sign-off's reference at that
+corner, and is repaired to 11.5 ps. The constraints, read with both corners
+loaded, take the register whose larger offset over the corners is least,
+2.9 ps off the mean at each corner in the release layout.
 
-=========== ============ ============= ============= =============================================
-interface   clock        SS            FF            from
-=========== ============ ============= ============= =============================================
-west        ``clk``      6.3 ps        6.7 ps        flat timing of the layout at commit 4d0f5cc
-east        ``clk``      6.1 ps        5.2 ps        flat timing of the layout at commit 4d0f5cc
-ring        ``ring_clk`` 11.2 ps       15.4 ps       flat timing of the layout at commit 4d0f5cc
-=========== ============ ============= ============= =============================================
+The costs of the leads:
 
-The costs of the lead:
-
-- Sign-off's port register check reads the led west interface against the
-  east registers at FF, with the margin of its 37 ps limit given in the
-  release record.
-- Skew across the hierarchy, flat, stays within 120 ps; the led registers
-  are the earliest ``clk`` sinks at FF.
-- The ingress's paths into the rest of the top hold at FF the full lead of
-  about 36 ps, and lose the few picoseconds of the SS lead from their setup.
-- The 16 ``in_ready`` outputs take hold buffers for the lead at FF.
+- The ingress's paths into the rest of the top hold at FF the west group's
+  lead at FF, about 14 ps, and the 16 ``in_ready`` outputs take hold
+  buffers for it.
+- Each lane's registers are clocked 4.5 to 19.2 ps ahead of the egress
+  merge that feeds them at SS, which their setup pays.
+- Scan hops between two trees keep no common path below the trees' split.
+  One such hop into the west group read -0.17 ps of hold at SS in sign-off
+  after the repair, and the ECO mends such a miss at the clock drivers of
+  its registers.
 
 The stations' registers behind the partitions' outputs were led 20 ps as
-well while the lead was worked out, on a second group. The routed top took
-2.06% of its cell area in hold buffers with that group and 2.42% without it,
-and read 5.8 ps more setup before the ECO with it. Its tree spans the spine,
-so no node of the top's tree brought it to its lead, and it was fed from the
-clock pin: its paths to the rest of the top (the spine wire to the egress
-queues, the stations' idle flags) then keep no common clock path, and once
-the scan chains' last flops joined it, its wire on the pin's own net moved
-every register of the top about 120 ps later. The stations' registers stay
-on the top's tree, so that every group hangs below the top's root; a run with
-the stations' group fed by a tap beside the pin was not made.
+well while the west lead was worked out, on a group whose tree spans the
+spine. No node of the top's tree brought it to its lead, and fed from the
+clock pin it kept no common clock path with the rest of the top, so the
+stations stay on the top's tree.
 
 Clock gates are integrated clock-gating cells behind the ``clock_gate``
 wrapper, with the test enable tied to ``scan_en`` so that every gated flop
@@ -1292,14 +1272,10 @@ cells draw in all, so the top's target rests on the partitions.
 The gate's output drives an SRAM clock pin of 25 fF too slowly (about
 330 ps of slew at SS from ICGx1), so the gate feeds the SRAM's clock buffer
 and stands beside it. The gate is hung on the tree where the buffer was, at
-the node within 80 ps ahead of the pin's aim that brings the SRAM's clock
+the node within 160 ps ahead of the pin's aim that brings the SRAM's clock
 pin closest to 24 ps ahead of the mean of its driving flops. Gate and buffer
-take about 90 ps at SS, so no such node reaches the aim, and the pins land 19
-to 37 ps after it, with leads of -12.6 to +4.9 ps. Nothing fails by it: the
-worst path from SRAM read data keeps 36.7 ps of setup at SS and the SRAMs'
-inputs at least 13.5 ps of hold at FF. A search further up the tree
-reached the lead, but the top rebuilt on that partition missed setup on its
-east inputs, so it was taken back (design review X1). The gate's enable has
+take about 90 ps at SS, and the routed pins lead their flops by 15.9 to
+29.3 ps (design review X1). The gate's enable has
 the setup of an ICG against a clock that arrives about 90 ps before the
 SRAM's, and comes from a register of the sub-bank's controller through two
 or three inverters, so it has some 290 ps of slack at SS.
@@ -1381,6 +1357,17 @@ top         2,476 delay cells ``HB1xp67`` to ``HB4xp67``, and    3,107       2.4
 
 The top's share is under release 1.1's target of 4% and the limit of 7%.
 In release 1.0 it was 6.37% (7,901 cells), before the ingress was led.
+
+The top repairs hold to a margin of 14 ps, and its inputs to 11.5 ps
+counted from the register nearest the mean at FF, which is sign-off's
+reference at that corner (section "Registers clocked ahead of the mean").
+After routing, the ECO mends a hold miss on a scan hop between two clock
+trees, where no data cell can carry the delay, by giving the capture
+register's clock driver its faster twin or the launch register's its slower
+one, where no other check falls under zero. In the release layout one leaf
+buffer of the west group took its SLVT twin for such a hop. The ECO times
+the inputs' hold from the same register with no margin, so that its hold
+floors bound sign-off's figure.
 
 Sign-off results
 ~~~~~~~~~~~~~~~~
@@ -1500,64 +1487,42 @@ the top read -55.3 ps before the ECO. In SLVT buffers, 22 ps at FF would
 cost about 35 ps at SS. The ECO then swaps the path's logic to faster twins as far as
 hold at FF allows.
 
-Three ways to take this delay out of the setup path were built and routed,
-and none is in the release:
-
-- Each east lane's port registers (36 a lane) led as a group of their own
-  at a lead of 0, so that each lane's branch is a tap and delay buffers from
-  a node of the top's tree, as the west interface's is. At the tree stage
-  every lane landed within 10 ps of its aim, but once routed the reference
-  register fell inside one of the led lanes, and the top read -87.0 ps
-  before the ECO and -14.1 ps after it (on the partition of the SRAM gate
-  change below). Led as one group, the east band's registers had an own
-  tree of 276 ps and no node of the tree reached them.
-- Hold delay in SLVT cells alone at the top. The tree's repair placed 2,020
-  SLVT delay cells, but the repair at global route still put RVT buffers on
-  the east trunks, and the top read -103.2 ps before the ECO, worst on the
-  spine's egress valid into the queues' gate enables, and -25.6 ps after it.
-- Release 2.0's lead of the east skid registers as one group at 25 ps,
-  which no node of the tree reached.
-
-The east inputs therefore stay on the ECO, which swaps the threshold voltage
-of their logic as far as hold at FF allows (``eco-touch-up`` stays open).
+The east lanes' registers therefore have a clock of their own. The
+registers behind each lane's ``out_ready`` (its skid buffer's valid, ready
+and main data registers and its emitted flag, 36 a lane) form a group led
+16 ps at SS, hung from a node of the top's tree near the lane (section
+"Registers clocked ahead of the mean"). The lead is what the east inputs'
+hold at FF needs: in release 3.1 the skid registers lay 19.6 ps after the
+mean at FF, since the west group pulled the mean early, and their paths
+carried about 48 ps of hold delay at FF, about 140 ps at SS. In the release
+layout the lanes lie -3.6 to +2.6 ps about the mean at FF and 4.5 to 19.2 ps
+ahead of it at SS, and the ECO swaps the logic and then the skid register
+itself to faster twins as far as hold at FF allows. Sign-off reads +18.7 ps
+of setup at SS on these paths, the top's worst.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
 
-The SRAM read path depends on the SRAM's clock, which lands 20 to 46 ps
-after its planned lead of 24 ps over the mean of its driving flops in the
-layout of release 3.1, since the ICGx1 gate and the buffer behind it take
-about 90 ps at SS and no tree node within the widened reach arrives early
-enough. An ICGx4
-drives the 25 fF pin alone, with one stage less. Built so (the gate swapped
-to ``ICGx4_ASAP7_75t_L`` once the tree is built, beside the pin), the
-partition's SRAM pins came within 12.6 ps of the aim at the tree stage and
-the partition met setup, but the top rebuilt on its views read -98.9 ps
-before the ECO and -8.1 ps after it, and with LVT gates throughout -81.5 ps
-and -15.2 ps. The top's worst paths moved into the egress queues' pick
-logic, whose slack changes by tens of ps from one build of the top to the
-next. The change was not taken, and design review X1 stays open.
+The SRAM read path depends on the SRAM's clock, which the tree stage aims
+24 ps ahead of the mean of its driving flops. A gated SRAM's ICGx1 gate and
+the buffer behind it take about 90 ps at SS, so the search for its feeding
+node tries nodes up to 160 ps ahead of the pin's aim. In the release layout
+the routed pins lead their flops by 15.9 to 29.3 ps at SS, between 5.3 ps
+ahead of and 8.1 ps after the planned lead (design review X1).
 
 Clock gates on late enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 3.0 the partition left its flow at -0.6 ps on SRAM read data
-through the scanner's OR tree into a word queue entry's gate enable, and
-with the reset mends at -21.7 to -51.1 ps on the same class. Each entry's
-gate drives its 72 registers through a tree of its own and is clocked about
-145 ps ahead of them. With the 16 word queue gates in ``ICGx4_ASAP7_75t_L``
-the partition leaves its flow at +9.2 ps and signs off at +9.1 ps. The
-top's egress queue gates are the same case, with enables from the spine
-stations across the die, and the same twin took the top from -152.2 to
--57.6 ps at global route (run record "Layout of the reset mends"). Release
-3.0's partition ECO, which gave two gates their LVT twin on the routed
-database, is not used, and its patch is kept in ``eco/``.
-
-Every change to the partition rebuilds the top from its placement, and the
-top's egress and east classes move by 20 to 40 ps from one build to the next
-at about the same cell count. Of the nine tops built for release 3.1, the
-one in the release read +2.2 ps in the ECO's timing and -4.65 ps in
-sign-off, on two east input endpoints.
+A clock gate that drives its registers through a tree of its own is
+clocked about 145 ps ahead of them, and its enable pays for that. The gates
+whose enables come late take the twin ``ICGx4_ASAP7_75t_L`` before the tree
+is built: the 16 word queue gates of each partition, whose enables come
+from SRAM read data through the scanner's OR tree, and the top's 256 egress
+queue gates, whose enables come from the spine stations across the die.
+Neither kind of gate ends a worst path of the release layout: the
+partition's worst setup paths at SS are its ``ing_offset`` inputs into the
+input FIFO (+6.0 ps after routing, with hold buffers for the inputs' hold at
+FF), and the top's are its east inputs.
 
 Throughput
 ----------
@@ -1689,7 +1654,7 @@ Known risks
      - Point-to-point buses from the west crossbar, one station per column on M6 and M7, and the same stage count for every partition.
      - sign-off timing of the top, flat extracted timing
    * - SRAM clock pins and flops differ in insertion.
-     - SRAM clock pins hang on the register tree 24 ps ahead of their driving flops, each behind a buffer of its own. From release 2.0 each is also behind its clock gate, and lands up to 37 ps after its aim (design review X1).
+     - SRAM clock pins hang on the register tree 24 ps ahead of their driving flops, each behind a buffer of its own. From release 2.0 each is also behind its clock gate, and the search for its node reaches 160 ps ahead of the aim, so the pins land within 8.1 ps of it (design review X1).
      - sign-off hold, per-instance clock arrival table
    * - Spine stations and partition port registers fight hold at FF.
      - The top's tree is balanced to the partitions' internal latency, and hold is fixed on the top's side.
@@ -1698,9 +1663,9 @@ Known risks
      - The top's hold repair uses delay cells, freed for the hold repair calls only. A delay cell that drives more than one pin gets a buffer behind it, since its slew slows the gates behind it at SS by more than its own delay, and hold is then repaired once more with buffers alone.
      - hold buffer share (``make cell-mix-top``), sign-off timing of the top
    * - The west and east inputs carry that hold delay in their setup paths, and at 666.7 ps an east input is the top's worst setup path at sign-off.
-     - Not addressed. Any rise of the 270 ps west or 333 ps east budget comes out of those paths' slack.
+     - Each east lane's registers are led on a tree of their own, which takes most of the hold delay off their paths. Any rise of the 270 ps west or 333 ps east budget comes out of those paths' slack.
      - sign-off timing of the top, flat extracted timing
-   * - The stations' packing logic (``egr_offset``) sets the top's setup before the ECO.
+   * - The partitions' ``egr_offset`` outputs into the stations set the top's setup before the ECO, with the hold cells that their hold at FF needs.
      - Threshold-voltage swaps of the ECO. The logic was not restructured.
      - sign-off timing of the top
    * - The merge loop is the partition's critical path.

@@ -325,6 +325,26 @@ given.
      - not run
      - 0
      - 28.75 mW partition, 253.51 mW all levels
+   * - `Layout of the snapshot and command mends`_, partition
+     - 71b4650 to e6e7677
+     - bank_partition
+     - route
+     - +6.0 to +9.2
+     - not read
+     - +9.4 FF
+     - not read
+     - 0
+     - 5,890.3
+   * - `Layout of the snapshot and command mends`_, top runs 1 to 11
+     - 71b4650 to 9c112f9
+     - frontier_builder
+     - route and ECO
+     - -42.3 to +16.5 after the ECO
+     - not read
+     - +2.1 to +4.8 FF
+     - not read
+     - 0
+     - not read
 
 .. _Sizing: sizing.rst
 .. _Partition placement: partition-placement-1.rst
@@ -352,3 +372,4 @@ given.
 .. _Release 3.0 sign-off: release-3.0.rst
 .. _Layout of the reset mends: layout-3.1.rst
 .. _Release 3.1 sign-off: release-3.1.rst
+.. _Layout of the snapshot and command mends: layout-3.2.rst
