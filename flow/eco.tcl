@@ -46,12 +46,13 @@ if {[info exists ::env(ECO_SWAPS)]} {
 
   # the constraints set the output loads once the parasitics are in, so the
   # parasitics are read once more behind them
-  # The inputs' hold is timed as sign-off times it, with no margin, so that
-  # the hold floors below bound sign-off's figure.
+  # The inputs' hold is timed as sign-off times it and as the hand-off
+  # constraints time it, with no margin, so that the hold floors below bound
+  # both figures.
   set ::clock_tree_built 1
   read_sdc constraints/$level.func.sdc
   set_propagated_clock [all_clocks]
-  port_hold_margin 0
+  port_hold_margin 0 both
   foreach corner {slow fast} {
     read_spef -corner $corner $build/$stage.spef
   }
@@ -188,11 +189,11 @@ if {[info exists ::env(ECO_SWAPS)]} {
     }
   }
 
-  # A hold miss left on a scan hop between two clock trees, a path without
-  # data cells, is mended at the clock: the capturing register's clock
-  # driver takes its faster twin, or the launching register's its slower
-  # one, where that clears the miss without taking setup under its figure
-  # of the moment or another hold check under zero.
+  # A hold miss left once the swaps for setup are made, such as a scan hop
+  # between two clock trees or an input timed from the hand-off constraints'
+  # reference, is mended by swaps too: the path's data cells to their slower
+  # twins, then the capturing register's clock driver to its faster twin or
+  # the launching register's to its slower one.
   if {[info exists eco_hold_clock_swaps] && $eco_hold_clock_swaps} {
     set slower {SL L L R}
     foreach corner {slow fast} {
@@ -200,8 +201,21 @@ if {[info exists ::env(ECO_SWAPS)]} {
                           -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
         set endpoint [get_property $path_end endpoint]
         set endpoint_name [get_full_name $endpoint]
-        if {![string match */SI $endpoint_name]} continue
+
+        # the path's data cells first, each to its slower twin
         set options {}
+        foreach pin [[$path_end path] pins] {
+          set iterm [sta::sta_to_db_pin $pin]
+          if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} continue
+          if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> base flavor] && [dict exists $slower $flavor]} {
+            lappend options $inst $base$flavor $base[dict get $slower $flavor]
+          }
+        }
+
+        # then the clock drivers, the capture's faster and the launch's slower
         set start [get_property $path_end startpoint]
         foreach {pin table} [list $endpoint $faster $start $slower] {
           if {[catch {get_property $pin instance} cell] || $cell eq ""} continue
@@ -216,26 +230,28 @@ if {[info exists ::env(ECO_SWAPS)]} {
             lappend options $buffer $base$flavor $base[dict get $table $flavor]
           }
         }
-        foreach {buffer from twin} $options {
-          if {[get_property $endpoint slack_min] >= 0} break
+
+        # each swap stays where it raises the endpoint without taking setup
+        # under its figure of the moment or another hold check under zero
+        foreach {inst from twin} $options {
+          set slack [get_property $endpoint slack_min]
+          if {$slack >= 0} break
           set setup_floor [worst_slack -max -corner slow]
           set hold_fast [worst_slack -min -corner fast]
           set hold_slow [worst_slack -min -corner slow]
-          $buffer swapMaster [$db findMaster $twin]
-          if {[get_property $endpoint slack_min] < 0 || [worst_slack -max -corner slow] < $setup_floor
+          $inst swapMaster [$db findMaster $twin]
+          if {[get_property $endpoint slack_min] <= $slack || [worst_slack -max -corner slow] < $setup_floor
               || [worst_slack -min -corner fast] < min(0.0, $hold_fast)
               || [worst_slack -min -corner slow] < min(0.0, $hold_slow)} {
-            if {[get_property $endpoint slack_min] < 0} {
-              puts [format "hold at %s: %s stays %s, which leaves %s under zero" $corner [$buffer getName] $from $endpoint_name]
-            } else {
-              puts [format "hold at %s: %s stays %s, which takes another check under its figure" $corner [$buffer getName] $from]
-            }
-            $buffer swapMaster [$db findMaster $from]
+            $inst swapMaster [$db findMaster $from]
             continue
           }
-          lappend changes [list [$buffer getName] $from $twin $endpoint_name hold]
-          puts [format "hold at %s: %s %s -> %s for %s, now %.1f ps" $corner [$buffer getName] $from $twin \
+          lappend changes [list [$inst getName] $from $twin $endpoint_name hold]
+          puts [format "hold at %s: %s %s -> %s for %s, now %.1f ps" $corner [$inst getName] $from $twin \
             $endpoint_name [get_property $endpoint slack_min]]
+        }
+        if {[get_property $endpoint slack_min] < 0} {
+          puts [format "hold at %s: %s stays at %.1f ps" $corner $endpoint_name [get_property $endpoint slack_min]]
         }
       }
     }
@@ -260,7 +276,7 @@ if {[info exists ::env(ECO_SWAPS)]} {
   puts $report [format "hold at FF %.1f ps before, %.1f ps after" $hold_before $hold_after]
   puts $report [format "hold at SS %.1f ps after" [worst_slack -min -corner slow]]
   if {[info exists port_hold_margin]} {
-    puts $report "hold figures count the inputs' hold from the register nearest the mean at FF, with no margin"
+    puts $report "hold figures count the inputs' hold from the register nearest the mean at FF and from the constraints' own reference, with no margin"
   }
   puts $report "cells swapped: [llength $changes]"
   set by_endpoint {}

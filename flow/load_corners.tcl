@@ -30,7 +30,7 @@ set dbu [$block getDbUnitsPerMicron]
 # does, and that margin earlier.
 # The inputs are named by the constraints' own lists of them, which the
 # constraints leave behind as Tcl variables.
-proc port_hold_margin {{margin ""}} {
+proc port_hold_margin {{margin ""} {references fast}} {
   global port_hold_margin port_hold_inputs pin_clock
   if {![info exists port_hold_margin]} return
   if {$margin eq ""} {
@@ -54,4 +54,10 @@ proc port_hold_margin {{margin ""}} {
     }
   }
   set_input_delay -clock $pin_clock -reference_pin $nearest -min [expr {-$margin}] $inputs
+  # The hand-off constraints, which flat timing reads, keep the constraints'
+  # own reference, nearest the mean over the corners; with both, each hold
+  # check takes the earlier of the two.
+  if {$references eq "both"} {
+    set_input_delay {*}[at_mean_arrival $pin_clock] -min [expr {-$margin}] -add_delay $inputs
+  }
 }

@@ -154,8 +154,9 @@ set eco_setup_floor 20
 set eco_setup_hold_floor 2
 # The ECO stops the flow where setup at SS stays under this after it.
 set eco_least_setup -20
-# hold misses on scan hops between the trees are mended at their clock
-# drivers once the swaps for setup are made
+# hold misses left after the ECO's swaps for setup, on scan hops between the
+# trees and on inputs timed from the hand-off constraints' reference, are
+# mended at their clock drivers
 set eco_hold_clock_swaps 1
 # the east lanes' skid registers end the east inputs' paths, and an RVT
 # register's setup time is about 8 ps longer than its LVT twin's
