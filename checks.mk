@@ -127,7 +127,8 @@ PART_CLOCK_DEF := $(if $(PART_SIGNED),$(SIGNOFF_PART)/layout/final.def,$(PART_LA
 
 clock-targets-partition:
 	status=0; $(foreach corner,SS FF,$(RUN_CHECK) "CLOCK TARGETS" 900 $(CHECKS)/bank_partition/clock_targets_$(corner).log \
-	  env CORNER=$(corner) SKEW_LIMIT=60 LIB_FILES="$(CORNER_LIB_FILES_$(corner)) $(subst _SS_,_$(corner)_,$(SLVT_SLOW_LIB_FILES))" DEF=$(PART_CLOCK_DEF) \
+	  env CORNER=$(corner) SKEW_LIMIT=60 LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES)" \
+	  LIB_FILES="$(CORNER_LIB_FILES_$(corner)) $(subst _SS_,_$(corner)_,$(SLVT_SLOW_LIB_FILES))" DEF=$(PART_CLOCK_DEF) \
 	  SDC=constraints/bank_partition.func.sdc SPEF=$(if $(PART_SIGNED),$(SIGNOFF_PART)/parasitics/$(corner).spef) \
 	  SETTINGS=flow/bank_partition/settings.tcl REPORT=$(CHECKS)/bank_partition/clock_targets_$(corner).rpt \
 	  openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/clock_targets.tcl || status=1;) exit $$status
