@@ -286,14 +286,14 @@ interface".
      - Open. Collecting the top tree's nodes before the group buffers exist changes the tree and rebuilds the top, and the top of this layout meets its limits. Lane 6's registers spread over 4.3 ps at SS, against 0.4 to 1.5 ps for lanes 0 to 5.
      - not covered; a check that each lane's tree run reports 36 sinks would catch it
    * - Z3
-     - The ECO's clock-driver swaps for hold took any endpoint under zero, and four of five served west input paths whose hold the flow reads pessimistically at SS (sign-off read them at +10.4 to +25.3 ps).
+     - The ECO's clock-driver swaps for hold took any endpoint under zero, and four of five served west input paths whose hold the flow reads from the register nearest the mean at FF at both corners (sign-off read them at +10.4 to +25.3 ps).
      - medium
-     - The step takes scan inputs alone. In the release layout it makes one swap.
-     - the ECO's log; top sign-off ``slack``
+     - The ECO times the inputs' hold from both that register and the hand-off constraints' reference, which flat timing reads and which lay 13 ps ahead of the mean at SS, since flat timing failed hold at SS by -0.7 ps on one of those paths once the step was held to scan inputs. The step tries the path's data cells to slower twins before the clock drivers. In the release layout it makes 15 data-cell swaps and one clock-driver swap.
+     - the ECO's log; top sign-off ``slack``; ``make flat-timing``
    * - Z4
      - The ECO read the inputs' hold with the repair's port margin of -2.5 ps, so its hold floors let an input fall 2.5 ps under them in sign-off.
      - low
-     - The ECO times the inputs' hold from the register nearest the mean at FF with no margin.
+     - The ECO times the inputs' hold with no margin (Z3).
      - top sign-off ``slack`` at FF
    * - Z5
      - A lane fed from an early node takes delay buffers that may leave it later than its lead by more than the 8 ps allowed to a late node (lane 4 at 9.8 ps after one buffer).

@@ -166,33 +166,32 @@ Behind each clock pin of the top, the top's own registers have one tree, and
 the clock pins of the eight partitions hang on a second tree behind a buffer
 at the pin. Delay buffers go ahead of whichever side is early, so that each
 partition's port registers and the top's registers that face them are
-clocked together. The ingress is clocked 25 ps at SS ahead of the rest of
-the top's registers, on a tree of its own hung from a node of the top's tree
-("Tucana-FBB specification", section "Clock tree").
+clocked together. The ingress is clocked 20 ps at SS ahead of the rest of
+the top's registers, and each east lane's port registers 16 ps, each group
+on a tree of its own hung from a node of the top's tree ("Tucana-FBB
+specification", section "Registers clocked ahead of the mean").
 
 The specification's limit on the insertion from the ``clk`` pin to any flop
 or SRAM clock pin is 646 ps at SS, and the limit on skew across both levels
-is 120 ps. Flat timing of the release run of commit 496796a read these late
+is 120 ps. Flat timing of the release run of commit f682a2b read these late
 arrivals over every sink of each clock, from the clock's edge at the top's
 pin:
 
 ============ ====== ======== ======== ======== ======== ========
 clock        corner sinks    min      mean     max      skew
 ============ ====== ======== ======== ======== ======== ========
-``clk``      SS     77,190   562.1 ps 580.7 ps 604.8 ps 42.7 ps
-``clk``      FF     77,190   314.9 ps 369.8 ps 392.3 ps 77.4 ps
-``ring_clk`` SS     4,748    454.9 ps 467.0 ps 495.2 ps 40.3 ps
-``ring_clk`` FF     4,748    292.3 ps 301.2 ps 313.5 ps 21.1 ps
+``clk``      SS     77,194   547.9 ps 583.5 ps 626.2 ps 78.2 ps
+``clk``      FF     77,194   345.4 ps 369.2 ps 395.8 ps 50.4 ps
+``ring_clk`` SS     4,754    459.0 ps 468.8 ps 492.1 ps 33.1 ps
+``ring_clk`` FF     4,754    296.5 ps 301.0 ps 311.2 ps 14.8 ps
 ============ ====== ======== ======== ======== ======== ========
 
-The latest ``clk`` sink at SS leaves 41.2 ps to the insertion limit. The
-``clk`` sinks include the spare registers that hang on the tree's leaves. The
-earliest ``clk`` sinks are the ingress registers, which are led, and at FF
-they lie 47 to 57 ps ahead of the top's other port registers, more than the
-25 ps of their lead at SS (the top's sign-off reads 42.3 ps of port skew
-there, against 33.3 ps, which ``signoff/pending`` lists). The
-flat arrivals at each placement's port registers and SRAM clock pins are in
-the clock arrival table, under "Clock arrivals at the partitions".
+The latest ``clk`` sink at SS leaves 19.8 ps to the insertion limit. The
+``clk`` sinks include the spare registers that hang on the tree's leaves.
+The top's port registers lie within 18.8 ps of the mean of the top's
+registers at SS and 15.6 ps at FF in the top's sign-off, against 33.3 ps.
+The flat arrivals at each placement's port registers and SRAM clock pins
+are in the clock arrival table, under "Clock arrivals at the partitions".
 
 The port budgets count from the mean clock arrival over all rising-edge
 registers of a clock at one level, after the edge at that level's own clock
@@ -200,15 +199,15 @@ pin. Each register's arrival is taken midway between its early and late
 arrival, as the constraints measure it. Macros and clock gates are left out
 at either level, so the SRAMs do not count in the partition, and at the top
 only the top's own registers count. The hand-off SDC step of ``make
-handoff`` measured these means on the release layouts of commit 496796a:
+handoff`` measured these means on the release layouts of commit f682a2b:
 
 =================================== ============ ========= ========= =========
 level                               clock        SS        TT        FF
 =================================== ============ ========= ========= =========
-top, the top's own registers        ``clk``      545.87 ps 414.07 ps 338.49 ps
-top, the top's own registers        ``ring_clk`` 447.63 ps 338.62 ps 276.01 ps
-partition, all its registers        ``clk``      263.19 ps 197.53 ps 160.97 ps
-partition, all its registers        ``ring_clk`` 136.97 ps 99.05 ps  77.56 ps
+top, the top's own registers        ``clk``      560.34 ps 424.82 ps 346.97 ps
+top, the top's own registers        ``ring_clk`` 460.11 ps 348.75 ps 284.25 ps
+partition, all its registers        ``clk``      265.04 ps 198.73 ps 161.94 ps
+partition, all its registers        ``ring_clk`` 137.25 ps 99.23 ps  77.67 ps
 =================================== ============ ========= ========= =========
 
 For the budgets to hold as written, the chip's tree must clock the west and
@@ -231,7 +230,7 @@ not only those on the port's paths. A neighbor that keeps to its side of a budge
 reference, or the difference is charged to the neighbor's side. Read from
 the clock pin instead, a 333 ps east output delay would leave
 666.7 - 333 - 22 = 312 ps after the pin's edge, while the top's registers
-are clocked 569.65 ps after it on average at SS.
+are clocked 560.34 ps after it on average at SS.
 
 The constraints find the reference with ``at_mean_arrival``, a procedure
 that the sign-off command provides for SDC. With ideal clocks, before the
@@ -356,14 +355,14 @@ Read flat, the constraints' own mean helper would average in the 64,000
 registers of the partitions. That mean lay about 28 ps earlier than the
 mean of the top's own registers, which gave -9.4 ps of hold at FF on the
 ``out_ready`` paths (run record "Hold repair with delay cells, and the flat
-reference"). Flat timing of the release layouts of commit 496796a, with
+reference"). Flat timing of the release layouts of commit f682a2b, with
 sign-off's extracted parasitics at both levels, gave these slacks:
 
 ========== ============ ============
 check      SS           FF
 ========== ============ ============
-setup      +2.4 ps      +137.7 ps
-hold       +23.0 ps     +8.8 ps
+setup      +13.9 ps     +136.6 ps
+hold       +5.5 ps      +5.0 ps
 ========== ============ ============
 
 Power
@@ -409,20 +408,20 @@ generated arrays break the kit's spacing rules.
 The static IR drop from the top's supply pins to any cell is at most 2% per
 rail in total. The drops of the two levels add, so the specification's
 limits give the top 1.4% and each partition 0.6%. The release run of commit
-496796a measured:
+f682a2b measured:
 
 ======================================== ======== ========================================
 case                                     limit    measured
 ======================================== ======== ========================================
-partition                                0.6%     0.28% on ``VDD``, 0.28% on ``VSS``
-top                                      1.4%     0.91% on ``VDD`` (6.34 mV at ``clock_delay_0``),
-                                                  0.78% on ``VSS`` (5.48 mV in the west inputs' tree)
-both levels, per rail                    2%       1.19% on ``VDD``, 1.06% on ``VSS``
+partition                                0.6%     0.33% on ``VDD``, 0.29% on ``VSS``
+top                                      1.4%     0.67% on ``VDD`` (4.71 mV at a west input buffer),
+                                                  0.72% on ``VSS`` (5.01 mV at east lane 7's tree root)
+both levels, per rail                    2%       1.00% on ``VDD``, 1.00% on ``VSS``
 ======================================== ======== ========================================
 
-In the same run the sign-off command's power check gave 253.51 mW for the
-block at TT on the testbench's workload run, 230.01 mW of it in the eight
-partitions at 28.75 mW each from the partition's own run, of which 22.36 mW
+In the same run the sign-off command's power check gave 253.92 mW for the
+block at TT on the testbench's workload run, 229.92 mW of it in the eight
+partitions at 28.74 mW each from the partition's own run, of which 22.36 mW
 is its eight SRAMs. The SRAM figure rests on the kit's typical-only SRAM
 model, which charges a flat energy to each clock edge, and is an estimate,
 so the drop and the power are estimates too.
@@ -554,12 +553,10 @@ MANIFEST
   the result of their read-back check, and the clock arrival table the last
   lines of the flat timing logs.
 
-The hand-off of release 3.1 is made from the layouts of commit 496796a, on
-which the partition passes sign-off and the top fails on setup at SS
-(-4.65 ps on two endpoints), its +15 ps setup goal and the port registers'
-clock skew at FF, as ``signoff/pending`` lists (run record "Release 3.1
-sign-off"). The views of release 2.0, the 1.35 GHz part, whose two levels
-both pass sign-off, come from commit 4a6aaf7. The layouts of release 3.1 hold spare
+The hand-off of release 3.2 is made from the layouts of commit f682a2b, on
+which both levels pass sign-off (run record "Release 3.2 sign-off"). The
+views of release 2.0, the 1.35 GHz part, come from commit 4a6aaf7. The
+layouts of release 3.2 hold spare
 cells for a metal-only ECO, whose inputs are tied and outputs open
 ("Tucana-FBB specification", section "Spare cells").
 

@@ -7,7 +7,7 @@ end of the level it sweeps the bitmap, drops the vertices already visited, and
 emits the IDs of the new frontier. IDs arrive on 16 west lanes and leave on 8
 east lanes. The bitmap covers one pass of 524,288 vertices and is held in 64
 SRAMs of 256 x 64 bits. The design is built in ASAP7 for a core clock of
-1.5 GHz (release 3.1; releases up to 2.0 are the 1.35 GHz part) and is
+1.5 GHz (release 3.2; releases up to 2.0 are the 1.35 GHz part) and is
 controlled over a register ring on its own 200 MHz clock.
 
 The ports, the ring registers, the commands and their outcomes are specified
@@ -558,16 +558,16 @@ average. At FF the latest sink of the release run's flat timing is at
 
 Sign-off and the hand-off constraints take each register midway between its
 early and late arrival. The hand-off SDC step of ``make handoff`` measured
-these means on the release layouts of commit 496796a, each from the clock's edge at the
+these means on the release layouts of commit f682a2b, each from the clock's edge at the
 level's own pin:
 
 ============================================= ============ ======== ======== ========
 mean arrival, ps                              clock        SS       TT       FF
 ============================================= ============ ======== ======== ========
-partition, all its registers                  ``clk``      263.19   197.53   160.97
-partition, all its registers                  ``ring_clk`` 136.97   99.05    77.56
-top, the top's own registers                  ``clk``      545.87   414.07   338.49
-top, the top's own registers                  ``ring_clk`` 447.63   338.62   276.01
+partition, all its registers                  ``clk``      265.04   198.73   161.94
+partition, all its registers                  ``ring_clk`` 137.25   99.23    77.67
+top, the top's own registers                  ``clk``      560.34   424.82   346.97
+top, the top's own registers                  ``ring_clk`` 460.11   348.75   284.25
 ============================================= ============ ======== ======== ========
 
 The cross-hierarchy skew of 120 ps is shared as 60 ps inside each partition
@@ -582,18 +582,18 @@ and the partition port registers facing them are then clocked within about
 ================================================ =========== ======================= ===============================================
 measured skew                                    budget      SS                      from
 ================================================ =========== ======================= ===============================================
-all ``clk`` sinks across the hierarchy           120 ps      53.6 ps (57.5 at FF)    flat timing of the release run
-all ``ring_clk`` sinks across the hierarchy      120 ps      27.2 ps (26.4 at FF)    flat timing of the release run
+all ``clk`` sinks across the hierarchy           120 ps      78.2 ps (50.4 at FF)    flat timing of the release run
+all ``ring_clk`` sinks across the hierarchy      120 ps      33.1 ps (14.8 at FF)    flat timing of the release run
 the eight partition clock pins                   60 ps       3.9 ps                  layouts of commit 0138822
 the top's registers                              60 ps       27.0 ps                 layouts of commit 0138822
 flops within a partition                         60 ps       35.2 ps                 layouts of commit 0138822
-flops and SRAM pins within a partition           60 ps       47.0 ps (29.2 at FF)    ``make clock-targets-partition``, release run
+flops and SRAM pins within a partition           60 ps       43.4 ps (29.6 at FF)    ``make clock-targets-partition``, release run
 port registers about their mean, partition       30 ps       14.5 ps                 layouts of commit 0138822
-port registers about their mean, top             30 ps       12.0 ps (17.5 at FF)    ``make interface-spread``, release run
-spine stations against facing port registers     none        13.5 ps (14.8 at FF)    "Clock arrivals at the partitions", ingress and egress means
+port registers about their mean, top             30 ps       24.8 ps (7.4 at FF)     ``make interface-spread``, release run
+spine stations against facing port registers     none        13.1 ps (12.7 at FF)    "Clock arrivals at the partitions", ingress and egress means
 ================================================ =========== ======================= ===============================================
 
-In flat timing of the release run of commit 31c463c the 77,116 ``clk``
+The release run is that of commit f682a2b. In flat timing of the release run of commit 31c463c the 77,116 ``clk``
 sinks lie between 569.3 and 622.9 ps at SS, and the 4,710 ``ring_clk``
 sinks between 517.4 and 544.6 ps. The top's port registers lie within 6.2
 ps of their own mean at SS for the 1,088 registers of the west interface,
@@ -727,7 +727,7 @@ spine stations                  -13.3 ps         -2.4 ps
 =============================== ================ ================
 
 Sign-off takes all 1,392 port registers of the top about one mean, with a
-limit of 33.3 ps (5% of the period), and reads 18.7 ps at SS and 17.1 ps at
+limit of 33.3 ps (5% of the period), and reads 18.8 ps at SS and 15.6 ps at
 FF. The plan's budget of 30 ps is per interface, each interface's port
 registers about their own mean, which ``make interface-spread`` holds from
 flat timing.
@@ -747,8 +747,11 @@ The costs of the leads:
   merge that feeds them at SS, which their setup pays.
 - Scan hops between two trees keep no common path below the trees' split.
   One such hop into the west group read -0.17 ps of hold at SS in sign-off
-  after the repair, and the ECO mends such a miss at the clock drivers of
-  its registers.
+  after the repair, and the ECO mends such a miss at the clock driver of
+  one of its registers.
+- The west group lies close to the mean at SS, so the west inputs' hold at
+  SS and TT is thin, and thinner again against the hand-off reference,
+  which the ECO's hold step takes into account.
 
 The stations' registers behind the partitions' outputs were led 20 ps as
 well while the west lead was worked out, on a group whose tree spans the
@@ -1361,46 +1364,48 @@ In release 1.0 it was 6.37% (7,901 cells), before the ingress was led.
 The top repairs hold to a margin of 14 ps, and its inputs to 11.5 ps
 counted from the register nearest the mean at FF, which is sign-off's
 reference at that corner (section "Registers clocked ahead of the mean").
-After routing, the ECO mends a hold miss on a scan hop between two clock
-trees, where no data cell can carry the delay, by giving the capture
-register's clock driver its faster twin or the launch register's its slower
-one, where no other check falls under zero. In the release layout one leaf
-buffer of the west group took its SLVT twin for such a hop. The ECO times
-the inputs' hold from the same register with no margin, so that its hold
-floors bound sign-off's figure.
+The ECO times the inputs' hold with no margin from both that register and
+the hand-off constraints' reference, the register nearest the mean over the
+corners, which flat timing reads and which lay 13 ps ahead of the mean at SS
+in the release layout, so that its hold floors bound both figures. Once its
+setup swaps are made, it mends each hold miss left by swaps too: the path's
+data cells to their slower twins first, then the capture register's clock
+driver to its faster twin or the launch register's to its slower one,
+where no other check falls under zero. In the release layout 15 data cells
+on west input paths went from LVT to RVT, and one leaf buffer of the top's
+tree went to RVT for a scan hop into the west group.
 
 Sign-off results
 ~~~~~~~~~~~~~~~~
 
-The release run of commit 496796a (release 3.1, 666.7 ps) signs off the
-partition and not the top, which misses setup at SS on two endpoints, its
-+15 ps setup goal and the port registers' clock skew at FF, as the README
-and ``signoff/pending`` list. The flat column comes from flat timing of the
-same run.
+The release run of commit f682a2b (release 3.2, 666.7 ps) signs off both
+levels. The flat column comes from flat timing of the same run.
 
-=========================== ==================== ==================== ==================
-figure                      ``bank_partition``   ``frontier_builder`` flat, both levels
-=========================== ==================== ==================== ==================
-setup at SS                 +9.1 ps              -4.65 ps             +2.4 ps
-hold at FF                  +8.0 ps              +4.5 ps              +8.8 ps
-hold at SS                  +23.2 ps             +23.0 ps             +23.0 ps
-port registers about mean   9.8 ps               42.3 ps at FF        16.2 ps (ring, FF)
-SLVT, share of cells        0%                   3.74%
-hold cells, share of area   2.73%                3.72%
-cell area, spares included  5,909.6 um2          9,840.7 um2
-power at TT, top all levels 28.75 mW             253.51 mW
-=========================== ==================== ==================== ==================
+=========================== ==================== ====================== ==================
+figure                      ``bank_partition``   ``frontier_builder``   flat, both levels
+=========================== ==================== ====================== ==================
+setup at SS                 +6.7 ps              +16.9 ps               +13.9 ps
+hold at FF                  +9.4 ps              +3.6 ps                +5.0 ps
+hold at SS                  +27.5 ps             +6.9 ps                +5.5 ps
+hold at TT                  +18.8 ps             +6.6 ps
+port registers about mean   11.1 ps at SS        18.8 ps at SS          24.8 ps (ring, SS)
+clock slew at TT            59.1 ps              30.9 ps
+SLVT, share of cells        one cell             4.37%
+hold cells, share of area   2.68%                3.71%
+cell area, spares included  5,890.3 um2          9,901.7 um2
+power at TT                 28.74 mW             253.92 mW, all levels
+=========================== ==================== ====================== ==================
 
-The partition's worst setup paths still run from SRAM read data into the
-scanner's word queue entries. The top's worst setup paths are the east
-inputs ``out_ready`` into their skid registers, whose hold check at FF sets
-the hold delay on them (section "Speed grade"). Setup at the top rests on
-the ECO for 53.5 ps: before it the east skid registers read -51.3 ps in the
-flow's timing, and the ECO's threshold-voltage swaps reached +2.2 ps in its
-own timing while hold at FF stayed above 2 ps. The port registers of the
-west inputs, led 25 ps at SS on a branch of their own, arrive 47 to 57 ps
-ahead of the other port registers at FF, since that compact branch shrinks
-more from SS to FF than the die-wide tree.
+The partition's worst setup paths at SS are its ``ing_offset`` inputs into
+the input FIFO, which carry hold buffers for the inputs' hold at FF. The
+top's are the east inputs ``out_ready`` into their lanes' skid registers
+(section "Speed grade"). Flat timing's worst setup path, +13.9 ps against
+its +15 ps target, is a pending entry's gate enable from the sub-bank
+controller inside the partitions. The top's setup rests on the ECO for
+81.2 ps in the flow's own timing: before it a partition output,
+``u_bank_5``'s ``egr_offset`` into its station, read -64.7 ps through about
+370 ps of RVT hold cells at SS, and the ECO's threshold-voltage swaps of
+logic and end registers reached +16.5 ps.
 
 Speed grade
 -----------
@@ -1497,7 +1502,7 @@ mean at FF, since the west group pulled the mean early, and their paths
 carried about 48 ps of hold delay at FF, about 140 ps at SS. In the release
 layout the lanes lie -3.6 to +2.6 ps about the mean at FF and 4.5 to 19.2 ps
 ahead of it at SS, and the ECO swaps the logic and then the skid register
-itself to faster twins as far as hold at FF allows. Sign-off reads +18.7 ps
+itself to faster twins as far as hold at FF allows. Sign-off reads +16.9 ps
 of setup at SS on these paths, the top's worst.
 
 SRAM clock gates
@@ -1521,7 +1526,7 @@ from SRAM read data through the scanner's OR tree, and the top's 256 egress
 queue gates, whose enables come from the spine stations across the die.
 Neither kind of gate ends a worst path of the release layout: the
 partition's worst setup paths at SS are its ``ing_offset`` inputs into the
-input FIFO (+6.0 ps after routing, with hold buffers for the inputs' hold at
+input FIFO (+6.7 ps in sign-off, with hold buffers for the inputs' hold at
 FF), and the top's are its east inputs.
 
 Throughput

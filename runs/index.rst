@@ -335,8 +335,8 @@ given.
      - not read
      - 0
      - 5,890.3
-   * - `Layout of the snapshot and command mends`_, top runs 1 to 11
-     - 71b4650 to 9c112f9
+   * - `Layout of the snapshot and command mends`_, top runs 1 to 12
+     - 71b4650 to 3723772
      - frontier_builder
      - route and ECO
      - -42.3 to +16.5 after the ECO
@@ -345,6 +345,16 @@ given.
      - not read
      - 0
      - not read
+   * - `Release 3.2 sign-off`_
+     - f682a2b
+     - both
+     - make signoff
+     - +6.7 partition, +16.9 top
+     - 0
+     - +3.6 FF top
+     - not run
+     - 0
+     - 28.74 mW partition, 253.92 mW all levels
 
 .. _Sizing: sizing.rst
 .. _Partition placement: partition-placement-1.rst
@@ -373,3 +383,4 @@ given.
 .. _Layout of the reset mends: layout-3.1.rst
 .. _Release 3.1 sign-off: release-3.1.rst
 .. _Layout of the snapshot and command mends: layout-3.2.rst
+.. _Release 3.2 sign-off: release-3.2.rst

@@ -72,9 +72,11 @@ run change                                                  GR          before E
 8   run 6 and its ECO's clock swaps, LVT hold cells alone   -111.2 ps   -93.1 ps   -19.9 ps  not read      not run
 9   run 6 and its ECO's clock swaps                         -106.3 ps   -64.7 ps   +12.3 ps  +5.1 ps       +14.5 ps, hold SS +1.9 ps
 10  run 9 and end registers in the ECO                      -106.3 ps   -64.7 ps   +16.5 ps  +5.8 ps       +18.7 ps, hold SS +1.9 ps
-11  run 10 on the partition's clock slew stage, the ECO's   -106.3 ps   -64.7 ps   +16.5 ps  +5.7 ps       see below
+11  run 10 on the partition's clock slew stage, the ECO's   -106.3 ps   -64.7 ps   +16.5 ps  +5.7 ps       +18.5 ps, hold TT +1.1 ps
     clock swaps on scan inputs alone, inputs' hold in the
     ECO without margin
+12  run 11, the ECO's hold view with the hand-off           -106.3 ps   -64.7 ps   +16.5 ps  see the       see the release
+    reference too, slower data cells for hold                                                release       record
 === ======================================================= =========== ========== ========= ============= ==================
 
 Runs 1 and 2 left their ECO on the east inputs, ``out_ready`` into the
@@ -152,7 +154,25 @@ nearest the mean at FF at both corners, and that the ECO read the inputs'
 hold with the repair's margin of -2.5 ps. Run 11 takes scan inputs alone
 for the clock swaps, one swap in this layout, and times the inputs' hold in
 the ECO with no margin. Its routed top is run 10's (the same DEF), and its
-ECO reaches the same +16.5 ps. Run 11 is the layout of the release run.
+ECO reaches the same +16.5 ps. Both levels passed sign-off (SIGNOFF PASS,
+27 and 28 checks), but flat timing, which reads the hand-off SDC, failed
+hold at SS:
+
+::
+
+  in_valid[15] to u_ingress.g_lane[15].u_lane.u_skid.ready: -0.7 ps at SS
+  flat_timing: hold slack -0.7 ps
+
+The hand-off SDC keeps the constraints' own reference, the register nearest
+the mean over the corners, which here is an east lane register 13 ps ahead
+of the mean at SS. With the west group close to the mean at SS, the west
+inputs' hold at SS and TT is thin (sign-off read +1.1 ps at TT on the same
+path). Run 12's ECO times the inputs' hold from both references, and its
+hold step, on every endpoint under zero again, tries the path's data cells
+to their slower twins before the clock drivers: 15 data cells of west input
+paths went from LVT to RVT and one main-tree leaf buffer to RVT for the scan
+hop, with setup at +16.5 ps and hold at +0.6 ps at SS and +4.5 ps at FF in
+its view. Run 12 is the layout of the release run.
 
 Sign-off of run 10 (slack and clocks, and of run 9 for clocks, which the
 ECO's swaps do not change at the registers):

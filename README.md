@@ -5,7 +5,7 @@ accelerator. It takes vertex IDs on 16 west lanes, sets their bits in a
 next-frontier bitmap held in 64 SRAMs, and at the end of a level sweeps the
 bitmap and emits the new frontier, less the vertices already visited, on 8 east
 lanes. A register ring on its own clock carries the pass base, the commands and
-the counters. It is built on ASAP7 at 1.5 GHz (release 3.1; release 2.0 is the
+the counters. It is built on ASAP7 at 1.5 GHz (release 3.2; release 2.0 is the
 1.35 GHz part) as a top level, `frontier_builder`, around eight placements
 of one hardened partition, `bank_partition`.
 
@@ -19,60 +19,65 @@ which show dark where only their pins and straps are drawn.
 
 ## Targets and results
 
-Release 3.1 is commit 496796a: release 3.0's 1.5 GHz grade (`clk` at
-666.7 ps) with five reset faults of the RTL mended (ring reset against the
-command and snapshot handshakes, commands and `STATUS.core_reset` around
-short core resets, the core fields while `core_reset` is set, and the
-partitions' counters after a one-edge reset), the locked testbench copied
-in again, and both levels laid out anew (run records "Layout of the reset
-mends" and "Release 3.1 sign-off"). `make signoff` with `--release` from a
-clean clone gave SIGNOFF PASS at `bank_partition` (28 checks) and SIGNOFF
-FAIL at `frontier_builder`, on the three misses that `signoff/pending`
-lists: setup at SS (-4.65 ps on 2 endpoints), the +15 ps setup goal, and
-the port registers' clock skew at FF (42.3 ps against 33.3 ps). `.ci/run`
-passed on a clean clone of 496796a with an empty HOME, and the CI build and
-the release build gave the same final DEF and GDS (partition `cc38ba56…`,
-`259a3153…`; top `de5a24e1…`, `176d97b3…`). Every figure of this README comes from
-the release run of 496796a; the commits after it change documents,
-generated files and pictures only.
+Release 3.2 is commit f682a2b: release 3.1 with two faults of the RTL
+mended (a snapshot written just after a ring reset, which the top node
+acknowledged while some partitions' copies could not load, and the first
+command after a short core reset, which could reach the core a ring cycle
+late), both levels laid out anew with a new clock plan at the top (each
+east lane's registers led on a tree of their own, the west group fed
+through LVT cells), the gated SRAM clock pins brought to their planned
+lead, and the partition's far clock pin given an SLVT driver (run records
+"Layout of the snapshot and command mends" and "Release 3.2 sign-off").
+`make signoff` with `--release` from a clean clone gave SIGNOFF PASS at
+`bank_partition` (29 checks) and `frontier_builder` (30), and every own
+check passed but two that `signoff/pending` lists. `.ci/run` passed on a clean clone of 3723772 with an empty
+HOME, and the CI build and the release build gave the same final DEF and
+GDS (partition `1a9db225…`, `e9fe5b72…`; top `1147c521…`, `0341ae2a…`). Every
+figure of this README comes from the release run of f682a2b; the commits
+after it change documents, generated files and pictures only.
 
-| release 3.1 target | limit | release 3.0 | release 3.1 | status | source |
+| release 3.2 target | limit | release 3.1 | release 3.2 | status | source |
 |---|---|---|---|---|---|
-| SIGNOFF PASS with `--release`, both levels | required | FAIL, FAIL | PASS, FAIL | top open, listed | `make signoff` |
-| setup at SS, partition | met | -0.6 ps | +9.1 ps | met | partition sign-off |
-| setup at SS, top sign-off and flat | +15 ps | +8.2 ps, -0.6 ps | -4.65 ps (2 of 21,132 endpoints), +2.4 ps flat | open, listed | top sign-off; `make flat-timing` |
-| setup before the top's ECO | met | -55.3 ps | -51.3 ps | open, listed | `make eco-touch-up` |
-| hold at FF, partition, top, flat | met | +8.4, +4.2, +8.4 ps | +8.0, +4.5, +8.8 ps | met | sign-off; flat timing |
-| hold at SS, partition, top, flat | met | +30.0, +13.4, +7.4 ps | +23.2, +23.0, +23.0 ps | met | the same |
-| port register skew, top | 33.3 ps | 27.1 ps | 42.3 ps at FF | open, listed | top sign-off `clocks` |
-| clock slew at register pins, partition | 60 ps at TT | met | 53.0 ps | met | partition sign-off `clocks` |
-| power, `bank_partition` (estimate from the SRAMs' abstract view) | 30.4 mW | 28.43 mW | 28.75 mW | met | partition sign-off, goal |
-| power, all levels (estimate, as above) | 268.1 mW | 249.91 mW | 253.51 mW | met | top sign-off, goal |
-| insertion, flat at SS | 646 ps | 622.3 ps | 604.8 ps | met | flat timing |
-| skew across levels; in the partition | 120 ps; 60 ps | 65.5 ps FF; 41.2 ps | 77.4 ps FF (42.7 SS); 34.7 ps | met | flat timing; `make clock-targets-partition` |
-| interface spread | 30 ps | 18.5 ps | 16.2 ps (ring, FF) | met | `make interface-spread` |
-| hold buffers, partition and top | under 7% | 3.25%, 2.73% | 2.73%, 3.72% | met | `make cell-mix-*` |
-| SLVT share, partition and top | 32% | 0%, 2.86% | 0%, 3.74% | met | the same |
-| static IR, partition and top; summed | 0.6%, 1.4%; 2% | 0.32%, 0.67%; 0.99% | 0.28%, 0.91%; 1.19% | met | sign-off `ir`; `make ir-split` |
-| the locked testbench on the RTL and both netlists | passes | 11 of 12 runs | 12 of 12 runs, both netlists | met | sign-off `bench`, `gatesim`; `make sweep-walk` |
-| mutants, partition and top | 26/30 14/20 | not measured | 29/30 19/20, 30/30 19/20 | met | sign-off `mutants`; run record "Surviving mutants" |
-| coverage, lines and branches, partition and top | 90% | not measured | 100%, 100%; 98.4%, 97.9% | met | sign-off `coverage` |
-| reset and handshake cases | pass | 5 of 6 cases fail | 6 cases pass at 666.7 and 740.7 ps | met | `make reset-cases` |
-| spare reach, top and partition | 40 and 25 um | 33.6 um, 20.6 um | 33.5 um, 21.0 um (second reach 63.7, 42.6 um) | met | `make check-spares-*` |
-| scan chains | 1,000 flops | at most 888 flops | at most 889 flops (top), 838 (partition) | met | floorplan check |
+| SIGNOFF PASS with `--release`, both levels | required | PASS, FAIL | PASS, PASS | met | `make signoff` |
+| setup at SS, partition | met | +9.1 ps | +6.7 ps | met | partition sign-off |
+| setup at SS, top sign-off and flat | +15 ps | -4.65 ps, +2.4 ps | +16.9 ps, +13.9 ps | top met; flat open, listed | top sign-off; `make flat-timing` |
+| setup before the top's ECO | met | -51.3 ps | -64.7 ps | open, listed, worse | `make eco-touch-up` |
+| hold at FF, partition, top, flat | met | +8.0, +4.5, +8.8 ps | +9.4, +3.6, +5.0 ps | met | sign-off; flat timing |
+| hold at SS, partition, top, flat | met | +23.2, +23.0, +23.0 ps | +27.5, +6.9, +5.5 ps | met | the same |
+| port register skew, top | 33.3 ps | 42.3 ps at FF | 18.8 ps at SS, 15.6 ps at FF | met | top sign-off `clocks` |
+| SRAM clock pins after their planned 24 ps lead | design review X1 | 20.0 to 45.9 ps | -5.3 to +8.1 ps | met | the partition's clock report |
+| clock slew at register pins, partition | 60 ps at TT | 53.0 ps | 59.1 ps | met | partition sign-off `clocks` |
+| power, `bank_partition` (estimate from the SRAMs' abstract view) | 30.4 mW | 28.75 mW | 28.74 mW | met | partition sign-off, goal |
+| power, all levels (estimate, as above) | 268.1 mW | 253.51 mW | 253.92 mW | met | top sign-off, goal |
+| insertion, flat at SS | 646 ps | 604.8 ps | 626.2 ps | met | flat timing |
+| skew across levels; in the partition | 120 ps; 60 ps | 77.4 ps FF (42.7 SS); 34.7 ps | 78.2 ps SS (50.4 FF); 43.4 ps | met | flat timing; `make clock-targets-partition` |
+| interface spread | 30 ps | 16.2 ps | 24.8 ps (ring, SS) | met | `make interface-spread` |
+| hold buffers, partition and top | under 7% | 2.73%, 3.72% | 2.68%, 3.71% | met | `make cell-mix-*` |
+| SLVT share, partition and top | 32% | 0%, 3.74% | one cell, 4.37% | met | the same |
+| static IR, partition and top; summed | 0.6%, 1.4%; 2% | 0.28%, 0.91%; 1.19% | 0.33%, 0.72%; 1.05% | met | sign-off `ir`; `make ir-split` |
+| the locked testbench on the RTL and both netlists | passes | 12 of 12 runs, both netlists | 12 of 12 runs, both netlists | met | sign-off `bench`, `gatesim`; `make sweep-walk` |
+| mutants, partition and top | 26/30 14/20 | 29/30 19/20, 30/30 19/20 | 29/30 19/20, 30/30 19/20 | met | sign-off `mutants` |
+| coverage, lines and branches, partition and top | 90% | 100%, 100%; 98.4%, 97.9% | the same | met | sign-off `coverage` |
+| reset and handshake cases | pass | 6 cases pass | 8 cases pass at 666.7 and 740.7 ps; the 2 new ones fail on release 3.1's RTL | met | `make reset-cases` |
+| spare reach, top and partition | 40 and 25 um | 33.5 um, 21.0 um | 33.2 um, 20.9 um (second reach 68.2, 42.6 um) | met | `make check-spares-*` |
 | IDs a cycle, latencies | 16; 7 and 5 cycles | 16.00; 7, 5 | 16.00; 7, 5 | met | bench; specification |
-| cells, all levels | about 295,000 | 279,592 synthesized | 264,926 synthesized; 337,216 placed | | top sign-off `all_levels_cells` |
+| cells, all levels | about 295,000 | 264,926 synthesized | 264,711 synthesized | | top sign-off `all_levels_cells` |
 | same DEF and GDS from two builds | required | met | met | met | CI clone and release clone |
 
 The power figures rest on the kit's abstract SRAM view, which charges a flat
-energy to each clock edge, so they are estimates. The partition's tree is
-held to sign-off's clock slew and its 16 word queue gates, like the top's
-256 egress queue gates, take `ICGx4_ASAP7_75t_L`, which clocks them nearer
-their registers (specification, section "Clock tree"; run record "Layout
-of the reset mends"). The top's setup miss is the east inputs' class of
-release 3.0, whose hold delay at FF costs two to three times as much at SS,
-and its port skew comes from the west inputs' led registers, whose compact
-branch of the tree shrinks more from SS to FF than the die-wide tree.
+energy to each clock edge, so they are estimates. The top's setup goal is
+met because each east lane's registers now have a clock of their own, led
+from a node of the top's tree near the lane, and the ECO may swap a path's
+end register to its LVT twin. The port register skew is met because the
+west group's feed is LVT and its tap drives its wire hard, so that the group
+no longer runs 37 ps ahead of the mean at FF (specification, section
+"Registers clocked ahead of the mean"). Setup before the top's ECO is worse
+than release 3.1's listed -51.3 ps, on a partition output whose hold cells
+cost it at SS, and stays open in `signoff/pending`.
+
+Release 3.1 is commit 496796a: release 3.0 with five reset faults mended,
+signed off at the partition and not at the top (run record "Release 3.1
+sign-off").
 
 Release 3.0 is commit 86a785c, the first layout at 666.7 ps, not signed
 off (run record "Release 3.0 sign-off"). ECO scripts and patches that the
@@ -143,40 +148,40 @@ reason from a report, a review or a failing test. The outlines are fixed:
 
 ## Status
 
-Release 3.1 is signed off at the partition and not at the top. Closed: the
-interface and specification with the reset rules of the mends, the RTL of
-both levels, the reference model, the locked testbench on the RTL and both
+Release 3.2 is signed off at both levels. Closed: the interface and
+specification with the rules of the two mends (a snapshot write is refused
+until the eighth ring edge after a ring reset, and `core_reset` stays set
+until both handshakes are back at their reset state), the RTL of both
+levels, the reference model, the locked testbench on the RTL and both
 netlists with coverage and mutants measured, the directed reset and
-handshake cases (`make reset-cases`: the five cases of the mended faults
-each fail on release 3.0's RTL, and the sixth, on the base of a command that
-waits in the top node after a ring reset, passes on both), both levels through routing, ECO and GDS, equivalence of both levels'
-final netlists with their RTL, the sign-off checks of layout, decks, power
-grid, IR drop, crossings and constraints, the partition's setup and clocks,
-the power goals, and every own check but two. Each pending row of the flow
-gate and of the sign-off summary now carries the figure it waives, and a
-worse figure or another failure under the same key fails the gate.
+handshake cases (`make reset-cases`: eight cases, of which the two new ones
+fail on release 3.1's RTL and the five of release 3.1's mends on release
+3.0's), both levels through routing, ECO and GDS, equivalence of both
+levels' final netlists with their RTL, every sign-off check of both levels,
+the power goals, the top's setup goal and port register skew, design review
+X1, and every own check but flat timing's setup target and the ECO touch-up.
 
 Open, and listed in `signoff/pending` with their figures and causes:
 
-- The top's setup at SS, -4.65 ps on two east input endpoints, its +15 ps
-  setup goal, flat timing's +15 ps target (+2.4 ps), and setup before the
-  top's ECO (-51.3 ps): the east inputs' hold delay at FF costs two to three
-  times as much at SS, as in release 3.0.
-- The top's port register skew at FF, 42.3 ps against 33.3 ps: the west
-  inputs' registers, led 25 ps at SS on a branch of their own, arrive 47 to
-  57 ps ahead of the other port registers at FF. LVT delay buffers in the
-  clock and a 10 ps lead were built and missed (run record "Layout of the
-  reset mends").
-- Design review X1: the gated SRAM clock pins land 20 to 46 ps after their
-  planned 24 ps lead over their driving registers (release 3.0: 19 to 37
-  ps), although the tree search now widens its reach until a node brings a
-  pin within 12 ps of its aim: no node within four times the reach did, on
-  the tree held to sign-off's clock slew. Nothing fails by it.
+- Setup before the top's ECO, -64.7 ps in the flow's timing, worse than
+  release 3.1's -51.3 ps: a partition output into its spine station carries
+  about 370 ps of RVT hold cells at SS for its hold at FF. No build of this
+  layout routed better, and LVT hold cells alone read -93.1 ps (run record
+  "Layout of the snapshot and command mends").
+- Flat timing's +15 ps setup target: +13.9 ps on a clock gate's enable
+  inside the partitions (the pending entries' gates, fed by the sub-bank
+  controller).
+- Design review Z2 and Z5, found on the new clock plan and not changed in
+  this layout, since its top meets its limits: the lane groups' list of tree
+  nodes holds the other groups' buffers, so lane 6's tree took a third level
+  while lane 7 hung from it, and a lane's delay buffers can leave it later
+  than the 8 ps allowed to a late node.
 
+The top's hold is thinner than in earlier releases (+3.6 ps at FF on a
+scan input, +6.6 ps at TT and +6.9 ps at SS), and the partition's clock
+slew at TT is 59.1 ps against 60 ps.
 Every change to the partition rebuilds the top from its placement, and the
-top's worst class moved between the east inputs and the egress queues' gate
-enables from build to build; of the nine tops built for this release, the
-one in the release came closest.
+top's worst class moves from build to build by tens of ps.
 
 ## Building and testing
 
@@ -207,7 +212,7 @@ ports (`make reset-cases`).
 | `make signoff` | both levels from an empty `build/`, the sign-off command on each, every own check, and a summary; `SIGNOFF_FLAGS=--release` bars any open item |
 | `make cases-check` | the directed `status_dropped` cases written again by `model/gen_status_dropped.py` and compared with `tests/cases` |
 | `make sweep-walk` | every bench run at the core's period with a monitor that times each sweep inside the design against the 512-cycle walk |
-| `make reset-cases` | the directed cases of `tb/reset_cases_tb.sv` (ring reset and the command and snapshot handshakes, commands around a core reset, short core resets, the core fields while `core_reset` is set, counters after a one-edge reset, the base of a command that waits in the top node after a ring reset) at 666.7 and 740.7 ps |
+| `make reset-cases` | the directed cases of `tb/reset_cases_tb.sv` (ring reset and the command and snapshot handshakes, commands around a core reset, short core resets, the core fields while `core_reset` is set, counters after a one-edge reset, the base of a command that waits in the top node after a ring reset, the first snapshot after a ring reset, the first command and snapshot after a short core reset) at 666.7 and 740.7 ps |
 | `make power-breakdown` | the power tables of both levels under `doc/generated/` from the sign-off runs |
 | `make ci` | everything that CI runs |
 
