@@ -10,13 +10,16 @@ at their reset state. Function, outline, pins, latencies and scan are those
 of release 3.1.
 
 The release is commit ``f682a2b``. ``make signoff`` with ``--release`` ran
-from a clean clone. Both levels are signed off. The
+from a clean clone in 55 minutes. Both levels are signed off. The
 end of the summary:
 
 .. code-block:: text
 
    sign-off bank_partition    SIGNOFF PASS bank_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    sign-off frontier_builder  SIGNOFF PASS frontier_builder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat-timing                OPEN  (listed: flat setup at SS against the +15 ps target, ...; waived: setup slack 13.9 ps, under the target of 15 ps (SS))
+   eco-touch-up               OPEN  (listed: setup before the top's ECO by the flow's own timing at 666.7 ps, ...; waived: setup is -64.7 ps before the ECO, which closes it (SS))
+   SIGNOFF SUMMARY OPEN: 2 of 20 steps failed and are listed as open
 
 The two open items are own checks whose figures ``signoff/pending`` lists:
 flat timing's +15 ps setup target, which flat timing misses by 1.1 ps on a

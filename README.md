@@ -30,7 +30,8 @@ lead, and the partition's far clock pin given an SLVT driver (run records
 "Layout of the snapshot and command mends" and "Release 3.2 sign-off").
 `make signoff` with `--release` from a clean clone gave SIGNOFF PASS at
 `bank_partition` (29 checks) and `frontier_builder` (30), and every own
-check passed but two that `signoff/pending` lists. `.ci/run` passed on a clean clone of 3723772 with an empty
+check passed but two that `signoff/pending` lists (`SIGNOFF SUMMARY OPEN:
+2 of 20 steps failed and are listed as open`). `.ci/run` passed on a clean clone of 3723772 with an empty
 HOME, and the CI build and the release build gave the same final DEF and
 GDS (partition `1a9db225…`, `e9fe5b72…`; top `1147c521…`, `0341ae2a…`). Every
 figure of this README comes from the release run of f682a2b; the commits
