@@ -17,8 +17,10 @@ synthesize = THREADS=$(THREADS) SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
   $(SYNTHESIS) tools/synth.tcl > $(dir $(4))synth.log 2>&1
 
-# $(call run_stage,SCRIPT,LOG): one stage of the layout flow in the router's own session
-run_stage = $(PLACE_ROUTE) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /dev/null
+# $(call run_stage,SCRIPT,LOG): one stage of the layout flow in the router's own session,
+# with the procedures that give the router's own options by purpose
+ROUTER_HOOKS := tools/router.tcl
+run_stage = ROUTER_HOOKS=$(ROUTER_HOOKS) $(PLACE_ROUTE) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /dev/null
 
 # $(call prove_equal,LEVEL,NETLIST,WORKDIR,BLACKBOXES,SOURCES); the synthesis
 # stages of the level guide the proof
