@@ -146,7 +146,7 @@ $(PART)/placed.png: $(PART)/7_detail_place.odb scripts/layout_picture.py
 # GDS, then timing on extracted wires with one corner a session
 .PHONY: cts-partition route-partition final-partition signoff-partition
 FAST_LIB_FILES := $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
-PART_CORNERS_FLOW := flow/load_corners.tcl $(PART_FLOW)
+PART_CORNERS_FLOW := flow/load_corners.tcl $(ROUTER_HOOKS) $(PART_FLOW)
 PART_FINAL := $(PART)/final
 PART_GDS_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -328,7 +328,7 @@ $(TOP)/placed.png: $(TOP)/7_detail_place.odb scripts/layout_picture.py
 # corner a session
 .PHONY: cts-top route-top eco-top final-top signoff-top
 TOP_FAST_ENV = FAST_LIB_FILES="$(FAST_LIB_FILES) $(VIEWS)/bank_partition_FF.lib"
-TOP_CORNERS_FLOW := flow/load_corners.tcl $(TOP_FLOW) $(VIEWS)/bank_partition_FF.lib
+TOP_CORNERS_FLOW := flow/load_corners.tcl $(ROUTER_HOOKS) $(TOP_FLOW) $(VIEWS)/bank_partition_FF.lib
 TOP_FINAL := $(TOP)/final
 
 TOP_SLVT_ENV = SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(SLVT_SLOW_LIB_FILES) $(VIEWS)/bank_partition_SS.lib" \

@@ -196,8 +196,9 @@ if {[info exists ::env(ECO_SWAPS)]} {
   # the launching register's to its slower one.
   if {[info exists eco_hold_clock_swaps] && $eco_hold_clock_swaps} {
     set slower {SL L L R}
+    set hold_aim [expr {[info exists eco_hold_aim] ? $eco_hold_aim : 0.0}]
     foreach corner {slow fast} {
-      foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+      foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_aim \
                           -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
         set endpoint [get_property $path_end endpoint]
         set endpoint_name [get_full_name $endpoint]
@@ -235,7 +236,7 @@ if {[info exists ::env(ECO_SWAPS)]} {
         # under its figure of the moment or another hold check under zero
         foreach {inst from twin} $options {
           set slack [get_property $endpoint slack_min]
-          if {$slack >= 0} break
+          if {$slack >= $hold_aim} break
           set setup_floor [worst_slack -max -corner slow]
           set hold_fast [worst_slack -min -corner fast]
           set hold_slow [worst_slack -min -corner slow]
@@ -250,7 +251,7 @@ if {[info exists ::env(ECO_SWAPS)]} {
           puts [format "hold at %s: %s %s -> %s for %s, now %.1f ps" $corner [$inst getName] $from $twin \
             $endpoint_name [get_property $endpoint slack_min]]
         }
-        if {[get_property $endpoint slack_min] < 0} {
+        if {[get_property $endpoint slack_min] < $hold_aim} {
           puts [format "hold at %s: %s stays at %.1f ps" $corner $endpoint_name [get_property $endpoint slack_min]]
         }
       }

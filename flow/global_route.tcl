@@ -38,7 +38,12 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
-port_hold_margin
+# A level may have hold repaired here only where it misses the margin, with
+# no padding of the ends that meet it; routing then moves some inputs' hold
+# by amounts that the level measures and gives as allowances.
+set pad_met_ends [expr {![info exists global_route_hold_unpadded] || !$global_route_hold_unpadded}]
+set allowances [expr {!$pad_met_ends && [info exists port_hold_allowances] ? $port_hold_allowances : {}}]
+port_hold_margin "" fast $allowances
 
 # repair on the global routes, which are updated for the cells that move
 set_dont_use $dont_use_cells
@@ -46,6 +51,12 @@ if {[info exists repair_config]} {
   set_opt_config {*}$repair_config
 }
 global_route -start_incremental
+# A level may turn off the repair's buffering of nets into and over the
+# partitions against crosstalk, which sign-off does not judge; the database
+# keeps the setting for the stages after this one.
+if {[info exists global_route_crosstalk_cures] && !$global_route_crosstalk_cures} {
+  crosstalk_cures_off
+}
 
 # Case analysis hides the slew of a net that it holds, though the net switches
 # in another mode. Ports listed for it are set free for the slew repair, and
@@ -57,7 +68,7 @@ repair_design
 if {[info exists repair_free_ports]} {
   read_sdc constraints/$level.func.sdc
   set_propagated_clock [all_clocks]
-  port_hold_margin
+  port_hold_margin "" fast $allowances
 }
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 set cells_before {}
@@ -68,7 +79,7 @@ foreach inst [$block getInsts] {
 if {[info exists hold_cells]} {
   unset_dont_use [get_lib_cells $hold_cells]
 }
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}[hold_repair_options $pad_met_ends]
 if {[info exists hold_cells]} {
   set_dont_use [get_lib_cells $hold_cells]
 }
@@ -166,7 +177,7 @@ if {[info exists delay_cell_fanout]} {
   # the delay cells drive faster behind their buffers, so hold is repaired
   # once more, with buffers alone
   estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}[hold_repair_options $pad_met_ends]
 }
 
 detailed_placement

@@ -4,6 +4,8 @@ set level $::env(LEVEL)
 set stage $::env(STAGE)
 set build [file dirname $::env(INPUT)]
 source flow/$level/settings.tcl
+# the procedures that ask the router for its own options by purpose
+source $::env(ROUTER_HOOKS)
 
 define_corners slow fast
 foreach library $::env(SLOW_LIB_FILES) {
@@ -30,19 +32,27 @@ set dbu [$block getDbUnitsPerMicron]
 # does, and that margin earlier.
 # The inputs are named by the constraints' own lists of them, which the
 # constraints leave behind as Tcl variables.
-proc port_hold_margin {{margin ""} {references fast}} {
+# A stage may give allowances, in ps, by which some of the lists are
+# repaired further (or, below zero, less far) than the margin.
+proc port_hold_margin {{margin ""} {references fast} {allowances {}}} {
   global port_hold_margin port_hold_inputs pin_clock
   if {![info exists port_hold_margin]} return
   if {$margin eq ""} {
     set margin $port_hold_margin
   }
-  set inputs {}
+  set groups {}
   foreach name $port_hold_inputs {
     global $name
     if {![info exists $name]} {
       error "the constraints leave no list of inputs named $name"
     }
-    lappend inputs {*}[set $name]
+    set allowance [expr {[dict exists $allowances $name] ? [dict get $allowances $name] : 0}]
+    dict lappend groups [expr {$margin + $allowance}] {*}[set $name]
+  }
+  foreach name [dict keys $allowances] {
+    if {$name ni $port_hold_inputs} {
+      error "an allowance names $name, which is not a list of the port hold inputs"
+    }
   }
   set pins [dict get [::clock_arrival::sinks $pin_clock] fast]
   set mean [::clock_arrival::mean $pins]
@@ -53,11 +63,13 @@ proc port_hold_margin {{margin ""} {references fast}} {
       set offset [expr {abs($time - $mean)}]
     }
   }
-  set_input_delay -clock $pin_clock -reference_pin $nearest -min [expr {-$margin}] $inputs
-  # The hand-off constraints, which flat timing reads, keep the constraints'
-  # own reference, nearest the mean over the corners; with both, each hold
-  # check takes the earlier of the two.
-  if {$references eq "both"} {
-    set_input_delay {*}[at_mean_arrival $pin_clock] -min [expr {-$margin}] -add_delay $inputs
+  dict for {group_margin inputs} $groups {
+    set_input_delay -clock $pin_clock -reference_pin $nearest -min [expr {-$group_margin}] $inputs
+    # The hand-off constraints, which flat timing reads, keep the constraints'
+    # own reference, nearest the mean over the corners; with both, each hold
+    # check takes the earlier of the two.
+    if {$references eq "both"} {
+      set_input_delay {*}[at_mean_arrival $pin_clock] -min [expr {-$group_margin}] -add_delay $inputs
+    }
   }
 }

@@ -158,6 +158,10 @@ set eco_least_setup -20
 # trees and on inputs timed from the hand-off constraints' reference, are
 # mended at their clock drivers
 set eco_hold_clock_swaps 1
+# and raised to this hold where they stand under it, so that the scan hops
+# between the trees and the west inputs, which the repair on the global
+# routes leaves nearest the limit, keep a few ps in sign-off
+set eco_hold_aim 3
 # the east lanes' skid registers end the east inputs' paths, and an RVT
 # register's setup time is about 8 ps longer than its LVT twin's
 set eco_end_registers 1
@@ -178,6 +182,30 @@ set port_hold_inputs {west_inputs east_inputs core_scan_inputs}
 set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 set delay_cell_fanout 1
 set repair_config {-close_reachable 1}
+
+# Hold on the global routes. The global routes price the top's tree above
+# its routed wires, and its long trunk most: the spine stations read 34 ps
+# later against the partitions' clock pins at FF there than once routed, the
+# west group 23 ps earlier against the inputs' reference. The repair's
+# default pads every end that meets the margin narrowly, and on the release
+# 3.2 layout it put about 70 ps at FF (300 ps at SS) of delay cells on the
+# partitions' outputs into the stations, which routed with 50 to 150 ps of
+# hold to spare at FF and set setup before the ECO at -64.7 ps. Here hold is
+# repaired only where it misses the margin. Routing then takes 28 ps at FF
+# and 41 ps at SS (medians; up to 54 and 72 ps at the west lanes at the
+# edges) of hold from the west inputs and the scan inputs into the ingress,
+# and gives the east inputs 7 to 16 ps at FF, as the east lanes land earlier
+# against the reference: their repair counts these allowances, in ps, on top
+# of the port hold margin (run record "Layout of the partition outputs'
+# hold").
+set global_route_hold_unpadded 1
+set port_hold_allowances {west_inputs 30 core_scan_inputs 30 east_inputs -7}
+# The repair on the global routes buffered 6,447 of the top's nets into and
+# over the partitions against crosstalk, which sign-off does not judge, with
+# 6,810 buffers that stood in series on the egress's wide fanout nets (five
+# in a row on a queue's read base into the merge). Those cures are off from
+# the global routes on.
+set global_route_crosstalk_cures 0
 
 # the scan enable's tree spans the die, and its slew after routing is over
 # the limit where case analysis hides it from repair
