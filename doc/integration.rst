@@ -173,23 +173,23 @@ specification", section "Registers clocked ahead of the mean").
 
 The specification's limit on the insertion from the ``clk`` pin to any flop
 or SRAM clock pin is 646 ps at SS, and the limit on skew across both levels
-is 120 ps. Flat timing of the release run of commit f682a2b read these late
+is 120 ps. Flat timing of the release run of commit b168e73 read these late
 arrivals over every sink of each clock, from the clock's edge at the top's
 pin:
 
 ============ ====== ======== ======== ======== ======== ========
 clock        corner sinks    min      mean     max      skew
 ============ ====== ======== ======== ======== ======== ========
-``clk``      SS     77,194   547.9 ps 583.5 ps 626.2 ps 78.2 ps
-``clk``      FF     77,194   345.4 ps 369.2 ps 395.8 ps 50.4 ps
-``ring_clk`` SS     4,754    459.0 ps 468.8 ps 492.1 ps 33.1 ps
-``ring_clk`` FF     4,754    296.5 ps 301.0 ps 311.2 ps 14.8 ps
+``clk``      SS     77,194   549.6 ps 586.0 ps 621.9 ps 72.2 ps
+``clk``      FF     77,194   346.7 ps 370.7 ps 392.9 ps 46.2 ps
+``ring_clk`` SS     4,754    455.2 ps 464.8 ps 494.3 ps 39.1 ps
+``ring_clk`` FF     4,754    292.4 ps 297.5 ps 307.9 ps 15.5 ps
 ============ ====== ======== ======== ======== ======== ========
 
-The latest ``clk`` sink at SS leaves 19.8 ps to the insertion limit. The
+The latest ``clk`` sink at SS leaves 24.1 ps to the insertion limit. The
 ``clk`` sinks include the spare registers that hang on the tree's leaves.
-The top's port registers lie within 18.8 ps of the mean of the top's
-registers at SS and 15.6 ps at FF in the top's sign-off, against 33.3 ps.
+The top's port registers lie within 21.4 ps of the mean of the top's
+registers at SS and 13.3 ps at FF in the top's sign-off, against 33.3 ps.
 The flat arrivals at each placement's port registers and SRAM clock pins
 are in the clock arrival table, under "Clock arrivals at the partitions".
 
@@ -199,13 +199,13 @@ pin. Each register's arrival is taken midway between its early and late
 arrival, as the constraints measure it. Macros and clock gates are left out
 at either level, so the SRAMs do not count in the partition, and at the top
 only the top's own registers count. The hand-off SDC step of ``make
-handoff`` measured these means on the release layouts of commit f682a2b:
+handoff`` measured these means on the release layouts of commit b168e73:
 
 =================================== ============ ========= ========= =========
 level                               clock        SS        TT        FF
 =================================== ============ ========= ========= =========
-top, the top's own registers        ``clk``      560.34 ps 424.82 ps 346.97 ps
-top, the top's own registers        ``ring_clk`` 460.11 ps 348.75 ps 284.25 ps
+top, the top's own registers        ``clk``      557.47 ps 422.61 ps 345.10 ps
+top, the top's own registers        ``ring_clk`` 462.00 ps 350.12 ps 285.30 ps
 partition, all its registers        ``clk``      265.04 ps 198.73 ps 161.94 ps
 partition, all its registers        ``ring_clk`` 137.25 ps 99.23 ps  77.67 ps
 =================================== ============ ========= ========= =========
@@ -230,7 +230,7 @@ not only those on the port's paths. A neighbor that keeps to its side of a budge
 reference, or the difference is charged to the neighbor's side. Read from
 the clock pin instead, a 333 ps east output delay would leave
 666.7 - 333 - 22 = 312 ps after the pin's edge, while the top's registers
-are clocked 560.34 ps after it on average at SS.
+are clocked 557.47 ps after it on average at SS.
 
 The constraints find the reference with ``at_mean_arrival``, a procedure
 that the sign-off command provides for SDC. With ideal clocks, before the
@@ -355,14 +355,14 @@ Read flat, the constraints' own mean helper would average in the 64,000
 registers of the partitions. That mean lay about 28 ps earlier than the
 mean of the top's own registers, which gave -9.4 ps of hold at FF on the
 ``out_ready`` paths (run record "Hold repair with delay cells, and the flat
-reference"). Flat timing of the release layouts of commit f682a2b, with
+reference"). Flat timing of the release layouts of commit b168e73, with
 sign-off's extracted parasitics at both levels, gave these slacks:
 
 ========== ============ ============
 check      SS           FF
 ========== ============ ============
-setup      +13.9 ps     +136.6 ps
-hold       +5.5 ps      +5.0 ps
+setup      +13.9 ps     +138.4 ps
+hold       +8.8 ps      +3.3 ps
 ========== ============ ============
 
 Power
@@ -408,18 +408,18 @@ generated arrays break the kit's spacing rules.
 The static IR drop from the top's supply pins to any cell is at most 2% per
 rail in total. The drops of the two levels add, so the specification's
 limits give the top 1.4% and each partition 0.6%. The release run of commit
-f682a2b measured:
+b168e73 measured:
 
 ======================================== ======== ========================================
 case                                     limit    measured
 ======================================== ======== ========================================
 partition                                0.6%     0.33% on ``VDD``, 0.29% on ``VSS``
-top                                      1.4%     0.67% on ``VDD`` (4.71 mV at a west input buffer),
-                                                  0.72% on ``VSS`` (5.01 mV at east lane 7's tree root)
-both levels, per rail                    2%       1.00% on ``VDD``, 1.00% on ``VSS``
+top                                      1.4%     0.62% on ``VDD`` (4.34 mV at a buffer of the west group's tree),
+                                                  0.74% on ``VSS`` (5.15 mV at east lane 7's tree root)
+both levels, per rail                    2%       0.95% on ``VDD``, 1.02% on ``VSS``
 ======================================== ======== ========================================
 
-In the same run the sign-off command's power check gave 253.92 mW for the
+In the same run the sign-off command's power check gave 253.18 mW for the
 block at TT on the testbench's workload run, 229.92 mW of it in the eight
 partitions at 28.74 mW each from the partition's own run, of which 22.36 mW
 is its eight SRAMs. The SRAM figure rests on the kit's typical-only SRAM
@@ -553,10 +553,10 @@ MANIFEST
   the result of their read-back check, and the clock arrival table the last
   lines of the flat timing logs.
 
-The hand-off of release 3.2 is made from the layouts of commit f682a2b, on
-which both levels pass sign-off (run record "Release 3.2 sign-off"). The
+The hand-off of release 3.3 is made from the layouts of commit b168e73, on
+which both levels pass sign-off (run record "Release 3.3 sign-off"). The
 views of release 2.0, the 1.35 GHz part, come from commit 4a6aaf7. The
-layouts of release 3.2 hold spare
+layouts of release 3.3 hold spare
 cells for a metal-only ECO, whose inputs are tied and outputs open
 ("Tucana-FBB specification", section "Spare cells").
 

@@ -7,7 +7,7 @@ end of the level it sweeps the bitmap, drops the vertices already visited, and
 emits the IDs of the new frontier. IDs arrive on 16 west lanes and leave on 8
 east lanes. The bitmap covers one pass of 524,288 vertices and is held in 64
 SRAMs of 256 x 64 bits. The design is built in ASAP7 for a core clock of
-1.5 GHz (release 3.2; releases up to 2.0 are the 1.35 GHz part) and is
+1.5 GHz (release 3.3; releases up to 2.0 are the 1.35 GHz part) and is
 controlled over a register ring on its own 200 MHz clock.
 
 The ports, the ring registers, the commands and their outcomes are specified
@@ -542,23 +542,23 @@ column taps                         one leaf buffer for each partition pin, near
                                     balanced to the farthest, pins at 279.1 to 283.0 ps
 partition tree                      clock pin to the latest flop, 289 ps on average                  310 ps
 sum                                 280 + 310                                                        590 ps
-latest sink, flat                   flat timing of the release run                                   622.9 ps
-margin left for OCV                 646 - 622.9, beyond the 5% derate                                23.1 ps
+latest sink, flat                   flat timing of the release run                                   621.9 ps
+margin left for OCV                 646 - 621.9, beyond the 5% derate                                24.1 ps
 top's registers                     balanced to the partitions' port registers at 292 ps, 280 + 292  about 570 ps
 =================================== ================================================================ ==========
 
-The latest sink lies 32.9 ps beyond the planned sum (it was 587.1 ps in
+The latest sink lies 31.9 ps beyond the planned sum (it was 587.1 ps in
 release 1.1). Release 1.2 raised it, as the partition's tree grew a level
 once the spare groups were placed and the top's tree took a fourth delay
 buffer ahead of its root to meet the partitions (run record "Traces of the
 release 1.2 losses"). In the layouts of
 commit 0138822 the top's registers lay between 554 and 581 ps, 569 ps on
 average. At FF the latest sink of the release run's flat timing is at
-391.8 ps.
+392.9 ps.
 
 Sign-off and the hand-off constraints take each register midway between its
 early and late arrival. The hand-off SDC step of ``make handoff`` measured
-these means on the release layouts of commit f682a2b, each from the clock's edge at the
+these means on the release layouts of commit b168e73, each from the clock's edge at the
 level's own pin:
 
 ============================================= ============ ======== ======== ========
@@ -566,8 +566,8 @@ mean arrival, ps                              clock        SS       TT       FF
 ============================================= ============ ======== ======== ========
 partition, all its registers                  ``clk``      265.04   198.73   161.94
 partition, all its registers                  ``ring_clk`` 137.25   99.23    77.67
-top, the top's own registers                  ``clk``      560.34   424.82   346.97
-top, the top's own registers                  ``ring_clk`` 460.11   348.75   284.25
+top, the top's own registers                  ``clk``      557.47   422.61   345.10
+top, the top's own registers                  ``ring_clk`` 462.00   350.12   285.30
 ============================================= ============ ======== ======== ========
 
 The cross-hierarchy skew of 120 ps is shared as 60 ps inside each partition
@@ -582,18 +582,18 @@ and the partition port registers facing them are then clocked within about
 ================================================ =========== ======================= ===============================================
 measured skew                                    budget      SS                      from
 ================================================ =========== ======================= ===============================================
-all ``clk`` sinks across the hierarchy           120 ps      78.2 ps (50.4 at FF)    flat timing of the release run
-all ``ring_clk`` sinks across the hierarchy      120 ps      33.1 ps (14.8 at FF)    flat timing of the release run
+all ``clk`` sinks across the hierarchy           120 ps      72.2 ps (46.2 at FF)    flat timing of the release run
+all ``ring_clk`` sinks across the hierarchy      120 ps      39.1 ps (15.5 at FF)    flat timing of the release run
 the eight partition clock pins                   60 ps       3.9 ps                  layouts of commit 0138822
 the top's registers                              60 ps       27.0 ps                 layouts of commit 0138822
 flops within a partition                         60 ps       35.2 ps                 layouts of commit 0138822
 flops and SRAM pins within a partition           60 ps       43.4 ps (29.6 at FF)    ``make clock-targets-partition``, release run
 port registers about their mean, partition       30 ps       14.5 ps                 layouts of commit 0138822
 port registers about their mean, top             30 ps       24.8 ps (7.4 at FF)     ``make interface-spread``, release run
-spine stations against facing port registers     none        13.1 ps (12.7 at FF)    "Clock arrivals at the partitions", ingress and egress means
+spine stations against facing port registers     none        12.1 ps (16.3 at FF)    "Clock arrivals at the partitions", ingress and egress means
 ================================================ =========== ======================= ===============================================
 
-The release run is that of commit f682a2b. In flat timing of the release run of commit 31c463c the 77,116 ``clk``
+The release run is that of commit b168e73. In flat timing of the release run of commit 31c463c the 77,116 ``clk``
 sinks lie between 569.3 and 622.9 ps at SS, and the 4,710 ``ring_clk``
 sinks between 517.4 and 544.6 ps. The top's port registers lie within 6.2
 ps of their own mean at SS for the 1,088 registers of the west interface,
@@ -714,20 +714,20 @@ at SS. Its third of the top's registers pulled the mean early at FF, so the
 east skid registers lay 19.6 ps after it and their inputs carried about
 48 ps of hold delay at FF. The tap and delay buffers are now LVT and the tap
 drives its wire hard, and the east lanes are led from nodes near them. The
-arrivals of the release layout, without derates, about the mean of the
-top's registers:
+arrivals of the release layout (its final database, on the flow's
+extraction), without derates, about the mean of the top's registers:
 
 =============================== ================ ================
 registers                       SS               FF
 =============================== ================ ================
-west skid registers             -1.7 ps          -13.6 ps
-east lanes' registers           -4.5 to -19.2 ps -3.6 to +2.6 ps
-egress queues                   +5.7 ps          +9.7 ps
-spine stations                  -13.3 ps         -2.4 ps
+west skid registers             +2.3 ps          -10.9 ps
+east lanes' registers           -5.4 to -23.0 ps -5.2 to +1.6 ps
+egress queues                   +5.2 ps          +9.3 ps
+spine stations                  -14.8 ps         -3.3 ps
 =============================== ================ ================
 
 Sign-off takes all 1,392 port registers of the top about one mean, with a
-limit of 33.3 ps (5% of the period), and reads 18.8 ps at SS and 15.6 ps at
+limit of 33.3 ps (5% of the period), and reads 21.4 ps at SS and 13.3 ps at
 FF. The plan's budget of 30 ps is per interface, each interface's port
 registers about their own mean, which ``make interface-spread`` holds from
 flat timing.
@@ -736,22 +736,25 @@ The flow repairs hold to a 14 ps margin. The inputs' hold counts from the
 register nearest the mean at FF, which is sign-off's reference at that
 corner, and is repaired to 11.5 ps. The constraints, read with both corners
 loaded, take the register whose larger offset over the corners is least,
-2.9 ps off the mean at each corner in the release layout.
+in the release layout a register of an egress queue (the hand-off
+constraints name it).
 
 The costs of the leads:
 
 - The ingress's paths into the rest of the top hold at FF the west group's
-  lead at FF, about 14 ps, and the 16 ``in_ready`` outputs take hold
+  lead at FF, about 11 ps, and the 16 ``in_ready`` outputs take hold
   buffers for it.
-- Each lane's registers are clocked 4.5 to 19.2 ps ahead of the egress
-  merge that feeds them at SS, which their setup pays.
+- Each lane's registers are clocked 5.4 to 23.0 ps ahead of the mean at SS,
+  and the egress queues that feed them 5.2 ps after it, which their setup
+  pays.
 - Scan hops between two trees keep no common path below the trees' split.
-  One such hop into the west group read -0.17 ps of hold at SS in sign-off
-  after the repair, and the ECO mends such a miss at the clock driver of
-  one of its registers.
-- The west group lies close to the mean at SS, so the west inputs' hold at
-  SS and TT is thin, and thinner again against the hand-off reference,
-  which the ECO's hold step takes into account.
+  The ECO raises such a hop's hold at a clock driver of one of its
+  registers where it stands under 3 ps; in the release layout it did so for
+  four hops.
+- The west group lies at the mean at SS (+2.3 ps), so the west inputs' hold
+  at SS and TT is thin, and thinner again against the hand-off reference.
+  The repair on the global routes takes them 30 ps past the inputs' margin,
+  and the ECO's hold step times both references.
 
 The stations' registers behind the partitions' outputs were led 20 ps as
 well while the west lead was worked out, on a group whose tree spans the
@@ -1364,36 +1367,55 @@ In release 1.0 it was 6.37% (7,901 cells), before the ingress was led.
 The top repairs hold to a margin of 14 ps, and its inputs to 11.5 ps
 counted from the register nearest the mean at FF, which is sign-off's
 reference at that corner (section "Registers clocked ahead of the mean").
+
+On the top's global routes hold is repaired only where it misses the
+margin. The router's hold repair otherwise pads the ends that meet the
+margin narrowly, for the wires to come, and the global routes price the
+top's tree above its routed wires: in release 3.2 the spine stations read
+34 ps later against the partitions' clock pins at FF there than once
+routed, and the padding put about 70 ps at FF (300 ps at SS) of delay cells
+on partition outputs into the stations that routed with 50 to 150 ps of
+hold to spare, which set the top's setup before its ECO at -64.7 ps (run
+record "Layout of the partition outputs' hold"). Routing moves the inputs'
+hold too: it takes a median of 28 ps at FF and 41 ps at SS from the west
+inputs, whose group lands later against the reference than the global
+routes read (up to 54 and 72 ps at the lanes at the die's edges), and gives
+the east inputs 7 to 16 ps at FF. The repair on the global routes therefore
+takes the west inputs and the scan inputs, which feed the ingress, 30 ps
+further than the inputs' margin, and the east inputs 7 ps less. The tree
+stage's repair keeps the padding.
+
 The ECO times the inputs' hold with no margin from both that register and
 the hand-off constraints' reference, the register nearest the mean over the
-corners, which flat timing reads and which lay 13 ps ahead of the mean at SS
-in the release layout, so that its hold floors bound both figures. Once its
-setup swaps are made, it mends each hold miss left by swaps too: the path's
-data cells to their slower twins first, then the capture register's clock
-driver to its faster twin or the launch register's to its slower one,
-where no other check falls under zero. In the release layout 15 data cells
-on west input paths went from LVT to RVT, and one leaf buffer of the top's
-tree went to RVT for a scan hop into the west group.
+corners, which flat timing reads, so that its hold floors bound both
+figures. Once its setup swaps are made, it raises each hold under 3 ps by
+swaps too: the path's data cells to their slower twins first, then the
+capture register's clock driver to its faster twin or the launch register's
+to its slower one, where no other check falls under zero. In the release
+layout one AO32 on a west input path went from LVT to RVT, and four leaf
+buffers went to RVT: three of the top's tree ahead of scan hops into the
+west group and east lane 3's ahead of a scan hop into lane 4.
 
 Sign-off results
 ~~~~~~~~~~~~~~~~
 
-The release run of commit f682a2b (release 3.2, 666.7 ps) signs off both
-levels. The flat column comes from flat timing of the same run.
+The release run of commit b168e73 (release 3.3, 666.7 ps) signs off both
+levels. The flat column comes from flat timing of the same run. The
+partition is release 3.2's layout, the same DEF.
 
 =========================== ==================== ====================== ==================
 figure                      ``bank_partition``   ``frontier_builder``   flat, both levels
 =========================== ==================== ====================== ==================
-setup at SS                 +6.7 ps              +16.9 ps               +13.9 ps
-hold at FF                  +9.4 ps              +3.6 ps                +5.0 ps
-hold at SS                  +27.5 ps             +6.9 ps                +5.5 ps
-hold at TT                  +18.8 ps             +6.6 ps
-port registers about mean   11.1 ps at SS        18.8 ps at SS          24.8 ps (ring, SS)
-clock slew at TT            59.1 ps              30.9 ps
-SLVT, share of cells        one cell             4.37%
-hold cells, share of area   2.68%                3.71%
-cell area, spares included  5,890.3 um2          9,901.7 um2
-power at TT                 28.74 mW             253.92 mW, all levels
+setup at SS                 +6.7 ps              +26.3 ps               +13.9 ps
+hold at FF                  +9.4 ps              +3.3 ps                +3.3 ps
+hold at SS                  +27.5 ps             +8.8 ps                +8.8 ps
+hold at TT                  +18.8 ps             +7.7 ps
+port registers about mean   11.1 ps at SS        21.4 ps at SS          24.8 ps (ring, SS)
+clock slew at TT            59.1 ps              32.2 ps
+SLVT, share of cells        one cell             3.83%
+hold cells, share of area   2.68%                2.66%
+cell area, spares included  5,890.3 um2          9,003.4 um2
+power at TT                 28.74 mW             253.18 mW, all levels
 =========================== ==================== ====================== ==================
 
 The partition's worst setup paths at SS are its ``ing_offset`` inputs into
@@ -1402,10 +1424,12 @@ top's are the east inputs ``out_ready`` into their lanes' skid registers
 (section "Speed grade"). Flat timing's worst setup path, +13.9 ps against
 its +15 ps target, is a pending entry's gate enable from the sub-bank
 controller inside the partitions. The top's setup rests on the ECO for
-81.2 ps in the flow's own timing: before it a partition output,
-``u_bank_5``'s ``egr_offset`` into its station, read -64.7 ps through about
-370 ps of RVT hold cells at SS, and the ECO's threshold-voltage swaps of
-logic and end registers reached +16.5 ps.
+67.2 ps in the flow's own timing: before it the egress merge's offset
+registers, fed from a queue's available count, read -40.2 ps, and the
+ECO's threshold-voltage swaps of logic and end registers reached +27.0 ps.
+The partitions' outputs into the stations read -6.3 ps at worst before the
+ECO, where release 3.2's read -64.7 ps through delay cells that the hold
+repair on the global routes had padded them with (section "Hold repair").
 
 Speed grade
 -----------
@@ -1500,10 +1524,12 @@ and main data registers and its emitted flag, 36 a lane) form a group led
 hold at FF needs: in release 3.1 the skid registers lay 19.6 ps after the
 mean at FF, since the west group pulled the mean early, and their paths
 carried about 48 ps of hold delay at FF, about 140 ps at SS. In the release
-layout the lanes lie -3.6 to +2.6 ps about the mean at FF and 4.5 to 19.2 ps
-ahead of it at SS, and the ECO swaps the logic and then the skid register
-itself to faster twins as far as hold at FF allows. Sign-off reads +16.9 ps
-of setup at SS on these paths, the top's worst.
+layout the lanes lie -5.2 to +1.6 ps about the mean at FF and 5.4 to 23.0 ps
+ahead of it at SS. The repair on the global routes takes their inputs 7 ps
+short of the inputs' hold margin, since routing gives them 7 to 16 ps of
+hold at FF (section "Hold repair"), and the ECO swaps the logic and then the
+skid register itself to faster twins as far as hold at FF allows. Sign-off
+reads +26.3 ps of setup at SS on these paths, the top's worst.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
@@ -1670,9 +1696,12 @@ Known risks
    * - The west and east inputs carry that hold delay in their setup paths, and at 666.7 ps an east input is the top's worst setup path at sign-off.
      - Each east lane's registers are led on a tree of their own, which takes most of the hold delay off their paths. Any rise of the 270 ps west or 333 ps east budget comes out of those paths' slack.
      - sign-off timing of the top, flat extracted timing
-   * - The partitions' ``egr_offset`` outputs into the stations set the top's setup before the ECO, with the hold cells that their hold at FF needs.
-     - Threshold-voltage swaps of the ECO. The logic was not restructured.
-     - sign-off timing of the top
+   * - The global routes price the top's tree above its routed wires, unequally by group, so hold repaired there lands elsewhere once routed: padded by the router's default, the partitions' outputs into the stations carried delay cells that they did not need, and setup before the ECO fell to -64.7 ps in release 3.2.
+     - The repair on the global routes pads no end that meets the margin, and repairs the west and scan inputs 30 ps further and the east inputs 7 ps less, by their measured moves. Estimates from the extraction rules read the routed arrivals within 4 ps, but the tree stage then fed five east lanes from the clock pin; they are not used (run record "Layout of the partition outputs' hold").
+     - setup before the ECO (``make eco-touch-up``, row ``eco-touch-up``), sign-off timing of the top
+   * - The router's repair buffers nets into and over the partitions against crosstalk, and these buffers stood in series on the egress's fanout nets. They are off on the top from the global routes on, and nothing in sign-off or in this project judges crosstalk.
+     - The top's wires over the partitions run on M6 and M7 only, with the partitions' own signals on M2 to M5 under them.
+     - not checked
    * - The merge loop is the partition's critical path.
      - One ID a cycle per sub-bank, rows and valid bits beside the comparators, a registered tail and a select after the compare.
      - sign-off timing of the partition

@@ -356,6 +356,28 @@ given.
      - 0
      - 28.74 mW partition, 253.92 mW all levels
 
+   * - `Layout of the partition outputs' hold`_, top runs 1 to 10
+     - f682a2b to e9c91b9
+     - frontier_builder
+     - route and ECO
+     - -140.0 to +27.0 after the ECO; -165.5 to -40.2 before it
+     - not read
+     - -208.6 to +4.5 FF after the ECO
+     - not read
+     - 0
+     - 9,003.4 (run 10)
+
+   * - `Release 3.3 sign-off`_
+     - b168e73
+     - both
+     - make signoff
+     - +6.7 partition, +26.3 top
+     - 0
+     - +3.3 FF top
+     - not run
+     - 0
+     - 28.74 mW partition, 253.18 mW all levels
+
 .. _Sizing: sizing.rst
 .. _Partition placement: partition-placement-1.rst
 .. _Partition route: partition-route-1.rst
@@ -384,3 +406,5 @@ given.
 .. _Release 3.1 sign-off: release-3.1.rst
 .. _Layout of the snapshot and command mends: layout-3.2.rst
 .. _Release 3.2 sign-off: release-3.2.rst
+.. _Layout of the partition outputs' hold: layout-3.3.rst
+.. _Release 3.3 sign-off: release-3.3.rst

@@ -5,7 +5,7 @@ accelerator. It takes vertex IDs on 16 west lanes, sets their bits in a
 next-frontier bitmap held in 64 SRAMs, and at the end of a level sweeps the
 bitmap and emits the new frontier, less the vertices already visited, on 8 east
 lanes. A register ring on its own clock carries the pass base, the commands and
-the counters. It is built on ASAP7 at 1.5 GHz (release 3.2; release 2.0 is the
+the counters. It is built on ASAP7 at 1.5 GHz (release 3.3; release 2.0 is the
 1.35 GHz part) as a top level, `frontier_builder`, around eight placements
 of one hardened partition, `bank_partition`.
 
@@ -19,62 +19,69 @@ which show dark where only their pins and straps are drawn.
 
 ## Targets and results
 
-Release 3.2 is commit f682a2b: release 3.1 with two faults of the RTL
-mended (a snapshot written just after a ring reset, which the top node
-acknowledged while some partitions' copies could not load, and the first
-command after a short core reset, which could reach the core a ring cycle
-late), both levels laid out anew with a new clock plan at the top (each
-east lane's registers led on a tree of their own, the west group fed
-through LVT cells), the gated SRAM clock pins brought to their planned
-lead, and the partition's far clock pin given an SLVT driver (run records
-"Layout of the snapshot and command mends" and "Release 3.2 sign-off").
-`make signoff` with `--release` from a clean clone gave SIGNOFF PASS at
-`bank_partition` (29 checks) and `frontier_builder` (30), and every own
-check passed but two that `signoff/pending` lists (`SIGNOFF SUMMARY OPEN:
-2 of 20 steps failed and are listed as open`). `.ci/run` passed on a clean clone of 3723772 with an empty
-HOME, and the CI build and the release build gave the same final DEF and
-GDS (partition `1a9db225…`, `e9fe5b72…`; top `1147c521…`, `0341ae2a…`). Every
-figure of this README comes from the release run of f682a2b; the commits
-after it change documents, generated files and pictures only.
+Release 3.3 is commit b168e73: release 3.2's RTL and partition with the top
+laid out anew, since release 3.2's setup before the top's ECO (-64.7 ps)
+was worse than the -51.3 ps listed since release 3.1. The hold repair on the
+top's global routes had padded the partitions' outputs into the spine
+stations with delay cells that their routed hold did not need. It now
+repairs only the ends that miss the margin, with allowances for the inputs
+whose hold routing moves, the router's buffering against crosstalk is off on
+the top from the global routes on, and the ECO raises any hold left under
+3 ps (run records "Layout of the partition outputs' hold" and "Release 3.3
+sign-off"). `make signoff` with `--release` from a clean clone gave SIGNOFF
+PASS at `bank_partition` (29 checks) and `frontier_builder` (30), and every
+own check passed but two that `signoff/pending` lists (`SIGNOFF SUMMARY
+OPEN: 2 of 20 steps failed and are listed as open`). `.ci/run` passed on a
+clean clone of b168e73 with an empty HOME, and the CI build and the release
+build gave the same final DEF and GDS (partition `1a9db225…`, `e9fe5b72…`; top
+`ec2ef15e…`, `45ae9ad4…`). Every figure of this README comes from the release run
+of b168e73; the commits after it change documents, generated files and
+pictures only.
 
-| release 3.2 target | limit | release 3.1 | release 3.2 | status | source |
+| release 3.3 target | limit | release 3.2 | release 3.3 | status | source |
 |---|---|---|---|---|---|
-| SIGNOFF PASS with `--release`, both levels | required | PASS, FAIL | PASS, PASS | met | `make signoff` |
-| setup at SS, partition | met | +9.1 ps | +6.7 ps | met | partition sign-off |
-| setup at SS, top sign-off and flat | +15 ps | -4.65 ps, +2.4 ps | +16.9 ps, +13.9 ps | top met; flat open, listed | top sign-off; `make flat-timing` |
-| setup before the top's ECO | met | -51.3 ps | -64.7 ps | open, listed, worse | `make eco-touch-up` |
-| hold at FF, partition, top, flat | met | +8.0, +4.5, +8.8 ps | +9.4, +3.6, +5.0 ps | met | sign-off; flat timing |
-| hold at SS, partition, top, flat | met | +23.2, +23.0, +23.0 ps | +27.5, +6.9, +5.5 ps | met | the same |
-| port register skew, top | 33.3 ps | 42.3 ps at FF | 18.8 ps at SS, 15.6 ps at FF | met | top sign-off `clocks` |
-| SRAM clock pins after their planned 24 ps lead | design review X1 | 20.0 to 45.9 ps | -5.3 to +8.1 ps | met | the partition's clock report |
-| clock slew at register pins, partition | 60 ps at TT | 53.0 ps | 59.1 ps | met | partition sign-off `clocks` |
-| power, `bank_partition` (estimate from the SRAMs' abstract view) | 30.4 mW | 28.75 mW | 28.74 mW | met | partition sign-off, goal |
-| power, all levels (estimate, as above) | 268.1 mW | 253.51 mW | 253.92 mW | met | top sign-off, goal |
-| insertion, flat at SS | 646 ps | 604.8 ps | 626.2 ps | met | flat timing |
-| skew across levels; in the partition | 120 ps; 60 ps | 77.4 ps FF (42.7 SS); 34.7 ps | 78.2 ps SS (50.4 FF); 43.4 ps | met | flat timing; `make clock-targets-partition` |
-| interface spread | 30 ps | 16.2 ps | 24.8 ps (ring, SS) | met | `make interface-spread` |
-| hold buffers, partition and top | under 7% | 2.73%, 3.72% | 2.68%, 3.71% | met | `make cell-mix-*` |
-| SLVT share, partition and top | 32% | 0%, 3.74% | one cell, 4.37% | met | the same |
-| static IR, partition and top; summed | 0.6%, 1.4%; 2% | 0.28%, 0.91%; 1.19% | 0.33%, 0.72%; 1.05% | met | sign-off `ir`; `make ir-split` |
+| SIGNOFF PASS with `--release`, both levels | required | PASS, PASS | PASS, PASS | met | `make signoff` |
+| setup before the top's ECO, no worse than listed | -51.3 ps | -64.7 ps | -40.2 ps | open, listed | `make eco-touch-up` |
+| setup at SS, partition | met | +6.7 ps | +6.7 ps | met | partition sign-off |
+| setup at SS, top sign-off and flat | +15 ps | +16.9 ps, +13.9 ps | +26.3 ps, +13.9 ps | top met; flat open, listed | top sign-off; `make flat-timing` |
+| hold at FF, partition, top, flat | met | +9.4, +3.6, +5.0 ps | +9.4, +3.3, +3.3 ps | met | sign-off; flat timing |
+| hold at SS, partition, top, flat | met | +27.5, +6.9, +5.5 ps | +27.5, +8.8, +8.8 ps | met | the same |
+| hold at TT, partition, top | met | +18.8, +6.6 ps | +18.8, +7.7 ps | met | sign-off |
+| port register skew, top | 33.3 ps | 18.8 ps at SS, 15.6 ps at FF | 21.4 ps at SS, 13.3 ps at FF | met | top sign-off `clocks` |
+| SRAM clock pins after their planned 24 ps lead | design review X1 | -5.3 to +8.1 ps | the same partition | met | the partition's clock report |
+| clock slew at register pins, partition | 60 ps at TT | 59.1 ps | 59.1 ps | met | partition sign-off `clocks` |
+| power, `bank_partition` (estimate from the SRAMs' abstract view) | 30.4 mW | 28.74 mW | 28.74 mW | met | partition sign-off, goal |
+| power, all levels (estimate, as above) | 268.1 mW | 253.92 mW | 253.18 mW | met | top sign-off, goal |
+| insertion, flat at SS | 646 ps | 626.2 ps | 621.9 ps | met | flat timing |
+| skew across levels; in the partition | 120 ps; 60 ps | 78.2 ps SS (50.4 FF); 43.4 ps | 72.2 ps SS (46.2 FF); 43.4 ps | met | flat timing; `make clock-targets-partition` |
+| interface spread | 30 ps | 24.8 ps (ring, SS) | 24.8 ps (ring, SS) | met | `make interface-spread` |
+| hold buffers, partition and top | under 7% | 2.68%, 3.71% | 2.68%, 2.66% | met | `make cell-mix-*` |
+| SLVT share, partition and top | 32% | one cell, 4.37% | one cell, 3.83% | met | the same |
+| static IR, partition and top; summed | 0.6%, 1.4%; 2% | 0.33%, 0.72%; 1.05% | 0.33%, 0.74%; 1.07% | met | sign-off `ir`; `make ir-split` |
 | the locked testbench on the RTL and both netlists | passes | 12 of 12 runs, both netlists | 12 of 12 runs, both netlists | met | sign-off `bench`, `gatesim`; `make sweep-walk` |
 | mutants, partition and top | 26/30 14/20 | 29/30 19/20, 30/30 19/20 | 29/30 19/20, 30/30 19/20 | met | sign-off `mutants` |
 | coverage, lines and branches, partition and top | 90% | 100%, 100%; 98.4%, 97.9% | the same | met | sign-off `coverage` |
-| reset and handshake cases | pass | 6 cases pass | 8 cases pass at 666.7 and 740.7 ps; the 2 new ones fail on release 3.1's RTL | met | `make reset-cases` |
-| spare reach, top and partition | 40 and 25 um | 33.5 um, 21.0 um | 33.2 um, 20.9 um (second reach 68.2, 42.6 um) | met | `make check-spares-*` |
+| reset and handshake cases | pass | 8 cases pass | 8 cases pass | met | `make reset-cases` |
+| spare reach, top and partition | 40 and 25 um | 33.2 um, 20.9 um | 33.1 um, 20.9 um (second reach 68.2, 42.6 um) | met | `make check-spares-*` |
 | IDs a cycle, latencies | 16; 7 and 5 cycles | 16.00; 7, 5 | 16.00; 7, 5 | met | bench; specification |
-| cells, all levels | about 295,000 | 264,926 synthesized | 264,711 synthesized | | top sign-off `all_levels_cells` |
+| cells, all levels | about 295,000 | 264,711 synthesized | 264,711 synthesized | | top sign-off `all_levels_cells` |
 | same DEF and GDS from two builds | required | met | met | met | CI clone and release clone |
 
 The power figures rest on the kit's abstract SRAM view, which charges a flat
-energy to each clock edge, so they are estimates. The top's setup goal is
-met because each east lane's registers now have a clock of their own, led
-from a node of the top's tree near the lane, and the ECO may swap a path's
-end register to its LVT twin. The port register skew is met because the
-west group's feed is LVT and its tap drives its wire hard, so that the group
-no longer runs 37 ps ahead of the mean at FF (specification, section
-"Registers clocked ahead of the mean"). Setup before the top's ECO is worse
-than release 3.1's listed -51.3 ps, on a partition output whose hold cells
-cost it at SS, and stays open in `signoff/pending`.
+energy to each clock edge, so they are estimates. Setup before the top's
+ECO stays open in `signoff/pending`, at the -51.3 ps listed since release
+3.1, which a worse build fails: the routed top reads -40.2 ps on the egress
+merge's offset registers, and the ECO's swaps take it to +27.0 ps. The
+partitions' outputs into the stations, which set release 3.2's figure, read
+-6.3 ps at worst. The router no longer buffers the top's nets into and over
+the partitions against crosstalk, which neither sign-off nor this project
+judges (specification, section "Known risks").
+
+Release 3.2 is commit f682a2b: release 3.1 with two faults of the RTL
+mended (a snapshot written just after a ring reset, and the first command
+after a short core reset) and both levels laid out anew with a new clock
+plan at the top, signed off at both levels with setup before the top's ECO
+at -64.7 ps (run record "Release 3.2 sign-off").
 
 Release 3.1 is commit 496796a: release 3.0 with five reset faults mended,
 signed off at the partition and not at the top (run record "Release 3.1
@@ -149,40 +156,44 @@ reason from a report, a review or a failing test. The outlines are fixed:
 
 ## Status
 
-Release 3.2 is signed off at both levels. Closed: the interface and
-specification with the rules of the two mends (a snapshot write is refused
-until the eighth ring edge after a ring reset, and `core_reset` stays set
-until both handshakes are back at their reset state), the RTL of both
-levels, the reference model, the locked testbench on the RTL and both
-netlists with coverage and mutants measured, the directed reset and
-handshake cases (`make reset-cases`: eight cases, of which the two new ones
-fail on release 3.1's RTL and the five of release 3.1's mends on release
-3.0's), both levels through routing, ECO and GDS, equivalence of both
-levels' final netlists with their RTL, every sign-off check of both levels,
-the power goals, the top's setup goal and port register skew, design review
-X1, and every own check but flat timing's setup target and the ECO touch-up.
+Release 3.3 is signed off at both levels. Closed: the interface and
+specification, the RTL of both levels, the reference model, the locked
+testbench on the RTL and both netlists with coverage and mutants measured,
+the directed reset and handshake cases (`make reset-cases`, eight cases),
+both levels through routing, ECO and GDS, equivalence of both levels' final
+netlists with their RTL, every sign-off check of both levels, the power
+goals, the top's setup goal and port register skew, design review X1, the
+partition outputs' delay cells that set release 3.2's setup before the
+top's ECO, and every own check but flat timing's setup target and the ECO
+touch-up.
 
 Open, and listed in `signoff/pending` with their figures and causes:
 
-- Setup before the top's ECO, -64.7 ps in the flow's timing, worse than
-  release 3.1's -51.3 ps: a partition output into its spine station carries
-  about 370 ps of RVT hold cells at SS for its hold at FF. No build of this
-  layout routed better, and LVT hold cells alone read -93.1 ps (run record
-  "Layout of the snapshot and command mends").
+- Setup before the top's ECO: -40.2 ps in the flow's timing, within the
+  -51.3 ps listed since release 3.1, on the egress merge's offset registers
+  from a queue's available count (run record "Layout of the partition
+  outputs' hold").
 - Flat timing's +15 ps setup target: +13.9 ps on a clock gate's enable
   inside the partitions (the pending entries' gates, fed by the sub-bank
   controller).
-- Design review Z2 and Z5, found on the new clock plan and not changed in
-  this layout, since its top meets its limits: the lane groups' list of tree
-  nodes holds the other groups' buffers, so lane 6's tree took a third level
-  while lane 7 hung from it, and a lane's delay buffers can leave it later
-  than the 8 ps allowed to a late node.
+- Design review Z2 and Z5, found on release 3.2's clock plan and not
+  changed: the lane groups' list of tree nodes holds the other groups'
+  buffers, so lane 6's tree took a third level while lane 7 hung from it,
+  and a lane's delay buffers can leave it later than the 8 ps allowed to a
+  late node.
 
-The top's hold is thinner than in earlier releases (+3.6 ps at FF on a
-scan input, +6.6 ps at TT and +6.9 ps at SS), and the partition's clock
-slew at TT is 59.1 ps against 60 ps.
-Every change to the partition rebuilds the top from its placement, and the
-top's worst class moves from build to build by tens of ps.
+The top's hold is thin (+3.3 ps at FF on a scan hop between two east
+lanes, +7.7 ps at TT and +8.8 ps at SS), and the partition's clock slew at
+TT is 59.1 ps against 60 ps. Crosstalk is judged by neither sign-off nor
+this project, and the top's flow no longer buffers against it from the
+global routes on. The flow's estimates do not follow the extraction rules:
+with them the global routes read every group's clock arrival within 4 ps
+of the routed one, but the tree stage then fed five east lanes from the
+clock pin, so they were left for a change of the lanes' feed. Two of the
+router's own commands stand in the layout scripts outside `tools/`
+(`tools/README.rst`). Every change to the partition rebuilds the top from
+its placement, and the top's worst class moves from build to build by tens
+of ps.
 
 ## Building and testing
 
@@ -235,4 +246,4 @@ the step each one runs. `build/` holds every result and is never committed.
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and records of the runs that decided something |
 | `eco/` | ECO scripts and patches that the current layout does not use, each run at its own commit |
-| `tools/` | the tool include, synthesis script, equivalence job and tool notes |
+| `tools/` | the tool include, synthesis script, equivalence job, the router's options by purpose and tool notes |
