@@ -1371,19 +1371,19 @@ reference at that corner (section "Registers clocked ahead of the mean").
 On the top's global routes hold is repaired only where it misses the
 margin. The router's hold repair otherwise pads the ends that meet the
 margin narrowly, for the wires to come, and the global routes price the
-top's tree above its routed wires: in release 3.2 the spine stations read
-34 ps later against the partitions' clock pins at FF there than once
-routed, and the padding put about 70 ps at FF (300 ps at SS) of delay cells
-on partition outputs into the stations that routed with 50 to 150 ps of
-hold to spare, which set the top's setup before its ECO at -64.7 ps (run
-record "Layout of the partition outputs' hold"). Routing moves the inputs'
-hold too: it takes a median of 28 ps at FF and 41 ps at SS from the west
-inputs, whose group lands later against the reference than the global
-routes read (up to 54 and 72 ps at the lanes at the die's edges), and gives
-the east inputs 7 to 16 ps at FF. The repair on the global routes therefore
-takes the west inputs and the scan inputs, which feed the ingress, 30 ps
-further than the inputs' margin, and the east inputs 7 ps less. The tree
-stage's repair keeps the padding.
+top's tree above its routed wires, the long trunk most: they read the spine
+stations about 34 ps later against the partitions' clock pins at FF than
+routing does, so that padding there puts delay cells on the partitions'
+outputs into the stations that their routed hold does not need, at up to
+three times their FF delay in setup at SS (run record "Layout of the
+partition outputs' hold"). Routing moves the inputs' hold too: it takes a
+median of 28 ps at FF and 41 ps at SS from the west inputs, whose group
+lands later against the reference than the global routes read (up to 54
+and 72 ps at the lanes at the die's edges), and gives the east inputs 7 to
+16 ps at FF. The repair on the global routes therefore takes the west
+inputs and the scan inputs, which feed the ingress, 30 ps further than the
+inputs' margin, and the east inputs 7 ps less. The tree stage's repair
+keeps the padding.
 
 The ECO times the inputs' hold with no margin from both that register and
 the hand-off constraints' reference, the register nearest the mean over the
@@ -1428,8 +1428,7 @@ controller inside the partitions. The top's setup rests on the ECO for
 registers, fed from a queue's available count, read -40.2 ps, and the
 ECO's threshold-voltage swaps of logic and end registers reached +27.0 ps.
 The partitions' outputs into the stations read -6.3 ps at worst before the
-ECO, where release 3.2's read -64.7 ps through delay cells that the hold
-repair on the global routes had padded them with (section "Hold repair").
+ECO (section "Hold repair").
 
 Speed grade
 -----------
@@ -1696,7 +1695,7 @@ Known risks
    * - The west and east inputs carry that hold delay in their setup paths, and at 666.7 ps an east input is the top's worst setup path at sign-off.
      - Each east lane's registers are led on a tree of their own, which takes most of the hold delay off their paths. Any rise of the 270 ps west or 333 ps east budget comes out of those paths' slack.
      - sign-off timing of the top, flat extracted timing
-   * - The global routes price the top's tree above its routed wires, unequally by group, so hold repaired there lands elsewhere once routed: padded by the router's default, the partitions' outputs into the stations carried delay cells that they did not need, and setup before the ECO fell to -64.7 ps in release 3.2.
+   * - The global routes price the top's tree above its routed wires, unequally by group, so hold repaired there lands elsewhere once routed, and the router's default padding of the ends that meet the margin puts delay cells on the partitions' outputs into the stations that their routed hold does not need.
      - The repair on the global routes pads no end that meets the margin, and repairs the west and scan inputs 30 ps further and the east inputs 7 ps less, by their measured moves. Estimates from the extraction rules read the routed arrivals within 4 ps, but the tree stage then fed five east lanes from the clock pin; they are not used (run record "Layout of the partition outputs' hold").
      - setup before the ECO (``make eco-touch-up``, row ``eco-touch-up``), sign-off timing of the top
    * - The router's repair buffers nets into and over the partitions against crosstalk, and these buffers stood in series on the egress's fanout nets. They are off on the top from the global routes on, and nothing in sign-off or in this project judges crosstalk.
