@@ -59,7 +59,7 @@ check-spares-top: final-top
 	LEF_FILES="$(LEF_FILES) $(SLVT_LEF_FILES) $(VIEWS)/bank_partition.lef" \
 	  python3 scripts/check_floorplan.py frontier_builder $(TOP_FINAL)/final.def --spares
 
-ci: model-tests cases-check sram-gate-check sweep-walk reset-cases bench-check egress-packing flow-gate-partition check-floorplan-partition check-spares-partition \
+ci: signoff-empty-build-check model-tests cases-check sram-gate-check sweep-walk reset-cases bench-check egress-packing flow-gate-partition check-floorplan-partition check-spares-partition \
   early-partition equiv-partition flow-gate-top check-floorplan-top check-spares-top early-top equiv-top
 
 # own checks of the targets that sign-off does not measure; each ends its log

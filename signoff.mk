@@ -1,7 +1,7 @@
 # the whole sign-off from an empty build/: both levels to GDS, the sign-off
 # command on each level, then the project's own checks, and a summary
 
-.PHONY: signoff signoff-summary
+.PHONY: signoff signoff-summary signoff-empty-build signoff-empty-build-check
 
 # a release run passes --release, which bars any open item
 SIGNOFF_FLAGS ?=
@@ -16,8 +16,7 @@ SIGNOFF_OWN_CHECKS := scan-shift-partition scan-shift-top egress-packing reset-x
 # Each step runs in a make of its own, so that the checks' file lists are read
 # after the build. A failed step leaves its exit status and log behind and the
 # next step still runs; only the summary decides.
-signoff:
-	find $(BUILD)/ -mindepth 1 -delete
+signoff: signoff-empty-build
 	mkdir -p $(SIGNOFF_STEPS)
 
 	for target in $(SIGNOFF_BUILDS); do \
@@ -39,6 +38,18 @@ signoff:
 	done
 
 	$(MAKE) --no-print-directory signoff-summary
+
+# Empties the build folder, and makes it where a clean checkout has none. A
+# build/ that links to a folder elsewhere stays a link, and the folder that it
+# names is made if it is missing.
+signoff-empty-build:
+	mkdir -p "$$(readlink -m $(BUILD))"
+	find $(BUILD)/ -mindepth 1 -delete
+
+# the step above on a missing build folder, on a link to a full folder and on a
+# link to a missing folder, each in a folder of its own under /tmp
+signoff-empty-build-check:
+	$(RUN_CHECK) "EMPTY BUILD" 300 $(CHECKS)/empty_build.log scripts/empty_build_check.sh
 
 # the summary alone, from the steps' statuses and the checks' logs that are there
 signoff-summary:

@@ -201,7 +201,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's unit
 tests, the sign-off command's lock, design, bench, coverage and mutation checks at both levels,
 the flow of both levels at full size through routing, the floorplan, scan
 and spare check on each placed level, the spare check on each routed level,
-the early sign-off run of each placed level,
+the early sign-off run of each placed level, the first step of `make signoff`
+on a missing build folder and on linked ones (`make signoff-empty-build-check`),
 the equivalence proof of each level's last netlist against its RTL, and a
 check that the directed `status_dropped` cases equal their generator's
 output (`make cases-check`), the sweep monitor beside every bench run
@@ -221,11 +222,12 @@ ports (`make reset-cases`).
 | `make scan-shift-partition`, `make scan-shift-top`, `make reset-x`, `make egress-packing`, `make clock-targets-partition`, `make interface-spread`, `make cell-mix-partition`, `make cell-mix-top`, `make eco-touch-up`, `make ir-split` | the project's own checks of the sign-off run, each alone: scan shift, reset from X, egress packing, partition clock targets, each interface's port registers about their mean, hold cells and SLVT share, setup before the top's ECO, IR split |
 | `make spare-inventory`, `make picture-spares` | `doc/generated/spares.rst` and the routed pictures of both levels with the spare groups marked, from the final DEFs and GDS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of both levels, with a manifest, under `build/handoff/` |
-| `make signoff` | both levels from an empty `build/`, the sign-off command on each, every own check, and a summary; `SIGNOFF_FLAGS=--release` bars any open item |
+| `make signoff` | both levels from an empty `build/` (made where a clean checkout has none; a link stays a link), the sign-off command on each, every own check, and a summary; `SIGNOFF_FLAGS=--release` bars any open item |
 | `make cases-check` | the directed `status_dropped` cases written again by `model/gen_status_dropped.py` and compared with `tests/cases` |
 | `make sweep-walk` | every bench run at the core's period with a monitor that times each sweep inside the design against the 512-cycle walk |
 | `make reset-cases` | the directed cases of `tb/reset_cases_tb.sv` (ring reset and the command and snapshot handshakes, commands around a core reset, short core resets, the core fields while `core_reset` is set, counters after a one-edge reset, the base of a command that waits in the top node after a ring reset, the first snapshot after a ring reset, the first command and snapshot after a short core reset) at 666.7 and 740.7 ps |
 | `make power-breakdown` | the power tables of both levels under `doc/generated/` from the sign-off runs |
+| `make signoff-empty-build-check` | `make signoff`'s first step on three build folders under `/tmp`: none at all, a link to a full folder, a link to a missing folder |
 | `make ci` | everything that CI runs |
 
 The project needs the machine's `signoff` command, which is the project's
