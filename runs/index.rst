@@ -378,6 +378,17 @@ given.
      - 0
      - 28.74 mW partition, 253.18 mW all levels
 
+   * - `Release 3.3 sign-off`_, no build folder
+     - 4590191
+     - both
+     - make signoff
+     - +6.7 partition, +26.3 top
+     - 0
+     - +3.3 FF top
+     - not run
+     - 0
+     - 28.74 mW partition, 253.18 mW all levels
+
 .. _Sizing: sizing.rst
 .. _Partition placement: partition-placement-1.rst
 .. _Partition route: partition-route-1.rst

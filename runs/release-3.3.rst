@@ -68,6 +68,34 @@ quote (``clk`` at 557.47, 422.61 and 345.10 ps at the top at SS, TT and FF,
 clean clone of b168e73 with an empty HOME in 28.3 minutes, while the
 release run shared the machine.
 
+From a checkout without a build folder
+--------------------------------------
+
+``make signoff`` emptied ``build/`` with ``find``, which fails where there
+is no ``build/``, as in a clean checkout; the run above had ``build/`` made
+first as a link to a cache folder. Commit ``4590191`` makes the folder that
+``build/`` names before emptying it. ``make signoff`` with ``--release``
+from a clean clone of 4590191 with no ``build/`` ran in 112 minutes while
+``.ci/run`` ran beside it for 50, and ended:
+
+.. code-block:: text
+
+   sign-off bank_partition    SIGNOFF PASS bank_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   sign-off frontier_builder  SIGNOFF PASS frontier_builder: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF SUMMARY OPEN: 2 of 20 steps failed and are listed as open
+
+That clone stood where the sign-off command finds no locked limits, so its
+lock check was not applicable (28 and 29 checks, against 29 and 30 above).
+The lock check, run alone with ``--only lock`` on the project's checkout at
+4590191, passed at both levels (3 of 3 items each). The two open steps are
+the same rows at the same figures (flat setup +13.9 ps at SS, setup before
+the top's ECO -40.2 ps), the sign-off figures equal the release run's (top
+setup +26.334 ps at SS, hold +3.341 ps at FF, 253.18 mW), and the final DEF
+and GDS of both levels, in that clone and in the CI clone, are those of the
+table above. ``.ci/run`` passed on a clean clone of 4590191 with an empty
+HOME (exit 0), with the new check of the sign-off's first step
+(``EMPTY BUILD PASS``).
+
 Targets
 -------
 

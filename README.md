@@ -35,8 +35,12 @@ OPEN: 2 of 20 steps failed and are listed as open`). `.ci/run` passed on a
 clean clone of b168e73 with an empty HOME, and the CI build and the release
 build gave the same final DEF and GDS (partition `1a9db225…`, `e9fe5b72…`; top
 `ec2ef15e…`, `45ae9ad4…`). Every figure of this README comes from the release run
-of b168e73; the commits after it change documents, generated files and
-pictures only.
+of b168e73; the commits after it change documents, generated files,
+pictures and, at 4590191, `make signoff`'s first step, which now makes the
+build folder where a clean checkout has none. `make signoff` with
+`--release` from a clean clone of 4590191 with no `build/` at all gave the
+same summary, figures, final DEF and GDS (run record "Release 3.3
+sign-off", section "From a checkout without a build folder").
 
 | release 3.3 target | limit | release 3.2 | release 3.3 | status | source |
 |---|---|---|---|---|---|
